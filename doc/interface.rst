@@ -1,0 +1,500 @@
+Okra-SSV interface
+==================
+
+This document gives everything that can be seen at the ports and registers of
+``ssv_top`` and of the head partition ``ssv_head``. A testbench can be written
+from it alone. Where two requests can meet on one address or resource, the
+outcome is stated, or it is stated that the order is free.
+
+All times are in cycles of the clock named. ``core_clk`` runs at 117.5 MHz
+(8.51 ns), ``reg_clk`` at 25 MHz (40 ns) and ``tck`` at 20 MHz (50 ns). The
+three are asynchronous to each other. Every input is sampled on the rising
+edge of its clock and every output changes just after it.
+
+Top-level ports
+---------------
+
+Display-list link (west edge, ``core_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ===== ====== ==================================================
+port            dir   width  function
+=============== ===== ====== ==================================================
+``dl_valid``    in    1      a word is offered
+``dl_data``     in    64     the word
+``dl_last``     in    1      the word is the last of a list and commits it
+``dl_ready``    out   1      the link takes the word in this cycle
+=============== ===== ====== ==================================================
+
+A word is transferred in every cycle in which ``dl_valid`` and ``dl_ready`` are
+both high. Both sides are registered at the port, and a two-entry skid buffer
+lets ``dl_ready`` fall one cycle late without losing a word. ``dl_ready`` is
+low while the core reset is asserted, for the first 4 cycles after it ends,
+while the band sweep after reset runs, while the back bank is still in use by
+some head (see Display-list banks) and during memory BIST.
+
+Pixel taps (south edge, ``core_clk``), one set for each head ``N`` = 0 to 3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ===== ====== ==================================================
+port            dir   width  function
+=============== ===== ====== ==================================================
+``tapN_valid``  in    1      a pixel is on the tap in this cycle
+``tapN_rgb``    in    24     the pixel, red in bits 23:16, green 15:8, blue 7:0
+``tapN_sof``    in    1      the pixel is the first of a frame (line 0, x 0)
+``tapN_eol``    in    1      the pixel is the last of its line (x 1023)
+=============== ===== ====== ==================================================
+
+``tapN_sof`` and ``tapN_eol`` are read only in a cycle with ``tapN_valid``
+high. The tap cannot be stalled. Pixels arrive in raster order, at most one a
+cycle, with any gaps.
+
+Alarms (north edge, ``core_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ===== ====== ==================================================
+port            dir   width  function
+=============== ===== ====== ==================================================
+``alarm_valid`` out   4      bit N: head N reports an alarm event this cycle
+``alarm_kind``  out   8      bits 2N+1:2N: the kind of head N's event
+``alarm_info``  out   48     bits 12N+11:12N: the information of head N's event
+``alarm_irq``   out   1      ``ALARM_STATUS & ALARM_MASK`` is not zero
+=============== ===== ====== ==================================================
+
+Each head has its own lane, so events of different heads never wait for each
+other. An event is one cycle long.
+
+======= ========= ============================================================
+kind    name      ``alarm_info``
+======= ========= ============================================================
+0       symbol    bits 5:0: the symbol ID
+1       tile      bits 11:5: the band, bits 4:0: the tile column (x / 32)
+2       overrun   bits 6:0: the band
+3       sync      bits 1:0: cause (0 unexpected start of frame, 1 misplaced
+                  end of line, 2 frame watchdog)
+======= ========= ============================================================
+
+Unused bits of ``alarm_info`` are zero. While a lane's ``alarm_valid`` bit is
+low, its kind and information are zero.
+
+Register port (north edge, ``reg_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ===== ====== ==================================================
+port            dir   width  function
+=============== ===== ====== ==================================================
+``reg_clk``     in    1      register port clock
+``reg_rst_n``   in    1      register port reset, asynchronous, active low
+``reg_req``     in    1      request (four-phase)
+``reg_write``   in    1      1 for a write, 0 for a read
+``reg_addr``    in    11     word address
+``reg_wdata``   in    32     write data
+``reg_ack``     out   1      acknowledge (four-phase)
+``reg_rdata``   out   32     read data, valid while ``reg_ack`` is high
+=============== ===== ====== ==================================================
+
+The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+``reg_wdata`` stable, and holds all four until it sees ``reg_ack`` high. It
+then lowers ``reg_req``, and the port lowers ``reg_ack``. The host raises the
+next request only after it has seen ``reg_ack`` low. Address and data are held
+in ``reg_clk`` registers and crossed to ``core_clk`` by a synchronized
+handshake. An access takes about 4 ``reg_clk`` cycles plus 6 ``core_clk``
+cycles from ``reg_req`` to ``reg_ack``, longer for a head window access. The
+port does not acknowledge while its own reset or the core reset is asserted,
+so an access that meets a core reset completes after the core reset ends.
+A write that meets a core reset in flight may be performed once or not at all
+(the core reset sets the register back to its reset value in any case), and it
+is never performed twice with different effect.
+
+Clocks, resets and test (north and east edges)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ===== ====== ==================================================
+port            dir   width  function
+=============== ===== ====== ==================================================
+``core_clk``    in    1      core clock
+``core_rst_n``  in    1      core reset, asynchronous, active low
+``tck``         in    1      test clock
+``trst_n``      in    1      TAP reset, asynchronous, active low
+``tms``         in    1      TAP mode select
+``tdi``         in    1      TAP data in
+``tdo``         out   1      TAP data out, changes on the falling edge of
+                             ``tck``; 0 outside Shift-IR and Shift-DR
+``test_mode``   in    1      1 in scan shift and capture
+``scan_en``     in    1      1 in scan shift
+``scan_in``     in    48     scan chain inputs
+``scan_out``    out   48     scan chain outputs (0 in the functional modes)
+=============== ===== ====== ==================================================
+
+In the functional modes ``test_mode`` and ``scan_en`` are 0. The test protocol
+holds ``tck`` low for at least one full period before and after every change
+of ``scan_en`` or ``test_mode``.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. A reset clears only its own domain.
+
+============== ============================ ==================================
+reset          minimum low time             what it does
+============== ============================ ==================================
+``core_rst_n`` 4 ``core_clk`` cycles        clears the link, both banks'
+                                            state (both lists empty, bank 0
+                                            current), the distributor, the
+                                            register file, the alarm
+                                            collection, the march controller
+                                            and all four heads (heads
+                                            disabled, configuration at reset
+                                            values). After it ends each head
+                                            runs the band sweep (512 cycles).
+``reg_rst_n``  4 ``reg_clk`` cycles         clears the ``reg_clk`` side of the
+                                            register port. ``reg_ack`` is low.
+                                            A transfer in flight is dropped
+                                            by the core side, which lowers
+                                            its acknowledge.
+``trst_n``     4 ``tck`` cycles             puts the TAP in Test-Logic-Reset
+                                            with IDCODE selected. A march in
+                                            progress is stopped by the normal
+                                            exit sequence.
+============== ============================ ==================================
+
+The minimum lengths cover the two synchronizer stages, the handshake of the
+register port (the other side must see its partner's request or acknowledge
+fall before the reset ends) and the march controller's exit. Resets may
+overlap in any order.
+
+While a domain is in reset its ports accept nothing: ``dl_ready`` and
+``reg_ack`` are low, ``alarm_valid`` and ``alarm_irq`` are low, ``tdo`` is 0
+and tap pixels are ignored.
+
+Display list
+------------
+
+A list is a sequence of 64-bit words written over the link into the back bank,
+starting at word 0. Every record is four words.
+
+Header word (record word 0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======= =========== ===========================================================
+bits    field       meaning
+======= =========== ===========================================================
+3:0     head mask   bit N set: the record is drawn on head N
+9:4     symbol      symbol ID, 1 to 63 (0: the record draws nothing)
+19:10   x_min       first pixel of the bounding box, 0 to 1023
+29:20   x_max       last pixel of the bounding box, inclusive
+39:30   y_min       first line of the bounding box, 0 to 767
+49:40   y_max       last line of the bounding box, inclusive
+62:50   reserved    written as 0, ignored
+63      last        the record is the last of the list
+======= =========== ===========================================================
+
+Edge words (record words 1 to 3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======= ====== ===============================================================
+bits    field  meaning
+======= ====== ===============================================================
+15:0    A      signed x coefficient
+31:16   B      signed y coefficient
+63:32   C      signed constant, with sample point and fill rule folded in
+======= ====== ===============================================================
+
+The edge function is E(x, y) = A*x + B*y + C, computed exactly (at least 44
+bits, so it never overflows). A pixel (x, y) is covered by a record when
+x_min <= x <= x_max, y_min <= y <= y_max and E(x, y) >= 0 for all three edges.
+The bounding box clips coverage inside a span too, so the result does not
+depend on ``SPAN_WIDTH``. A record with x_min > x_max or y_min > y_max covers
+nothing.
+
+Where several records of one head cover a pixel, the pixel takes the largest
+symbol ID. The result does not depend on record order.
+
+The distributor reads records from word 0 upwards and stops after the record
+whose last bit is set, or at the end of the words written, whichever comes
+first. Words after a record's header that are missing (a list cut short) make
+that record incomplete, and it is ignored.
+
+Display-list banks
+~~~~~~~~~~~~~~~~~~
+
+There are two banks of 512 words. After the core reset bank 0 is current, both
+banks are empty and the link writes bank 1. The word with ``dl_last`` commits
+the list: the back bank becomes the current bank, and the commit count in
+``LIST_STATUS`` increases. Words beyond 512 in one list are dropped, the
+overflow bit is set, and the list is still committed by its ``dl_last``.
+
+Each head reads the bank that it took at its request for band 0 of a frame,
+which it makes while it scans the last band of the previous frame. A head
+that holds a bank (``band_hold`` in the partition interface) moves to a newly
+committed list only at its next band 0 request, so a list committed during
+vertical blanking, after that request, is first used one frame later. A head
+that holds no bank (disabled, after a sync alarm, after enable or reset and
+before its first start of frame) moves at once: it drops what it has filled,
+runs the band sweep and fills band 0 again from the new bank before it
+accepts a start of frame.
+
+The link writes the old bank only after every head has moved to the new one,
+and holds ``dl_ready`` low until then. Every head moves within one frame,
+because an enabled head whose tap stops is caught by the frame watchdog.
+
+Head operation
+--------------
+
+Frame format
+~~~~~~~~~~~~
+
+A line is 1024 pixels. A frame has ``FRAME_LINES`` lines (768 after reset,
+any multiple of 8 from 8 to 768), handled as bands of 8 lines. Band b holds
+lines 8b to 8b+7.
+
+Head states
+~~~~~~~~~~~
+
+============ =================================================================
+state        behaviour
+============ =================================================================
+disabled     ``CTRL.enable`` is 0. The tap is ignored, no band is requested,
+             no alarm is raised. The head holds no bank.
+sweep        the band sweep writes zero to all 512 words of the band buffer.
+             It runs after the core reset, on enable, after memory BIST, after
+             a sync alarm and when a waiting head moves to a new list.
+waiting      bands 0 and 1 are being filled; pixels are ignored until a start
+             of frame is accepted. The head holds no bank.
+in frame     the comparator checks pixels; the head holds its bank from its
+             first accepted start of frame on, including the blanking between
+             frames.
+============ =================================================================
+
+A start of frame is accepted in the waiting state when band 0 is ready, and
+in the in-frame state after the last pixel of the frame's last line. A start
+of frame that arrives in the waiting state before band 0 is ready is
+accepted, and band 0 of that frame has overrun.
+
+Sync alarms
+~~~~~~~~~~~
+
+In the in-frame state a sync alarm is raised, and the head goes to sweep and
+then waiting, when:
+
+* a pixel with ``tap_sof`` arrives while the head does not expect line 0,
+  x 0 (cause 0);
+* ``tap_eol`` is high at a pixel other than x 1023, or low at x 1023
+  (cause 1);
+* the frame watchdog expires (cause 2).
+
+The frame watchdog counts ``core_clk`` cycles since the head last accepted a
+pixel (a pixel accepted in a frame, or an accepted start of frame). It runs
+whenever the head is enabled, in the waiting state too, and in the blanking
+between frames. When it reaches ``WATCHDOG`` it raises a sync alarm (cause 2),
+restarts the head and starts counting again. ``WATCHDOG`` must be set longer
+than the vertical blanking. A value of 0 stops the watchdog.
+
+Bands, overrun and the band buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The span engine fills band k+1 while the comparator reads band k. Band k is
+ready when the span engine has drawn all of its records, the last write has
+landed and the comparator has fetched its first word. If band k (k > 0) is not
+ready when the comparator accepts the last pixel of band k-1, band k has
+overrun: an overrun alarm is raised with band k, the span engine abandons the
+rest of band k's records, and the comparator reads and clears band k without
+counting any of its pixels. Band 0 overruns in the same way when a start of
+frame is accepted before it is ready.
+
+Pixel checking
+~~~~~~~~~~~~~~
+
+For each accepted pixel with symbol ID s (the largest ID of the records that
+cover it, 0 where none does):
+
+* for s > 0 the pixel matches when each of its three channels lies within
+  ``TOLERANCE`` of the color of ``COLOR[s]`` (|pixel - color| <= tolerance);
+  a pixel that does not match is a mismatch;
+* for s = 0 the pixel is lit when any channel differs from ``BACKGROUND`` by
+  more than ``TOLERANCE``; a lit pixel is a mismatch.
+
+A mismatch is counted only when the pixel to its left, the pixel to its right
+or the pixel above it in the same frame is also a mismatch. Pixel x 0 has no
+left neighbor, pixel x 1023 has no right neighbor, and line 0 has no line
+above. Neighbors in an overrun band are taken as matching, and pixels of an
+overrun band are never counted.
+
+A counted pixel with s > 0 adds one to symbol counter s (16 bits, saturating).
+When the counter becomes equal to ``CLASS_THRESHOLD[c]``, where c is the class
+of ``COLOR[s]``, a symbol alarm with ID s is raised, at most once for each
+symbol in a frame. A threshold of 0 raises no alarm. The symbol counters and
+their alarm flags clear when a start of frame is accepted.
+
+A counted pixel with s = 0 adds one to the tile counter of column x / 32
+(8 bits, saturating). When it becomes equal to ``TILE_THRESHOLD`` a tile
+alarm is raised with the band and the column, at most once for each tile in a
+band. The tile counters and their alarm flags clear at the first pixel of
+each band.
+
+Alarm lane
+~~~~~~~~~~
+
+Each head's lane carries at most one event a cycle. Symbol and tile events
+come from different pixels, so they never meet, and they are sent in pixel
+order with a fixed latency. An overrun or sync event that meets a symbol or
+tile event in one cycle waits until the lane is free; if both an overrun and a
+sync event wait, the sync event goes first. The latency from a pixel at a top
+tap port to the symbol or tile event that it completes at ``alarm_*`` is at
+most 12 ``core_clk`` cycles and is the same for every such event.
+
+Color and class writes
+~~~~~~~~~~~~~~~~~~~~~~
+
+``COLOR[s]`` writes go to a staging table in the head. The staging table is
+copied to the live table, which the comparator reads, when the head starts the
+first frame drawn from a list committed after the write: in the blanking
+before that frame's start of frame, or at once when the head moves while it
+holds no bank. The host therefore writes a changed color or class and then
+commits the list that uses it. A write and a copy in the same cycle: the copy
+takes the table as it was before the write, and the written value waits for
+the next list. The other head registers take effect at once; they are meant
+to be written while the head is disabled.
+
+Memory BIST
+-----------
+
+The TAP instruction MBIST starts a march over all 14 SRAMs (March C-, 10
+operations a word, with backgrounds of all zeros and all ones). The request
+crosses to ``core_clk`` through a synchronizer. The controller stops the link
+and the distributor, holds the heads, waits until every SRAM port has been
+idle for two cycles, switches the collars, runs the march, and switches back
+with the ports idle for two cycles on each side. After the march every head is
+disabled, both lists are empty (bank 0 current) and each head runs the band
+sweep. A change of instruction, ``trst_n`` or the core reset stops a march in
+progress by the same exit. ``BIST_STATUS`` and the MBIST data register give
+done, pass and a fail bit for each SRAM. The march takes about 10,300
+``core_clk`` cycles.
+
+SRAM numbering: 0 and 1 are the display-list banks, 2 + 3N to 4 + 3N are head
+N's band SRAMs 0 to 2.
+
+TAP
+---
+
+IEEE 1149.1 controller on ``tck`` with a 4-bit instruction register
+(Capture-IR loads 0b0001).
+
+=========== ======= ===========================================================
+instruction code    data register
+=========== ======= ===========================================================
+IDCODE      0001    32 bits, ``0x1055D001``; selected after Test-Logic-Reset
+MBIST       1000    16 bits: bit 15 running, 14 done, 13:0 fail per SRAM;
+                    Update-IR with MBIST starts a march
+BYPASS      1111    1 bit; every other code also selects BYPASS
+=========== ======= ===========================================================
+
+Registers
+---------
+
+Word addresses on ``reg_addr``. Bit 10 clear addresses the top registers;
+bit 10 set addresses the head window, with bits 9:8 the head and bits 7:0 the
+head register. Reads of unused addresses return 0 and writes to them are
+ignored. Every register is 32 bits; unused bits read as 0.
+
+Top registers
+~~~~~~~~~~~~~
+
+======= ============== ==== ======= ==========================================
+address name           type reset   fields
+======= ============== ==== ======= ==========================================
+0x000   ID             RO   0x55D10001 identification
+0x001   LIST_STATUS    RO/W1C 0     0: current bank; 1: overflow (write 1 to
+                                    clear); 11:2: words written to the back
+                                    bank so far; 19:12: commit count (modulo
+                                    256); 20: link waiting for heads to move
+0x002   ALARM_STATUS   W1C  0       bit 4N+k: head N has raised an alarm of
+                                    kind k (sticky)
+0x003   ALARM_MASK     RW   0       bit 4N+k: ``alarm_irq`` enable
+0x004   BIST_STATUS    RO   0       13:0 fail per SRAM; 14 done; 15 running
+0x005   HEAD_STATUS    RO   0       bits 4N+1:4N: head N state (0 disabled,
+                                    1 sweep, 2 waiting, 3 in frame); bit 4N+2:
+                                    head N holds a bank
+======= ============== ==== ======= ==========================================
+
+Head registers (window offset)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========== ================== ==== ========= ================================
+offset      name               type reset     fields
+=========== ================== ==== ========= ================================
+0x00        CTRL               RW   0         0: enable
+0x01        TOLERANCE          RW   0         7:0
+0x02        BACKGROUND         RW   0         23:0 RGB
+0x03        TILE_THRESHOLD     RW   0         7:0
+0x04 - 0x07 CLASS_THRESHOLD[c] RW   0         15:0
+0x08        WATCHDOG           RW   0x040000  23:0 cycles
+0x09        FRAME_LINES        RW   768       9:0
+0x0A        STATUS             RO   0         1:0 state; 2 holds a bank;
+                                              12:3 current line
+0x41 - 0x7F COLOR[s] (staged)  RW   0         23:0 RGB; 25:24 class
+0x81 - 0xBF COUNT[s]           RO   0         15:0 symbol counter
+0xC1 - 0xFF COLOR[s] (live)    RO   0         23:0 RGB; 25:24 class
+=========== ================== ==== ========= ================================
+
+Clearing ``CTRL.enable`` takes the head to the disabled state at once,
+whatever it was doing. Setting it starts the band sweep.
+
+Partition interface (``ssv_head``)
+----------------------------------
+
+Every partition port is registered on both sides of the boundary. All are on
+``clk``.
+
+=================== ===== ===== ===============================================
+port                dir   width function
+=================== ===== ===== ===============================================
+``clk``             in    1     clock from the top's clock selector
+``rst_n``           in    1     core reset, already synchronized
+``band_req``        out   1     one-cycle request for the records of a band
+``band_index``      out   7     the band requested, with ``band_req``
+``band_hold``       out   1     the head holds its bank
+``band_restart``    in    1     one-cycle pulse: the head's bank changed while
+                                it held none; drop the filled bands and start
+                                again from the sweep
+``prim_valid``      in    1     a record word or end marker is offered
+``prim_data``       in    64    the word
+``prim_end``        in    1     end of the band's records; ``prim_data`` bit 0
+                                is 1 when the band is band 0 of a list newer
+                                than the head's previous one
+``prim_ready``      out   1     the head takes the word in this cycle
+``cfg_req``         in    1     one-cycle register access request
+``cfg_write``       in    1     write
+``cfg_addr``        in    8     head register offset
+``cfg_wdata``       in    32    write data
+``cfg_ack``         out   1     one-cycle acknowledge, some cycles later
+``cfg_rdata``       out   32    read data, valid with ``cfg_ack``
+``tap_valid``       in    1     pixel tap
+``tap_rgb``         in    24
+``tap_sof``         in    1
+``tap_eol``         in    1
+``alarm_valid``     out   1     alarm lane
+``alarm_kind``      out   2
+``alarm_info``      out   12
+``bist_hold``       in    1     stop issuing band operations
+``bist_idle``       out   1     no band operation in flight
+``bist_mode``       in    1     collars switched to the march
+``bist_req``        in    1     march access in this cycle
+``bist_write``      in    1     write access
+``bist_addr``       in    9     address
+``bist_data``       in    1     background bit, written to all 64 bits
+``bist_check``      in    1     compare the read data of the access made two
+                                cycles earlier with the background
+``bist_clear``      in    1     clear the fail flags
+``bist_fail``       out   3     sticky fail flag of band SRAMs 0 to 2
+``test_mode``       in    1
+``scan_en``         in    1
+``scan_in``         in    12
+``scan_out``        out   12
+=================== ===== ===== ===============================================
+
+A head has at most one band request outstanding. The distributor answers it
+with the matching records, four words each, then one end marker. After
+``band_restart`` the head accepts and drops the rest of any stream in
+progress, up to its end marker, before it makes a new request.
