@@ -433,6 +433,12 @@ offset      name               type reset     fields
 0x09        FRAME_LINES        RW   768       9:0
 0x0A        STATUS             RO   0         1:0 state; 2 holds a bank;
                                               12:3 current line
+0x0B        SPAN_COUNT         RW   0         31:0 spans written by the
+                                              span engine (saturating); a
+                                              write clears it
+0x0C        SPAN_CYCLES        RW   0         31:0 cycles in which the span
+                                              engine held a record
+                                              (saturating); a write clears it
 0x41 - 0x7F COLOR[s] (staged)  RW   0         23:0 RGB; 25:24 class
 0x81 - 0xBF COUNT[s]           RO   0         15:0 symbol counter
 0xC1 - 0xFF COLOR[s] (live)    RO   0         23:0 RGB; 25:24 class
