@@ -347,15 +347,16 @@ most 12 ``core_clk`` cycles and is the same for every such event.
 Color and class writes
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``COLOR[s]`` writes go to a staging table in the head. The staging table is
-copied to the live table, which the comparator reads, when the head starts the
-first frame drawn from a list committed after the write: in the blanking
-before that frame's start of frame, or at once when the head moves while it
-holds no bank. The host therefore writes a changed color or class and then
-commits the list that uses it. A write and a copy in the same cycle: the copy
-takes the table as it was before the write, and the written value waits for
-the next list. The other head registers take effect at once; they are meant
-to be written while the head is disabled.
+``COLOR[s]`` writes go to a staging table in the head. The whole staging
+table is copied to the live table, which the comparator reads, when the head
+starts the first frame drawn from a list newer than its previous one: in the
+blanking before that frame's start of frame, or at once when the head moves
+while it holds no bank. A write goes live with the first copy after it. The
+host therefore writes the changed colors and classes and then commits the list
+that uses them. A write and a copy in the same cycle: the copy takes the table
+as it was before the write, and the written value waits for the next copy. The
+other head registers take effect at once; they are meant to be written while
+the head is disabled.
 
 Memory BIST
 -----------
