@@ -1,0 +1,464 @@
+// Distributor of display-list records to the four heads. Each head has a
+// context with its bank, its scan position and at most one band request, and
+// the contexts share one read pipeline into the banks in rotation: a header
+// read, then the three edge reads of a record whose head mask and bounding box
+// meet the band. Words go through a four-word buffer for each head, so a head
+// that holds off its words never stops another, and every request ends with
+// one end marker. A committed list moves a head at once while it holds no
+// bank, or at its next band 0 request while it does.
+module ssv_distributor (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // heads' band ports
+  input  logic [3:0]        band_req,
+  input  logic [3:0][6:0]   band_index,
+  input  logic [3:0]        band_hold,
+  output logic [3:0]        band_restart,
+  output logic [3:0]        prim_valid,
+  output logic [3:0][63:0]  prim_data,
+  output logic [3:0]        prim_end,
+  input  logic [3:0]        prim_ready,
+
+  // list state from the link
+  input  logic              current_bank,
+  input  logic [1:0][9:0]   bank_words,
+  input  logic [1:0][7:0]   bank_sequence,
+  output logic [1:0]        bank_busy,
+
+  // bank reads
+  output logic              read_req,
+  output logic              read_bank,
+  output logic [8:0]        read_addr,
+  input  logic [1:0][63:0]  read_data,
+
+  // memory BIST
+  input  logic              bist_hold,
+  input  logic              bist_done,
+  output logic              distributor_idle
+);
+
+  typedef enum logic [2:0] {
+    STREAM_IDLE,
+    STREAM_SCAN,
+    STREAM_DECIDE,
+    STREAM_EDGES,
+    STREAM_FINISH
+  } stream_state_t;
+
+  // Boundary registers
+  logic [3:0]      request_seen;
+  logic [3:0][6:0] index_seen;
+  logic [3:0]      hold_seen;
+  logic [3:0]      ready_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_seen <= '0;
+      index_seen <= '0;
+      hold_seen <= '0;
+      ready_seen <= '0;
+    end else begin
+      request_seen <= band_req;
+      index_seen <= band_index;
+      hold_seen <= band_hold;
+      ready_seen <= prim_ready;
+    end
+  end
+
+  // Read pipeline
+  // Stage 1 drives the bank port, stage 2 is the SRAM access and stage 3
+  // holds the wrapper's read register.
+  logic        launch;
+  logic [1:0]  grant;
+  logic        launch_bank;
+  logic        launch_header;
+  logic [8:0]  launch_addr;
+
+  logic        stage1_valid;
+  logic [1:0]  stage1_head;
+  logic        stage1_bank;
+  logic        stage1_header;
+  logic        stage2_valid;
+  logic [1:0]  stage2_head;
+  logic        stage2_bank;
+  logic        stage2_header;
+  logic        stage3_valid;
+  logic [1:0]  stage3_head;
+  logic        stage3_bank;
+  logic        stage3_header;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
+    end else if (bist_done) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
+    end else begin
+      stage1_valid <= launch;
+      stage2_valid <= stage1_valid;
+      stage3_valid <= stage2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage1_head <= grant;
+    stage1_bank <= launch_bank;
+    stage1_header <= launch_header;
+    read_addr <= launch_addr;
+    stage2_head <= stage1_head;
+    stage2_bank <= stage1_bank;
+    stage2_header <= stage1_header;
+    stage3_head <= stage2_head;
+    stage3_bank <= stage2_bank;
+    stage3_header <= stage2_header;
+  end
+
+  assign read_req = stage1_valid;
+  assign read_bank = stage1_bank;
+  assign distributor_idle = !stage1_valid && !stage2_valid && !stage3_valid;
+
+  // Header check
+  logic [63:0] word;
+  logic [6:0]  word_band;
+  logic [3:0]  head_mask;
+  logic [9:0]  band_first;
+  logic [9:0]  band_last;
+  logic [9:0]  x_min;
+  logic [9:0]  x_max;
+  logic [9:0]  y_min;
+  logic [9:0]  y_max;
+  logic        header_match;
+  logic        header_last;
+  logic [3:0][6:0] band;
+
+  assign word = read_data[stage3_bank];
+  assign word_band = band[stage3_head];
+  assign band_first = {word_band, 3'b000};
+  assign band_last = {word_band, 3'b111};
+  assign head_mask = word[3:0];
+  assign x_min = word[19:10];
+  assign x_max = word[29:20];
+  assign y_min = word[39:30];
+  assign y_max = word[49:40];
+  assign header_last = word[63];
+
+  assign header_match = head_mask[stage3_head]
+                     && (x_min <= x_max)
+                     && (y_min <= y_max)
+                     && (y_min <= band_last)
+                     && (y_max >= band_first);
+
+  // Head contexts
+  stream_state_t [3:0] state;
+  logic [3:0]          context_bank;
+  logic [3:0][7:0]     position;
+  logic [3:0][1:0]     edge_index;
+  logic [3:0][6:0]     record_address;
+  logic [3:0]          in_flight;
+  logic [3:0]          wants_read;
+
+  for (genvar h = 0; h < 4; h++) begin : g_head
+    logic        move_now;
+    logic        start;
+    logic        granted;
+    logic        returned;
+    logic [9:0]  words_here;
+    logic        record_complete;
+    logic        final_record;
+    logic        aborted;
+    logic [7:0]  last_sequence;
+    logic        new_list;
+    logic        finish_now;
+
+    logic        push;
+    logic [64:0] push_word;
+    logic        pop;
+    logic        flush;
+    logic [3:0][64:0] buffer;
+    logic [64:0] buffer_head;
+    logic [1:0]  write_pointer;
+    logic [1:0]  read_pointer;
+    logic [2:0]  count;
+    logic        checking;
+
+    assign move_now = (context_bank[h] != current_bank) && !hold_seen[h];
+    assign start = request_seen[h] && (state[h] == STREAM_IDLE);
+    assign granted = launch && (grant == 2'(h));
+    assign returned = stage3_valid && (stage3_head == 2'(h)) && (stage3_bank == context_bank[h]);
+    assign words_here = bank_words[context_bank[h]];
+    assign record_complete = {position[h], 2'b11} < words_here;
+    assign record_address[h] = position[h][6:0];
+    assign new_list = (band[h] == 7'd0) && !aborted && (bank_sequence[context_bank[h]] != last_sequence);
+
+    assign finish_now = (state[h] == STREAM_FINISH) && !in_flight[h] && (count != 3'd4) && !move_now && !bist_done;
+
+    assign in_flight[h] = (stage1_valid && (stage1_head == 2'(h)))
+                       || (stage2_valid && (stage2_head == 2'(h)))
+                       || (stage3_valid && (stage3_head == 2'(h)));
+
+    // The next header is read only into an empty buffer, which then has room
+    // for the whole record.
+    assign wants_read[h] = !bist_hold
+                        && !move_now
+                        && (((state[h] == STREAM_SCAN) && record_complete && (count == 3'd0) && !in_flight[h])
+                         || (state[h] == STREAM_EDGES));
+
+    // Stream
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        state[h] <= STREAM_IDLE;
+        context_bank[h] <= 1'b0;
+        last_sequence <= '0;
+        band[h] <= '0;
+        position[h] <= '0;
+        edge_index[h] <= '0;
+        final_record <= 1'b0;
+        aborted <= 1'b0;
+        band_restart[h] <= 1'b0;
+      end else if (bist_done) begin
+        context_bank[h] <= 1'b0;
+        last_sequence <= '0;
+        band_restart[h] <= 1'b0;
+
+        if (state[h] != STREAM_IDLE) begin
+          state[h] <= STREAM_FINISH;
+          aborted <= 1'b1;
+        end
+      end else begin
+        band_restart[h] <= move_now;
+
+        if (move_now) begin
+          context_bank[h] <= current_bank;
+          last_sequence <= bank_sequence[current_bank];
+        end else if (start && (index_seen[h] == 7'd0)) begin
+          context_bank[h] <= current_bank;
+        end
+
+        // A request that meets a move was made before the head saw the
+        // restart, so it still gets its records and end marker.
+        if (start) begin
+          state[h] <= STREAM_SCAN;
+          band[h] <= index_seen[h];
+          position[h] <= '0;
+          aborted <= 1'b0;
+        end else if (move_now && (state[h] != STREAM_IDLE)) begin
+          state[h] <= STREAM_FINISH;
+          aborted <= 1'b1;
+        end else begin
+          case (state[h])
+            STREAM_SCAN: begin
+              if (!record_complete) begin
+                state[h] <= STREAM_FINISH;
+              end else if (granted) begin
+                state[h] <= STREAM_DECIDE;
+              end
+            end
+
+            STREAM_DECIDE: begin
+              if (returned && stage3_header) begin
+                if (header_match) begin
+                  state[h] <= STREAM_EDGES;
+                  edge_index[h] <= 2'd1;
+                  final_record <= header_last;
+                end else if (header_last) begin
+                  state[h] <= STREAM_FINISH;
+                end else begin
+                  position[h] <= position[h] + 1'b1;
+                  state[h] <= STREAM_SCAN;
+                end
+              end
+            end
+
+            STREAM_EDGES: begin
+              if (granted) begin
+                edge_index[h] <= edge_index[h] + 1'b1;
+
+                if (edge_index[h] == 2'd3) begin
+                  if (final_record) begin
+                    state[h] <= STREAM_FINISH;
+                  end else begin
+                    position[h] <= position[h] + 1'b1;
+                    state[h] <= STREAM_SCAN;
+                  end
+                end
+              end
+            end
+
+            STREAM_FINISH: begin
+              if (finish_now) begin
+                state[h] <= STREAM_IDLE;
+
+                if ((band[h] == 7'd0) && !aborted) begin
+                  last_sequence <= bank_sequence[context_bank[h]];
+                end
+              end
+            end
+
+            default: begin
+            end
+          endcase
+        end
+      end
+    end
+
+    // Word buffer
+    // Words of a stream that a move or the end of memory BIST cuts short are
+    // flushed, and its end marker follows, because the head drops words up
+    // to that marker after its own restart.
+    always_comb begin
+      push = 1'b0;
+      push_word = {1'b0, word};
+
+      if (finish_now) begin
+        push = 1'b1;
+        push_word = {1'b1, 63'd0, new_list};
+      end else if (returned && !stage3_header) begin
+        push = 1'b1;
+      end else if (returned && (state[h] == STREAM_DECIDE) && stage3_header && header_match) begin
+        push = 1'b1;
+      end
+    end
+
+    assign flush = (move_now || bist_done) && (state[h] != STREAM_IDLE);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_pointer <= '0;
+        read_pointer <= '0;
+        count <= '0;
+      end else if (flush) begin
+        write_pointer <= '0;
+        read_pointer <= '0;
+        count <= '0;
+      end else begin
+        if (push) begin
+          write_pointer <= write_pointer + 1'b1;
+        end
+
+        if (pop) begin
+          read_pointer <= read_pointer + 1'b1;
+        end
+
+        count <= count + {2'd0, push} - {2'd0, pop};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (push) begin
+        buffer[write_pointer] <= push_word;
+      end
+    end
+
+    // Output register
+    // The head's ready returns one cycle late through its boundary register,
+    // so a word is offered for one cycle and then held back until its outcome
+    // is seen, and it is never offered twice while it may have been taken. A
+    // refused word is offered again two and three cycles later in turn,
+    // because a head with one free slot toggles its ready every cycle and a
+    // fixed retry could keep meeting its low cycles.
+    logic retry_late;
+    logic retry_wait;
+
+    assign buffer_head = buffer[read_pointer];
+    assign pop = (count != 3'd0) && ((!prim_valid[h] && !checking && !retry_wait) || (checking && ready_seen[h]));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        prim_valid[h] <= 1'b0;
+        checking <= 1'b0;
+        retry_late <= 1'b0;
+        retry_wait <= 1'b0;
+      end else if (prim_valid[h]) begin
+        prim_valid[h] <= 1'b0;
+        checking <= 1'b1;
+      end else if (checking) begin
+        checking <= 1'b0;
+
+        if (ready_seen[h]) begin
+          prim_valid[h] <= pop;
+        end else begin
+          prim_valid[h] <= !retry_late;
+          retry_wait <= retry_late;
+          retry_late <= !retry_late;
+        end
+      end else if (retry_wait) begin
+        retry_wait <= 1'b0;
+        prim_valid[h] <= 1'b1;
+      end else begin
+        prim_valid[h] <= pop;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        prim_data[h] <= '0;
+        prim_end[h] <= 1'b0;
+      end else if (pop) begin
+        prim_data[h] <= buffer_head[63:0];
+        prim_end[h] <= buffer_head[64];
+      end
+    end
+  end
+
+  // Rotation
+  // A head that is sending the edges of a record keeps the port until the
+  // record is read, and otherwise the port passes to the next head that
+  // wants it.
+  logic [1:0] pointer;
+
+  always_comb begin
+    launch = 1'b0;
+    grant = pointer;
+
+    if (wants_read[pointer] && (state[pointer] == STREAM_EDGES)) begin
+      launch = 1'b1;
+    end else begin
+      for (int step = 4; step >= 1; step--) begin
+        if (wants_read[2'(pointer + step)]) begin
+          launch = 1'b1;
+          grant = 2'(pointer + step);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pointer <= '0;
+    end else if (launch) begin
+      pointer <= grant;
+    end
+  end
+
+  assign launch_bank = context_bank[grant];
+  assign launch_header = state[grant] == STREAM_SCAN;
+  assign launch_addr = {record_address[grant], launch_header ? 2'b00 : edge_index[grant]};
+
+  // Bank use
+  // A bank is in use while a head context points at it or a read of it is
+  // in the pipeline, and the link writes only a bank out of use.
+  always_comb begin
+    bank_busy = '0;
+
+    for (int h = 0; h < 4; h++) begin
+      bank_busy[context_bank[h]] = 1'b1;
+    end
+
+    if (stage1_valid) begin
+      bank_busy[stage1_bank] = 1'b1;
+    end
+
+    if (stage2_valid) begin
+      bank_busy[stage2_bank] = 1'b1;
+    end
+
+    if (stage3_valid) begin
+      bank_busy[stage3_bank] = 1'b1;
+    end
+  end
+
+endmodule
