@@ -34,7 +34,7 @@ while the band sweep after reset runs, while the back bank is still in use by
 some head (see Display-list banks) and during memory BIST.
 
 Pixel taps (south edge, ``core_clk``), one set for each head ``N`` = 0 to 3
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =============== ===== ====== ==================================================
 port            dir   width  function
@@ -128,7 +128,10 @@ port            dir   width  function
 
 In the functional modes ``test_mode`` and ``scan_en`` are 0. The test protocol
 holds ``tck`` low for at least one full period before and after every change
-of ``scan_en`` or ``test_mode``.
+of ``scan_en`` or ``test_mode``. While ``scan_en`` is high it holds
+``core_rst_n``, ``reg_rst_n`` and ``trst_n`` high, and leaves the TAP in
+Run-Test/Idle with ``tms`` low, so that no reset clears the chains and the TAP
+keeps its state.
 
 Resets
 ------
@@ -310,7 +313,7 @@ For each accepted pixel with symbol ID s (the largest ID of the records that
 cover it, 0 where none does):
 
 * for s > 0 the pixel matches when each of its three channels lies within
-  ``TOLERANCE`` of the color of ``COLOR[s]`` (|pixel - color| <= tolerance);
+  ``TOLERANCE`` of the color of ``COLOR[s]`` (``|pixel - color| <= tolerance``);
   a pixel that does not match is a mismatch;
 * for s = 0 the pixel is lit when any channel differs from ``BACKGROUND`` by
   more than ``TOLERANCE``; a lit pixel is a mismatch.
@@ -342,7 +345,9 @@ order with a fixed latency. An overrun or sync event that meets a symbol or
 tile event in one cycle waits until the lane is free; if both an overrun and a
 sync event wait, the sync event goes first. The latency from a pixel at a top
 tap port to the symbol or tile event that it completes at ``alarm_*`` is at
-most 12 ``core_clk`` cycles and is the same for every such event.
+most 12 ``core_clk`` cycles. A pixel is decided when its right neighbor
+arrives (pixel x 1023 one cycle after itself), so the latency counts from the
+later of the pixel and its right neighbor.
 
 Color and class writes
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -402,22 +407,24 @@ ignored. Every register is 32 bits; unused bits read as 0.
 Top registers
 ~~~~~~~~~~~~~
 
-======= ============== ==== ======= ==========================================
-address name           type reset   fields
-======= ============== ==== ======= ==========================================
-0x000   ID             RO   0x55D10001 identification
-0x001   LIST_STATUS    RO/W1C 0     0: current bank; 1: overflow (write 1 to
-                                    clear); 11:2: words written to the back
-                                    bank so far; 19:12: commit count (modulo
-                                    256); 20: link waiting for heads to move
-0x002   ALARM_STATUS   W1C  0       bit 4N+k: head N has raised an alarm of
-                                    kind k (sticky)
-0x003   ALARM_MASK     RW   0       bit 4N+k: ``alarm_irq`` enable
-0x004   BIST_STATUS    RO   0       13:0 fail per SRAM; 14 done; 15 running
-0x005   HEAD_STATUS    RO   0       bits 4N+1:4N: head N state (0 disabled,
-                                    1 sweep, 2 waiting, 3 in frame); bit 4N+2:
-                                    head N holds a bank
-======= ============== ==== ======= ==========================================
+======= ============== ====== ========== ====================================
+address name           type   reset      fields
+======= ============== ====== ========== ====================================
+0x000   ID             RO     0x55D10001 identification
+0x001   LIST_STATUS    RO/W1C 0          0: current bank; 1: overflow (write 1
+                                         to clear); 11:2: words written to the
+                                         back bank so far; 19:12: commit count
+                                         (modulo 256); 20: link waiting for
+                                         heads to move
+0x002   ALARM_STATUS   W1C    0          bit 4N+k: head N has raised an alarm
+                                         of kind k (sticky)
+0x003   ALARM_MASK     RW     0          bit 4N+k: ``alarm_irq`` enable
+0x004   BIST_STATUS    RO     0          13:0 fail per SRAM; 14 done; 15
+                                         running
+0x005   HEAD_STATUS    RO     0          bits 4N+1:4N: head N state (0
+                                         disabled, 1 sweep, 2 waiting, 3 in
+                                         frame); bit 4N+2: head N holds a bank
+======= ============== ====== ========== ====================================
 
 Head registers (window offset)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -451,8 +458,9 @@ whatever it was doing. Setting it starts the band sweep.
 Partition interface (``ssv_head``)
 ----------------------------------
 
-Every partition port is registered on both sides of the boundary. All are on
-``clk``.
+Every partition port is registered on both sides of the boundary, except the
+tap pins, which run from the top's tap ports straight to the head's own port
+registers, and the test pins. All are on ``clk``.
 
 =================== ===== ===== ===============================================
 port                dir   width function

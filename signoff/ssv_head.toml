@@ -29,3 +29,26 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# partition port budgets, derived from the top's floorplan in the specification
+[[timing.port]]
+name = ["band_*", "prim_*", "cfg_*", "bist_*", "alarm_*", "rst_n", "test_mode", "scan_en", "scan_in*", "scan_out*"]
+modes = ["func", "bist"]
+input_ns = [-0.3, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "tap_*"
+modes = ["func", "bist"]
+input_ns = [-0.45, 4.1]
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10.0

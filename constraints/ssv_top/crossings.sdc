@@ -1,0 +1,27 @@
+# Clock domain crossings and asynchronous inputs
+
+# Register port handshake
+# The request and acknowledge pass two-flop synchronizers and the address,
+# data and read data are held while they cross, so each path is bounded to
+# one core period, which is less than the two synchronizer cycles that the
+# far side waits, and has no hold check.
+set_max_delay -ignore_clock_latency 8.51 -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 8.51 -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+
+# TAP and memory BIST
+# The MBIST request enters the core through a synchronizer, and the status
+# returns to tck through synchronizers with the fail bits held, so these
+# paths are bounded like the register port.
+set_max_delay -ignore_clock_latency 8.51 -from [get_clocks tck] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 8.51 -from [get_clocks core_clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
+
+# Asynchronous resets
+# Each reset is asserted at once and released through its own synchronizer,
+# so the pin keeps a bound of one core period to the synchronizer and no
+# removal check.
+set_max_delay -ignore_clock_latency 8.51 -from $reset_inputs
+set_false_path -hold -from $reset_inputs

@@ -1,0 +1,22 @@
+# ssv_top, implementation flow
+
+# Functional budgets and crossings with test_mode and scan_en left free, so
+# that the scan paths are timed and get their hold repair in the flow.
+# Sign-off holds both by case analysis in each mode.
+set constraints [file dirname [file normalize [info script]]]
+
+source $constraints/clocks.sdc
+
+# The flow times the test side of each selector undelayed, as in capture.
+# The shift stagger is timed at sign-off, where the crossings between
+# domains hold through their lockup latches.
+set_disable_timing -from A1 -to X [get_cells u_test_clocks.g_domain*.u_test_select.u_mux]
+
+# Behind its mode selector a domain runs on core_clk or on tck, and the
+# register port on reg_clk or on tck, never on both at once.
+set_clock_groups -logically_exclusive -group {core_clk reg_clk} -group tck
+
+source $constraints/conditions.sdc
+source $constraints/ports.sdc
+source $constraints/budgets.sdc
+source $constraints/crossings.sdc

@@ -1,0 +1,21 @@
+# ssv_top, functional mode
+
+set constraints [file dirname [file normalize [info script]]]
+
+source $constraints/clocks.sdc
+
+# The test controls are static in the functional modes. With test_mode low
+# every domain selector passes core_clk and the register port takes reg_clk.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Case analysis already blocks the test side of each mode selector, but
+# check_setup still counts tck at every register behind a selector whose
+# test input is driven through a cell. Disabling the unused arcs states the
+# same selection to it.
+set_disable_timing -from A1 -to X [get_cells {u_test_clocks.g_domain*.u_mode_select.u_mux u_test_clocks.u_reg_select.u_mux}]
+
+source $constraints/conditions.sdc
+source $constraints/ports.sdc
+source $constraints/budgets.sdc
+source $constraints/crossings.sdc

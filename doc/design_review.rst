@@ -1,0 +1,103 @@
+Okra-SSV design review
+======================
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone. Concrete cases were worked through it, and only faults that could
+be shown with a failing case were kept. The plan was then fixed, and the
+specification describes the design as fixed. The tables give each failing
+case, its severity, the fix, and the test or run that covers it. Testbench
+runs are named by their ``+test=`` value. None of these tests or runs has
+been run yet, and those marked planned do not exist yet.
+
+First review
+------------
+
+==== ======== ============================== ============================== ==============================
+id   severity failing case                   fix                            covered by
+==== ======== ============================== ============================== ==============================
+R1   serious  With one head per header, 63   The header carries a head      ``workload`` (peak list,
+              symbols on four heads need     mask, so one record serves     overflow status and all 63
+              252 records, so the peak list  every head that shows its      counters on every head)
+              overflows the 128-record bank  symbol.
+              at word 512.
+R2   serious  The band SRAMs start with      The head writes zero to all    ``bist`` (clean frame after
+              random IDs at power-up, after  512 words after the core       BIST without a reset),
+              BIST and after a sync restart, reset, on enable, after BIST   ``sync_restart`` (clean frame
+              and the max merge keeps them,  and at every sync restart,     after a start of frame at line
+              so a clean display raises      before either half is          300), gate-level simulation
+              alarms or both bands overrun.  released.                      from random contents (planned)
+R3   serious  The prefetch of word 0 of      A band is finished only when   ``band_overrun``, assertions
+              band k+1 clears it before the  it is marked done and its last in the head's band port
+              span engine's last write       write has landed. The
+              lands, so that span is missed  comparator reads nothing of it
+              and its IDs leak into band     before then, and a band not
+              k+3.                           finished in time overruns.
+R4   serious  An enabled head whose display  A head that is not inside a    ``silent_head``
+              is off never asks for band 0,  frame takes a committed list
+              never moves to a new list and  at once, and the frame
+              holds ``dl_ready`` low for     watchdog raises a sync alarm
+              good.                          when the tap stops.
+R5   serious  Entering or leaving BIST, or   The SRAMs' own BIST port is    ``bist`` (MBIST at random
+              ``trst_n`` mid-march, changes  unused. A collar switches the  ``tck`` phases under traffic,
+              an SRAM's enable next to an    functional port with every     ``trst_n`` and ``core_rst_n``
+              access, and no timing arc      port idle two cycles on each   alone mid-march), assertion in
+              shows it.                      side, on entry, exit and       the SRAM wrapper
+                                             either reset.
+R6   serious  Head3's copy of ``tck`` lags   The test protocol holds        gate-level scan simulation at
+              about 27 ns at slow, so a      ``tck`` low for a full period  slow and fast delays across
+              ``scan_en`` change gives some  before and after every change  the mode changes (planned)
+              domains an extra or short      of ``scan_en`` or
+              shift pulse.                   ``test_mode``.
+R7   moderate The top domain lags the test   Each scan port meets its chain shift-mode hold and setup
+              pin by two steps, so a         through a lockup latch on the  reports at slow and fast on
+              ``scan_in`` bit within its 10  undelayed ``tck``.             every scan port (planned)
+              ns budget is taken a cycle
+              early at slow only.
+R8   moderate The bit-plane split sent 500   The word buffer and unpack mux ``scripts/check_floorplan.py``,
+              to 560 wires past SRAMs 1 and  sit in the band channel, so    global-route overflow per
+              2 through 794 side-channel     only about 200 wires cross.    layer in the side channels
+              tracks.
+R9   moderate Tile counters cleared once a   Tile counters and flags clear  ``tile_bands``
+              frame add lit pixels of one    at the start of each band, and
+              column across bands, and a     a tile alarm carries its band
+              flag set early hides a later   and column.
+              fault.
+R10  moderate A span of 24 pixels, or one    ``SPAN_WIDTH`` is 8, 16 or 32  ``workload`` (spans per
+              started at an unaligned edge,  and spans are aligned to it.   cycle), assertion in the
+              straddles two words and cuts                                  head's band port that no span
+              the fill rate to two thirds.                                  crosses a word
+==== ======== ============================== ============================== ==============================
+
+Second review
+-------------
+
+A second review of the plan found five more cases.
+
+==== ================================ ================================== ======================
+case failing case                     resolution                         covered by
+==== ================================ ================================== ======================
+1    A list committed during vertical A head that holds a bank keeps it  ``silent_head``
+     blanking, after a head's band 0  until its next band 0 request. A
+     request, gave one frame drawn    head that holds none drops its
+     from two lists.                  filled bands, sweeps and refills
+                                      band 0 before it accepts a start
+                                      of frame.
+2    A display that stops between     The watchdog runs whenever the     ``silent_head``
+     frames, or loses its start of    head is enabled, also while it
+     frame, raised no alarm.          waits and in blanking, and raises
+                                      a sync alarm.
+3    Colors changed at once while the Color and class writes are staged  ``color_staging``
+     list changed at a frame          in each head and applied with the
+     boundary.                        first frame drawn from the next
+                                      committed list.
+4    The top's IR budget counted      The top's TopMetal2 runs north to  IR run of the full pass
+     TopMetal1 that belongs to the    south over the partitions'         (planned)
+     partitions.                      TopMetal1 straps, joined by vias
+                                      along their length, and both
+                                      shares come from one grid model.
+5    It was open whether the bounding It does. A pixel is covered only   ``span_clip``
+     box clips coverage inside a      inside the inclusive box and on
+     span.                            the inner side of all three edges,
+                                      so the first and last span of a
+                                      line are masked.
+==== ================================ ================================== ======================

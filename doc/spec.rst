@@ -1,0 +1,696 @@
+Okra-SSV specification
+======================
+
+Okra-SSV checks that the symbols a quad-head display processor scans out are
+the symbols it was commanded to draw. For each of four 1024x768, 60 Hz heads
+it rasterizes the commanded symbols a second time, with its own edge-function
+rasterizer, into a band buffer of symbol IDs, and compares that buffer with
+the head's pixel tap as scanout passes. Pixels that disagree with their
+symbol's commanded color, and background pixels that are lit, are filtered,
+counted per symbol and per tile, and raise alarms at the top.
+
+The chip is one hardened head partition, ``ssv_head``, placed four times
+(``u_head0`` to ``u_head3``), and the top level ``ssv_top``, on IHP SG13G2 at
+117.5 MHz (8.51 ns). It holds 14 SRAMs of type
+RM_IHPSG13_1P_512x64_c2_bm_bist and about 84,000 instances. Everything seen
+at the ports and registers of both levels is given in the interface
+specification. This document explains how the design meets it and derives
+the sizes, margins and budgets that the implementation works to.
+
+Data flow
+---------
+
+The host writes a display list over the 64-bit valid/ready link into the
+back one of two display-list banks. Each bank is one 512x64 SRAM and holds up
+to 128 records of four words: a header with a head mask, a symbol ID, a
+bounding box and a last-record flag, and one word for each of three edges.
+The head mask lets one record serve every head that shows the same symbol,
+so 63 live symbols on all four heads fit in one bank. The last word of a list
+commits it.
+
+A frame of 768 lines is handled as 96 bands of 8 lines. Each head asks the
+distributor for the records of its next band. The distributor keeps one scan
+position for each head, reads the headers of the head's current bank and
+sends every record whose head mask includes the head and whose bounding box
+meets the band. It serves the heads record by record in rotation, so a head
+that applies backpressure never holds up another.
+
+In the head, the span engine walks each record's bounding box inside the
+band in spans of ``SPAN_WIDTH`` pixels, aligned to multiples of the span
+width, and evaluates the three edge functions at every pixel of the span.
+``SPAN_WIDTH`` is 8, 16 or 32, so that a span never crosses a 32-pixel word.
+We plan 16 and settle it at the first synthesis, taking the value whose cell
+count comes nearest to 18,000. The bounding box clips coverage inside a span
+as well, so the result does not depend on the span width. The covered pixels
+of a span are merged into the band buffer by a read-modify-write that keeps
+the larger symbol ID, so record order does not matter. One span is written
+every two cycles, which gives a fill rate of half the span width per cycle,
+or fifteen sixteenths of that while the tap runs at one pixel per cycle.
+
+The comparator takes the tap, at most one pixel a cycle. For each pixel it
+looks up the symbol's color and class, decides whether the pixel matches,
+and XORs that with coverage to get a mismatch bit. A mismatch counts only if
+its left, right or upper neighbor also mismatches, which the comparator
+decides once the right neighbor has arrived. Counted pixels with an ID go to
+63 saturating symbol counters, and counted background pixels go to one
+counter for each 32x8 tile of the band. Each symbol counter update is a
+two-stage read and increment with a bypass, so that a run of pixels of one
+symbol counts every pixel. Events leave the head on its own alarm lane.
+
+Band buffer
+-----------
+
+The band buffer holds 16 lines of 1024 pixels with a 6-bit ID each, in three
+512x64 SRAMs addressed together. One address is a 192-bit word of 32 pixels
+split by bit plane, so SRAM 0 holds bits 1:0 of the 32 pixels, SRAM 1 bits
+3:2 and SRAM 2 bits 5:4. The buffer is two halves of 8 lines. While the
+comparator reads band k from one half, the span engine fills band k+1 into
+the other, and a half changes hands only when the last write of its previous
+owner has landed.
+
+Port schedule
+~~~~~~~~~~~~~
+
+SRAM read data appears about 6.5 ns after the clock at the slow corner, so
+every SRAM output is registered next to its macro with no logic in between.
+Every band operation, a span merge or a comparator read-and-clear, is one
+read followed by one write three cycles later. Reads start on even cycles and
+writes on odd cycles, so two operations overlap, as in this example.
+
+===== ================ ================ ================
+cycle port             operation A      operation B
+===== ================ ================ ================
+0     read             read word a
+1     write                             (write of the one before)
+2     read                              read word b
+3     write            write word a
+4     read             (next read)
+5     write                             write word b
+===== ================ ================ ================
+
+When an operation reads the word that the one before it is about to write,
+the merged word is forwarded from the write register. The comparator has
+priority and needs one operation every 32 pixels, and the span engine takes
+all the remaining slots. The comparator's word buffer and unpack mux sit in the band
+channel, so only the current pixel's ID leaves it. Since the comparator never
+touches the half that the span engine owns, forwarding is needed only between
+spans.
+
+Bands and overrun
+~~~~~~~~~~~~~~~~~
+
+A band is finished when the span engine has marked it done and its last write
+has landed. The comparator reads no word of a band, its prefetch included,
+before that. A band that is not finished when the comparator needs its first
+word has overrun. The span engine abandons its remaining records, the
+comparator reads and clears it without counting, and the head raises an
+overrun alarm.
+
+The SRAMs hold random data at power-up, and the merge keeps the larger ID, so
+the head writes zero to all 512 words (512 cycles) after the core reset, on
+enable, after memory BIST, at every sync restart and when a head that holds
+no bank moves to a new list. Neither half is released before that sweep ends.
+
+Display-list banks
+------------------
+
+Each head reads the bank that was current when it asked for band 0 of its
+frame, which it does while it scans the last band of the previous frame. A
+head that holds a bank keeps it until its next band 0 request, so a list
+committed during vertical blanking, after that request, is first used one
+frame later and a frame is never drawn from two lists. A head that holds no
+bank (disabled, waiting for its first start of frame, or after a sync alarm)
+moves at once. It drops the bands it has filled, runs the band sweep and
+fills band 0 again from the new bank before it accepts a start of frame.
+
+The link writes the old bank only after every head has moved to the new one,
+and holds ``dl_ready`` low until then. Every head moves within one frame,
+because the frame watchdog runs whenever a head is enabled, also while it
+waits and during blanking, and an enabled head whose display stops raises a
+sync alarm and then holds no bank. Words beyond 512 in one list are dropped,
+the overflow status is set, and the list is still committed.
+
+Head operation
+--------------
+
+A head is disabled, sweeping, waiting for a start of frame, or in a frame, as
+the interface specification describes in section Head operation. Color and
+class writes go to a staging table in the head and are copied to the live
+table with the first frame drawn from the next committed list, so colors and
+geometry always change together at a frame boundary. The other head
+registers take effect at once and are meant to be written while the head is
+disabled.
+
+Sync alarms cover a start of frame where none is expected, an end of line
+at the wrong pixel, and a tap that stops for longer than ``WATCHDOG`` cycles.
+Each returns the head to the sweep and then to waiting for a start of frame.
+Overrun and sync events share the alarm lane with symbol and tile events.
+Symbol and tile events leave with a fixed latency, and the rare overrun and
+sync events wait for a free cycle.
+
+Top-level units
+---------------
+
+=================== ==========================================================
+unit                job
+=================== ==========================================================
+link                registered valid/ready input with a two-entry skid
+                    buffer, writes the back bank, commits on ``dl_last``
+display-list banks  two 512x64 SRAMs behind wrappers
+distributor         band requests from four heads, header scan, record
+                    streaming
+register port       four-phase request and acknowledge on ``reg_clk``,
+                    crossed to the core by a synchronized handshake with
+                    held address and data
+register file       control, status, list status, BIST results and a window
+                    into each head's registers
+alarm collection    one lane for each head, registered to the north edge,
+                    sticky status and an interrupt
+memory BIST         one March C- controller on the core clock for all 14
+                    SRAMs, through a collar in each SRAM wrapper
+TAP                 IEEE 1149.1 controller on ``tck`` with IDCODE, BYPASS and
+                    MBIST
+test clocks         clock selection and shift stagger for the five scan
+                    domains and the register port
+=================== ==========================================================
+
+The SRAMs' own BIST port is unused (``A_BIST_EN`` tied low), so the collar
+switches the functional port. The march controller takes the TAP's request
+through a synchronizer, stops and drains the link, the distributor and the
+heads, and switches the collars with every port idle for two cycles on each
+side. The same exit runs at the end of the march, on ``trst_n`` and on the
+core reset.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+============== ============ ======== ========================================
+clock          port         period   used for
+============== ============ ======== ========================================
+core clock     ``core_clk`` 8.51 ns  the datapath of both levels
+register port  ``reg_clk``  40 ns    register port interface, asynchronous
+                                     to the core
+test clock     ``tck``      50 ns    TAP in every mode, scan shift and
+                                     capture
+============== ============ ======== ========================================
+
+The partition has one clock port, ``clk``, driven from the top. Each of the
+five scan domains (the top and each head) has a selector in the test clock
+unit. A test selector chooses between ``tck`` and a delayed copy of it, and a
+mode selector then chooses between ``core_clk`` and that test clock. So a
+domain runs on ``core_clk`` in the functional modes, on ``tck`` in capture
+and on its staggered copy in shift. The register port has a selector of its
+own, which passes ``reg_clk`` in the functional modes and the top domain's
+test clock in the test modes. The TAP stays on ``tck`` in every mode and off
+the chains, because it holds the test setup while the chains shift. The
+selectors are plain multiplexer cells, which is safe because their selects
+change only while the test protocol holds ``tck`` low.
+
+Resets
+~~~~~~
+
+Each of ``core_rst_n``, ``reg_rst_n`` and ``trst_n`` is asserted
+asynchronously and released through a two-stage synchronizer in its own
+domain. Each head takes the top's synchronized core reset through a second
+synchronizer on its own clock, so its ``rst_n`` pin is synchronous. In the
+test modes every synchronizer passes its input straight through, so the
+tester controls every flop that a reset clears. The minimum reset lengths and
+what each port does in reset are given in the interface specification,
+section Resets.
+
+Modes
+~~~~~
+
+=========== ============= =========== ===== ===================================
+mode        ``test_mode`` ``scan_en`` BIST  clocks
+=========== ============= =========== ===== ===================================
+``func``    0             0           off   core, register port, test
+``shift``   1             1           off   five staggered copies of ``tck``
+``capture`` 1             0           off   ``tck``, not staggered
+``bist``    0             0           on    core, register port, test
+=========== ============= =========== ===== ===================================
+
+BIST is entered by a TAP instruction, not by a pin, so ``bist`` has the
+clocks and pins of ``func`` and is timed separately only because the march
+drives the SRAMs through the collars.
+
+Scan and shift stagger
+----------------------
+
+We use full scan with chains of at most 500 flops. Each partition has 12
+chains, and the top has 48 scan inputs and outputs. Every top-level chain
+starts with a segment of top flops, runs through one partition chain and
+ends with a second segment of top flops. A lockup latch sits at every
+crossing between shift domains, on the launching domain's clock and
+transparent while that clock is low. Each scan port meets its chain through a
+lockup latch on the undelayed ``tck``, so the scan ports are timed against
+the test pin.
+
+In shift the launch edges are staggered to spread the shift current. The
+offsets are head0 0, head1 one step, top two steps, head2 three steps and
+head3 four steps, and the top sits in the middle so that no crossing spans
+more than two steps. A step is a chain of 11 ``sg13g2_dlygate4sd3_1`` cells.
+The fastest arc of that cell in the fast Liberty is 0.240 ns, so a step is at
+least 2.64 ns, or 2.51 ns after the 5% early derate, against the 2.5 ns that
+the stagger needs. At the slow corner a cell in the chain takes about 0.62
+ns, so a step is about 6.8 ns and head3's copy lags about 27 ns.
+
+A crossing of two steps then spans about 13.7 ns at the slow corner. The
+lockup latch opens half a period (25 ns) after its launching edge, so it
+leaves about 11 ns before the capturing edge on either side, or about 9 ns
+after the latch, the wire and the skew between the trees. The crossings need
+no hold buffers.
+
+Test protocol
+~~~~~~~~~~~~~
+
+Since head3's copy lags about 27 ns, the five copies of ``tck`` are never low
+together while ``tck`` runs. The tester therefore holds ``tck`` low for at
+least one full period before and after every change of ``scan_en`` or
+``test_mode``, and the selectors switch only then. While ``scan_en`` is high
+it also holds the three resets high and leaves the TAP in Run-Test/Idle with
+``tms`` low, so that no reset clears the chains and the TAP keeps its state. The interface specification
+states both rules in section Clocks, resets and test.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is portrait, about 1.6:1, at 56% utilization counting cells and
+macros over the core. Its size follows from the plan's estimates.
+
+============================================ ===================
+item                                         area
+============================================ ===================
+18,000 cells with scan (plan estimate)       0.40 mm2
+three SRAMs, 784.48 x 191.34 um each         0.45 mm2
+together                                     0.85 mm2
+core at 56%                                  1.52 mm2
+============================================ ===================
+
+At 1.6:1 that is 1.52 mm2 = 975 um x 1560 um. From north to south the core
+holds these regions.
+
+=========================== ========== =======================================
+region                      height     contents
+=========================== ========== =======================================
+north region                about 330  partition pins toward the top,
+                            um         primitive input and span engine
+SRAM 0                      191 um     pins facing south
+band channel                about 150  band datapath of SRAMs 0 and 1, the
+                            um         comparator's word buffer and unpack mux
+SRAM 1                      191 um     pins facing north
+gap                         about 20   two keep-outs
+                            um
+SRAM 2                      191 um     pins facing south
+comparator region           about 490  color tables, filter, line buffer,
+                            um         counters, alarm lane, tap pins at the
+                                       south edge
+=========================== ========== =======================================
+
+The SRAM stack takes 3 x 191 + 150 + 20 = 744 um, and the remaining 816 um is
+split about 40 to 60 between the north region and the comparator region,
+which holds most of the flops. The SRAMs are centred, so the side channels
+beside them are 975 - 784.5 = 190 um together. On Metal2 and Metal4 at 0.48
+um pitch that is 2 x 190 / 0.48 = 794 vertical tracks, the only vertical
+routes past the SRAMs. Only the span's bits of SRAM 2, its address and
+controls, the current pixel's ID, the configuration window and the test
+signals cross there, about 200 wires, so a quarter of the tracks carries the
+crossing with room for pin access and the grid's vias. The floorplan script
+rounds the width to the top's strap pitch and keeps the area, so the built
+core can differ from 975 um by a few tens of microns.
+
+Top level
+~~~~~~~~~
+
+The four partitions stand in a row along the south edge, head0 at the west,
+with channels of at most 30 um. A strip along the north edge holds the top
+logic. The display-list SRAMs sit side by side at the west end of the strip,
+against the north edge with their pins facing south, next to the display-list
+pins, and the distributor lies between them and the heads.
+
+=========================================== =====================
+item                                        size
+=========================================== =====================
+partition outline (core and 10 um margins)  995 um x 1580 um
+row of four with three 20 um channels       4040 um wide
+top logic, 12,000 cells (plan estimate)     0.27 mm2
+display-list SRAMs                          0.30 mm2
+north strip at 50% over 4040 um             about 300 um deep
+die with 30 um margins and the tap strip    about 4100 um x 2000 um
+=========================================== =====================
+
+The strip's depth is set by (0.27 + 0.30) / 0.5 = 1.13 mm2 over 4040 um,
+which gives 282 um, rounded up so that the SRAMs (191 um) leave a band of
+logic under them. A strip of about 23 um along the south edge holds the tap
+port buffers under the partitions.
+
+Pins
+~~~~
+
+============================= ================= ==============================
+pins                          edge              place
+============================= ================= ==============================
+``dl_*``                      west              beside the display-list SRAMs
+``tap0_*`` to ``tap3_*``      south             under each head, in head order
+``reg_*``, ``alarm*``         north             east of the display-list SRAMs
+``core_clk``, ``core_rst_n``  north             near the middle of the strip
+test pins and ``scan_*``      east
+partition pins toward the top partition north   about 215 pins
+partition ``tap_*``           partition south   27 pins, over the top's tap
+                                                ports
+============================= ================= ==============================
+
+Power grid
+----------
+
+The partition's grid is Metal1 rails under TopMetal1 straps, which are its
+supply pins, with Metal5 straps across the SRAMs' Metal4 supply pins. The
+top's grid is TopMetal2, with TopMetal1 of its own only in the north strip.
+The top's TopMetal2 lines run north to south directly above the partitions'
+TopMetal1 straps and are joined to them by vias along their whole length, so
+the two grids meet everywhere and not at a few points. Each rail has six taps
+on TopMetal2, three on the north edge and three on the south, and a
+TopMetal2 bus along each edge carries the tap current to the lines. Signals
+use Metal1 to Metal5 at both levels.
+
+The top's TopMetal2 lines and the partition's TopMetal1 straps are 7.5 um
+wide at a pitch of 75.6 um for each rail, about 10% of the width. The VDD and VSS lines alternate at half that
+pitch, 30.3 um apart, and the edge buses of the two rails stand 6 um apart,
+both above the 5 um that the kit's TM2.bR rule asks of wide TopMetal2 lines
+running side by side.
+
+IR budget
+~~~~~~~~~
+
+The limit is 2% static drop per rail at 1.25 times each workload's power, for
+both levels together. Since the drop scales with the current, that is 1.6% at
+the workload's own power. We give 1.1% (13.2 mV at 1.2 V) to the top and 0.5%
+(6.0 mV) to the partition. The power figures below are plan estimates at the
+typical corner, to be replaced by the power of the workload run.
+
+===================================== ===================== ==================
+load                                  functional peak       basis
+===================================== ===================== ==================
+band SRAMs of one head                26 mW                 3 macros, one
+                                                            access a cycle,
+                                                            about 75 pJ each
+flops and clock tree of one head      20 mW                 about 6,000 flops,
+                                                            4,000 clocked
+                                                            every cycle at 32
+                                                            fJ, plus the tree
+logic of one head                     4 mW                  18,000 cells
+one head                              50 mW
+top                                   30 mW                 display-list
+                                                            reads, 12,000
+                                                            cells
+die                                   230 mW                192 mA at 1.2 V
+===================================== ===================== ==================
+
+The shift workload runs at 20 MHz, so with every chain loading random data it
+draws less than the functional peak, which therefore sizes the grid.
+
+Inside the partition the current of a row leaves the TopMetal1 straps through
+a via stack at every crossing and runs along the Metal1 rail, which is fed
+from both ends. With the head's 41.7 mA over 1.52 mm2, each rail (3.78 um of
+row) carries 0.104 uA per um. A Metal1 rail of 0.44 um has 0.307 ohm per um,
+so between straps 75.6 um apart it drops
+0.104e-6 x 0.307 x 75.6^2 / 8 = 0.02 mV. Each via stack feeds 0.104 uA x
+75.6 = 7.9 uA through 18 cuts on each of Via1 to Via4 (20 ohm each) and 8 on
+TopVia1 (4 ohm each), about 4.9 ohm, which adds 0.04 mV. The SRAMs draw about
+7.3 mA each through their Metal5 straps, which reach a TopMetal1 strap within
+38 um and add a few hundredths of a millivolt. The partition's drop is about
+0.1 mV, or 0.01%, well inside its 0.5% share.
+
+At the top the die's 192 mA is spread over 4100 um x 2000 um, 2.34e-8 A per
+um2. Each TopMetal2 line, fed from both edges, carries 2.34e-8 x 75.6 =
+1.77 uA per um through 0.0145 / 7.5 = 1.93e-3 ohm per um, so it drops
+1.77e-6 x 1.93e-3 x 2000^2 / 8 = 1.7 mV. Each edge bus (30 um wide, 4.83e-4
+ohm per um) carries half the current from three taps, and each tap feeds
+1367 um of edge, half to each side, so a half carries 16 mA over 683 um with
+a uniform draw and drops 16e-3 x 4.83e-4 x 683 / 2 = 2.6 mV. The top's drop
+is about 4.3 mV, or 0.36%, a third of its share. Scaled to 1.25 times the
+power, the two levels together drop about 0.46% against the 2% limit. The IR
+run of the full pass gives the measured figures for both workloads.
+
+Timing budgets
+--------------
+
+Every figure below is taken at the slow corner (1.08 V, 125 C) with the 5%
+derate and the 0.26 ns setup uncertainty, unless it says otherwise. Cell
+delays come from the kit's Liberty, and wires from the platform's RC of 2.07
+ohm and 0.173 fF per um.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+``A_DOUT`` appears 6.42 to 6.59 ns after ``A_CLK``, so with the derate the
+read takes 6.9 ns, and with the uncertainty 7.2 ns of the 8.51 ns period.
+That leaves about 1.3 ns for the wire to the output register and its setup
+(0.21 ns). The SRAMs are clocked about 0.4 ns ahead of their registers, which
+gives the path about 1.7 ns. The SRAM inputs need at most 0.97 ns of setup,
+so even with the clock 0.4 ns early they keep about 6.9 ns for their logic
+and wires.
+
+SRAM input hold
+~~~~~~~~~~~~~~~
+
+The data and mask inputs need up to 1.05 ns of hold at the slow corner and
+0.41 ns at the fast one, and the address 0.85 ns and 0.34 ns. The early SRAM
+clock puts 0.4 ns plus the register's clock to output (0.27 ns slow, 0.12 ns
+fast) and the collar mux between the clock edge and the first change, so the
+fast corner is met as it stands and the slow corner is short by about 0.4 ns
+on the worst pins. One ``sg13g2_dlygate4sd3_1`` (0.65 ns at the slow corner,
+0.27 ns at the fast one) covers that.
+
+Top-level ports
+~~~~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers of the
+clock named, and every port has a driver of ``sg13g2_buf_4`` and a load of 10
+fF.
+
+============================== ========== ========== ========== ===========
+ports                          clock      input      output     shift and
+                                                                capture
+============================== ========== ========== ========== ===========
+``dl_*``                       core       3.8 ns     3.8 ns     10 ns
+``tap0_*`` to ``tap3_*``       core       3.4 ns                10 ns
+``alarm*``                     core                  4.6 ns     10 ns
+``reg_*``                      register   20 ns      20 ns      10 ns
+``tms``, ``tdi``, ``tdo``      test       10 ns      10 ns      10 ns
+``scan_in``, ``scan_out``      test       10 ns      10 ns      10 ns
+============================== ========== ========== ========== ===========
+
+Every minimum delay is zero. ``test_mode`` and ``scan_en`` are static in
+every mode. The three reset pins are asynchronous in the functional modes,
+where they get a zero delay on their own clock and the bound given under
+Crossings. In capture the tester drives them like other pins with 10 ns, and
+in shift it holds them high. The link and alarm registers sit next to their
+pins, so with 3.8 ns outside a display-list input has 8.51 - 3.8 - 0.26 -
+0.21 = 4.2 ns for its port buffer and wire. An alarm output leaves its
+register after 0.30 ns and its buffer after about 0.17 ns, against 3.9 ns
+available. In shift each functional port counts from the domain that it
+meets (the top's copy for ``dl_*``, ``alarm*`` and ``reg_*``, each head's
+copy for its taps), and the TAP and scan pins from ``tck``.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every partition port is registered inside the head. The pins toward the top
+are also registered on the top side, in the north strip above them, and the
+tap pins run straight from the top's tap ports under the partition. The
+budgets are set by what lies outside the partition. We allow the partition's
+registers to be clocked up to 0.5 ns before or after the top's. The top's
+tree may place a macro's clock pin up to 0.5 ns ahead of its own mean, so the
+partition's own insertion delay must stay under about 1.0 ns.
+
+======================================== ============= ============= ==========
+outside the partition                    top to head   head to top   taps
+======================================== ============= ============= ==========
+top port budget                                                      3.40 ns
+top register clock to output             0.30 ns
+top buffer (``sg13g2_buf_4``, 30 fF)     0.17 ns       0.17 ns       0.17 ns
+wire, 300 um (taps 55 um)                0.05 ns       0.05 ns       0.01 ns
+top register setup                                     0.21 ns
+derate on the above                      0.03 ns       0.02 ns       0.01 ns
+clock offset between the levels          0.50 ns       0.50 ns       0.50 ns
+total                                    1.05 ns       0.95 ns       4.09 ns
+budget, maximum                          2.5 ns        2.5 ns        4.1 ns
+budget, minimum                          -0.3 ns       0.0 ns        -0.45 ns
+======================================== ============= ============= ==========
+
+The pins toward the top get 2.5 ns each way, which leaves the top about 1.5
+ns for a longer wire and leaves the head 8.51 - 2.5 - 0.26 = 5.75 ns for its
+pin path. The tap budget is the sum, because a pixel reaches the head pin
+3.4 ns after the top's mean plus the port buffer and wire, and the head's
+registers may run 0.5 ns early. That leaves 4.15 ns inside the head. The
+minimum input delays come from the fastest outside path at the fast corner
+(0.13 ns clock to output and 0.07 ns of buffer) less the 0.5 ns offset, and
+from the top's zero minimum at the tap ports. Each level repairs hold at the
+registers that capture, so the outputs keep a minimum of zero and the top
+repairs its boundary registers. In shift and capture every partition port
+gets 10 ns with a minimum of zero, like the top's ports.
+
+Crossings and asynchronous inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================== ============================= ================
+crossing                        scheme                        bound
+=============================== ============================= ================
+register port request and       two-flop synchronizers        8.51 ns, no hold
+acknowledge                                                   check
+register port address, data and held while the synchronized   8.51 ns, no hold
+read data                       handshake runs                check
+MBIST request, TAP to core      two-flop synchronizer         8.51 ns, no hold
+                                                              check
+BIST status, core to TAP        synchronizers, fail bits held 8.51 ns, no hold
+                                                              check
+``core_rst_n``, ``reg_rst_n``,  asynchronous assertion,       8.51 ns to the
+``trst_n``                      synchronized release          synchronizer, no
+                                                              removal check
+=============================== ============================= ================
+
+One core period is less than the two cycles of the far clock that a
+synchronizer takes, so held data always settles before it is used.
+
+Alarm latency
+~~~~~~~~~~~~~
+
+The latency from the pixel that completes a count, at a top tap port, to its
+event at ``alarm_*`` is at most 12 core cycles. The plan uses ten register
+stages, which leaves two for a repeater stage on a long lane across the
+north strip.
+
+====== ================================================ =======
+stage  register                                         level
+====== ================================================ =======
+1      tap port register                                head
+2      live color of the pixel's ID                     head
+3      class and mismatch                               head
+4      adjacency filter, decided at the right neighbor  head
+5      counter read with bypass                         head
+6      counter update and threshold                     head
+7      alarm lane output                                head
+8      boundary register                                top
+9      alarm collection                                 top
+10     north edge output register                       top
+====== ================================================ =======
+
+The workload run measures the figure and holds it to 12 cycles.
+
+Hold buffers
+~~~~~~~~~~~~
+
+Hold buffers must stay under 10% of the standard-cell area at each level.
+The partition's estimate is about 0.40 mm2 and the top's about 0.27 mm2.
+
+===================================== ================== =================
+hold repair                           partition          top
+===================================== ================== =================
+SRAM inputs, 140 a macro, one or two  420 pins,          280 pins,
+delay cells of 16.3 um2               6,900 to 13,700    4,600 to 9,100
+                                      um2                um2
+scan hops inside a domain, one        6,000 flops,       4,000 flops,
+in five needs a ``sg13g2_buf_1``      8,700 um2          5,800 um2
+(7.3 um2)
+boundary inputs, one delay cell       170 pins,          248 registers
+                                      2,800 um2          that capture
+                                                         partition pins,
+                                                         4,000 um2
+total                                 18,400 to 25,200   14,400 to 18,900
+                                      um2, 4.6 to 6.3%   um2, 5.4 to 7.1%
+===================================== ================== =================
+
+The lockup latches leave the staggered crossings about 9 ns of hold, so they
+need none.
+
+Constraints
+-----------
+
+Each level has one SDC for each mode, built from common pieces by clock and
+interface, and a flow SDC. The mode files hold ``test_mode`` and
+``scan_en`` by case analysis, and the flow SDC leaves both free, so that the
+scan paths are timed on the core clock and get their hold repair in the
+flow. The flow SDC is read again after clock tree synthesis with
+``::clock_tree_built`` set, which propagates the clocks and moves every port
+budget onto the mean arrival of the tree.
+
+===================== ====== ==================================================
+file                  level  holds
+===================== ====== ==================================================
+``clock.sdc``         head   the clock, its uncertainty and the derates
+``clocks.sdc``        top    the functional clocks
+``test_clocks.sdc``   top    ``tck`` alone, for capture and shift
+``stagger.sdc``       top    the five staggered copies of ``tck`` in shift,
+                             named at the test selectors
+``conditions.sdc``    top    uncertainty, propagation and derates
+``ports.sdc``         both   ports by interface, drivers and loads
+``budgets.sdc``       both   functional port budgets
+``crossings.sdc``     top    crossings and asynchronous resets
+``func.sdc`` and the  both   one mode each, built from the pieces above
+other modes
+``flow.sdc``          both   the implementation flow's constraints
+===================== ====== ==================================================
+
+In shift the hold checks on the partitions' functional pins and from the TAP
+into the core are dropped, because every flop on those paths takes its scan
+input and the stagger would show on them as false misses. Each exception
+carries its reason in the file.
+
+The top's flow SDC times the test side of every selector undelayed, as in
+capture, and declares ``tck`` exclusive with ``core_clk`` and ``reg_clk``,
+since behind a mode selector a domain runs on one of them at a time. The
+flow then repairs hold on the scan paths inside each domain and on the
+crossings that become synchronous in capture, and the staggered crossings are
+left to their lockup latches and timed at sign-off in shift. The partition's
+views for the top are written from its flow SDC, which leaves the clock pin
+undriven, because a timing model counts that driver into every arc.
+
+Test plan
+---------
+
+The self-checking testbench is written from the interface specification, and
+each of its runs is selected with ``+test=NAME``.
+
+================== ============================================================
+run                what it checks
+================== ============================================================
+``workload``       the functional peak, 63 records on all four heads, which
+                   measures spans per cycle and alarm latency and gives the
+                   activity for power
+``regs``           every register, reset values, read and write,
+                   write-one-to-clear and the head windows
+``reset_alone``    each reset alone in the middle of traffic, and an access in
+                   the first cycle after it ends
+``reset_min``      the minimum reset lengths, alone, together and across
+                   transfers between clocks
+``bist``           TAP instructions, the march, the march under traffic, and
+                   resets in mid-march
+``sync_restart``   a first frame from random SRAM contents, each sync fault and
+                   the frame after it
+``band_overrun``   a certain overrun, and a last span inside the prefetch
+                   window
+``silent_head``    a head without pixels never holds back the list, and a
+                   commit in vertical blanking
+``tile_bands``     lit pairs in one tile column of several bands, below, at
+                   and above the threshold
+``span_clip``      boxes that start and end off every span boundary
+``color_staging``  color and class writes take effect with the next list
+``random_errors``  random triangles and error pixels against the reference
+                   model's counts
+================== ============================================================
+
+Assertions in the head's band port check that no span touches a half after
+the comparator's first read of it, that the comparator never touches the half
+that the span engine owns, and that no span crosses a word. The SRAM wrapper
+asserts that no access falls in the two cycles around a collar switch.
+Beyond the testbench, a gate-level scan simulation loads, captures and
+unloads every chain across the mode changes at slow and fast delays, and the
+shift-mode timing reports give hold and setup on every scan port. Both are
+planned with scan insertion.
