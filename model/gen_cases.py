@@ -12,6 +12,9 @@ import numpy as np
 import ssv_model as model
 from ssv_model import ALWAYS, BAND_LINES, HEADS, LINE_PIXELS, SYMBOLS, Edge, HeadConfig, Record
 
+# SPAN_WIDTH of ssv_head as built
+DESIGN_SPAN_WIDTH = 8
+
 CASES_FOLDER = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 # Loads below this keep a band clear of overrun with room for record and
@@ -115,7 +118,7 @@ def predicted_overruns(case, head, span_width):
     return overrun
 
 
-def expected_results(case, span_width=16):
+def expected_results(case, span_width=DESIGN_SPAN_WIDTH):
     results = []
     for head, config in enumerate(case.configs):
         ids = model.draw_frame(case.records, head, case.frame_lines, span_width)
@@ -152,7 +155,7 @@ def run_lengths(ids):
     return runs
 
 
-def write_case(case, folder, span_width=16):
+def write_case(case, folder, span_width=DESIGN_SPAN_WIDTH):
     results = expected_results(case, span_width)
     folder.mkdir(parents=True, exist_ok=True)
     words = model.list_words(case.records)
@@ -209,7 +212,7 @@ def background_run(ids, lines, length, start=0):
     raise ValueError(f"no background block on lines {lines}")
 
 
-def workload_case(seed, span_width=16):
+def workload_case(seed, span_width=DESIGN_SPAN_WIDTH):
     rng = random.Random(seed)
     frame_lines = 24
     records = [lane_record(symbol, frame_lines, span_width) for symbol in range(1, SYMBOLS + 1)]
@@ -329,7 +332,7 @@ def random_record(rng, frame_lines):
     return Record(head_mask, rng.randrange(1, SYMBOLS + 1), x_min, x_max, y_min, y_max, edges)
 
 
-def random_errors_case(seed, span_width=16):
+def random_errors_case(seed, span_width=DESIGN_SPAN_WIDTH):
     rng = random.Random(seed * 1000 + 2)
     frame_lines = 16
     records = []
@@ -383,7 +386,7 @@ def edge_of_symbol(ids, y, rng):
 
 # tile counters per band
 
-def tile_bands_case(seed, span_width=16):
+def tile_bands_case(seed, span_width=DESIGN_SPAN_WIDTH):
     rng = random.Random(seed * 1000 + 3)
     frame_lines = 24
     records = [Record(0xF, 5 + 7 * index, 64 * index + 515, 64 * index + 540, 2, 21,
@@ -433,7 +436,7 @@ def tile_bands_case(seed, span_width=16):
 
 # bounding-box clipping
 
-def span_clip_case(seed, span_width=16):
+def span_clip_case(seed, span_width=DESIGN_SPAN_WIDTH):
     rng = random.Random(seed * 1000 + 4)
     frame_lines = 16
     records = []
@@ -501,7 +504,7 @@ def span_clip_case(seed, span_width=16):
 
 # certain overrun
 
-def band_overrun_case(seed, span_width=16):
+def band_overrun_case(seed, span_width=DESIGN_SPAN_WIDTH):
     rng = random.Random(seed * 1000 + 5)
     frame_lines = 24
     records = [Record(0xF, 1 + index, 100 * index + 13, 100 * index + 60, 1, 22,
@@ -572,7 +575,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", default=list(CASES), help="cases to write")
     parser.add_argument("--seed", type=int, default=1, help="seed of the random choices")
-    parser.add_argument("--span-width", type=int, default=16, choices=model.SPAN_WIDTHS)
+    parser.add_argument("--span-width", type=int, default=DESIGN_SPAN_WIDTH, choices=model.SPAN_WIDTHS)
     parser.add_argument("--output", type=pathlib.Path, default=CASES_FOLDER)
     arguments = parser.parse_args()
 
