@@ -4,7 +4,7 @@
 // checks every accepted pixel against its symbol's color and counts faults.
 // Every port is registered at the boundary, mostly inside the unit that uses it.
 module ssv_head #(
-    parameter int SPAN_WIDTH = 16
+    parameter int SPAN_WIDTH = 8
 ) (
     input  logic        clk,
     input  logic        rst_n,
