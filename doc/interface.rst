@@ -204,8 +204,9 @@ bits    field  meaning
 63:32   C      signed constant, with sample point and fill rule folded in
 ======= ====== ===============================================================
 
-The edge function is E(x, y) = A*x + B*y + C, computed exactly (at least 44
-bits, so it never overflows). A pixel (x, y) is covered by a record when
+The edge function is E(x, y) = A*x + B*y + C, computed exactly. With x below
+1024, y below 768 and the coefficients' widths the sum needs 34 signed bits,
+so it never overflows. A pixel (x, y) is covered by a record when
 x_min <= x <= x_max, y_min <= y <= y_max and E(x, y) >= 0 for all three edges.
 The bounding box clips coverage inside a span too, so the result does not
 depend on ``SPAN_WIDTH``. A record with x_min > x_max or y_min > y_max covers
