@@ -1,0 +1,115 @@
+# Okra-SSV implementation flow: ssv_head, then ssv_top
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+NUM_THREADS ?= 4
+PYTHON ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_LIB ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIB ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+export NUM_THREADS PLATFORM_DIR KIT_LIB SRAM_LIB
+
+RTL_head = $(sort $(wildcard rtl/common/*.sv rtl/head/*.sv))
+RTL_top = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv rtl/head/*.sv))
+SDC_head ?= constraints/ssv_head/flow.sdc
+SDC_top ?= constraints/ssv_top/flow.sdc
+HEAD_VIEWS = build/head/views/ssv_head.lef $(foreach corner,slow typ fast,build/head/views/ssv_head_$(corner).lib)
+
+RUN_OPENROAD = LEVEL=$* DESIGN=ssv_$* SDC=$(SDC_$*) $(OPENROAD) -exit -no_init -threads $(NUM_THREADS)
+
+# Stage inputs, hashed into build/LEVEL/STAGE.inputs
+SYNTH_INPUTS_head = $(RTL_head) flow/synth.tcl flow/abc.script flow/head/settings.tcl
+SYNTH_INPUTS_top = $(RTL_top) flow/synth.tcl flow/abc.script flow/top/settings.tcl
+FLOORPLAN_INPUTS_head = $(SDC_head) flow/common.tcl flow/head/settings.tcl flow/head/floorplan.tcl
+FLOORPLAN_INPUTS_top = $(SDC_top) flow/common.tcl flow/top/settings.tcl flow/top/floorplan.tcl $(HEAD_VIEWS)
+PDN_INPUTS_head = flow/common.tcl flow/head/settings.tcl flow/head/pdn.tcl
+PDN_INPUTS_top = flow/common.tcl flow/top/settings.tcl flow/top/pdn.tcl $(HEAD_VIEWS)
+PLACE_INPUTS_head = $(SDC_head) flow/common.tcl flow/head/settings.tcl flow/place.tcl
+PLACE_INPUTS_top = $(SDC_top) flow/common.tcl flow/top/settings.tcl flow/place.tcl $(HEAD_VIEWS)
+VIEWS_INPUTS_head = $(SDC_head) flow/common.tcl flow/head/settings.tcl flow/head/views.tcl
+
+.PHONY: FORCE all head top test ci-head ci-top clean-head clean-top \
+	head-synth head-floorplan head-pdn head-place head-views head-check \
+	top-synth top-floorplan top-pdn top-place top-check
+
+all: head top
+head: head-views
+top: top-place
+
+head-synth: build/head/synth.v
+head-floorplan: build/head/floorplan.odb
+head-pdn: build/head/pdn.odb
+head-place: build/head/place.odb
+head-views: $(HEAD_VIEWS)
+top-synth: build/top/synth.v
+top-floorplan: build/top/floorplan.odb
+top-pdn: build/top/pdn.odb
+top-place: build/top/place.odb
+
+build/%/synth.inputs: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(SYNTH_INPUTS_$*)
+build/%/floorplan.inputs: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(FLOORPLAN_INPUTS_$*)
+build/%/pdn.inputs: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(PDN_INPUTS_$*)
+build/%/place.inputs: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(PLACE_INPUTS_$*)
+build/%/views.inputs: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(VIEWS_INPUTS_$*)
+
+# The top reads the placed head's views
+build/top/floorplan.inputs build/top/pdn.inputs build/top/place.inputs: $(HEAD_VIEWS)
+
+# Synthesis
+build/%/synth.v: build/%/synth.inputs
+	LEVEL=$* DESIGN=ssv_$* RTL="$(RTL_$*)" $(YOSYS) -c flow/synth.tcl -l build/$*/synth.log >/dev/null
+	$(PYTHON) scripts/cell_count.py build/$*/synth_stat.json | tee build/$*/synth_cells.txt
+
+# Floorplan, macros, pins and scan flops
+build/%/floorplan.odb: build/%/floorplan.inputs build/%/synth.v
+	$(RUN_OPENROAD) flow/$*/floorplan.tcl 2>&1 | tee build/$*/floorplan.log
+
+# Power grid
+build/%/pdn.odb: build/%/pdn.inputs build/%/floorplan.odb
+	$(RUN_OPENROAD) flow/$*/pdn.tcl 2>&1 | tee build/$*/pdn.log
+
+# Placement, timing and global route
+build/%/place.odb: build/%/place.inputs build/%/pdn.odb
+	$(RUN_OPENROAD) flow/place.tcl 2>&1 | tee build/$*/place.log
+
+# Abstract and timing views of the placed head, one session per corner
+$(HEAD_VIEWS) &: build/head/views.inputs build/head/place.odb
+	mkdir -p build/head/views
+	$(foreach corner,slow typ fast,LEVEL=head DESIGN=ssv_head SDC=$(SDC_head) CORNER=$(corner) \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/head/views.tcl 2>&1 | tee build/head/views_$(corner).log;)
+
+# Checks on the placed design
+head-check: build/head/place.odb
+	LEVEL=head DESIGN=ssv_head SDC=$(SDC_head) $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) \
+	  flow/check.tcl 2>&1 | tee build/head/check.log
+	$(PYTHON) scripts/check_floorplan.py head
+top-check: build/top/place.odb
+	LEVEL=top DESIGN=ssv_top SDC=$(SDC_top) $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) \
+	  flow/check.tcl 2>&1 | tee build/top/check.log
+	$(PYTHON) scripts/check_floorplan.py top
+
+ci-head: head-place head-check
+ci-top: top-place top-check
+
+# What CI runs
+test: top-synth
+	$(PYTHON) -m pytest -q model
+	signoff run signoff/ssv_head.toml --only lock,design,bench,mutants
+	signoff run signoff/ssv_top.toml --only lock,design,bench,mutants
+	$(MAKE) ci-head
+	signoff run signoff/ssv_head.toml --early build/head/place.odb
+	signoff run signoff/ssv_top.toml --early build/top/synth.v
+
+clean-head:
+	rm -rf build/head
+clean-top:
+	rm -rf build/top

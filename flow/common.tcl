@@ -1,0 +1,76 @@
+# Level, kit views and stage loading for the OpenROAD stages
+set level $::env(LEVEL)
+set design $::env(DESIGN)
+set out build/$level
+set platform $::env(PLATFORM_DIR)
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+source flow/$level/settings.tcl
+
+set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef \
+              $platform/lef/$sram_master.lef]
+# The SRAM's Liberty comes from the kit's own folder, because the platform's
+# copy gives A_DOUT a maximum load of 6.4e-14 pF, which stops the resizer.
+set sram_libraries $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set libraries [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $sram_libraries/${sram_master}_slow_1p08V_125C.lib]
+if {$level eq "top"} {
+    lappend lefs build/head/views/ssv_head.lef
+    lappend libraries build/head/views/ssv_head_slow.lib
+}
+
+proc read_libraries {} {
+    foreach library $::libraries {
+        read_liberty $library
+    }
+}
+
+# Every stage after the floorplan starts from the previous checkpoint
+proc load_stage {odb} {
+    read_db $odb
+    read_libraries
+    read_sdc $::env(SDC)
+    source $::platform/setRC.tcl
+}
+
+proc macros {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+set scan_twins {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+                sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+
+proc master_area {master} {
+    return [expr {[$master getWidth] * [$master getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])**2}]
+}
+
+proc um {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap {value grid} {
+    return [expr {round($value / $grid) * $grid}]
+}
+
+# Until the chains are stitched, every scan flop takes scan_en and shifts its
+# own output, so each Q already carries the scan input that its chain will add.
+proc hold_scan_flops {} {
+    set block [ord::get_db_block]
+    set enable [[$block findBTerm scan_en] getNet]
+    set count 0
+    foreach inst [$block getInsts] {
+        set shift [$inst findITerm SCD]
+        if {$shift eq "NULL" || [$shift getNet] ne "NULL"} {
+            continue
+        }
+        $shift connect [[$inst findITerm Q] getNet]
+        [$inst findITerm SCE] connect $enable
+        incr count
+    }
+    puts "Scan flops held: $count"
+}

@@ -1,0 +1,30 @@
+# ssv_head settings by stage
+
+# Synthesis
+set clock_period_ps 8510
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set black_boxes {}
+
+# Floorplan
+set core_utilization 0.56
+set core_aspect 1.6
+set core_margin 10.0
+set top_channel 20.0
+set macro_halo 10.0
+set sram_patterns {g_band*0*.u_sram.* g_band*1*.u_sram.* g_band*2*.u_sram.*}
+set band_channel 150.0
+set north_share 0.25
+set channel_density 0.3
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+
+# Power grid
+set strap_layer TopMetal1
+set strap_width 7.5
+set strap_pitch 75.6
+set sram_strap_width 3.0
+set sram_strap_pitch 20.0
+
+# Placement
+set place_density 0.62
+set routing_layers Metal2-Metal5

@@ -1,0 +1,28 @@
+# ssv_top settings by stage
+
+# Synthesis
+set clock_period_ps 8510
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set black_boxes {ssv_head}
+
+# Floorplan
+set min_channel 15.0
+set strip_utilization 0.50
+set tap_strip 22.68
+set core_margin 60.0
+set macro_halo 10.0
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+
+# Power grid
+set strap_width 7.5
+set strap_pitch 75.6
+set bus_width 20.0
+set ring_spacing 6.0
+set ring_offset 4.0
+set sram_strap_width 3.0
+set sram_strap_pitch 20.0
+
+# Placement
+set place_density 0.60
+set routing_layers Metal2-Metal5

@@ -1,0 +1,358 @@
+#!/usr/bin/env python3
+"""Hold a placed level and its flow settings to the floorplan and scan targets.
+
+Runs inside OpenROAD's Python (it starts it if needed) on build/LEVEL/place.odb
+and reads flow/LEVEL/settings.tcl. Prints every figure and exits non-zero on
+any miss. Global-route overflow comes from build/LEVEL/congestion.rpt.
+"""
+import argparse
+import os
+import re
+import sys
+from pathlib import Path
+
+try:
+    import odb
+except ImportError:
+    os.execvp("openroad", ["openroad", "-python", "-no_init", *sys.argv])
+
+# Targets of the specification
+UTILIZATION = 0.56
+ASPECT = 1.6
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+TOP_CHANNEL_MAX = 30.0
+CHAIN_LENGTH_MAX = 500
+SCAN_PORTS = {"head": 12, "top": 48}
+SRAM_MASTER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+TOP_TEST_PINS = re.compile(r"^(tck|tms|tdi|tdo|trst_n|test_mode|scan_en|scan_in|scan_out)")
+TM2_WIDE = 5.0
+TM2_RUN = 50.0
+TM2_SPACING = 5.0
+
+failures = []
+
+
+def check(condition, message):
+    print(("ok    " if condition else "FAIL  ") + message)
+    if not condition:
+        failures.append(message)
+
+
+def read_settings(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"^set (\w+) (.+)$", line.strip())
+        if match:
+            value = match.group(2).strip("{}")
+            try:
+                settings[match.group(1)] = float(value)
+            except ValueError:
+                settings[match.group(1)] = value
+    return settings
+
+
+class Design:
+    def __init__(self, path):
+        self.db = odb.dbDatabase.create()
+        odb.read_db(self.db, str(path))
+        self.block = self.db.getChip().getBlock()
+        self.dbu = self.block.getDbUnitsPerMicron()
+        self.core = self.block.getCoreArea()
+        self.die = self.block.getDieArea()
+
+    def um(self, value):
+        return value / self.dbu
+
+    def box(self, rect):
+        return [self.um(rect.xMin()), self.um(rect.yMin()), self.um(rect.xMax()), self.um(rect.yMax())]
+
+    def macros(self):
+        return sorted((inst for inst in self.block.getInsts() if inst.getMaster().isBlock()),
+                      key=lambda inst: inst.getName())
+
+    def cells(self):
+        return [inst for inst in self.block.getInsts() if not inst.getMaster().isBlock()]
+
+    def pin_box(self, bterm):
+        boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+        return boxes[0] if boxes else None
+
+
+def area(box):
+    return (box[2] - box[0]) * (box[3] - box[1])
+
+
+def utilization(design):
+    core = design.box(design.core)
+    used = sum(area(design.box(inst.getBBox())) for inst in design.block.getInsts())
+    return used / area(core)
+
+
+def check_keepouts(design, halo):
+    blocked = [design.box(macro.getBBox()) for macro in design.macros()]
+    blocked = [[x1 - halo, y1 - halo, x2 + halo, y2 + halo] for x1, y1, x2, y2 in blocked]
+    intruders = 0
+    for inst in design.cells():
+        x1, y1, x2, y2 = design.box(inst.getBBox())
+        for bx1, by1, bx2, by2 in blocked:
+            if x1 < bx2 - 1e-3 and bx1 < x2 - 1e-3 and y1 < by2 - 1e-3 and by1 < y2 - 1e-3:
+                intruders += 1
+                break
+    check(intruders == 0, f"keep-outs: {intruders} cells within {halo:g} um of a macro")
+
+
+def pin_side(design, bterm):
+    box = design.pin_box(bterm)
+    if box is None:
+        return None, None
+    die = design.die
+    if box.yMax() >= die.yMax():
+        side = "north"
+    elif box.yMin() <= die.yMin():
+        side = "south"
+    elif box.xMin() <= die.xMin():
+        side = "west"
+    elif box.xMax() >= die.xMax():
+        side = "east"
+    else:
+        side = "inside"
+    return side, box
+
+
+def check_pins(design, expected_side, allowed_layers):
+    wrong = []
+    layers = set()
+    for bterm in design.block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        side, box = pin_side(design, bterm)
+        want = expected_side(bterm.getName(), box)
+        if side is None or (want is not None and side != want):
+            wrong.append(f"{bterm.getName()} on {side}, wanted {want}")
+        for bpin in bterm.getBPins():
+            for pin_box in bpin.getBoxes():
+                layers.add(pin_box.getTechLayer().getName())
+    check(not wrong, f"pin sides: {len(wrong)} pins off their side" + (f" ({', '.join(wrong[:5])})" if wrong else ""))
+    check(layers <= set(allowed_layers), f"pin layers {sorted(layers)} within {allowed_layers[0]} to {allowed_layers[-1]}")
+
+
+def check_scan(design, level):
+    flops = [inst for inst in design.cells() if re.match(r"sg13g2_s?df", inst.getMaster().getName())]
+    plain = [inst for inst in flops if not inst.getMaster().getName().startswith("sg13g2_sdf")]
+    check(not plain, f"scan: {len(flops) - len(plain)} of {len(flops)} flops are scan flops")
+    needed = -(-len(flops) // CHAIN_LENGTH_MAX)
+    print(f"note  scan: {len(flops)} flops need at least {needed} chains of {CHAIN_LENGTH_MAX}; "
+          f"the level has {SCAN_PORTS[level]} scan ports (chains are not stitched yet)")
+
+
+def check_settings(settings, level):
+    layers = settings["routing_layers"].split("-")
+    span = SIGNAL_LAYERS[SIGNAL_LAYERS.index(layers[0]):SIGNAL_LAYERS.index(layers[-1]) + 1] \
+        if all(layer in SIGNAL_LAYERS for layer in layers) else []
+    check(bool(span), f"settings: signal layers {settings['routing_layers']} within Metal1 to Metal5")
+    for key in ("pin_layer_vertical", "pin_layer_horizontal"):
+        check(settings[key] in SIGNAL_LAYERS, f"settings: {key} {settings[key]} is a signal layer")
+    if level == "head":
+        check(abs(settings["core_utilization"] - UTILIZATION) <= 0.005,
+              f"settings: core utilization {settings['core_utilization']:.3f} (target {UTILIZATION})")
+        check(abs(settings["core_aspect"] - ASPECT) <= 0.05,
+              f"settings: aspect {settings['core_aspect']:.2f} (target {ASPECT})")
+        check(settings["strap_layer"] == "TopMetal1", f"settings: supply straps on {settings['strap_layer']}")
+        check(settings["top_channel"] <= TOP_CHANNEL_MAX,
+              f"settings: channel at the top {settings['top_channel']:g} um (at most {TOP_CHANNEL_MAX:g})")
+    else:
+        check(settings["min_channel"] <= TOP_CHANNEL_MAX,
+              f"settings: least channel {settings['min_channel']:g} um (at most {TOP_CHANNEL_MAX:g})")
+    check(settings["macro_halo"] > 0, f"settings: keep-out {settings['macro_halo']:g} um around macros")
+
+
+def side_channel_overflow(design, build, channels):
+    """Global-route overflow by layer: the whole level from the router's table in the
+    placement log, and the side channels from the congested gcells it reports."""
+    log = build / "place.log"
+    tables = re.findall(r"GRT-0096\] Final congestion report:\n.*?\nTotal[^\n]*", log.read_text(), re.S) \
+        if log.is_file() else []
+    if not tables:
+        check(False, f"global route: no congestion table in {log}")
+        return
+    overall = {}
+    for match in re.finditer(r"^(Metal\d)\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)", tables[-1], re.M):
+        overall[match.group(1)] = int(match.group(2))
+    print("note  global route overflow by layer: " + ", ".join(f"{layer} {value}" for layer, value in overall.items()))
+    reports = sorted(build.glob("congestion*.rpt"))
+    totals = {}
+    pattern = re.compile(r"overflow:\s*(\d+).*?bbox\s*=\s*\(\s*([\d.]+),\s*([\d.]+)\s*\)\s*-\s*"
+                         r"\(\s*([\d.]+),\s*([\d.]+)\s*\)\s*on Layer\s*(\w+)", re.S)
+    if reports:
+        for match in pattern.finditer(reports[-1].read_text()):
+            overflow = int(match.group(1))
+            x1, y1, x2, y2 = (float(match.group(index)) for index in range(2, 6))
+            for name, (cx1, cy1, cx2, cy2) in channels.items():
+                if x1 < cx2 and cx1 < x2 and y1 < cy2 and cy1 < y2:
+                    key = (name, match.group(6))
+                    totals[key] = totals.get(key, 0) + overflow
+    elif sum(overall.values()):
+        check(False, "global route: overflow but no congestion report to place it")
+        return
+    for name in channels:
+        figures = ", ".join(f"{layer} {totals.get((name, layer), 0)}" for layer in SIGNAL_LAYERS[1:])
+        print(f"note  {name} side channel overflow by layer: {figures}")
+    total = sum(totals.values())
+    check(total == 0, f"global route: overflow {total} in the side channels beside the SRAMs")
+
+
+def check_head(design, settings, build):
+    core = design.box(design.core)
+    width, height = core[2] - core[0], core[3] - core[1]
+    print(f"note  core {width:.2f} x {height:.2f} um, die {design.um(design.die.dx()):.2f} x "
+          f"{design.um(design.die.dy()):.2f} um")
+    check(abs(height / width - ASPECT) <= 0.1, f"aspect {height / width:.3f} (target {ASPECT})")
+    util = utilization(design)
+    check(abs(util - UTILIZATION) <= 0.04, f"utilization {100 * util:.1f}% of the core, cells and macros "
+          f"(target {100 * UTILIZATION:.0f}%)")
+
+    srams = []
+    for pattern in settings["sram_patterns"].split():
+        regex = re.compile("^" + re.escape(pattern).replace(r"\*", ".*").replace(r"\?", ".") + "$")
+        found = [macro for macro in design.macros() if regex.match(macro.getName())]
+        check(len(found) == 1, f"SRAM {pattern} found once")
+        srams.extend(found[:1])
+    if len(srams) != 3:
+        return
+    boxes = [design.box(sram.getBBox()) for sram in srams]
+    orients = [sram.getOrient() for sram in srams]
+    check(orients == ["R0", "MX", "R0"], f"SRAM orientations {orients}: 0 faces south, 1 north, 2 south")
+    check(boxes[0][1] > boxes[1][3] and boxes[1][1] > boxes[2][3], "SRAMs 0, 1 and 2 stacked north to south")
+    band = boxes[0][1] - boxes[1][3]
+    check(abs(band - settings["band_channel"]) <= 1.0, f"band channel {band:.2f} um "
+          f"(setting {settings['band_channel']:g})")
+    west = boxes[0][0] - core[0]
+    east = core[2] - boxes[0][2]
+    check(abs(west - east) <= 1.5, f"SRAMs centered: side channels {west:.2f} and {east:.2f} um, "
+          f"{west + east:.2f} um together")
+    check(all(abs(box[0] - boxes[0][0]) < 1e-3 for box in boxes), "SRAMs aligned in x")
+    check_keepouts(design, settings["macro_halo"])
+    check_pins(design, lambda name, box: "south" if name.startswith("tap_") else "north",
+               SIGNAL_LAYERS)
+
+    supply_layers = set()
+    for net in ("VDD", "VSS"):
+        bterm = design.block.findBTerm(net)
+        check(bterm is not None, f"supply pin {net} exists")
+        if bterm:
+            supply_layers |= {box.getTechLayer().getName() for bpin in bterm.getBPins() for box in bpin.getBoxes()}
+    check(supply_layers == {"TopMetal1"}, f"supply pins on {sorted(supply_layers)}")
+    check_scan(design, "head")
+
+    low = min(box[1] for box in boxes) - settings["macro_halo"]
+    high = max(box[3] for box in boxes) + settings["macro_halo"]
+    channels = {"west": (core[0], low, boxes[0][0], high), "east": (boxes[0][2], low, core[2], high)}
+    side_channel_overflow(design, build, channels)
+
+
+def topmetal2_spacing(design):
+    """The kit's TM2.bR: 5 um between TopMetal2 shapes where one is over 5 um wide and they run
+    side by side for over 50 um."""
+    shapes = []
+    for net in design.block.getNets():
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if not box.isVia() and box.getTechLayer().getName() == "TopMetal2":
+                    shapes.append((net.getName(), design.box(box)))
+    misses = 0
+    for index, (first_net, first) in enumerate(shapes):
+        for second_net, second in shapes[index + 1:]:
+            width = max(min(first[2] - first[0], first[3] - first[1]),
+                        min(second[2] - second[0], second[3] - second[1]))
+            if width <= TM2_WIDE:
+                continue
+            run_y = min(first[3], second[3]) - max(first[1], second[1])
+            run_x = min(first[2], second[2]) - max(first[0], second[0])
+            gap_x = max(first[0], second[0]) - min(first[2], second[2])
+            gap_y = max(first[1], second[1]) - min(first[3], second[3])
+            if (run_y > TM2_RUN and 0 < gap_x < TM2_SPACING) or (run_x > TM2_RUN and 0 < gap_y < TM2_SPACING):
+                misses += 1
+    check(misses == 0, f"TopMetal2: {misses} pairs of wide lines closer than {TM2_SPACING:g} um "
+          f"over {TM2_RUN:g} um ({len(shapes)} shapes)")
+
+
+def check_top(design, settings, build):
+    core = design.box(design.core)
+    print(f"note  core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um")
+    heads = [macro for macro in design.macros() if macro.getMaster().getName() == "ssv_head"]
+    srams = [macro for macro in design.macros() if macro.getMaster().getName() == SRAM_MASTER]
+    check(len(heads) == 4 and len(srams) == 2, f"{len(heads)} heads and {len(srams)} SRAMs")
+    head_boxes = [design.box(head.getBBox()) for head in heads]
+    order = [head.getName() for head in sorted(heads, key=lambda head: head.getBBox().xMin())]
+    check(order == [head.getName() for head in heads], f"heads west to east in order {order}")
+    check(len({round(box[1], 3) for box in head_boxes}) == 1, "heads in one row")
+    south_gap = min(box[1] for box in head_boxes) - core[1]
+    north_strip = core[3] - max(box[3] for box in head_boxes)
+    check(north_strip > south_gap, f"heads along the south edge ({south_gap:.2f} um below, "
+          f"{north_strip:.2f} um strip above)")
+    xs = sorted(head_boxes)
+    channels = [xs[index + 1][0] - xs[index][2] for index in range(len(xs) - 1)]
+    check(all(0 < channel <= TOP_CHANNEL_MAX for channel in channels),
+          "channels between heads " + ", ".join(f"{channel:.2f}" for channel in channels) + " um")
+    check(all(head.getOrient() == "R0" for head in heads), "heads unrotated")
+    sram_boxes = [design.box(sram.getBBox()) for sram in srams]
+    check(all(abs(box[3] - core[3]) < 0.5 for box in sram_boxes), "display-list SRAMs against the north edge")
+    check(all(sram.getOrient() == "R0" for sram in srams), "display-list SRAM pins face south")
+    sram_east = max(box[2] for box in sram_boxes)
+    check(max(box[2] for box in sram_boxes) < min(box[2] for box in head_boxes[1:]),
+          "display-list SRAMs at the west end of the strip")
+    check_keepouts(design, settings["macro_halo"])
+
+    def side(name, box):
+        if name.startswith("dl_"):
+            return "west"
+        match = re.match(r"^tap(\d)_", name)
+        if match:
+            x1, _, x2, _ = head_boxes[int(match.group(1))]
+            centre = design.um((box.xMin() + box.xMax()) / 2) if box else None
+            return "south" if centre is not None and x1 <= centre <= x2 else "under its head"
+        if re.match(r"^(reg_|alarm|core_clk|core_rst_n)", name):
+            if box is not None and design.um(box.xMin()) < sram_east:
+                return "east of the SRAMs"
+            return "north"
+        if TOP_TEST_PINS.match(name):
+            return "east"
+        return None
+
+    check_pins(design, side, SIGNAL_LAYERS)
+    for net in ("VDD", "VSS"):
+        bterm = design.block.findBTerm(net)
+        taps = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()] if bterm else []
+        north = sum(1 for box in taps if box.yMax() >= design.die.yMax())
+        south = sum(1 for box in taps if box.yMin() <= design.die.yMin())
+        layers = {box.getTechLayer().getName() for box in taps}
+        check(north == 3 and south == 3 and layers == {"TopMetal2"},
+              f"{net}: {north} taps north and {south} south on {sorted(layers)}")
+    topmetal2_spacing(design)
+    check_scan(design, "top")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("level", choices=["head", "top"])
+    parser.add_argument("--settings", help="flow settings, default flow/LEVEL/settings.tcl")
+    parser.add_argument("--build", help="build folder, default build/LEVEL")
+    args = parser.parse_args()
+    settings = read_settings(args.settings or f"flow/{args.level}/settings.tcl")
+    build = Path(args.build or f"build/{args.level}")
+    odb_path = build / "place.odb"
+    if not odb_path.is_file():
+        sys.exit(f"check_floorplan: {odb_path} missing")
+    design = Design(odb_path)
+    check_settings(settings, args.level)
+    if args.level == "head":
+        check_head(design, settings, build)
+    else:
+        check_top(design, settings, build)
+    if failures:
+        sys.exit(f"check_floorplan: {len(failures)} failures")
+    print("check_floorplan: passed")
+
+
+if __name__ == "__main__":
+    main()
