@@ -1,0 +1,3628 @@
+// Okra-SSV top-level testbench
+`timescale 1ns/1ps
+
+module ssv_tb;
+
+  // sizes
+  localparam int LINE = 1024;
+  localparam int MAX_LINES = 96;
+  localparam int MAX_BANDS = 96;
+  localparam int SLOTS = 5;
+  localparam int MAX_WORDS = 1024;
+  localparam int BANK_WORDS = 512;
+  localparam int RING = 1024;
+  localparam int LAG = 256;
+  localparam int MAX_EVENTS = 4096;
+  localparam int MAX_ERRORS = 4096;
+  localparam int MAX_CONTROL = 128;
+  localparam int MAX_RUNS = 32768;
+  localparam int SWEEP_CYCLES = 512;
+  localparam int REG_TIMEOUT = 3000;
+
+  // one tap pixel as the reference checker sees it
+  typedef struct packed {
+    longint      cycle;
+    int          frame;
+    logic [9:0]  y;
+    logic [9:0]  x;
+    logic [23:0] rgb;
+    logic [5:0]  id;
+    logic [1:0]  table_index;
+    logic        checked;
+    logic        first;
+  } pixel_t;
+
+  localparam logic [31:0] ID_VALUE = 32'h55D1_0001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1055_D001;
+
+  // top registers
+  localparam logic [10:0] REG_ID = 11'h000;
+  localparam logic [10:0] REG_LIST_STATUS = 11'h001;
+  localparam logic [10:0] REG_ALARM_STATUS = 11'h002;
+  localparam logic [10:0] REG_ALARM_MASK = 11'h003;
+  localparam logic [10:0] REG_BIST_STATUS = 11'h004;
+  localparam logic [10:0] REG_HEAD_STATUS = 11'h005;
+
+  // head registers
+  localparam logic [7:0] CTRL = 8'h00;
+  localparam logic [7:0] TOLERANCE = 8'h01;
+  localparam logic [7:0] BACKGROUND = 8'h02;
+  localparam logic [7:0] TILE_THRESHOLD = 8'h03;
+  localparam logic [7:0] CLASS_THRESHOLD = 8'h04;
+  localparam logic [7:0] WATCHDOG = 8'h08;
+  localparam logic [7:0] FRAME_LINES = 8'h09;
+  localparam logic [7:0] STATUS = 8'h0A;
+  localparam logic [7:0] SPAN_COUNT = 8'h0B;
+  localparam logic [7:0] SPAN_CYCLES = 8'h0C;
+  localparam logic [7:0] COLOR = 8'h40;
+  localparam logic [7:0] COUNT = 8'h80;
+  localparam logic [7:0] LIVE_COLOR = 8'hC0;
+
+  // TAP instructions and states
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST = 4'b1000;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam int TAP_RESET = 0;
+  localparam int TAP_IDLE = 1;
+  localparam int TAP_SELECT_DR = 2;
+  localparam int TAP_CAPTURE_DR = 3;
+  localparam int TAP_SHIFT_DR = 4;
+  localparam int TAP_EXIT1_DR = 5;
+  localparam int TAP_PAUSE_DR = 6;
+  localparam int TAP_EXIT2_DR = 7;
+  localparam int TAP_UPDATE_DR = 8;
+  localparam int TAP_SELECT_IR = 9;
+  localparam int TAP_CAPTURE_IR = 10;
+  localparam int TAP_SHIFT_IR = 11;
+  localparam int TAP_EXIT1_IR = 12;
+  localparam int TAP_PAUSE_IR = 13;
+  localparam int TAP_EXIT2_IR = 14;
+  localparam int TAP_UPDATE_IR = 15;
+
+  // display hooks
+  localparam int HOOK_NONE = 0;
+  localparam int HOOK_EARLY_SOF = 1;
+  localparam int HOOK_EOL_EARLY = 2;
+  localparam int HOOK_EOL_MISSING = 3;
+  localparam int HOOK_STOP = 4;
+  localparam int HOOK_NO_SOF = 5;
+
+  // alarm kinds
+  localparam logic [1:0] SYMBOL = 2'd0;
+  localparam logic [1:0] TILE = 2'd1;
+  localparam logic [1:0] OVERRUN = 2'd2;
+  localparam logic [1:0] SYNC = 2'd3;
+
+  // ports
+  logic        core_clk = 1'b0;
+  logic        reg_clk = 1'b0;
+  logic        tck = 1'b0;
+  logic        core_rst_n = 1'b1;
+  logic        reg_rst_n = 1'b1;
+  logic        trst_n = 1'b1;
+  logic        dl_valid = 1'b0;
+  logic [63:0] dl_data = '0;
+  logic        dl_last = 1'b0;
+  wire         dl_ready;
+  logic [3:0]  tap_valid = '0;
+  logic [23:0] tap_rgb [4];
+  logic [3:0]  tap_sof = '0;
+  logic [3:0]  tap_eol = '0;
+  wire  [3:0]  alarm_valid;
+  wire  [7:0]  alarm_kind;
+  wire  [47:0] alarm_info;
+  wire         alarm_irq;
+  logic        reg_req = 1'b0;
+  logic        reg_write = 1'b0;
+  logic [10:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire         reg_ack;
+  wire  [31:0] reg_rdata;
+  logic        tms = 1'b1;
+  logic        tdi = 1'b0;
+  wire         tdo;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [47:0] scan_in = '0;
+  wire  [47:0] scan_out;
+
+  ssv_top dut (
+    .dl_valid    (dl_valid),
+    .dl_data     (dl_data),
+    .dl_last     (dl_last),
+    .dl_ready    (dl_ready),
+    .tap0_valid  (tap_valid[0]),
+    .tap0_rgb    (tap_rgb[0]),
+    .tap0_sof    (tap_sof[0]),
+    .tap0_eol    (tap_eol[0]),
+    .tap1_valid  (tap_valid[1]),
+    .tap1_rgb    (tap_rgb[1]),
+    .tap1_sof    (tap_sof[1]),
+    .tap1_eol    (tap_eol[1]),
+    .tap2_valid  (tap_valid[2]),
+    .tap2_rgb    (tap_rgb[2]),
+    .tap2_sof    (tap_sof[2]),
+    .tap2_eol    (tap_eol[2]),
+    .tap3_valid  (tap_valid[3]),
+    .tap3_rgb    (tap_rgb[3]),
+    .tap3_sof    (tap_sof[3]),
+    .tap3_eol    (tap_eol[3]),
+    .alarm_valid (alarm_valid),
+    .alarm_kind  (alarm_kind),
+    .alarm_info  (alarm_info),
+    .alarm_irq   (alarm_irq),
+    .reg_clk     (reg_clk),
+    .reg_rst_n   (reg_rst_n),
+    .reg_req     (reg_req),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .tck         (tck),
+    .trst_n      (trst_n),
+    .tms         (tms),
+    .tdi         (tdi),
+    .tdo         (tdo),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // run control
+  string  test_name = "workload";
+  string  case_name;
+  int     seed = 1;
+  real    core_period = 8.51;
+  real    reg_period = 40.0;
+  real    tck_period = 50.0;
+  longint cycle = 0;
+
+  // The head loops run to a variable, since a constant bound lets the
+  // simulator unroll them and build the checker four times over.
+  int     heads = 4;
+
+  int     errors = 0;
+  int     fail_limit = 25;
+  bit     finished = 1'b0;
+  bit     tests_start = 1'b0;
+  bit     powering_up = 1'b1;
+  event   core_tick;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= fail_limit)
+      $display("BENCH FAIL t=%0t cycle %0d: %s", $time, cycle, message);
+  endfunction
+
+  function automatic void note(input string message);
+    $display("bench: cycle %0d: %s", cycle, message);
+  endfunction
+
+  // random numbers
+  logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic logic [31:0] random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[31:0];
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random32() % 32'(high - low + 1));
+  endfunction
+
+  // clocks
+  task automatic run_core_clock(input real phase);
+    #(phase);
+    forever begin
+      core_clk = 1'b1;
+      #(core_period / 2.0);
+      core_clk = 1'b0;
+      #(core_period / 2.0);
+    end
+  endtask
+
+  task automatic run_reg_clock(input real phase);
+    #(phase);
+    forever begin
+      reg_clk = 1'b1;
+      #(reg_period / 2.0);
+      reg_clk = 1'b0;
+      #(reg_period / 2.0);
+    end
+  endtask
+
+  task automatic run_tck(input real phase);
+    #(phase);
+    forever begin
+      tck = 1'b1;
+      #(tck_period / 2.0);
+      tck = 1'b0;
+      #(tck_period / 2.0);
+    end
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(core_tick);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Bench model of the design as the interface specification states it
+  //--------------------------------------------------------------------------
+
+  // list images
+  logic [63:0] list_word [SLOTS][MAX_WORDS];
+  int          list_length [SLOTS];
+  logic [5:0]  id_map [SLOTS][4][MAX_LINES][LINE];
+  int          fill_cycles [SLOTS][4];
+  bit          symbol_used [SLOTS][64];
+
+  // head configuration shadows
+  int          cfg_tolerance [4];
+  logic [23:0] cfg_background [4];
+  int          cfg_tile [4];
+  int          cfg_class [4][4];
+  int          cfg_watchdog [4];
+  logic [25:0] staged [4][64];
+  int          staged_stamp [4][64];
+  logic [25:0] live_table [4][4][64];
+  int          live_index [4];
+
+  // head and list state
+  bit          enabled [4];
+  int          hstate [4];
+  longint      ready_at [4];
+  int          cur_list [4];
+  int          cur_table [4];
+  int          cur_commit [4];
+  int          next_list [4];
+  int          next_table [4];
+  int          next_commit [4];
+  int          commits = 0;
+  int          committed_slot = 0;
+
+  // alarm status shadow
+  logic [15:0] status_seen = '0;
+
+  // display program of each tap
+  bit          drive_on [4];
+  int          drive_frames [4];
+  int          drive_x [4];
+  int          drive_y [4];
+  int          drive_gap [4];
+  bit          drive_in_frame [4];
+  bit          drive_sof [4];
+  bit          wait_ready [4];
+  int          frame_index [4];
+  int          display_lines [4];
+  int          hblank [4];
+  int          vblank [4];
+  bit          checked [4];
+  bit          first_pixel [4];
+  int          frame_list [4];
+  int          frame_table [4];
+  longint      last_accept [4];
+  int          hook_kind [4];
+  int          hook_frame [4];
+  int          hook_y [4];
+  int          hook_x [4];
+  bit          hook_watchdog [4];
+  bit          watchdog_at_end [4];
+  bit          cut_frame [4];
+  int          stall_y [4];
+  int          stall_x [4];
+  int          stall_cycles [4][64];
+  bit          use_palette = 1'b0;
+  logic [23:0] palette [4][64];
+
+  // error pixels, per head sorted by frame, line and pixel
+  logic [25:0] error_key [4][MAX_ERRORS];
+  logic [23:0] error_rgb [4][MAX_ERRORS];
+  int          error_count [4];
+  int          error_pointer [4];
+
+  // reference checker
+  pixel_t      ring [4][RING];
+  int          ring_write [4];
+  int          ring_read [4];
+  longint      drop_from [4];
+  longint      drop_to [4];
+  logic [LINE-1:0] mismatch_line [4];
+  logic [LINE-1:0] mismatch_above [4];
+  logic [5:0]  line_id [4][LINE];
+  longint      line_cycle [4][LINE];
+  bit          above_valid [4];
+  int          ref_y [4];
+  int          pending [4];
+  int          ref_table [4];
+  logic [15:0] symbol_count [4][64];
+  bit          symbol_flag [4][64];
+  logic [7:0]  tile_count [4][32];
+  bit          tile_flag [4][32];
+  int          overrun_frame [4][MAX_BANDS];
+
+  // alarm events: pixel events (symbol and tile) compared in lane order
+  bit          model_mode = 1'b0;
+  logic [13:0] dut_event [4][MAX_EVENTS];
+  longint      dut_cycle [4][MAX_EVENTS];
+  int          dut_count [4];
+  logic [13:0] expect_event [4][MAX_EVENTS];
+  longint      expect_cycle [4][MAX_EVENTS];
+  int          expect_count [4];
+  int          compare_count [4];
+  logic [13:0] own_event [4][MAX_EVENTS];
+  longint      own_cycle [4][MAX_EVENTS];
+  int          own_count [4];
+  int          own_compare [4];
+  int          own_differences = 0;
+  int          worst_latency = -1;
+  int          best_latency = 1 << 30;
+
+  // control events (overrun and sync) expected in order, with optional ones allowed
+  logic [13:0] control_event [4][MAX_CONTROL];
+  longint      control_min [4][MAX_CONTROL];
+  longint      control_max [4][MAX_CONTROL];
+  int          control_count [4];
+  int          control_pointer [4];
+  bit          allow_watchdog [4];
+  logic [MAX_BANDS-1:0] allow_overrun [4];
+  bit          allow_any [4];
+  longint      watchdog_seen [4];
+  int          overrun_seen_count [4];
+
+  // reset tracking
+  bit          core_reset_seen = 1'b0;
+  bit          reg_reset_seen = 1'b0;
+  bit          trst_seen = 1'b0;
+  int          core_age = 0;
+  int          core_low = 0;
+  int          core_epoch = 0;
+  int          reg_epoch = 0;
+  int          tap_epoch = 0;
+  longint      bist_check_until = 0;
+
+  // display-list link
+  int          link_slot = 0;
+  int          link_length = 0;
+  int          link_pointer = 0;
+  bit          link_with_last = 1'b0;
+  bit          link_active = 1'b0;
+  int          link_gaps = 0;
+  bit          link_valid_sent = 1'b0;
+  bit          link_ready_seen = 1'b0;
+  bit          link_last_sent = 1'b0;
+
+  //--------------------------------------------------------------------------
+  // Colors, lists and rasterization
+  //--------------------------------------------------------------------------
+
+  function automatic logic [23:0] plain_color(input int head, input int symbol);
+    logic [7:0] red;
+    logic [7:0] green;
+    logic [7:0] blue;
+    red = 8'(40 + (3 * symbol) % 170);
+    green = 8'(200 - 2 * symbol);
+    blue = 8'(60 + (7 * symbol + 13 * head) % 150);
+    return {red, green, blue};
+  endfunction
+
+  function automatic logic [23:0] rgb_of(input int head, input int table_index, input int symbol);
+    if (symbol == 0)
+      return cfg_background[head];
+    return live_table[head][table_index][symbol][23:0];
+  endfunction
+
+  function automatic bit in_tolerance(input logic [23:0] a, input logic [23:0] b, input int tolerance);
+    int difference;
+    for (int channel = 0; channel < 3; channel++) begin
+      difference = int'(a[8*channel +: 8]) - int'(b[8*channel +: 8]);
+      if (difference < 0)
+        difference = -difference;
+      if (difference > tolerance)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic logic [63:0] edge_word(input int a, input int b, input longint c);
+    return {32'(c), 16'(b), 16'(a)};
+  endfunction
+
+  function automatic void list_clear(input int slot);
+    list_length[slot] = 0;
+    for (int s = 0; s < 64; s++)
+      symbol_used[slot][s] = 1'b0;
+  endfunction
+
+  function automatic void list_record(input int slot, input logic [3:0] mask, input int symbol,
+                                      input int x_min, input int x_max, input int y_min, input int y_max,
+                                      input logic [63:0] edge0, input logic [63:0] edge1,
+                                      input logic [63:0] edge2);
+    logic [63:0] header;
+    header = '0;
+    header[3:0] = mask;
+    header[9:4] = 6'(symbol);
+    header[19:10] = 10'(x_min);
+    header[29:20] = 10'(x_max);
+    header[39:30] = 10'(y_min);
+    header[49:40] = 10'(y_max);
+    list_word[slot][list_length[slot]] = header;
+    list_word[slot][list_length[slot] + 1] = edge0;
+    list_word[slot][list_length[slot] + 2] = edge1;
+    list_word[slot][list_length[slot] + 3] = edge2;
+    list_length[slot] += 4;
+    symbol_used[slot][symbol] = 1'b1;
+  endfunction
+
+  function automatic void list_box(input int slot, input logic [3:0] mask, input int symbol,
+                                   input int x_min, input int x_max, input int y_min, input int y_max);
+    list_record(slot, mask, symbol, x_min, x_max, y_min, y_max, '0, '0, '0);
+  endfunction
+
+  function automatic void list_close(input int slot);
+    if (list_length[slot] >= 4)
+      list_word[slot][list_length[slot] - 4][63] = 1'b1;
+  endfunction
+
+  // Records are read as the distributor reads a bank: complete records from
+  // word 0 up to the one with its last bit set, never past word 511.
+  function automatic void list_draw_raw(input int slot);
+    int words;
+    int spans [4];
+    int records [4];
+    logic [63:0] header;
+    int symbol;
+    int x_min, x_max, y_min, y_max;
+    longint a [3];
+    longint b [3];
+    longint c [3];
+    bit covered;
+
+    for (int h = 0; h < 4; h++) begin
+      spans[h] = 0;
+      records[h] = 0;
+      for (int y = 0; y < MAX_LINES; y++)
+        for (int x = 0; x < LINE; x++)
+          id_map[slot][h][y][x] = '0;
+    end
+    words = list_length[slot] < BANK_WORDS ? list_length[slot] : BANK_WORDS;
+
+    for (int start = 0; start + 4 <= words; start += 4) begin
+      header = list_word[slot][start];
+      symbol = int'(header[9:4]);
+      x_min = int'(header[19:10]);
+      x_max = int'(header[29:20]);
+      y_min = int'(header[39:30]);
+      y_max = int'(header[49:40]);
+      for (int e = 0; e < 3; e++) begin
+        a[e] = longint'($signed(list_word[slot][start + 1 + e][15:0]));
+        b[e] = longint'($signed(list_word[slot][start + 1 + e][31:16]));
+        c[e] = longint'($signed(list_word[slot][start + 1 + e][63:32]));
+      end
+
+      for (int h = 0; h < 4; h++) begin
+        if (!header[h] || x_min > x_max || y_min > y_max)
+          continue;
+        if (y_min < 16) begin
+          records[h]++;
+          spans[h] += ((y_max < 15 ? y_max : 15) - y_min + 1) * (x_max / 16 - x_min / 16 + 1);
+        end
+        if (symbol == 0)
+          continue;
+        for (int y = y_min; y <= y_max && y < MAX_LINES; y++)
+          for (int x = x_min; x <= x_max; x++) begin
+            covered = 1'b1;
+            for (int e = 0; e < 3; e++)
+              if (a[e] * x + b[e] * y + c[e] < 0)
+                covered = 1'b0;
+            if (covered && id_map[slot][h][y][x] < 6'(symbol))
+              id_map[slot][h][y][x] = 6'(symbol);
+          end
+      end
+      if (header[63])
+        break;
+    end
+
+    for (int h = 0; h < 4; h++)
+      fill_cycles[slot][h] = SWEEP_CYCLES + 1500 + (spans[h] * 5) / 2 + 24 * records[h];
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Head model: lists, staging and readiness
+  //--------------------------------------------------------------------------
+
+  function automatic int restart_cycles(input int head);
+    return fill_cycles[committed_slot][head];
+  endfunction
+
+  // A copy to the live table takes the staged entries written before the
+  // commit of the list that the head starts.
+  function automatic int new_live_table(input int head, input int list_commit);
+    int from;
+    int to;
+    from = live_index[head];
+    to = (from + 1) % 4;
+    for (int s = 0; s < 64; s++)
+      live_table[head][to][s] = staged_stamp[head][s] < list_commit ? staged[head][s] : live_table[head][from][s];
+    live_index[head] = to;
+    return to;
+  endfunction
+
+  function automatic void head_take_current(input int head);
+    if (cur_commit[head] != commits) begin
+      cur_list[head] = committed_slot;
+      cur_table[head] = new_live_table(head, commits);
+      cur_commit[head] = commits;
+    end
+  endfunction
+
+  // The head holds no bank after this: it sweeps and fills band 0 again.
+  function automatic void head_restart(input int head);
+    longint ready;
+    head_take_current(head);
+    checked[head] = 1'b0;
+    if (!enabled[head])
+      return;
+    ready = cycle + longint'(restart_cycles(head));
+    if (hstate[head] != 0 || ready > ready_at[head])
+      ready_at[head] = ready;
+    hstate[head] = 0;
+  endfunction
+
+  function automatic bit commit_ambiguous(input int head);
+    if (!(enabled[head] && hstate[head] == 2 && drive_on[head] && drive_in_frame[head]))
+      return 1'b0;
+    return drive_y[head] >= display_lines[head] - 10;
+  endfunction
+
+  function automatic void on_commit();
+    commits++;
+    committed_slot = link_slot;
+    for (int h = 0; h < 4; h++) begin
+      if (commit_ambiguous(h))
+        fail($sformatf("bench: commit inside the band 0 request window of head %0d", h));
+      if (!(enabled[h] && hstate[h] == 2))
+        head_restart(h);
+    end
+  endfunction
+
+  function automatic void reset_model();
+    for (int h = 0; h < 4; h++) begin
+      enabled[h] = 1'b0;
+      hstate[h] = 0;
+      checked[h] = 1'b0;
+      cur_list[h] = 0;
+      cur_commit[h] = 0;
+      cfg_tolerance[h] = 0;
+      cfg_background[h] = '0;
+      cfg_tile[h] = 0;
+      for (int k = 0; k < 4; k++)
+        cfg_class[h][k] = 0;
+      cfg_watchdog[h] = 32'h40000;
+      for (int s = 0; s < 64; s++) begin
+        staged[h][s] = '0;
+        staged_stamp[h][s] = 0;
+        for (int t = 0; t < 4; t++)
+          live_table[h][t][s] = '0;
+      end
+      live_index[h] = 0;
+      cur_table[h] = 0;
+      control_pointer[h] = control_count[h];
+      allow_watchdog[h] = 1'b0;
+      allow_overrun[h] = '0;
+      allow_any[h] = 1'b0;
+      drop_from[h] = cycle - 24;
+      drop_to[h] = cycle + 4;
+    end
+    commits = 0;
+    committed_slot = 0;
+    status_seen = '0;
+    link_active = 1'b0;
+  endfunction
+
+  // After memory BIST: heads disabled, both lists empty, bank 0 current.
+  function automatic void bist_model();
+    for (int h = 0; h < 4; h++) begin
+      enabled[h] = 1'b0;
+      hstate[h] = 0;
+      checked[h] = 1'b0;
+      cur_list[h] = 0;
+    end
+    committed_slot = 0;
+    link_active = 1'b0;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Display taps
+  //--------------------------------------------------------------------------
+
+  function automatic void push_control(input int head, input logic [1:0] kind, input logic [11:0] info,
+                                       input longint earliest, input longint latest);
+    if (control_count[head] >= MAX_CONTROL) begin
+      fail("bench: control expectations full");
+      return;
+    end
+    control_event[head][control_count[head]] = {kind, info};
+    control_min[head][control_count[head]] = earliest;
+    control_max[head][control_count[head]] = latest;
+    control_count[head]++;
+  endfunction
+
+  function automatic void expect_watchdog(input int head);
+    allow_watchdog[head] = 1'b1;
+    push_control(head, SYNC, 12'd2, last_accept[head] + longint'(cfg_watchdog[head]) - 8,
+                 last_accept[head] + longint'(cfg_watchdog[head]) + 64);
+  endfunction
+
+  function automatic void begin_frame(input int head, input bit with_sof);
+    frame_index[head]++;
+    drive_in_frame[head] = 1'b1;
+    drive_x[head] = 0;
+    drive_y[head] = 0;
+    drive_sof[head] = with_sof;
+    first_pixel[head] = 1'b0;
+    if (with_sof && enabled[head] && hstate[head] >= 1) begin
+      if (hstate[head] == 2) begin
+        cur_list[head] = next_list[head];
+        cur_table[head] = next_table[head];
+        cur_commit[head] = next_commit[head];
+      end
+      hstate[head] = 2;
+      checked[head] = 1'b1;
+      first_pixel[head] = 1'b1;
+    end else begin
+      checked[head] = 1'b0;
+    end
+    frame_list[head] = cur_list[head];
+    frame_table[head] = cur_table[head];
+  endfunction
+
+  // A sync error that the display makes on purpose.
+  function automatic void display_sync_error(input int head, input logic [1:0] cause);
+    if (checked[head] && enabled[head] && hstate[head] == 2)
+      push_control(head, SYNC, 12'(cause), 0, 0);
+    head_restart(head);
+    cut_frame[head] = 1'b1;
+  endfunction
+
+  function automatic logic [25:0] pixel_key(input int frame, input int y, input int x);
+    return {6'(frame), 10'(y), 10'(x)};
+  endfunction
+
+  function automatic void drive_tap(input int head);
+    logic [31:0] noise;
+    int x;
+    int y;
+    int id;
+    logic [23:0] rgb;
+    logic sof;
+    logic eol;
+    logic [25:0] key;
+    pixel_t pixel;
+
+    // idle tap lines carry noise, since only a valid pixel is read
+    noise = random32();
+    tap_valid[head] = 1'b0;
+    tap_sof[head] = noise[0];
+    tap_eol[head] = noise[1];
+    tap_rgb[head] = noise[31:8];
+    if (!drive_on[head])
+      return;
+    if (drive_gap[head] > 0) begin
+      drive_gap[head]--;
+      return;
+    end
+
+    // start of a frame
+    if (!drive_in_frame[head]) begin
+      if (drive_frames[head] <= 0) begin
+        drive_on[head] = 1'b0;
+        if (watchdog_at_end[head] && enabled[head] && hstate[head] == 2)
+          expect_watchdog(head);
+        watchdog_at_end[head] = 1'b0;
+        return;
+      end
+      if (wait_ready[head] && enabled[head] && hstate[head] == 0)
+        return;
+      if (hook_kind[head] == HOOK_NO_SOF && hook_frame[head] == frame_index[head] + 1) begin
+        hook_kind[head] = HOOK_NONE;
+        if (hook_watchdog[head] && enabled[head] && hstate[head] == 2)
+          expect_watchdog(head);
+        begin_frame(head, 1'b0);
+      end else begin
+        begin_frame(head, 1'b1);
+      end
+    end
+
+    x = drive_x[head];
+    y = drive_y[head];
+
+    // stall inside a line
+    if (y == stall_y[head] && x == stall_x[head] && frame_index[head] < 64 &&
+        stall_cycles[head][frame_index[head]] > 0) begin
+      drive_gap[head] = stall_cycles[head][frame_index[head]] - 1;
+      stall_cycles[head][frame_index[head]] = 0;
+      return;
+    end
+
+    // display faults
+    if (hook_kind[head] != HOOK_NONE && hook_frame[head] == frame_index[head] && hook_y[head] == y) begin
+      if (hook_kind[head] == HOOK_STOP && hook_x[head] == x) begin
+        hook_kind[head] = HOOK_NONE;
+        drive_on[head] = 1'b0;
+        if (hook_watchdog[head] && checked[head])
+          expect_watchdog(head);
+        return;
+      end
+      if (hook_kind[head] == HOOK_EARLY_SOF && hook_x[head] == x) begin
+        hook_kind[head] = HOOK_NONE;
+        display_sync_error(head, 2'd0);
+        drive_sof[head] = 1'b1;
+        x = 0;
+        y = 0;
+      end
+    end
+    sof = (x == 0 && y == 0) ? drive_sof[head] : 1'b0;
+    eol = (x == LINE - 1);
+    if (hook_kind[head] == HOOK_EOL_EARLY && hook_frame[head] == frame_index[head] && hook_y[head] == y &&
+        hook_x[head] == x) begin
+      hook_kind[head] = HOOK_NONE;
+      eol = 1'b1;
+      display_sync_error(head, 2'd1);
+    end
+    if (hook_kind[head] == HOOK_EOL_MISSING && hook_frame[head] == frame_index[head] && hook_y[head] == y &&
+        x == LINE - 1) begin
+      hook_kind[head] = HOOK_NONE;
+      eol = 1'b0;
+      display_sync_error(head, 2'd1);
+    end
+
+    // pixel color
+    id = y < MAX_LINES ? int'(id_map[frame_list[head]][head][y][x]) : 0;
+    if (use_palette)
+      rgb = palette[head][id];
+    else
+      rgb = rgb_of(head, frame_table[head], id);
+    if (frame_index[head] < 64) begin
+      key = pixel_key(frame_index[head], y, x);
+      while (error_pointer[head] < error_count[head] && error_key[head][error_pointer[head]] < key)
+        error_pointer[head]++;
+      if (error_pointer[head] < error_count[head] && error_key[head][error_pointer[head]] == key)
+        rgb = error_rgb[head][error_pointer[head]];
+    end
+
+    tap_valid[head] = 1'b1;
+    tap_rgb[head] = rgb;
+    tap_sof[head] = sof;
+    tap_eol[head] = eol;
+
+    // hand the pixel to the reference checker
+    pixel.cycle = cycle;
+    pixel.frame = frame_index[head];
+    pixel.y = 10'(y);
+    pixel.x = 10'(x);
+    pixel.rgb = rgb;
+    pixel.id = 6'(id);
+    pixel.table_index = 2'(frame_table[head]);
+    pixel.checked = checked[head];
+    pixel.first = first_pixel[head];
+    first_pixel[head] = 1'b0;
+    ring[head][ring_write[head] % RING] = pixel;
+    ring_write[head]++;
+    if (checked[head])
+      last_accept[head] = cycle;
+
+    // band 0 request of the next frame
+    if (checked[head] && x == 0 && y == display_lines[head] - 8) begin
+      next_list[head] = committed_slot;
+      next_commit[head] = commits;
+      next_table[head] = commits != cur_commit[head] ? new_live_table(head, commits) : cur_table[head];
+    end
+
+    // a display that made a sync fault restarts its frame
+    if (cut_frame[head]) begin
+      cut_frame[head] = 1'b0;
+      drive_in_frame[head] = 1'b0;
+      drive_x[head] = 0;
+      drive_y[head] = 0;
+      drive_gap[head] = vblank[head];
+      return;
+    end
+
+    // next position
+    x++;
+    if (x == LINE) begin
+      x = 0;
+      y++;
+      drive_gap[head] = hblank[head];
+      if (y == display_lines[head]) begin
+        y = 0;
+        drive_in_frame[head] = 1'b0;
+        drive_frames[head]--;
+        drive_gap[head] += vblank[head];
+      end
+    end
+    drive_x[head] = x;
+    drive_y[head] = y;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Reference checker, run LAG cycles behind the taps
+  //--------------------------------------------------------------------------
+
+  function automatic void push_own(input int head, input logic [1:0] kind, input logic [11:0] info,
+                                   input longint at);
+    if (model_mode) begin
+      if (own_count[head] < MAX_EVENTS) begin
+        own_event[head][own_count[head]] = {kind, info};
+        own_cycle[head][own_count[head]] = at;
+        own_count[head]++;
+      end
+    end else begin
+      if (expect_count[head] < MAX_EVENTS) begin
+        expect_event[head][expect_count[head]] = {kind, info};
+        expect_cycle[head][expect_count[head]] = at;
+        expect_count[head]++;
+      end else begin
+        fail("bench: expected events full");
+      end
+    end
+  endfunction
+
+  function automatic void count_pixel(input int head, input int x);
+    int symbol;
+    int threshold;
+    int column;
+    int band;
+    logic left;
+    logic right;
+    logic above;
+    longint decided;
+
+    if (!mismatch_line[head][x])
+      return;
+    left = x > 0 ? mismatch_line[head][x - 1] : 1'b0;
+    right = x < LINE - 1 ? mismatch_line[head][x + 1] : 1'b0;
+    above = above_valid[head] ? mismatch_above[head][x] : 1'b0;
+    if (!(left || right || above))
+      return;
+
+    // a pixel is decided when its right neighbour arrives, x 1023 a cycle after itself
+    decided = x < LINE - 1 ? line_cycle[head][x + 1] : line_cycle[head][x] + 1;
+    symbol = int'(line_id[head][x]);
+    if (symbol != 0) begin
+      if (symbol_count[head][symbol] == 16'hFFFF)
+        return;
+      symbol_count[head][symbol]++;
+      threshold = cfg_class[head][live_table[head][ref_table[head]][symbol][25:24]];
+      if (threshold != 0 && int'(symbol_count[head][symbol]) == threshold && !symbol_flag[head][symbol]) begin
+        symbol_flag[head][symbol] = 1'b1;
+        push_own(head, SYMBOL, 12'(symbol), decided);
+      end
+    end else begin
+      column = x / 32;
+      band = ref_y[head] / 8;
+      if (tile_count[head][column] == 8'hFF)
+        return;
+      tile_count[head][column]++;
+      if (cfg_tile[head] != 0 && int'(tile_count[head][column]) == cfg_tile[head] && !tile_flag[head][column]) begin
+        tile_flag[head][column] = 1'b1;
+        push_own(head, TILE, {7'(band), 5'(column)}, decided);
+      end
+    end
+  endfunction
+
+  function automatic void reference_pixel(input int head, input pixel_t pixel);
+    int x;
+    int y;
+    bit mismatch;
+    bit overrun;
+
+    if (!pixel.checked) begin
+      pending[head] = -1;
+      return;
+    end
+    x = int'(pixel.x);
+    y = int'(pixel.y);
+
+    // frame, line and band starts
+    if (pixel.first) begin
+      for (int s = 0; s < 64; s++) begin
+        symbol_count[head][s] = '0;
+        symbol_flag[head][s] = 1'b0;
+      end
+      above_valid[head] = 1'b0;
+      ref_y[head] = 0;
+      ref_table[head] = int'(pixel.table_index);
+    end else if (x == 0) begin
+      above_valid[head] = (y == ref_y[head] + 1);
+      mismatch_above[head] = mismatch_line[head];
+      ref_y[head] = y;
+    end
+    if (x == 0 && y % 8 == 0)
+      for (int t = 0; t < 32; t++) begin
+        tile_count[head][t] = '0;
+        tile_flag[head][t] = 1'b0;
+      end
+
+    // pixels around a reset or a march start count as matching
+    overrun = overrun_frame[head][y / 8] == pixel.frame;
+    if (overrun || (pixel.cycle >= drop_from[head] && pixel.cycle <= drop_to[head]))
+      mismatch = 1'b0;
+    else if (pixel.id == 0)
+      mismatch = !in_tolerance(pixel.rgb, cfg_background[head], cfg_tolerance[head]);
+    else
+      mismatch = !in_tolerance(pixel.rgb, live_table[head][ref_table[head]][pixel.id][23:0], cfg_tolerance[head]);
+    mismatch_line[head][x] = mismatch;
+    line_id[head][x] = pixel.id;
+    line_cycle[head][x] = pixel.cycle;
+
+    if (x > 0 && pending[head] == x - 1)
+      count_pixel(head, x - 1);
+    pending[head] = x;
+    if (x == LINE - 1) begin
+      count_pixel(head, x);
+      pending[head] = -1;
+    end
+  endfunction
+
+  function automatic void reference_step(input int head, input bit flush);
+    pixel_t pixel;
+    while (ring_read[head] != ring_write[head]) begin
+      pixel = ring[head][ring_read[head] % RING];
+      if (!flush && pixel.cycle + LAG > cycle)
+        break;
+      reference_pixel(head, pixel);
+      ring_read[head]++;
+    end
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Alarm lanes
+  //--------------------------------------------------------------------------
+
+  function automatic void control_seen(input int head, input logic [1:0] kind, input logic [11:0] info);
+    bit matched;
+    matched = 1'b0;
+    if (control_pointer[head] < control_count[head] &&
+        control_event[head][control_pointer[head]] == {kind, info}) begin
+      if (control_min[head][control_pointer[head]] != 0 && cycle < control_min[head][control_pointer[head]])
+        fail($sformatf("head %0d: event kind %0d info 0x%03h at cycle %0d, before its earliest cycle %0d",
+                       head, kind, info, cycle, control_min[head][control_pointer[head]]));
+      control_pointer[head]++;
+      matched = 1'b1;
+    end else if (allow_any[head]) begin
+      matched = 1'b1;
+    end else if (kind == OVERRUN && info < 12'(MAX_BANDS) && allow_overrun[head][info[6:0]]) begin
+      matched = 1'b1;
+    end else if (kind == SYNC && info == 12'd2 && allow_watchdog[head]) begin
+      matched = 1'b1;
+    end
+    if (!matched)
+      fail($sformatf("head %0d: unexpected alarm event kind %0d info 0x%03h", head, kind, info));
+
+    if (kind == OVERRUN && info < 12'(MAX_BANDS)) begin
+      overrun_frame[head][info[6:0]] = frame_index[head];
+      overrun_seen_count[head]++;
+    end
+    if (kind == SYNC) begin
+      if (info == 12'd2)
+        watchdog_seen[head] = cycle;
+      head_restart(head);
+    end
+  endfunction
+
+  function automatic void sample_alarms();
+    logic valid;
+    logic [1:0] kind;
+    logic [11:0] info;
+    for (int h = 0; h < 4; h++) begin
+      valid = alarm_valid[h];
+      kind = alarm_kind[2*h +: 2];
+      info = alarm_info[12*h +: 12];
+      if (!valid) begin
+        if (kind != 2'd0 || info != 12'd0)
+          fail($sformatf("head %0d: alarm kind or info not zero while alarm_valid is low", h));
+        continue;
+      end
+      status_seen[4*h + int'(kind)] = 1'b1;
+      if (allow_any[h])
+        continue;
+      if (kind == SYMBOL || kind == TILE) begin
+        if (dut_count[h] < MAX_EVENTS) begin
+          dut_event[h][dut_count[h]] = {kind, info};
+          dut_cycle[h][dut_count[h]] = cycle;
+          dut_count[h]++;
+        end
+        if (model_mode && dut_count[h] > expect_count[h])
+          fail($sformatf("head %0d: extra alarm event kind %0d info 0x%03h", h, kind, info));
+      end else begin
+        control_seen(h, kind, info);
+      end
+    end
+  endfunction
+
+  function automatic void compare_events();
+    int latency;
+    for (int h = 0; h < 4; h++) begin
+      while (compare_count[h] < dut_count[h] && compare_count[h] < expect_count[h]) begin
+        if (dut_event[h][compare_count[h]] != expect_event[h][compare_count[h]]) begin
+          fail($sformatf("head %0d: alarm event %0d is kind %0d info 0x%03h, expected kind %0d info 0x%03h",
+                         h, compare_count[h], dut_event[h][compare_count[h]][13:12],
+                         dut_event[h][compare_count[h]][11:0], expect_event[h][compare_count[h]][13:12],
+                         expect_event[h][compare_count[h]][11:0]));
+        end else if (!model_mode) begin
+          latency = int'(dut_cycle[h][compare_count[h]] - expect_cycle[h][compare_count[h]]);
+          if (latency > worst_latency)
+            worst_latency = latency;
+          if (latency < best_latency)
+            best_latency = latency;
+        end
+        compare_count[h]++;
+      end
+      while (model_mode && own_compare[h] < dut_count[h] && own_compare[h] < own_count[h]) begin
+        if (dut_event[h][own_compare[h]] == own_event[h][own_compare[h]]) begin
+          latency = int'(dut_cycle[h][own_compare[h]] - own_cycle[h][own_compare[h]]);
+          if (latency > worst_latency)
+            worst_latency = latency;
+          if (latency < best_latency)
+            best_latency = latency;
+        end
+        own_compare[h]++;
+      end
+      if (control_pointer[h] < control_count[h] && control_max[h][control_pointer[h]] != 0 &&
+          cycle > control_max[h][control_pointer[h]]) begin
+        fail($sformatf("head %0d: alarm event kind %0d info 0x%03h missing by cycle %0d", h,
+                       control_event[h][control_pointer[h]][13:12], control_event[h][control_pointer[h]][11:0],
+                       control_max[h][control_pointer[h]]));
+        control_pointer[h]++;
+      end
+    end
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Display-list link
+  //--------------------------------------------------------------------------
+
+  function automatic void link_step();
+    // the word offered in the last cycle, taken at the edge just passed
+    if (link_valid_sent && link_ready_seen && core_rst_n) begin
+      if (link_last_sent)
+        on_commit();
+      link_pointer++;
+      if (link_pointer >= link_length)
+        link_active = 1'b0;
+    end
+    link_ready_seen = dl_ready;
+
+    dl_valid = 1'b0;
+    dl_last = 1'b0;
+    dl_data = {random32(), random32()};
+    if (link_active && link_pointer < link_length && int'(random32() % 100) >= link_gaps) begin
+      dl_valid = 1'b1;
+      dl_data = list_word[link_slot][link_pointer % MAX_WORDS];
+      dl_last = link_with_last && link_pointer == link_length - 1;
+    end
+    link_valid_sent = dl_valid;
+    link_last_sent = dl_last;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Core clock: sample, check, drive
+  //--------------------------------------------------------------------------
+
+  always @(negedge core_clk) begin
+    if (!finished) begin
+      cycle++;
+
+      // resets
+      if (!core_rst_n) begin
+        core_reset_seen = 1'b1;
+        core_age = 0;
+        core_low++;
+      end else begin
+        core_low = 0;
+        if (core_age < 1000000)
+          core_age++;
+      end
+      if (core_reset_seen) begin
+        if (core_age <= 3 && dl_ready)
+          fail("dl_ready high in the core reset or in the first 4 cycles after it");
+        if (core_low >= 2 && (alarm_valid != 4'd0 || alarm_irq))
+          fail("alarm_valid or alarm_irq high in the core reset");
+        if (scan_out != 48'd0)
+          fail("scan_out not zero in the functional mode");
+        if (cycle < bist_check_until && dl_ready)
+          fail("dl_ready high during memory BIST");
+        if (core_age > 0)
+          sample_alarms();
+      end
+
+      // heads that finished their sweep
+      for (int h = 0; h < 4; h++)
+        if (enabled[h] && hstate[h] == 0 && cycle >= ready_at[h])
+          hstate[h] = 1;
+
+      link_step();
+      for (int h = 0; h < heads; h++) begin
+        drive_tap(h);
+        reference_step(h, 1'b0);
+      end
+      compare_events();
+      ->core_tick;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Register port host
+  //--------------------------------------------------------------------------
+
+  bit reg_abort = 1'b0;
+  int reg_low = 0;
+  bit reg_ack_before = 1'b0;
+
+  always @(negedge reg_clk) begin
+    if (!reg_rst_n) begin
+      reg_reset_seen = 1'b1;
+      reg_low++;
+    end else begin
+      reg_low = 0;
+    end
+    if (reg_low >= 2 && reg_ack)
+      fail("reg_ack high in the register port reset");
+    if (reg_reset_seen && reg_rst_n && core_low >= 2 && reg_ack && !reg_ack_before)
+      fail("reg_ack rose while the core reset was asserted");
+    reg_ack_before = reg_ack;
+  end
+
+  // One server process owns the port, so that a call site only posts its
+  // request; Verilator would otherwise inline the whole handshake at each.
+  localparam int REG_READ = 1;
+  localparam int REG_WRITE = 2;
+  localparam int REG_EXPECT = 3;
+
+  int          reg_tickets = 0;
+  int          reg_serving = 0;
+  bit          reg_go = 1'b0;
+  int          reg_op = 0;
+  bit          reg_op_shadow = 1'b0;
+  logic [10:0] reg_op_address = '0;
+  logic [31:0] reg_op_data = '0;
+  logic [31:0] reg_op_mask = '0;
+  string       reg_op_name = "";
+  logic [31:0] reg_op_result = '0;
+  bit          reg_op_done = 1'b0;
+
+  task automatic reg_call(input int op, input logic [10:0] address, input logic [31:0] data,
+                          input logic [31:0] mask, input bit shadow, input string name,
+                          output logic [31:0] result, output bit done);
+    int ticket;
+    ticket = reg_tickets;
+    reg_tickets++;
+    wait (reg_serving == ticket);
+    reg_op = op;
+    reg_op_address = address;
+    reg_op_data = data;
+    reg_op_mask = mask;
+    reg_op_shadow = shadow;
+    reg_op_name = name;
+    reg_go = 1'b1;
+    wait (!reg_go);
+    result = reg_op_result;
+    done = reg_op_done;
+    reg_serving++;
+  endtask
+
+  task automatic port_access(input bit write, input logic [10:0] address, input logic [31:0] data,
+                             output logic [31:0] result, output bit done);
+    int waited;
+    done = 1'b0;
+    result = '0;
+
+    // last acknowledge gone
+    waited = 0;
+    @(negedge reg_clk);
+    while (reg_ack || !reg_rst_n) begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > REG_TIMEOUT) begin
+        fail("reg_ack stuck high");
+        return;
+      end
+    end
+
+    reg_abort = 1'b0;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    waited = 0;
+    forever begin
+      @(negedge reg_clk);
+      if (reg_abort)
+        break;
+      if (reg_ack) begin
+        result = reg_rdata;
+        done = 1'b1;
+        break;
+      end
+      waited++;
+      if (waited > REG_TIMEOUT) begin
+        fail($sformatf("no reg_ack for %s of 0x%03h", write ? "write" : "read", address));
+        break;
+      end
+    end
+    reg_req = 1'b0;
+    waited = 0;
+    while (done && reg_ack && !reg_abort) begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > REG_TIMEOUT) begin
+        fail("reg_ack did not fall");
+        break;
+      end
+    end
+  endtask
+
+  initial begin : register_server
+    forever begin
+      wait (reg_go);
+      if (reg_op_shadow)
+        shadow_write(reg_op_address, reg_op_data);
+      port_access(reg_op == REG_WRITE, reg_op_address, reg_op_data, reg_op_result, reg_op_done);
+      if (reg_op == REG_EXPECT && (reg_op_result & reg_op_mask) != (reg_op_data & reg_op_mask))
+        fail($sformatf("%s (0x%03h) reads 0x%08h, expected 0x%08h under mask 0x%08h", reg_op_name, reg_op_address,
+                       reg_op_result, reg_op_data, reg_op_mask));
+      reg_go = 1'b0;
+    end
+  end
+
+  task automatic reg_access(input bit write, input logic [10:0] address, input logic [31:0] data,
+                            output logic [31:0] result, output bit done);
+    reg_call(write ? REG_WRITE : REG_READ, address, data, '0, 1'b0, "", result, done);
+  endtask
+
+  task automatic reg_write32(input logic [10:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit done;
+    reg_call(REG_WRITE, address, data, '0, 1'b0, "", unused, done);
+  endtask
+
+  task automatic reg_read32(input logic [10:0] address, output logic [31:0] data);
+    bit done;
+    reg_call(REG_READ, address, '0, '0, 1'b0, "", data, done);
+  endtask
+
+  task automatic reg_expect(input logic [10:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                            input string name);
+    logic [31:0] unused;
+    bit done;
+    reg_call(REG_EXPECT, address, expected, mask, 1'b0, name, unused, done);
+  endtask
+
+  function automatic logic [10:0] head_address(input int head, input logic [7:0] offset);
+    return {1'b1, 2'(head), offset};
+  endfunction
+
+  // Head register write that keeps the bench's shadow in step.
+  task automatic head_write(input int head, input logic [7:0] offset, input logic [31:0] data);
+    logic [31:0] unused;
+    bit done;
+    reg_call(REG_WRITE, {1'b1, 2'(head), offset}, data, '0, 1'b1, "", unused, done);
+  endtask
+
+  task automatic head_read(input int head, input logic [7:0] offset, output logic [31:0] data);
+    reg_read32(head_address(head, offset), data);
+  endtask
+
+  function automatic void shadow_write(input logic [10:0] address, input logic [31:0] data);
+    int head;
+    int offset;
+    if (!address[10])
+      return;
+    head = int'(address[9:8]);
+    offset = int'(address[7:0]);
+    if (offset == int'(CTRL)) begin
+      if (data[0] && !enabled[head]) begin
+        enabled[head] = 1'b1;
+        hstate[head] = 0;
+        ready_at[head] = cycle + longint'(fill_cycles[cur_list[head]][head]) + 200;
+      end else if (!data[0]) begin
+        enabled[head] = 1'b0;
+        hstate[head] = 0;
+        checked[head] = 1'b0;
+      end
+    end else if (offset == int'(TOLERANCE)) begin
+      cfg_tolerance[head] = int'(data[7:0]);
+    end else if (offset == int'(BACKGROUND)) begin
+      cfg_background[head] = data[23:0];
+    end else if (offset == int'(TILE_THRESHOLD)) begin
+      cfg_tile[head] = int'(data[7:0]);
+    end else if (offset >= int'(CLASS_THRESHOLD) && offset < int'(CLASS_THRESHOLD) + 4) begin
+      cfg_class[head][offset - int'(CLASS_THRESHOLD)] = int'(data[15:0]);
+    end else if (offset == int'(WATCHDOG)) begin
+      cfg_watchdog[head] = int'(data[23:0]);
+    end else if (offset > int'(COLOR) && offset < int'(COUNT)) begin
+      staged[head][offset - int'(COLOR)] = data[25:0];
+      staged_stamp[head][offset - int'(COLOR)] = commits;
+    end
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // TAP host
+  //--------------------------------------------------------------------------
+
+  int tap_state = TAP_RESET;
+  int trst_low = 0;
+
+  function automatic int tap_next(input int state, input bit mode);
+    case (state)
+      TAP_RESET:      return mode ? TAP_RESET : TAP_IDLE;
+      TAP_IDLE:       return mode ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_DR:  return mode ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+      TAP_CAPTURE_DR: return mode ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_SHIFT_DR:   return mode ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_EXIT1_DR:   return mode ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+      TAP_PAUSE_DR:   return mode ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+      TAP_EXIT2_DR:   return mode ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+      TAP_UPDATE_DR:  return mode ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_IR:  return mode ? TAP_RESET : TAP_CAPTURE_IR;
+      TAP_CAPTURE_IR: return mode ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_SHIFT_IR:   return mode ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_EXIT1_IR:   return mode ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+      TAP_PAUSE_IR:   return mode ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+      TAP_EXIT2_IR:   return mode ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+      default:        return mode ? TAP_SELECT_DR : TAP_IDLE;
+    endcase
+  endfunction
+
+  // tdo is 0 outside Shift-IR and Shift-DR and in the TAP reset
+  always @(posedge tck) begin
+    if (!trst_n) begin
+      trst_seen = 1'b1;
+      trst_low++;
+      tap_state = TAP_RESET;
+      if (trst_low >= 2 && tdo)
+        fail("tdo high in the TAP reset");
+    end else begin
+      trst_low = 0;
+      if (trst_seen && tap_state != TAP_SHIFT_DR && tap_state != TAP_SHIFT_IR && tdo)
+        fail($sformatf("tdo high outside Shift-IR and Shift-DR (state %0d)", tap_state));
+      tap_state = tap_next(tap_state, tms);
+    end
+  end
+
+  task automatic tap_clock_raw(input bit mode, input bit data_in, output bit data_out);
+    @(negedge tck);
+    tms = mode;
+    tdi = data_in;
+    @(posedge tck);
+    data_out = tdo;
+  endtask
+
+  task automatic tap_idle_raw(input int count);
+    bit unused;
+    repeat (count) tap_clock_raw(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_logic_reset_raw();
+    bit unused;
+    repeat (5) tap_clock_raw(1'b1, 1'b0, unused);
+    tap_clock_raw(1'b0, 1'b0, unused);
+  endtask
+
+  // From Run-Test/Idle through Shift-IR and Update-IR back to Run-Test/Idle.
+  task automatic tap_instruction_raw(input logic [3:0] code, output logic [3:0] captured);
+    bit unused;
+    tap_clock_raw(1'b1, 1'b0, unused);
+    tap_clock_raw(1'b1, 1'b0, unused);
+    tap_clock_raw(1'b0, 1'b0, unused);
+    tap_clock_raw(1'b0, 1'b0, unused);
+    for (int i = 0; i < 4; i++)
+      tap_clock_raw(i == 3, code[i], captured[i]);
+    tap_clock_raw(1'b1, 1'b0, unused);
+    tap_clock_raw(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_data_raw(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    bit unused;
+    bit bit_out;
+    data_out = '0;
+    tap_clock_raw(1'b1, 1'b0, unused);
+    tap_clock_raw(1'b0, 1'b0, unused);
+    tap_clock_raw(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++) begin
+      tap_clock_raw(i == length - 1, data_in[i], bit_out);
+      data_out[i] = bit_out;
+    end
+    tap_clock_raw(1'b1, 1'b0, unused);
+    tap_clock_raw(1'b0, 1'b0, unused);
+  endtask
+
+  // The TAP has its own server process for the same reason as the register port.
+  localparam int TAP_CLOCK = 1;
+  localparam int TAP_IDLE_CYCLES = 2;
+  localparam int TAP_LOGIC_RESET = 3;
+  localparam int TAP_INSTRUCTION = 4;
+  localparam int TAP_DATA = 5;
+
+  int          tap_tickets = 0;
+  int          tap_serving = 0;
+  bit          tap_go = 1'b0;
+  int          tap_op = 0;
+  int          tap_op_count = 0;
+  bit          tap_op_mode = 1'b0;
+  logic [63:0] tap_op_data = '0;
+  logic [63:0] tap_op_result = '0;
+
+  task automatic tap_call(input int op, input int count, input bit mode, input logic [63:0] data,
+                          output logic [63:0] result);
+    int ticket;
+    ticket = tap_tickets;
+    tap_tickets++;
+    wait (tap_serving == ticket);
+    tap_op = op;
+    tap_op_count = count;
+    tap_op_mode = mode;
+    tap_op_data = data;
+    tap_go = 1'b1;
+    wait (!tap_go);
+    result = tap_op_result;
+    tap_serving++;
+  endtask
+
+  initial begin : tap_server
+    bit bit_out;
+    logic [3:0] captured;
+    forever begin
+      wait (tap_go);
+      tap_op_result = '0;
+      case (tap_op)
+        TAP_CLOCK: begin
+          tap_clock_raw(tap_op_mode, tap_op_data[0], bit_out);
+          tap_op_result[0] = bit_out;
+        end
+        TAP_IDLE_CYCLES: tap_idle_raw(tap_op_count);
+        TAP_LOGIC_RESET: tap_logic_reset_raw();
+        TAP_INSTRUCTION: begin
+          tap_instruction_raw(tap_op_data[3:0], captured);
+          tap_op_result[3:0] = captured;
+        end
+        TAP_DATA: tap_data_raw(tap_op_count, tap_op_data, tap_op_result);
+        default: ;
+      endcase
+      tap_go = 1'b0;
+    end
+  end
+
+  task automatic tap_clock(input bit mode, input bit data_in, output bit data_out);
+    logic [63:0] result;
+    tap_call(TAP_CLOCK, 0, mode, {63'd0, data_in}, result);
+    data_out = result[0];
+  endtask
+
+  task automatic tap_idle(input int count);
+    logic [63:0] result;
+    tap_call(TAP_IDLE_CYCLES, count, 1'b0, '0, result);
+  endtask
+
+  task automatic tap_logic_reset();
+    logic [63:0] result;
+    tap_call(TAP_LOGIC_RESET, 0, 1'b0, '0, result);
+  endtask
+
+  task automatic tap_instruction(input logic [3:0] code, output logic [3:0] captured);
+    logic [63:0] result;
+    tap_call(TAP_INSTRUCTION, 0, 1'b0, {60'd0, code}, result);
+    captured = result[3:0];
+  endtask
+
+  task automatic tap_data(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    tap_call(TAP_DATA, length, 1'b0, data_in, data_out);
+  endtask
+
+  task automatic tap_read_idcode(output logic [31:0] code);
+    logic [63:0] data;
+    tap_data(32, {32'd0, random32()}, data);
+    code = data[31:0];
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Resets
+  //--------------------------------------------------------------------------
+
+  task automatic core_reset_pulse(input int cycles);
+    core_rst_n = 1'b0;
+    core_epoch++;
+    reset_model();
+    #(core_period * real'(cycles));
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic reg_reset_pulse(input int cycles);
+    reg_rst_n = 1'b0;
+    reg_epoch++;
+    reg_abort = 1'b1;
+    reg_req = 1'b0;
+    #(reg_period * real'(cycles));
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic trst_pulse(input int cycles);
+    trst_n = 1'b0;
+    tap_epoch++;
+    #(tck_period * real'(cycles));
+    trst_n = 1'b1;
+  endtask
+
+  // All three resets, overlapping, each held for a whole number of its own
+  // clock's rising edges, then the band sweep.
+  task automatic reset_all(input bit minimum);
+    int core_length;
+    int reg_length;
+    int tck_length;
+    core_length = minimum ? 4 : random_range(6, 20);
+    reg_length = minimum ? 4 : random_range(5, 8);
+    tck_length = minimum ? 4 : random_range(5, 8);
+    fork
+      begin
+        if (core_rst_n) begin
+          #(real'(random_range(0, 20)));
+          core_rst_n = 1'b0;
+          core_epoch++;
+          reset_model();
+        end
+        repeat (core_length) @(posedge core_clk);
+        #(core_period * real'(random_range(10, 90)) / 100.0);
+        core_rst_n = 1'b1;
+      end
+      begin
+        if (reg_rst_n) begin
+          #(real'(random_range(0, 30)));
+          reg_rst_n = 1'b0;
+          reg_epoch++;
+          reg_abort = 1'b1;
+          reg_req = 1'b0;
+        end
+        repeat (reg_length) @(posedge reg_clk);
+        #(reg_period * real'(random_range(10, 90)) / 100.0);
+        reg_rst_n = 1'b1;
+      end
+      begin
+        if (trst_n) begin
+          #(real'(random_range(0, 30)));
+          trst_n = 1'b0;
+          tap_epoch++;
+        end
+        repeat (tck_length) @(posedge tck);
+        #(tck_period * real'(random_range(10, 90)) / 100.0);
+        trst_n = 1'b1;
+      end
+    join
+
+    // A reset net that comes out of a flop may start at a random 0 and then
+    // never falls, so flops on gated clocks that did not tick keep their
+    // random state. A second reset after power-up gives every net its edge.
+    if (powering_up && !minimum) begin
+      powering_up = 1'b0;
+      repeat (4) @(posedge tck);
+      reset_all(1'b0);
+      return;
+    end
+    powering_up = 1'b0;
+    wait_link_ready(SWEEP_CYCLES + 400);
+  endtask
+
+  task automatic wait_link_ready(input int limit);
+    int waited;
+    waited = 0;
+    @(core_tick);
+    while (!dl_ready) begin
+      @(core_tick);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("dl_ready still low after %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Sequences
+  //--------------------------------------------------------------------------
+
+  task automatic send_words(input int slot, input int first, input int count, input bit with_last,
+                            input int gaps, input int limit);
+    int waited;
+    link_slot = slot;
+    link_length = first + count;
+    link_pointer = first;
+    link_with_last = with_last;
+    link_gaps = gaps;
+    link_active = 1'b1;
+    waited = 0;
+    while (link_active) begin
+      @(core_tick);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d list words not taken within %0d cycles", count, limit));
+        link_active = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic send_list(input int slot);
+    send_words(slot, 0, list_length[slot], 1'b1, 0, 4 * list_length[slot] + 40000);
+  endtask
+
+  task automatic configure_head(input int head, input int lines, input int tolerance, input logic [23:0] background,
+                                input int tile, input int class0, input int class1, input int class2,
+                                input int class3, input int watchdog);
+    head_write(head, FRAME_LINES, 32'(lines));
+    head_write(head, TOLERANCE, 32'(tolerance));
+    head_write(head, BACKGROUND, {8'd0, background});
+    head_write(head, TILE_THRESHOLD, 32'(tile));
+    head_write(head, CLASS_THRESHOLD, 32'(class0));
+    head_write(head, CLASS_THRESHOLD + 8'd1, 32'(class1));
+    head_write(head, CLASS_THRESHOLD + 8'd2, 32'(class2));
+    head_write(head, CLASS_THRESHOLD + 8'd3, 32'(class3));
+    head_write(head, WATCHDOG, 32'(watchdog));
+    display_lines[head] = lines;
+  endtask
+
+  // Staged colors of the symbols that a list uses, with the given class.
+  task automatic write_colors(input int head, input int slot, input int class_of_all);
+    for (int s = 1; s < 64; s++)
+      if (symbol_used[slot][s])
+        head_write(head, COLOR + 8'(s), {6'd0, 2'(class_of_all), plain_color(head, s)});
+  endtask
+
+  task automatic enable_heads(input logic [3:0] mask);
+    for (int h = 0; h < 4; h++)
+      if (mask[h])
+        head_write(h, CTRL, 32'd1);
+  endtask
+
+  task automatic wait_heads_ready(input logic [3:0] mask, input int limit);
+    int waited;
+    bit ready;
+    waited = 0;
+    forever begin
+      ready = 1'b1;
+      for (int h = 0; h < 4; h++)
+        if (mask[h] && enabled[h] && hstate[h] == 0)
+          ready = 1'b0;
+      if (ready)
+        break;
+      @(core_tick);
+      waited++;
+      if (waited > limit) begin
+        fail("heads not ready");
+        break;
+      end
+    end
+  endtask
+
+  function automatic void clear_errors();
+    for (int h = 0; h < 4; h++) begin
+      error_count[h] = 0;
+      error_pointer[h] = 0;
+    end
+  endfunction
+
+  // Error pixels in any order; sorted per head before the display starts.
+  function automatic void add_error(input int head, input int frame, input int y, input int x,
+                                    input logic [23:0] rgb);
+    if (error_count[head] >= MAX_ERRORS) begin
+      fail("bench: error pixels full");
+      return;
+    end
+    error_key[head][error_count[head]] = {6'(frame), 10'(y), 10'(x)};
+    error_rgb[head][error_count[head]] = rgb;
+    error_count[head]++;
+  endfunction
+
+  function automatic void sort_errors();
+    logic [25:0] key;
+    logic [23:0] rgb;
+    int position;
+    for (int h = 0; h < heads; h++)
+      for (int i = 1; i < error_count[h]; i++) begin
+        key = error_key[h][i];
+        rgb = error_rgb[h][i];
+        position = i;
+        while (position > 0 && error_key[h][position - 1] > key) begin
+          error_key[h][position] = error_key[h][position - 1];
+          error_rgb[h][position] = error_rgb[h][position - 1];
+          position--;
+        end
+        error_key[h][position] = key;
+        error_rgb[h][position] = rgb;
+      end
+  endfunction
+
+  // Drawing, sorting and the reference flush run in one process, so that the
+  // simulator builds each of them once.
+  localparam int SERVICE_DRAW = 1;
+  localparam int SERVICE_SORT = 2;
+  localparam int SERVICE_FLUSH = 3;
+
+  int service_tickets = 0;
+  int service_serving = 0;
+  bit service_go = 1'b0;
+  int service_op = 0;
+  int service_argument = 0;
+
+  task automatic service(input int op, input int argument);
+    int ticket;
+    ticket = service_tickets;
+    service_tickets++;
+    wait (service_serving == ticket);
+    service_op = op;
+    service_argument = argument;
+    service_go = 1'b1;
+    wait (!service_go);
+    service_serving++;
+  endtask
+
+  initial begin : bench_service
+    forever begin
+      wait (service_go);
+      case (service_op)
+        SERVICE_DRAW: list_draw_raw(service_argument);
+        SERVICE_SORT: sort_errors();
+        SERVICE_FLUSH:
+          for (int h = 0; h < heads; h++)
+            reference_step(h, 1'b1);
+        default: ;
+      endcase
+      service_go = 1'b0;
+    end
+  end
+
+  task automatic list_draw(input int slot);
+    service(SERVICE_DRAW, slot);
+  endtask
+
+  function automatic void clear_hooks();
+    for (int h = 0; h < 4; h++) begin
+      hook_kind[h] = HOOK_NONE;
+      hook_watchdog[h] = 1'b0;
+      stall_y[h] = -1;
+      stall_x[h] = -1;
+      for (int f = 0; f < 64; f++)
+        stall_cycles[h][f] = 0;
+    end
+  endfunction
+
+  // Start a display program: frames of the given format on the heads in mask.
+  task automatic start_display(input logic [3:0] mask, input int frames, input int line_blank,
+                               input int frame_blank);
+    service(SERVICE_SORT, 0);
+    for (int h = 0; h < heads; h++) begin
+      if (!mask[h])
+        continue;
+      drive_frames[h] = frames;
+      drive_in_frame[h] = 1'b0;
+      drive_gap[h] = 0;
+      drive_x[h] = 0;
+      drive_y[h] = 0;
+      frame_index[h] = -1;
+      error_pointer[h] = 0;
+      hblank[h] = line_blank;
+      vblank[h] = frame_blank;
+      wait_ready[h] = 1'b1;
+      for (int b = 0; b < MAX_BANDS; b++)
+        overrun_frame[h][b] = -1;
+      drive_on[h] = 1'b1;
+    end
+  endtask
+
+  task automatic wait_display_done(input int limit);
+    int waited;
+    waited = 0;
+    while (drive_on[0] || drive_on[1] || drive_on[2] || drive_on[3]) begin
+      @(core_tick);
+      waited++;
+      if (waited > limit) begin
+        fail("display program did not finish");
+        for (int h = 0; h < 4; h++)
+          drive_on[h] = 1'b0;
+      end
+    end
+  endtask
+
+  // Let the reference catch up and every pending event arrive, then compare counts.
+  task automatic drain_and_check(input string phase);
+    wait_cycles(LAG + 96);
+    service(SERVICE_FLUSH, 0);
+    wait_cycles(8);
+    for (int h = 0; h < 4; h++) begin
+      if (dut_count[h] != expect_count[h]) begin
+        fail($sformatf("%s: head %0d raised %0d symbol and tile events, expected %0d", phase, h, dut_count[h],
+                       expect_count[h]));
+        for (int i = compare_count[h]; i < dut_count[h] && i < compare_count[h] + 4; i++)
+          note($sformatf("head %0d unmatched event kind %0d info 0x%03h at cycle %0d", h, dut_event[h][i][13:12],
+                         dut_event[h][i][11:0], dut_cycle[h][i]));
+        for (int i = compare_count[h]; i < expect_count[h] && i < compare_count[h] + 4; i++)
+          note($sformatf("head %0d missing event kind %0d info 0x%03h from the pixel of cycle %0d", h,
+                         expect_event[h][i][13:12], expect_event[h][i][11:0], expect_cycle[h][i]));
+      end
+      if (control_pointer[h] < control_count[h])
+        fail($sformatf("%s: head %0d missed %0d overrun or sync events, the first kind %0d info 0x%03h", phase,
+                       h, control_count[h] - control_pointer[h],
+                       control_event[h][control_pointer[h]][13:12], control_event[h][control_pointer[h]][11:0]));
+      if (model_mode && own_count[h] != expect_count[h])
+        own_differences++;
+      compare_count[h] = dut_count[h] < expect_count[h] ? dut_count[h] : expect_count[h];
+      dut_count[h] = compare_count[h];
+      expect_count[h] = compare_count[h];
+      control_pointer[h] = control_count[h];
+    end
+    note($sformatf("%s checked, %0d errors so far", phase, errors));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Cases from the reference model
+  //--------------------------------------------------------------------------
+
+  logic [31:0] case_meta [16];
+  logic [43:0] case_regs [1024];
+  logic [16:0] case_runs [MAX_RUNS];
+  logic [23:0] case_palette [64];
+  logic [51:0] case_errors [MAX_ERRORS];
+  logic [13:0] case_alarms [MAX_EVENTS];
+
+  task automatic load_case(input string name, input int slot);
+    string folder;
+    int lines;
+    int x;
+    int y;
+    int length;
+    int head;
+    int differences;
+
+    folder = {"tests/cases/", name, "/"};
+    for (int i = 0; i < 16; i++)
+      case_meta[i] = '1;
+    $readmemh({folder, "meta.hex"}, case_meta);
+    if (case_meta[0] == '1 || case_meta[10] == '1) begin
+      fail($sformatf("case %s: meta.hex missing or short", name));
+      return;
+    end
+    lines = int'(case_meta[0]);
+    if (lines > MAX_LINES || lines % 8 != 0 || lines == 0) begin
+      fail($sformatf("case %s: FRAME_LINES %0d not supported by the bench", name, lines));
+      return;
+    end
+    if (case_meta[4] > 32'(MAX_WORDS) || case_meta[5] > 32'd1024 || case_meta[10] > 32'(MAX_ERRORS)) begin
+      fail($sformatf("case %s: too large for the bench", name));
+      return;
+    end
+
+    // list words and register writes
+    list_clear(slot);
+    if (case_meta[4] != 0) begin
+      for (int i = 0; i < MAX_WORDS; i++)
+        list_word[slot][i] = '0;
+      $readmemh({folder, "list.hex"}, list_word[slot]);
+    end
+    list_length[slot] = int'(case_meta[4]);
+    if (case_meta[5] != 0)
+      $readmemh({folder, "regs.hex"}, case_regs);
+
+    // the bench draws the list itself, then takes the model's map and compares
+    list_draw(slot);
+    differences = 0;
+    for (int h = 0; h < 4; h++) begin
+      for (int i = 0; i < MAX_RUNS; i++)
+        case_runs[i] = '1;
+      $readmemh({folder, $sformatf("ids_h%0d.hex", h)}, case_runs);
+      x = 0;
+      y = 0;
+      for (int i = 0; i < MAX_RUNS && y < lines; i++) begin
+        length = int'(case_runs[i][10:0]);
+        if (case_runs[i] == '1 || length == 0 || x + length > LINE) begin
+          fail($sformatf("case %s: ids_h%0d.hex bad at entry %0d", name, h, i));
+          break;
+        end
+        for (int k = 0; k < length; k++) begin
+          if (id_map[slot][h][y][x + k] != case_runs[i][16:11])
+            differences++;
+          id_map[slot][h][y][x + k] = case_runs[i][16:11];
+        end
+        x += length;
+        if (x == LINE) begin
+          x = 0;
+          y++;
+        end
+      end
+      if (y != lines)
+        fail($sformatf("case %s: ids_h%0d.hex covers %0d lines", name, h, y));
+
+      for (int s = 0; s < 64; s++)
+        case_palette[s] = '1;
+      $readmemh({folder, $sformatf("palette_h%0d.hex", h)}, case_palette);
+      for (int s = 0; s < 64; s++)
+        palette[h][s] = case_palette[s];
+
+      // expected events, split into the pixel stream and the control stream
+      expect_count[h] = compare_count[h];
+      if (case_meta[6 + h] > 32'(MAX_EVENTS)) begin
+        fail($sformatf("case %s: too many events", name));
+      end else if (case_meta[6 + h] != 0) begin
+        $readmemh({folder, $sformatf("alarms_h%0d.hex", h)}, case_alarms);
+        for (int i = 0; i < int'(case_meta[6 + h]); i++) begin
+          if (case_alarms[i][13:12] == SYMBOL || case_alarms[i][13:12] == TILE) begin
+            expect_event[h][expect_count[h]] = case_alarms[i];
+            expect_cycle[h][expect_count[h]] = 0;
+            expect_count[h]++;
+          end else begin
+            push_control(h, case_alarms[i][13:12], case_alarms[i][11:0], 0, 0);
+          end
+        end
+      end
+    end
+    if (differences != 0)
+      note($sformatf("case %s: the bench's own drawing of the list differs from the model's map in %0d pixels",
+                     name, differences));
+
+    clear_errors();
+    if (case_meta[10] != 0) begin
+      $readmemh({folder, "errors.hex"}, case_errors);
+      for (int i = 0; i < int'(case_meta[10]); i++) begin
+        head = int'(case_errors[i][51:50]);
+        add_error(head, int'(case_errors[i][49:44]), int'(case_errors[i][43:34]), int'(case_errors[i][33:24]),
+                  case_errors[i][23:0]);
+      end
+    end
+  endtask
+
+  // Start estimate from the list: sweep, bands 0 and 1 at the stated rate and
+  // record overheads, leaving out a band 1 that cannot fill within a band.
+  function automatic int case_start_delay(input int slot);
+    int start_delay;
+    int spans0;
+    int spans1;
+    int records;
+    logic [63:0] header;
+    int x_min, x_max, y_min, y_max;
+    int low, high;
+    start_delay = 0;
+    for (int h = 0; h < 4; h++) begin
+      spans0 = 0;
+      spans1 = 0;
+      records = 0;
+      for (int start = 0; start + 4 <= list_length[slot] && start + 4 <= BANK_WORDS; start += 4) begin
+        header = list_word[slot][start];
+        x_min = int'(header[19:10]);
+        x_max = int'(header[29:20]);
+        y_min = int'(header[39:30]);
+        y_max = int'(header[49:40]);
+        if (header[h] && x_min <= x_max && y_min <= y_max) begin
+          low = y_min;
+          high = y_max < 7 ? y_max : 7;
+          if (low <= high)
+            spans0 += (high - low + 1) * (x_max / 16 - x_min / 16 + 1);
+          low = y_min > 8 ? y_min : 8;
+          high = y_max < 15 ? y_max : 15;
+          if (low <= high)
+            spans1 += (high - low + 1) * (x_max / 16 - x_min / 16 + 1);
+          if (y_min < 16)
+            records++;
+        end
+        if (header[63])
+          break;
+      end
+      if (spans1 > 3000)
+        spans1 = 0;
+      if (SWEEP_CYCLES + (5 * (spans0 + spans1)) / 2 + 24 * records + 1500 > start_delay)
+        start_delay = SWEEP_CYCLES + (5 * (spans0 + spans1)) / 2 + 24 * records + 1500;
+    end
+    return start_delay;
+  endfunction
+
+  task automatic run_case(input string name, input bit workload);
+    int slot;
+    int start_delay;
+    logic [31:0] data;
+    logic [31:0] span_count [4];
+    logic [31:0] span_cycles [4];
+    real rate;
+    longint total_count;
+    longint total_cycles;
+
+    slot = 1;
+    model_mode = 1'b1;
+    use_palette = 1'b1;
+    reset_all(1'b0);
+    load_case(name, slot);
+    if (errors != 0)
+      return;
+
+    // registers, list, enable
+    for (int h = 0; h < 4; h++)
+      display_lines[h] = int'(case_meta[0]);
+    for (int i = 0; i < int'(case_meta[5]); i++) begin
+      shadow_write(case_regs[i][42:32], case_regs[i][31:0]);
+      reg_write32(case_regs[i][42:32], case_regs[i][31:0]);
+    end
+    if (workload)
+      for (int h = 0; h < 4; h++) begin
+        head_write(h, SPAN_COUNT, 32'd0);
+        head_write(h, SPAN_CYCLES, 32'd0);
+      end
+    send_list(slot);
+    start_delay = case_start_delay(slot);
+    for (int h = 0; h < 4; h++)
+      fill_cycles[slot][h] = start_delay;
+    enable_heads(4'b1111);
+    wait_heads_ready(4'b1111, start_delay + 5000);
+
+    // frames
+    start_display(4'b1111, int'(case_meta[1]), int'(case_meta[2]), int'(case_meta[3]));
+    wait_display_done(int'(case_meta[1]) * (int'(case_meta[0]) * (LINE + int'(case_meta[2])) +
+                      int'(case_meta[3])) + 20000);
+    drain_and_check({"case ", name});
+    if (own_differences != 0)
+      note($sformatf("case %s: the bench's own reference disagrees with the model's events on %0d heads", name,
+                     own_differences));
+
+    if (workload) begin
+      // list status: one commit, no overflow
+      reg_read32(REG_LIST_STATUS, data);
+      if (data[1])
+        fail("LIST_STATUS overflow set after the peak list");
+      if (data[19:12] != 8'd1)
+        fail($sformatf("LIST_STATUS commit count %0d, expected 1", data[19:12]));
+
+      // every symbol counter of every head
+      for (int h = 0; h < 4; h++)
+        for (int s = 1; s < 64; s++) begin
+          head_read(h, COUNT + 8'(s), data);
+          if (data != {16'd0, symbol_count[h][s]})
+            fail($sformatf("head %0d COUNT[%0d] reads %0d, expected %0d", h, s, data, symbol_count[h][s]));
+        end
+
+      // figures
+      total_count = 0;
+      total_cycles = 0;
+      for (int h = 0; h < 4; h++) begin
+        head_read(h, SPAN_COUNT, span_count[h]);
+        head_read(h, SPAN_CYCLES, span_cycles[h]);
+        total_count += longint'(span_count[h]);
+        total_cycles += longint'(span_cycles[h]);
+        note($sformatf("head %0d: %0d spans in %0d cycles", h, span_count[h], span_cycles[h]));
+      end
+      if (total_cycles == 0) begin
+        fail("SPAN_CYCLES reads 0 on every head");
+        rate = 0.0;
+      end else begin
+        rate = real'(total_count) / real'(total_cycles);
+      end
+      $display("FIGURE span_rate %0.4f", rate);
+      if (worst_latency < 0)
+        fail("no symbol or tile event to measure the alarm latency");
+      else
+        $display("FIGURE alarm_latency_cycles %0d", worst_latency);
+      if (best_latency != worst_latency && worst_latency >= 0)
+        note($sformatf("alarm latency varies from %0d to %0d cycles", best_latency, worst_latency));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Procedural setups
+  //--------------------------------------------------------------------------
+
+  // Heads in mask: format, thresholds, the colors of the list's symbols, list
+  // committed, heads enabled and ready.
+  task automatic setup_list(input logic [3:0] mask, input int slot, input int lines, input int tile,
+                            input int class0, input int watchdog);
+    for (int h = 0; h < 4; h++)
+      if (mask[h]) begin
+        configure_head(h, lines, 2, 24'h000000, tile, class0, 0, 3, 1, watchdog);
+        write_colors(h, slot, 0);
+      end
+    send_list(slot);
+    enable_heads(mask);
+    wait_heads_ready(mask, 60000);
+  endtask
+
+  // A symbol mismatch pair: two pixels in a symbol's area off its color.
+  function automatic void symbol_pair(input int head, input int frame, input int y, input int x);
+    add_error(head, frame, y, x, 24'hFF00FF);
+    add_error(head, frame, y, x + 1, 24'hFF00FF);
+  endfunction
+
+  // A lit pair on the background.
+  function automatic void lit_pair(input int head, input int frame, input int y, input int x);
+    add_error(head, frame, y, x, 24'h80F080);
+    add_error(head, frame, y, x + 1, 24'h80F080);
+  endfunction
+
+  // Background traffic that survives resets: it checks only what no reset
+  // touched.
+  bit traffic_on = 1'b0;
+  int traffic_reads = 0;
+  int tap_reads = 0;
+
+  task automatic register_traffic();
+    logic [31:0] data;
+    logic [31:0] value;
+    int epoch_core;
+    int epoch_reg;
+    bit done;
+    while (traffic_on) begin
+      epoch_core = core_epoch;
+      epoch_reg = reg_epoch;
+      value = {16'd0, random32() & 32'h0000_FFFF};
+      reg_access(1'b1, REG_ALARM_MASK, value, data, done);
+      reg_access(1'b0, REG_ALARM_MASK, '0, data, done);
+      if (done && epoch_core == core_epoch && epoch_reg == reg_epoch && data != value)
+        fail($sformatf("ALARM_MASK reads 0x%08h after writing 0x%08h", data, value));
+      epoch_reg = reg_epoch;
+      reg_access(1'b0, REG_ID, '0, data, done);
+      if (done && epoch_reg == reg_epoch && data != ID_VALUE)
+        fail($sformatf("ID reads 0x%08h", data));
+      reg_access(1'b1, REG_ALARM_MASK, 32'd0, data, done);
+      traffic_reads++;
+    end
+  endtask
+
+  task automatic tap_traffic();
+    logic [31:0] code;
+    int epoch;
+    while (traffic_on) begin
+      epoch = tap_epoch;
+      tap_read_idcode(code);
+      if (epoch == tap_epoch && trst_n && code != IDCODE_VALUE)
+        fail($sformatf("IDCODE reads 0x%08h", code));
+      tap_reads++;
+      tap_idle(random_range(1, 6));
+    end
+  endtask
+
+  // Bring the TAP to Run-Test/Idle with IDCODE selected.
+  task automatic tap_start();
+    tap_logic_reset();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Runs
+  //--------------------------------------------------------------------------
+
+  // Safe time for a commit: every head that holds a bank stays clear of its
+  // band 0 request while the list goes over the link.
+  task automatic wait_commit_window(input int words, input int limit);
+    int waited;
+    bit safe;
+    int remaining;
+    waited = 0;
+    forever begin
+      safe = 1'b1;
+      for (int h = 0; h < 4; h++) begin
+        if (!(enabled[h] && hstate[h] == 2 && drive_on[h]))
+          continue;
+        if (drive_in_frame[h])
+          remaining = (display_lines[h] - 10 - drive_y[h]) * (LINE + hblank[h]) - drive_x[h];
+        else
+          remaining = drive_gap[h] + (display_lines[h] - 10) * (LINE + hblank[h]);
+        if (remaining < words + 800)
+          safe = 1'b0;
+      end
+      if (safe && dl_ready)
+        break;
+      @(core_tick);
+      waited++;
+      if (waited > limit) begin
+        fail("no window for a commit");
+        break;
+      end
+    end
+  endtask
+
+  // A commit in the vertical blanking of the heads in mask is used from the
+  // frame after next, however early a head makes its band 0 request.
+  task automatic wait_blanking_window(input logic [3:0] mask, input int words, input int limit);
+    int waited;
+    bit blanking;
+    waited = 0;
+    forever begin
+      blanking = dl_ready;
+      for (int h = 0; h < 4; h++)
+        if (mask[h] && drive_on[h] && (drive_in_frame[h] || drive_gap[h] < words + 60))
+          blanking = 1'b0;
+      if (blanking)
+        break;
+      @(core_tick);
+      waited++;
+      if (waited > limit) begin
+        fail("no vertical blanking for a commit");
+        break;
+      end
+    end
+  endtask
+
+  // Cycles until dl_ready is high again after a commit.
+  task automatic wait_link_back(input int limit, output int waited);
+    waited = 0;
+    @(core_tick);
+    while (!dl_ready) begin
+      @(core_tick);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("dl_ready still low %0d cycles after the commit", limit));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_frame_line(input int head, input int frame, input int line, input int limit);
+    int waited;
+    waited = 0;
+    while (!(frame_index[head] > frame || (frame_index[head] == frame && drive_in_frame[head] &&
+             drive_y[head] >= line))) begin
+      @(core_tick);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("head %0d did not reach frame %0d line %0d", head, frame, line));
+        break;
+      end
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // regs: every register, reset values, read and write, W1C, head windows
+  //--------------------------------------------------------------------------
+
+  task automatic test_regs();
+    logic [31:0] data;
+    logic [31:0] written [4][16];
+    logic [31:0] field [16];
+    logic [7:0]  offset [16];
+    logic [31:0] value;
+    int count;
+    int waited;
+
+    reset_all(1'b0);
+    tap_start();
+    traffic_on = 1'b1;
+    fork
+      tap_traffic();
+    join_none
+
+    // top registers after reset
+    reg_expect(REG_ID, ID_VALUE, '1, "ID");
+    reg_expect(REG_LIST_STATUS, 32'd0, '1, "LIST_STATUS");
+    reg_expect(REG_ALARM_STATUS, 32'd0, '1, "ALARM_STATUS");
+    reg_expect(REG_ALARM_MASK, 32'd0, '1, "ALARM_MASK");
+    reg_expect(REG_BIST_STATUS, 32'd0, '1, "BIST_STATUS");
+    reg_expect(REG_HEAD_STATUS, 32'd0, '1, "HEAD_STATUS");
+    reg_expect(11'h006, 32'd0, '1, "unused top address");
+    reg_expect(11'h07F, 32'd0, '1, "unused top address");
+    reg_expect(11'h3FF, 32'd0, '1, "unused top address");
+
+    // head registers after reset
+    for (int h = 0; h < 4; h++) begin
+      reg_expect(head_address(h, CTRL), 32'd0, '1, "CTRL");
+      reg_expect(head_address(h, TOLERANCE), 32'd0, '1, "TOLERANCE");
+      reg_expect(head_address(h, BACKGROUND), 32'd0, '1, "BACKGROUND");
+      reg_expect(head_address(h, TILE_THRESHOLD), 32'd0, '1, "TILE_THRESHOLD");
+      for (int k = 0; k < 4; k++)
+        reg_expect(head_address(h, CLASS_THRESHOLD + 8'(k)), 32'd0, '1, "CLASS_THRESHOLD");
+      reg_expect(head_address(h, WATCHDOG), 32'h0004_0000, '1, "WATCHDOG");
+      reg_expect(head_address(h, FRAME_LINES), 32'd768, '1, "FRAME_LINES");
+      reg_expect(head_address(h, STATUS), 32'd0, '1, "STATUS");
+      reg_expect(head_address(h, SPAN_COUNT), 32'd0, '1, "SPAN_COUNT");
+      reg_expect(head_address(h, SPAN_CYCLES), 32'd0, '1, "SPAN_CYCLES");
+      for (int i = 0; i < 6; i++) begin
+        logic [7:0] symbol;
+        symbol = i < 3 ? 8'(1 + 30 * i) : 8'(2 + 30 * (i - 3));
+        reg_expect(head_address(h, COLOR + symbol), 32'd0, '1, "COLOR");
+        reg_expect(head_address(h, COUNT + symbol), 32'd0, '1, "COUNT");
+        reg_expect(head_address(h, LIVE_COLOR + symbol), 32'd0, '1, "live COLOR");
+      end
+      reg_expect(head_address(h, 8'h0D), 32'd0, '1, "unused head offset");
+      reg_expect(head_address(h, 8'h40), 32'd0, '1, "unused head offset");
+      reg_expect(head_address(h, 8'h80), 32'd0, '1, "unused head offset");
+      reg_expect(head_address(h, 8'hC0), 32'd0, '1, "unused head offset");
+    end
+
+    // read and write with field masks, a different value in every window
+    offset[0] = TOLERANCE;            field[0] = 32'h0000_00FF;
+    offset[1] = BACKGROUND;           field[1] = 32'h00FF_FFFF;
+    offset[2] = TILE_THRESHOLD;       field[2] = 32'h0000_00FF;
+    offset[3] = CLASS_THRESHOLD;      field[3] = 32'h0000_FFFF;
+    offset[4] = CLASS_THRESHOLD + 1;  field[4] = 32'h0000_FFFF;
+    offset[5] = CLASS_THRESHOLD + 2;  field[5] = 32'h0000_FFFF;
+    offset[6] = CLASS_THRESHOLD + 3;  field[6] = 32'h0000_FFFF;
+    offset[7] = WATCHDOG;             field[7] = 32'h00FF_FFFF;
+    offset[8] = FRAME_LINES;          field[8] = 32'h0000_03FF;
+    offset[9] = COLOR + 8'd1;         field[9] = 32'h03FF_FFFF;
+    offset[10] = COLOR + 8'd2;        field[10] = 32'h03FF_FFFF;
+    offset[11] = COLOR + 8'd31;       field[11] = 32'h03FF_FFFF;
+    offset[12] = COLOR + 8'd32;       field[12] = 32'h03FF_FFFF;
+    offset[13] = COLOR + 8'd62;       field[13] = 32'h03FF_FFFF;
+    offset[14] = COLOR + 8'd63;       field[14] = 32'h03FF_FFFF;
+    for (int h = 0; h < 4; h++)
+      for (int i = 0; i < 15; i++) begin
+        value = random32();
+        if (offset[i] == FRAME_LINES)
+          value[9:0] = 10'(8 * random_range(1, 96));
+        written[h][i] = value;
+        head_write(h, offset[i], value);
+      end
+    for (int h = 0; h < 4; h++)
+      for (int i = 0; i < 15; i++)
+        reg_expect(head_address(h, offset[i]), written[h][i] & field[i], '1,
+                   $sformatf("head %0d offset 0x%02h", h, offset[i]));
+
+    // read-only registers and unused addresses ignore writes
+    reg_write32(REG_ID, ~ID_VALUE);
+    reg_expect(REG_ID, ID_VALUE, '1, "ID after a write");
+    reg_write32(REG_BIST_STATUS, '1);
+    reg_expect(REG_BIST_STATUS, 32'd0, '1, "BIST_STATUS after a write");
+    reg_write32(REG_HEAD_STATUS, '1);
+    reg_expect(REG_HEAD_STATUS, 32'd0, '1, "HEAD_STATUS after a write");
+    reg_write32(REG_ALARM_STATUS, '1);
+    reg_expect(REG_ALARM_STATUS, 32'd0, '1, "ALARM_STATUS after a write");
+    value = random32();
+    reg_write32(REG_ALARM_MASK, value);
+    reg_expect(REG_ALARM_MASK, value & 32'h0000_FFFF, '1, "ALARM_MASK");
+    reg_write32(11'h006, '1);
+    reg_write32(11'h3FF, '1);
+    reg_expect(11'h006, 32'd0, '1, "unused top address after a write");
+    reg_expect(REG_ALARM_MASK, value & 32'h0000_FFFF, '1, "ALARM_MASK after writes elsewhere");
+    reg_write32(REG_ALARM_MASK, 32'd0);
+    for (int h = 0; h < 4; h++) begin
+      reg_write32(head_address(h, STATUS), '1);
+      reg_write32(head_address(h, COUNT + 8'd5), '1);
+      reg_write32(head_address(h, LIVE_COLOR + 8'd5), '1);
+      reg_write32(head_address(h, 8'h0D), '1);
+      reg_write32(head_address(h, 8'h40), '1);
+      reg_expect(head_address(h, STATUS), 32'd0, '1, "STATUS after a write");
+      reg_expect(head_address(h, COUNT + 8'd5), 32'd0, '1, "COUNT after a write");
+      reg_expect(head_address(h, LIVE_COLOR + 8'd5), 32'd0, '1, "live COLOR after a write");
+      reg_expect(head_address(h, 8'h0D), 32'd0, '1, "unused head offset after a write");
+      reg_expect(head_address(h, 8'h40), 32'd0, '1, "unused head offset after a write");
+      reg_write32(head_address(h, SPAN_COUNT), '1);
+      reg_write32(head_address(h, SPAN_CYCLES), '1);
+      reg_expect(head_address(h, SPAN_COUNT), 32'd0, '1, "SPAN_COUNT after a write");
+      reg_expect(head_address(h, SPAN_CYCLES), 32'd0, '1, "SPAN_CYCLES after a write");
+    end
+
+    // list status: words, commits, bank, overflow
+    list_clear(2);
+    for (int i = 0; i < 8; i++)
+      list_word[2][i] = '0;
+    list_length[2] = 8;
+    list_draw(2);
+    send_words(2, 0, 5, 1'b0, 30, 2000);
+    reg_expect(REG_LIST_STATUS, {11'd0, 1'b0, 8'd0, 10'd5, 1'b0, 1'b0}, '1, "LIST_STATUS after 5 words");
+    send_words(2, 5, 3, 1'b1, 30, 2000);
+    reg_expect(REG_LIST_STATUS, {11'd0, 1'b0, 8'd1, 10'd0, 1'b0, 1'b1}, '1, "LIST_STATUS after a commit");
+    list_clear(3);
+    for (int i = 0; i < 520; i++)
+      list_word[3][i] = {random32() & 32'h7FFF_FFF0, random32()};
+    list_length[3] = 520;
+    list_draw(3);
+    send_words(3, 0, 520, 1'b1, 0, 4000);
+    reg_expect(REG_LIST_STATUS, {11'd0, 1'b0, 8'd2, 10'd0, 1'b1, 1'b0}, '1, "LIST_STATUS after 520 words");
+    reg_write32(REG_LIST_STATUS, 32'hFFFF_FFFD);
+    reg_expect(REG_LIST_STATUS, {11'd0, 1'b0, 8'd2, 10'd0, 1'b1, 1'b0}, '1, "LIST_STATUS after writing 0 to bit 1");
+    reg_write32(REG_LIST_STATUS, 32'h0000_0002);
+    reg_expect(REG_LIST_STATUS, {11'd0, 1'b0, 8'd2, 10'd0, 1'b0, 1'b0}, '1, "LIST_STATUS after clearing overflow");
+
+    // alarm status with real events: symbol and tile on head 0, watchdog on head 1
+    list_clear(1);
+    list_box(1, 4'b0001, 7, 100, 199, 0, 7);
+    list_close(1);
+    list_draw(1);
+    configure_head(0, 8, 2, 24'h000000, 2, 2, 0, 0, 0, 0);
+    write_colors(0, 1, 0);
+    configure_head(1, 8, 2, 24'h000000, 2, 2, 0, 0, 0, 700);
+    send_list(1);
+    clear_errors();
+    symbol_pair(0, 0, 3, 150);
+    lit_pair(0, 0, 5, 500);
+    allow_watchdog[1] = 1'b1;
+    enable_heads(4'b0011);
+    wait_heads_ready(4'b0001, 20000);
+    start_display(4'b0001, 1, 8, 100);
+    wait_frame_line(0, 0, 4, 20000);
+
+    // status registers in the middle of the frame
+    head_read(0, STATUS, data);
+    if (data[1:0] != 2'd3 || !data[2])
+      fail($sformatf("head 0 STATUS 0x%08h in frame: state %0d, holds bank %0d", data, data[1:0], data[2]));
+    if (int'(data[12:3]) < drive_y[0] - 1 || int'(data[12:3]) > drive_y[0])
+      fail($sformatf("head 0 STATUS line %0d while the tap is on line %0d", data[12:3], drive_y[0]));
+    if (data[31:13] != '0)
+      fail("head 0 STATUS unused bits set");
+    reg_read32(REG_HEAD_STATUS, data);
+    if (data[3:0] != 4'b0111)
+      fail($sformatf("HEAD_STATUS head 0 field %0b in frame", data[3:0]));
+    if (data[15:8] != 8'd0)
+      fail($sformatf("HEAD_STATUS heads 2 and 3 fields %0b while disabled", data[15:8]));
+    wait_display_done(20000);
+    waited = 0;
+    while (watchdog_seen[1] == 0 && waited < 5000) begin
+      @(core_tick);
+      waited++;
+    end
+    if (watchdog_seen[1] == 0)
+      fail("head 1 raised no watchdog alarm with WATCHDOG 700");
+    head_write(1, CTRL, 32'd0);
+    drain_and_check("regs frame");
+
+    // sticky status, mask, interrupt and W1C
+    reg_read32(REG_ALARM_STATUS, data);
+    if (data != {16'd0, status_seen})
+      fail($sformatf("ALARM_STATUS 0x%08h, events seen 0x%04h", data, status_seen));
+    if (status_seen != 16'h0083)
+      fail($sformatf("events seen 0x%04h, expected symbol and tile on head 0 and sync on head 1", status_seen));
+    wait_cycles(40);
+    if (alarm_irq)
+      fail("alarm_irq high with ALARM_MASK 0");
+    reg_write32(REG_ALARM_MASK, 32'h0000_0080);
+    wait_cycles(40);
+    if (!alarm_irq)
+      fail("alarm_irq low with a sync alarm of head 1 unmasked");
+    reg_write32(REG_ALARM_MASK, 32'h0000_0004);
+    wait_cycles(40);
+    if (alarm_irq)
+      fail("alarm_irq high with only an empty status bit unmasked");
+    reg_write32(REG_ALARM_MASK, 32'h0000_0083);
+    reg_write32(REG_ALARM_STATUS, 32'h0000_0000);
+    reg_expect(REG_ALARM_STATUS, 32'h0000_0083, '1, "ALARM_STATUS after writing 0");
+    reg_write32(REG_ALARM_STATUS, 32'h0000_0080);
+    reg_expect(REG_ALARM_STATUS, 32'h0000_0003, '1, "ALARM_STATUS after clearing bit 7");
+    wait_cycles(40);
+    if (!alarm_irq)
+      fail("alarm_irq low with head 0 status bits unmasked");
+    reg_write32(REG_ALARM_STATUS, 32'h0000_0001);
+    reg_expect(REG_ALARM_STATUS, 32'h0000_0002, '1, "ALARM_STATUS after clearing bit 0");
+    reg_write32(REG_ALARM_STATUS, 32'hFFFF_FFFF);
+    reg_expect(REG_ALARM_STATUS, 32'h0000_0000, '1, "ALARM_STATUS after clearing all");
+    wait_cycles(40);
+    if (alarm_irq)
+      fail("alarm_irq high after the status was cleared");
+    status_seen = '0;
+    reg_write32(REG_ALARM_MASK, 32'd0);
+
+    // counters, spans and tables after the frame
+    reg_expect(head_address(0, COUNT + 8'd7), {16'd0, symbol_count[0][7]}, '1, "head 0 COUNT[7]");
+    reg_expect(head_address(0, LIVE_COLOR + 8'd7), {6'd0, live_table[0][cur_table[0]][7]}, '1,
+               "head 0 live COLOR[7]");
+    head_read(0, SPAN_COUNT, data);
+    if (data == 32'd0)
+      fail("head 0 SPAN_COUNT 0 after a frame with a record");
+    head_read(0, SPAN_CYCLES, data);
+    if (data == 32'd0)
+      fail("head 0 SPAN_CYCLES 0 after a frame with a record");
+    head_write(0, SPAN_COUNT, 32'd1);
+    head_write(0, SPAN_CYCLES, 32'd1);
+    reg_expect(head_address(0, SPAN_COUNT), 32'd0, '1, "SPAN_COUNT after a write");
+    reg_expect(head_address(0, SPAN_CYCLES), 32'd0, '1, "SPAN_CYCLES after a write");
+    reg_read32(REG_HEAD_STATUS, data);
+    if (data[3:0] != 4'b0111 || data[7:4] != 4'd0)
+      fail($sformatf("HEAD_STATUS 0x%08h between frames", data));
+    head_write(0, CTRL, 32'd0);
+    reg_expect(REG_HEAD_STATUS, 32'd0, '1, "HEAD_STATUS after disable");
+    reg_expect(head_address(0, STATUS), 32'd0, 32'h0000_0007, "head 0 STATUS after disable");
+    traffic_on = 1'b0;
+    count = tap_reads;
+    if (count == 0)
+      fail("no TAP reads ran beside the register traffic");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // reset_alone: each reset alone in the middle of traffic
+  //--------------------------------------------------------------------------
+
+  bit traffic_hold = 1'b0;
+  bit traffic_idle = 1'b0;
+  bit tap_reset_request = 1'b0;
+  bit tap_reset_done = 1'b0;
+
+  task automatic paused_register_traffic();
+    logic [31:0] data;
+    logic [31:0] value;
+    int epoch_core;
+    int epoch_reg;
+    bit done;
+    while (traffic_on) begin
+      if (traffic_hold) begin
+        traffic_idle = 1'b1;
+        @(negedge reg_clk);
+        continue;
+      end
+      traffic_idle = 1'b0;
+      epoch_core = core_epoch;
+      epoch_reg = reg_epoch;
+      value = {16'd0, random32() & 32'h0000_FFFF};
+      reg_access(1'b1, REG_ALARM_MASK, value, data, done);
+      reg_access(1'b0, REG_ALARM_MASK, '0, data, done);
+      if (done && epoch_core == core_epoch && epoch_reg == reg_epoch && data != value)
+        fail($sformatf("ALARM_MASK reads 0x%08h after writing 0x%08h", data, value));
+      epoch_reg = reg_epoch;
+      reg_access(1'b0, REG_ID, '0, data, done);
+      if (done && epoch_reg == reg_epoch && data != ID_VALUE)
+        fail($sformatf("ID reads 0x%08h", data));
+      traffic_reads++;
+    end
+    traffic_idle = 1'b1;
+  endtask
+
+  // IDCODE reads; on request one of them meets trst_n in Shift-DR, and the
+  // next read starts in the first tck cycle after the reset.
+  task automatic tap_reset_traffic();
+    logic [31:0] code;
+    bit unused;
+    bit bit_out;
+    int epoch;
+    int cut;
+    while (traffic_on) begin
+      epoch = tap_epoch;
+      if (tap_reset_request) begin
+        tap_reset_request = 1'b0;
+        cut = random_range(3, 28);
+        tap_clock(1'b1, 1'b0, unused);
+        tap_clock(1'b0, 1'b0, unused);
+        tap_clock(1'b0, 1'b0, unused);
+        for (int i = 0; i < cut; i++)
+          tap_clock(1'b0, random32() & 1, bit_out);
+        @(negedge tck);
+        #(real'(random_range(1, 20)));
+        trst_n = 1'b0;
+        tap_epoch++;
+        repeat (random_range(4, 8)) tap_clock(1'b0, 1'b0, unused);
+        #(real'(random_range(1, 20)));
+        trst_n = 1'b1;
+
+        // The TAP leaves its reset two tck cycles after trst_n rises, so the
+        // access starts with Test-Logic-Reset held for those two.
+        tap_clock(1'b1, 1'b0, unused);
+        tap_clock(1'b1, 1'b0, unused);
+        tap_clock(1'b0, 1'b0, unused);
+        tap_read_idcode(code);
+        if (code != IDCODE_VALUE)
+          fail($sformatf("IDCODE reads 0x%08h right after trst_n", code));
+        tap_reset_done = 1'b1;
+        continue;
+      end
+      tap_read_idcode(code);
+      if (epoch == tap_epoch && code != IDCODE_VALUE)
+        fail($sformatf("IDCODE reads 0x%08h", code));
+      tap_reads++;
+      tap_idle(random_range(1, 6));
+    end
+  endtask
+
+  // List, colors and heads back after a core reset.
+  task automatic restore_heads(input int slot, input int lines);
+    for (int h = 0; h < 4; h++) begin
+      configure_head(h, lines, 2, 24'h000000, 2, 2, 0, 3, 1, 32'h40000);
+      write_colors(h, slot, 0);
+    end
+    send_list(slot);
+    enable_heads(4'b1111);
+  endtask
+
+  task automatic test_reset_alone();
+    reset_all(1'b0);
+    tap_start();
+    list_clear(1);
+    list_box(1, 4'b1111, 3, 100, 300, 0, 5);
+    list_record(1, 4'b1111, 12, 800, 900, 1, 7, edge_word(1, -1, -800), '0, '0);
+    list_close(1);
+    list_draw(1);
+    list_clear(2);
+    for (int i = 0; i < 400; i++)
+      list_word[2][i] = '0;
+    list_length[2] = 400;
+    setup_list(4'b1111, 1, 8, 2, 2, 32'h40000);
+    clear_errors();
+    for (int f = 0; f < 40; f++)
+      for (int h = 0; h < 4; h++) begin
+        lit_pair(h, f, 1, 800 + 8 * h);
+        symbol_pair(h, f, 2, 150 + 10 * h);
+      end
+    start_display(4'b1111, 60, 8, 300);
+    traffic_on = 1'b1;
+    fork
+      paused_register_traffic();
+      tap_reset_traffic();
+    join_none
+
+    // core reset alone, with the link in the middle of a list
+    wait_frame_line(0, 1, 5, 60000);
+    note("core reset alone");
+    traffic_hold = 1'b1;
+    wait (traffic_idle);
+    fork
+      send_words(2, 0, 400, 1'b0, 80, 200000);
+    join_none
+    wait_cycles(random_range(100, 400));
+    core_reset_pulse(random_range(4, 12));
+    fork
+      send_list(1);
+    join_none
+    reg_expect(head_address(0, WATCHDOG), 32'h0004_0000, '1, "WATCHDOG read right after the core reset");
+    reg_expect(head_address(2, CTRL), 32'd0, '1, "CTRL read right after the core reset");
+    reg_expect(REG_ALARM_STATUS, 32'd0, '1, "ALARM_STATUS after the core reset");
+    reg_expect(REG_ALARM_MASK, 32'd0, '1, "ALARM_MASK after the core reset");
+    wait (!link_active);
+    reg_expect(REG_LIST_STATUS, {11'd0, 1'b0, 8'd1, 10'd0, 1'b0, 1'b1}, 32'h001F_F003,
+               "LIST_STATUS after the core reset and one commit");
+    traffic_hold = 1'b0;
+    restore_heads(1, 8);
+    wait_frame_line(0, frame_index[0] + 2, 6, 60000);
+    drain_and_check("core reset alone");
+
+    // register port reset alone, in the middle of an access
+    note("register port reset alone");
+    wait_cycles(random_range(100, 2000));
+    wait (reg_req && !reg_ack);
+    #(real'(random_range(0, 39)));
+    reg_reset_pulse(random_range(4, 8));
+    reg_expect(REG_ID, ID_VALUE, '1, "ID right after the register port reset");
+    wait_frame_line(0, frame_index[0] + 1, 6, 60000);
+    drain_and_check("register port reset alone");
+
+    // TAP reset alone, in the middle of a DR shift
+    note("TAP reset alone");
+    tap_reset_done = 1'b0;
+    tap_reset_request = 1'b1;
+    wait (tap_reset_done);
+    wait_frame_line(0, frame_index[0] + 1, 6, 60000);
+    traffic_on = 1'b0;
+    for (int h = 0; h < 4; h++)
+      drive_frames[h] = 0;
+    wait_display_done(60000);
+    drain_and_check("TAP reset alone");
+    if (traffic_reads < 10 || tap_reads < 5)
+      fail("background traffic did not run");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // reset_min: minimum reset lengths, alone, together and across transfers
+  //--------------------------------------------------------------------------
+
+  task automatic check_ports(input string when);
+    logic [31:0] value;
+    logic [31:0] code;
+    int started;
+    reg_expect(REG_ID, ID_VALUE, '1, {"ID ", when});
+    value = random32() & 32'h0000_FFFF;
+    reg_write32(REG_ALARM_MASK, value);
+    reg_expect(REG_ALARM_MASK, value, '1, {"ALARM_MASK ", when});
+    reg_write32(REG_ALARM_MASK, 32'd0);
+    tap_read_idcode(code);
+    if (code != IDCODE_VALUE)
+      fail($sformatf("IDCODE 0x%08h %s", code, when));
+    wait_link_ready(SWEEP_CYCLES + 400);
+    started = commits;
+    send_list(4);
+    if (commits != started + 1)
+      fail({"no commit ", when});
+  endtask
+
+  task automatic test_reset_min();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] written;
+    logic [10:0] address;
+    logic [31:0] reset_value;
+    int length_core;
+    int length_reg;
+    longint start;
+    bit done;
+    bit write;
+
+    // from a random start, all three at their minimum lengths
+    list_clear(4);
+    list_box(4, 4'b1111, 4, 10, 20, 0, 3);
+    list_close(4);
+    list_draw(4);
+    reset_all(1'b1);
+    tap_start();
+    check_ports("after all resets at minimum length");
+
+    // each alone, then together again in other orders
+    #(real'(random_range(0, 9)));
+    core_reset_pulse(4);
+    wait_link_ready(SWEEP_CYCLES + 400);
+    reg_expect(REG_LIST_STATUS, 32'd0, '1, "LIST_STATUS after the core reset alone");
+    check_ports("after the core reset alone");
+    #(real'(random_range(0, 39)));
+    reg_reset_pulse(4);
+    check_ports("after the register port reset alone");
+    #(real'(random_range(0, 49)));
+    trst_pulse(4);
+    tap_start();
+    check_ports("after trst_n alone");
+    repeat (2) begin
+      reset_all(1'b1);
+      tap_start();
+      check_ports("after all resets together");
+    end
+
+    // length of one access in core and reg_clk cycles
+    start = cycle;
+    reg_write32(REG_ALARM_MASK, 32'h1234);
+    length_core = int'(cycle - start) + 4;
+    length_reg = int'(real'(length_core) * core_period / reg_period) + 2;
+    note($sformatf("a register write takes %0d core cycles", length_core - 4));
+
+    // core reset at every core cycle of a transfer, to three targets
+    for (int target = 0; target < 3; target++) begin
+      for (int d = 0; d <= length_core; d++) begin
+        write = target != 2;
+        address = target == 0 ? REG_ALARM_MASK : target == 1 ? head_address(1, TOLERANCE) : REG_ID;
+        reset_value = target == 2 ? ID_VALUE : 32'd0;
+        written = target == 0 ? (random32() & 32'h0000_FFFF) : (random32() & 32'h0000_00FF);
+        fork
+          begin
+            reg_access(write, address, written, data, done);
+            if (!done)
+              fail($sformatf("access to 0x%03h lost in a core reset at cycle %0d of the transfer", address, d));
+            if (!write && data != ID_VALUE)
+              fail($sformatf("ID reads 0x%08h in a core reset at cycle %0d", data, d));
+          end
+          begin
+            @(posedge reg_req);
+            repeat (d) @(negedge core_clk);
+            #(real'(random_range(0, 8)));
+            core_reset_pulse(4);
+          end
+        join
+        reg_read32(address, data);
+        if (data != reset_value && !(write && data == written))
+          fail($sformatf("0x%03h reads 0x%08h after a write of 0x%08h met a core reset at cycle %0d", address, data,
+                         written, d));
+        value = random32() & 32'h0000_00FF;
+        if (target != 2) begin
+          reg_write32(address, value);
+          reg_expect(address, value, '1, $sformatf("0x%03h after a core reset at cycle %0d", address, d));
+        end
+        reg_expect(REG_ID, ID_VALUE, '1, $sformatf("ID after a core reset at cycle %0d", d));
+      end
+    end
+
+    // register port reset, alone and with the core reset, at every reg_clk cycle
+    for (int both = 0; both < 2; both++) begin
+      for (int target = 0; target < 3; target++) begin
+        for (int d = 0; d <= length_reg; d++) begin
+          write = target != 2;
+          address = target == 0 ? REG_ALARM_MASK : target == 1 ? head_address(2, BACKGROUND) : REG_ID;
+          reg_read32(address, reset_value);
+          written = random32() & 32'h0000_FFFF;
+          fork
+            reg_access(write, address, written, data, done);
+            begin
+              @(posedge reg_req);
+              repeat (d) @(negedge reg_clk);
+              #(real'(random_range(0, 38)));
+              if (both != 0)
+                fork
+                  core_reset_pulse(4);
+                  reg_reset_pulse(4);
+                join
+              else
+                reg_reset_pulse(4);
+            end
+          join
+          if (both != 0 && target != 2)
+            reset_value = 32'd0;
+          reg_read32(address, data);
+          if (data != reset_value && !(write && data == written))
+            fail($sformatf("0x%03h reads 0x%08h after a write of 0x%08h met a reset at reg_clk cycle %0d", address,
+                           data, written, d));
+          value = random32() & 32'h0000_00FF;
+          if (target != 2) begin
+            reg_write32(address, value);
+            reg_expect(address, value, '1, $sformatf("0x%03h after a reset at reg_clk cycle %0d", address, d));
+          end
+          reg_expect(REG_ID, ID_VALUE, '1, $sformatf("ID after a reset at reg_clk cycle %0d", d));
+        end
+      end
+    end
+
+    // TAP reset at each tck cycle of the march request crossing
+    for (int d = 0; d < 4; d++) begin
+      logic [3:0] captured;
+      bit unused;
+      tap_start();
+      tap_clock(1'b1, 1'b0, unused);
+      tap_clock(1'b1, 1'b0, unused);
+      tap_clock(1'b0, 1'b0, unused);
+      tap_clock(1'b0, 1'b0, unused);
+      for (int i = 0; i < 4; i++)
+        tap_clock(i == 3, IR_MBIST[i], captured[i]);
+      if (captured != 4'b0001)
+        fail($sformatf("Capture-IR gives %04b", captured));
+      tap_clock(1'b1, 1'b0, unused);
+      fork
+        tap_idle(12);
+        begin
+          repeat (d) @(posedge tck);
+          #(real'(random_range(1, 45)));
+          trst_pulse(4);
+        end
+      join
+      bist_model();
+      start = cycle;
+      done = 1'b0;
+      while (!done && cycle - start < 4000) begin
+        reg_read32(REG_BIST_STATUS, data);
+        done = !data[15];
+      end
+      if (!done)
+        fail($sformatf("march still running after trst_n at tck cycle %0d of its start", d));
+      wait_link_ready(SWEEP_CYCLES + 2000);
+      tap_start();
+      check_ports($sformatf("after trst_n at tck cycle %0d of a march start", d));
+    end
+
+    // a head still checks after all of that
+    clear_errors();
+    lit_pair(0, 0, 5, 600);
+    setup_list(4'b0001, 4, 8, 2, 2, 32'h40000);
+    start_display(4'b0001, 1, 8, 100);
+    wait_display_done(20000);
+    drain_and_check("head after the resets");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // bist: TAP instructions, march, march under traffic, resets mid-march
+  //--------------------------------------------------------------------------
+
+  task automatic tap_mbist_status(output logic [15:0] status);
+    logic [63:0] data;
+    tap_data(16, 64'd0, data);
+    status = data[15:0];
+  endtask
+
+  // Load MBIST at a random tck phase and wait for the march to show as
+  // running. Returns whether it did.
+  task automatic start_march(output bit started);
+    logic [3:0] captured;
+    logic [31:0] data;
+    longint begun;
+    tap_idle(random_range(0, 40));
+    #(real'(random_range(0, 40)));
+    for (int h = 0; h < 4; h++) begin
+      allow_any[h] = 1'b1;
+      drop_from[h] = cycle - 24;
+      drop_to[h] = 64'h7FFF_FFFF_FFFF_FFFF;
+    end
+    tap_instruction(IR_MBIST, captured);
+    if (captured != 4'b0001)
+      fail($sformatf("Capture-IR gives %04b", captured));
+    begun = cycle;
+    started = 1'b0;
+    while (!started && cycle - begun < 1000) begin
+      reg_read32(REG_BIST_STATUS, data);
+      started = data[15];
+    end
+    if (started) begin
+      bist_model();
+      bist_check_until = cycle + 2000;
+    end else begin
+      for (int h = 0; h < 4; h++) begin
+        allow_any[h] = 1'b0;
+        drop_to[h] = cycle;
+      end
+    end
+  endtask
+
+  task automatic wait_march_done(input int limit_tck);
+    logic [15:0] status;
+    logic [31:0] data;
+    int waited;
+    waited = 0;
+    forever begin
+      tap_idle(100);
+      waited += 120;
+      tap_mbist_status(status);
+      if (status[14] && !status[15])
+        break;
+      if (waited > limit_tck) begin
+        fail($sformatf("march not done, MBIST register 0x%04h", status));
+        break;
+      end
+    end
+    if (status[13:0] != 14'd0)
+      fail($sformatf("march fails on SRAMs 0x%04h", status[13:0]));
+    reg_read32(REG_BIST_STATUS, data);
+    if (data != {16'd0, 2'b01, 14'd0})
+      fail($sformatf("BIST_STATUS 0x%08h after the march", data));
+  endtask
+
+  // Heads reconfigured after the march or a reset, then frames checked.
+  task automatic after_march(input string phase);
+    wait_link_ready(SWEEP_CYCLES + 3000);
+    for (int h = 0; h < 4; h++) begin
+      allow_any[h] = 1'b0;
+      drop_to[h] = cycle;
+    end
+    restore_heads(1, 8);
+    wait_frame_line(0, frame_index[0] + 1, 7, 60000);
+    drain_and_check(phase);
+  endtask
+
+  task automatic test_bist();
+    bit started;
+    logic [31:0] code;
+    logic [3:0] captured;
+    logic [63:0] data;
+    logic [63:0] pattern;
+    logic [31:0] status;
+
+    reset_all(1'b0);
+    tap_start();
+
+    // IDCODE after Test-Logic-Reset, Capture-IR, BYPASS for its code and others
+    tap_read_idcode(code);
+    if (code != IDCODE_VALUE)
+      fail($sformatf("IDCODE after reset 0x%08h", code));
+    for (int i = 0; i < 3; i++) begin
+      logic [3:0] instruction;
+      instruction = i == 0 ? IR_BYPASS : i == 1 ? 4'b0101 : 4'b0000;
+      tap_instruction(instruction, captured);
+      if (captured != 4'b0001)
+        fail($sformatf("Capture-IR gives %04b", captured));
+      pattern = {32'd0, random32()};
+      tap_data(24, pattern, data);
+      if (data[23:0] != {pattern[22:0], 1'b0})
+        fail($sformatf("instruction %04b: 24 bits through BYPASS give 0x%06h for 0x%06h", instruction, data[23:0],
+                       pattern[23:0]));
+    end
+    tap_instruction(IR_IDCODE, captured);
+    tap_read_idcode(code);
+    if (code != IDCODE_VALUE)
+      fail($sformatf("IDCODE 0x%08h", code));
+
+    // traffic
+    list_clear(1);
+    list_box(1, 4'b1111, 3, 100, 300, 0, 5);
+    list_box(1, 4'b1111, 9, 600, 700, 3, 7);
+    list_close(1);
+    list_draw(1);
+    list_clear(2);
+    for (int i = 0; i < 400; i++)
+      list_word[2][i] = '0;
+    list_length[2] = 400;
+    setup_list(4'b1111, 1, 8, 2, 2, 32'h40000);
+    clear_errors();
+    for (int f = 0; f < 40; f++)
+      for (int h = 0; h < 4; h++) begin
+        lit_pair(h, f, 1, 800 + 8 * h);
+        symbol_pair(h, f, 2, 150 + 10 * h);
+      end
+    start_display(4'b1111, 60, 8, 300);
+    traffic_on = 1'b1;
+    fork
+      register_traffic();
+    join_none
+
+    // full march under traffic, then a clean frame without a reset
+    wait_frame_line(0, 1, 4, 60000);
+    note("march under traffic");
+    fork
+      send_words(2, 0, 300, 1'b0, 50, 200000);
+    join_none
+    start_march(started);
+    if (!started)
+      fail("no march after MBIST was loaded");
+    wait_march_done(6000);
+    wait_cycles(SWEEP_CYCLES + 200);
+    reg_read32(REG_HEAD_STATUS, status);
+    if (status != 32'd0)
+      fail($sformatf("HEAD_STATUS 0x%08h after the march", status));
+    reg_read32(REG_LIST_STATUS, status);
+    if (status[0] != 1'b0)
+      fail("bank 1 current after the march");
+    link_active = 1'b0;
+    after_march("march under traffic");
+
+    // MBIST loaded again while it is the instruction, then a change of
+    // instruction in the middle of that march
+    wait_frame_line(0, frame_index[0], 4, 60000);
+    note("MBIST loaded again");
+    start_march(started);
+    if (!started) begin
+      fail("no march after MBIST was loaded a second time");
+    end else begin
+      wait_cycles(random_range(1000, 3000));
+      tap_instruction(IR_IDCODE, captured);
+      wait_cycles(400);
+      reg_read32(REG_BIST_STATUS, status);
+      if (status[15])
+        fail("march still running after a change of instruction");
+      after_march("change of instruction in a march");
+    end
+    tap_instruction(IR_IDCODE, captured);
+
+    // trst_n alone in the middle of a march
+    wait_frame_line(0, frame_index[0], 4, 60000);
+    note("trst_n in a march");
+    start_march(started);
+    if (!started)
+      fail("no march after MBIST was loaded");
+    wait_cycles(random_range(2000, 6000));
+    trst_pulse(random_range(4, 8));
+    tap_start();
+    tap_read_idcode(code);
+    if (code != IDCODE_VALUE)
+      fail($sformatf("IDCODE 0x%08h after trst_n in a march", code));
+    wait_cycles(400);
+    reg_read32(REG_BIST_STATUS, status);
+    if (status[15])
+      fail("march still running after trst_n");
+    if (started)
+      after_march("trst_n in a march");
+
+    // core reset alone in the middle of a march
+    wait_frame_line(0, frame_index[0], 4, 60000);
+    note("core reset in a march");
+    start_march(started);
+    if (!started)
+      fail("no march after MBIST was loaded");
+    wait_cycles(random_range(2000, 6000));
+    core_reset_pulse(random_range(4, 10));
+    for (int h = 0; h < 4; h++)
+      allow_any[h] = 1'b1;
+    wait_cycles(40);
+    reg_read32(REG_BIST_STATUS, status);
+    if (status[15])
+      fail("march running after the core reset");
+    after_march("core reset in a march");
+
+    traffic_on = 1'b0;
+    for (int h = 0; h < 4; h++)
+      drive_frames[h] = 0;
+    wait_display_done(100000);
+    drain_and_check("bist end");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // sync_restart: first frame from random SRAMs, sync faults and the next frame
+  //--------------------------------------------------------------------------
+
+  task automatic test_sync_restart();
+    reset_all(1'b0);
+    list_clear(1);
+    list_box(1, 4'b1111, 5, 100, 300, 0, 7);
+    list_box(1, 4'b1111, 9, 400, 600, 8, 15);
+    list_box(1, 4'b1111, 11, 0, 63, 8, 15);
+    list_box(1, 4'b1111, 13, 700, 900, 16, 23);
+    list_record(1, 4'b1111, 21, 450, 560, 16, 23, edge_word(1, 0, -450), edge_word(-1, 2, 500), '0);
+    list_close(1);
+    list_draw(1);
+    setup_list(4'b1111, 1, 24, 2, 2, 32'h40000);
+    clear_errors();
+    for (int f = 0; f < 6; f++)
+      for (int h = 0; h < 4; h++) begin
+        symbol_pair(h, f, 4, 150 + 4 * h);
+        lit_pair(h, f, 20, 950);
+      end
+    clear_hooks();
+    hook_kind[0] = HOOK_EARLY_SOF;
+    hook_frame[0] = 1;
+    hook_y[0] = 12;
+    hook_x[0] = 0;
+    hook_kind[1] = HOOK_EOL_EARLY;
+    hook_frame[1] = 1;
+    hook_y[1] = 5;
+    hook_x[1] = 600;
+    hook_kind[2] = HOOK_EOL_MISSING;
+    hook_frame[2] = 1;
+    hook_y[2] = 17;
+    hook_kind[3] = HOOK_EARLY_SOF;
+    hook_frame[3] = 1;
+    hook_y[3] = 9;
+    hook_x[3] = 700;
+    start_display(4'b1111, 3, 8, 600);
+    wait_display_done(400000);
+    drain_and_check("sync faults and restarts");
+    for (int h = 0; h < 4; h++)
+      if (hook_kind[h] != HOOK_NONE)
+        fail($sformatf("bench: display fault of head %0d not made", h));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // band_overrun: the model's certain overrun, then the prefetch window
+  //--------------------------------------------------------------------------
+
+  // Wait until every head in mask has reached a line of a frame.
+  task automatic wait_all_heads(input logic [3:0] mask, input int frame, input int line, input int limit);
+    for (int h = 0; h < 4; h++)
+      if (mask[h])
+        wait_frame_line(h, frame, line, limit);
+  endtask
+
+  // The span width is not a port, so it is taken from SPAN_COUNT after a
+  // fully covered record of 256 pixels on one line.
+  task automatic measure_span_width(output int width);
+    logic [31:0] spans;
+    list_clear(1);
+    list_box(1, 4'b0001, 1, 0, 255, 0, 0);
+    list_close(1);
+    list_draw(1);
+    configure_head(0, 16, 2, 24'h000000, 2, 2, 0, 3, 1, 0);
+    head_write(0, COLOR + 8'd1, {8'd0, plain_color(0, 1)});
+    send_list(1);
+    head_write(0, SPAN_COUNT, 32'd0);
+    enable_heads(4'b0001);
+    wait_cycles(SWEEP_CYCLES + 3000);
+    head_read(0, SPAN_COUNT, spans);
+    head_write(0, CTRL, 32'd0);
+    width = spans == 32'd32 ? 8 : spans == 32'd16 ? 16 : spans == 32'd8 ? 32 : 0;
+    if (width == 0) begin
+      fail($sformatf("%0d spans for 256 covered pixels fits no span width", spans));
+      width = 16;
+    end
+    note($sformatf("span width %0d", width));
+  endtask
+
+  task automatic test_band_overrun();
+    int stall [4];
+    int width;
+    int low;
+    int high;
+    bit certain;
+
+    model_mode = 1'b0;
+    use_palette = 1'b0;
+    for (int h = 0; h < 4; h++) begin
+      expect_count[h] = dut_count[h];
+      compare_count[h] = dut_count[h];
+    end
+    reset_all(1'b0);
+    measure_span_width(width);
+
+    // Band 2 of head 0 holds eight full-width records. Heads 1 to 3 hold
+    // half the span width of them, about one band of spans at the stated
+    // rate, then a last span on word 0 of line 16.
+    list_clear(2);
+    list_box(2, 4'b1111, 3, 200, 300, 0, 7);
+    list_box(2, 4'b1111, 5, 400, 500, 8, 15);
+    list_box(2, 4'b1111, 50, 600, 620, 18, 22);
+    for (int i = 0; i < 8; i++)
+      list_box(2, 4'b0001, 20 + i, 0, LINE - 1, 16, 23);
+    for (int i = 0; i < width / 2; i++)
+      list_box(2, 4'b1110, 30 + i, 0, LINE - 1, 16, 23);
+    list_box(2, 4'b1110, 48, 0, 7, 16, 16);
+    list_close(2);
+    list_draw(2);
+    setup_list(4'b1111, 2, 24, 2, 2, 32'h40000);
+    clear_errors();
+    for (int f = 0; f < 8; f++)
+      for (int h = 0; h < 4; h++)
+        symbol_pair(h, f, 20, 610);
+    clear_hooks();
+
+    // The comparator's last pixel of band 1 moves with a stall in line 15.
+    // Eight full-width records need 65,536 pixels of fill in one band, more
+    // than a band holds at 8 or 16 pixels a span, less at 32.
+    certain = width < 32;
+    for (int h = 0; h < 4; h++) begin
+      stall_y[h] = 15;
+      stall_x[h] = 960;
+      stall[h] = h == 0 ? 0 : 700 * (h - 1);
+      stall_cycles[h][0] = stall[h];
+      allow_overrun[h][2] = h != 0;
+    end
+    if (certain)
+      push_control(0, OVERRUN, 12'd2, 0, 0);
+    start_display(4'b1111, 4, 16, 16);
+
+    // frames 1 and 2 narrow the stall at which band 2 just fills in time
+    low = 0;
+    high = 1400;
+    for (int f = 0; f < 2; f++) begin
+      wait_all_heads(4'b1111, f, 18, 60000);
+      allow_overrun[0][2] = 1'b1;
+      for (int h = 1; h < 4; h++) begin
+        if (overrun_frame[h][2] == f && stall[h] > low)
+          low = stall[h];
+        if (overrun_frame[h][2] != f && stall[h] < high)
+          high = stall[h];
+      end
+      if (high < low)
+        high = low;
+      for (int h = 1; h < 4; h++) begin
+        stall[h] = low + ((high - low) * h) / 4;
+        stall_cycles[h][f + 1] = stall[h];
+      end
+    end
+    wait_all_heads(4'b1111, 2, 18, 60000);
+    for (int h = 1; h < 4; h++) begin
+      if (overrun_frame[h][2] == 2 && stall[h] > low)
+        low = stall[h];
+      if (overrun_frame[h][2] != 2 && stall[h] < high)
+        high = stall[h];
+    end
+    note($sformatf("band 2 overruns with a stall of %0d cycles and fills in time with %0d", low, high));
+
+    // frame 3 puts the last span across the prefetch window
+    for (int h = 1; h < 4; h++)
+      stall_cycles[h][3] = high - 16 + 12 * h;
+    wait_display_done(200000);
+    drain_and_check("prefetch window");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // silent_head: a head without pixels never holds back the list
+  //--------------------------------------------------------------------------
+
+  task automatic silent_list(input int slot, input int number);
+    list_clear(slot);
+    list_box(slot, 4'b1111, 2, 50, 120, 0, 15);
+    list_box(slot, 4'b1111, 10 + number, 200 + 100 * number, 260 + 100 * number, 2, 13);
+    list_box(slot, 4'b1111, 30 + number, 900 - 20 * number, 940, 9, 12);
+    list_close(slot);
+    list_draw(slot);
+  endtask
+
+  task automatic test_silent_head();
+    int back;
+    int period;
+    int watchdog;
+    logic [31:0] status;
+    longint started;
+    longint ended;
+
+    watchdog = 2500;
+    period = 16 * LINE + 300;
+    reset_all(1'b0);
+    for (int h = 0; h < 4; h++) begin
+      configure_head(h, 16, 2, 24'h000000, 2, 2, 0, 3, 1, h == 2 ? watchdog : 0);
+      head_write(h, COLOR + 8'd2, {6'd0, 2'd0, plain_color(h, 2)});
+      for (int n = 0; n < 5; n++) begin
+        head_write(h, COLOR + 8'(10 + n), {6'd0, 2'd0, plain_color(h, 10 + n)});
+        head_write(h, COLOR + 8'(30 + n), {6'd0, 2'd0, plain_color(h, 30 + n)});
+      end
+    end
+    silent_list(1, 0);
+    send_list(1);
+    clear_errors();
+    for (int f = 0; f < 30; f++)
+      for (int h = 0; h < 4; h++) begin
+        symbol_pair(h, f, 3, 70 + 2 * h);
+        lit_pair(h, f, 14, 700);
+      end
+
+    // head 2 enabled with its tap silent
+    started = cycle;
+    enable_heads(4'b1111);
+    ended = cycle;
+    push_control(2, SYNC, 12'd2, started + watchdog - 8, ended + watchdog + 600);
+    allow_watchdog[2] = 1'b1;
+    wait_heads_ready(4'b1011, 30000);
+    start_display(4'b1011, 30, 0, 300);
+    wait_all_heads(4'b1011, 0, 1, 40000);
+    for (int h = 0; h < 4; h++)
+      if (h != 2)
+        head_write(h, WATCHDOG, 32'(watchdog));
+
+    // two lists, each reaching the other heads within a frame
+    for (int n = 1; n <= 2; n++) begin
+      silent_list(n + 1, n);
+      wait_blanking_window(4'b1011, 12, 40000);
+      send_list(n + 1);
+      reg_read32(REG_LIST_STATUS, status);
+      if (!status[20])
+        note("LIST_STATUS shows no wait for the heads right after a commit");
+      wait_link_back(2 * period, back);
+      if (back > period + 1000)
+        fail($sformatf("list %0d reached every head %0d cycles after its commit", n, back));
+    end
+
+    // head 1's tap stops inside a frame, and the third list waits for its watchdog
+    hook_kind[1] = HOOK_STOP;
+    hook_frame[1] = frame_index[1] + 1;
+    hook_y[1] = 5;
+    hook_x[1] = 300;
+    hook_watchdog[1] = 1'b1;
+    while (drive_on[1])
+      @(core_tick);
+    silent_list(4, 3);
+    wait_blanking_window(4'b1011, 12, 40000);
+    send_list(4);
+    wait_link_back(watchdog + 2 * period, back);
+    if (back > watchdog + period + 1000)
+      fail($sformatf("list 3 reached every head %0d cycles after its commit", back));
+
+    // a list committed in vertical blanking, after the band 0 request
+    silent_list(1, 4);
+    wait_blanking_window(4'b1001, 12, 40000);
+    send_list(1);
+    wait_link_back(3 * period, back);
+    if (back > 2 * period + 1000)
+      fail($sformatf("list 4 reached every head %0d cycles after its commit", back));
+
+    // head 0 stops between frames, head 3 loses a start of frame
+    wait_frame_line(0, frame_index[0], 2, 40000);
+    drive_frames[0] = 1;
+    watchdog_at_end[0] = 1'b1;
+    hook_kind[3] = HOOK_NO_SOF;
+    hook_frame[3] = frame_index[3] + 1;
+    hook_watchdog[3] = 1'b1;
+    drive_frames[3] = 2;
+    wait_display_done(4 * period);
+    for (int h = 0; h < 4; h++)
+      allow_watchdog[h] = 1'b1;
+    wait_cycles(watchdog + 200);
+    for (int h = 0; h < 4; h++)
+      head_write(h, CTRL, 32'd0);
+    drain_and_check("silent head");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // color_staging: color and class writes take effect with the next list
+  //--------------------------------------------------------------------------
+
+  task automatic same_list(input int slot, input int shift);
+    list_clear(slot);
+    list_box(slot, 4'b1111, 3, 100, 200, 0, 15);
+    list_box(slot, 4'b1111, 5, 300, 400, 0, 15);
+    list_box(slot, 4'b1111, 7, 500 + shift, 600 + shift, 2, 9);
+    list_close(slot);
+    list_draw(slot);
+  endtask
+
+  task automatic test_color_staging();
+    logic [23:0] late;
+
+    reset_all(1'b0);
+    same_list(1, 0);
+    for (int h = 0; h < 4; h++) begin
+      configure_head(h, 16, 2, 24'h000000, 2, 2, 0, 3, 1, 32'h40000);
+      write_colors(h, 1, 0);
+    end
+    send_list(1);
+    enable_heads(4'b0111);
+    wait_heads_ready(4'b0111, 30000);
+    clear_errors();
+    for (int f = 0; f < 8; f++)
+      for (int h = 0; h < 4; h++) begin
+        symbol_pair(h, f, 4, 150);
+        symbol_pair(h, f, 6, 550);
+      end
+    start_display(4'b0111, 5, 0, 300);
+
+    // staged writes in the middle of frame 0: a color, and two classes
+    wait_frame_line(0, 0, 1, 30000);
+    for (int h = 0; h < 3; h++) begin
+      head_write(h, COLOR + 8'd5, {6'd0, 2'd0, plain_color(h, 5) ^ 24'h405020});
+      head_write(h, COLOR + 8'd3, {6'd0, 2'd1, plain_color(h, 3)});
+      head_write(h, COLOR + 8'd7, {6'd0, 2'd3, plain_color(h, 7)});
+    end
+    head_write(3, COLOR + 8'd5, {6'd0, 2'd0, plain_color(3, 5) ^ 24'h204080});
+    reg_expect(head_address(1, COLOR + 8'd5), {6'd0, 2'd0, plain_color(1, 5) ^ 24'h405020}, '1,
+               "staged COLOR[5] after the write");
+    reg_expect(head_address(1, LIVE_COLOR + 8'd5), {6'd0, 2'd0, plain_color(1, 5)}, '1,
+               "live COLOR[5] before the next list");
+
+    // a list committed in the blanking after frame 0 is drawn from frame 2;
+    // the disabled head 3 takes it at once
+    same_list(2, 0);
+    wait_blanking_window(4'b0111, 12, 40000);
+    send_list(2);
+    reg_expect(head_address(3, LIVE_COLOR + 8'd5), {6'd0, 2'd0, plain_color(3, 5) ^ 24'h204080}, '1,
+               "live COLOR[5] of a disabled head after a commit");
+
+    // writes after that commit wait for the list after it
+    late = plain_color(0, 5) ^ 24'h102030;
+    head_write(0, COLOR + 8'd5, {6'd0, 2'd0, late});
+    wait_frame_line(0, 1, 1, 40000);
+    reg_expect(head_address(1, LIVE_COLOR + 8'd5), {6'd0, 2'd0, plain_color(1, 5)}, '1,
+               "live COLOR[5] in the last frame from the old list");
+    for (int h = 0; h < 3; h++)
+      head_write(h, COLOR + 8'd7, {6'd0, 2'd3, plain_color(h, 7) ^ 24'h300030});
+    wait_frame_line(0, 2, 1, 40000);
+    reg_expect(head_address(1, LIVE_COLOR + 8'd5), {6'd0, 2'd0, plain_color(1, 5) ^ 24'h405020}, '1,
+               "live COLOR[5] in the first frame from the next list");
+    reg_expect(head_address(1, LIVE_COLOR + 8'd3), {6'd0, 2'd1, plain_color(1, 3)}, '1,
+               "live COLOR[3] in the first frame from the next list");
+    reg_expect(head_address(0, LIVE_COLOR + 8'd5), {6'd0, 2'd0, plain_color(0, 5) ^ 24'h405020}, '1,
+               "live COLOR[5] without a write made after the commit");
+    reg_expect(head_address(1, LIVE_COLOR + 8'd7), {6'd0, 2'd3, plain_color(1, 7)}, '1,
+               "live COLOR[7] without a write made after the commit");
+
+    // no new list: frame 3 keeps the table
+    wait_frame_line(0, 3, 1, 40000);
+    reg_expect(head_address(1, LIVE_COLOR + 8'd7), {6'd0, 2'd3, plain_color(1, 7)}, '1,
+               "live COLOR[7] in a frame without a new list");
+
+    // a list committed in band 0 of frame 3, with symbol 7 moved, is drawn
+    // from frame 4
+    same_list(3, 200);
+    wait_commit_window(12, 40000);
+    send_list(3);
+    wait_display_done(100000);
+    drain_and_check("color staging");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Main
+  //--------------------------------------------------------------------------
+
+  initial begin
+    real core_phase;
+    real reg_phase;
+    real tck_phase;
+    longint limit_ns;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("fail_limit=%d", fail_limit));
+    void'($value$plusargs("period_ns=%f", core_period));
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = test_name;
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
+    void'(random32());
+
+    for (int h = 0; h < 4; h++) begin
+      tap_rgb[h] = '0;
+      drive_on[h] = 1'b0;
+      ring_write[h] = 0;
+      ring_read[h] = 0;
+      pending[h] = -1;
+      dut_count[h] = 0;
+      expect_count[h] = 0;
+      compare_count[h] = 0;
+      own_count[h] = 0;
+      own_compare[h] = 0;
+      control_count[h] = 0;
+      control_pointer[h] = 0;
+      watchdog_seen[h] = 0;
+      overrun_seen_count[h] = 0;
+      drop_from[h] = -1;
+      drop_to[h] = -1;
+      frame_index[h] = -1;
+      display_lines[h] = 768;
+      last_accept[h] = 0;
+      ready_at[h] = 0;
+      for (int b = 0; b < MAX_BANDS; b++)
+        overrun_frame[h][b] = -1;
+    end
+    list_clear(0);
+    list_draw(0);
+    for (int s = 1; s < SLOTS; s++)
+      list_clear(s);
+    clear_errors();
+    clear_hooks();
+    reset_model();
+
+    // resets asserted at power-up, before any clock edge, so that nothing
+    // is judged from the random state
+    #0.5;
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    trst_n = 1'b0;
+
+    // clocks at non-harmonic phases
+    core_phase = 1.0 + real'(random_range(0, 700)) / 100.0;
+    reg_phase = 3.0 + real'(random_range(0, 3500)) / 100.0;
+    tck_phase = 5.0 + real'(random_range(0, 4500)) / 100.0;
+    fork
+      run_core_clock(core_phase);
+      run_reg_clock(reg_phase);
+      run_tck(tck_phase);
+    join_none
+
+    limit_ns = 4_000_000;
+    fork
+      begin
+        #(real'(limit_ns));
+        fail($sformatf("bench watchdog: run %s did not end within %0d ns", test_name, limit_ns));
+        finish_run();
+      end
+    join_none
+
+    tests_start = 1'b1;
+  end
+
+  // Each run has its own process, which keeps every generated function small.
+
+  function automatic bit is_case_run();
+    return test_name == "workload" || test_name == "band_overrun" || test_name == "tile_bands" ||
+           test_name == "span_clip" || test_name == "random_errors";
+  endfunction
+
+  initial begin : model_case_runs
+    wait (tests_start);
+    if (is_case_run()) begin
+      run_case(case_name, test_name == "workload");
+      if (test_name == "band_overrun")
+        test_band_overrun();
+      finish_run();
+    end
+  end
+
+  initial begin : regs_run
+    wait (tests_start);
+    if (test_name == "regs") begin
+      test_regs();
+      finish_run();
+    end
+  end
+
+  initial begin : reset_alone_run
+    wait (tests_start);
+    if (test_name == "reset_alone") begin
+      test_reset_alone();
+      finish_run();
+    end
+  end
+
+  initial begin : reset_min_run
+    wait (tests_start);
+    if (test_name == "reset_min") begin
+      test_reset_min();
+      finish_run();
+    end
+  end
+
+  initial begin : bist_run
+    wait (tests_start);
+    if (test_name == "bist") begin
+      test_bist();
+      finish_run();
+    end
+  end
+
+  initial begin : sync_restart_run
+    wait (tests_start);
+    if (test_name == "sync_restart") begin
+      test_sync_restart();
+      finish_run();
+    end
+  end
+
+  initial begin : silent_head_run
+    wait (tests_start);
+    if (test_name == "silent_head") begin
+      test_silent_head();
+      finish_run();
+    end
+  end
+
+  initial begin : color_staging_run
+    wait (tests_start);
+    if (test_name == "color_staging") begin
+      test_color_staging();
+      finish_run();
+    end
+  end
+
+  initial begin : unknown_run
+    wait (tests_start);
+    if (!is_case_run() && test_name != "regs" && test_name != "reset_alone" && test_name != "reset_min" &&
+        test_name != "bist" && test_name != "sync_restart" && test_name != "silent_head" &&
+        test_name != "color_staging") begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+  end
+
+  task automatic finish_run();
+    finished = 1'b1;
+    $display("bench: run %s ended at cycle %0d", test_name, cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+endmodule
