@@ -6,12 +6,16 @@ SHELL := /bin/bash
 
 NUM_THREADS ?= 4
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 YOSYS ?= yosys
 OPENROAD ?= openroad
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_LIB ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIB ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 export NUM_THREADS PLATFORM_DIR KIT_LIB SRAM_LIB
+
+# build/ may be a link to a cache folder that does not exist yet
+$(shell mkdir -p "$$(readlink -f build)")
 
 RTL_head = $(sort $(wildcard rtl/common/*.sv rtl/head/*.sv))
 RTL_top = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv rtl/head/*.sv))
@@ -33,7 +37,7 @@ PLACE_INPUTS_top = $(SDC_top) flow/common.tcl flow/top/settings.tcl flow/place.t
 VIEWS_INPUTS_head = $(SDC_head) flow/common.tcl flow/head/settings.tcl flow/head/views.tcl
 
 .PHONY: FORCE all head top test ci-head ci-top clean-head clean-top \
-	head-synth head-floorplan head-pdn head-place head-views head-check \
+	head-synth head-floorplan head-pdn head-place head-views head-check head-picture \
 	top-synth top-floorplan top-pdn top-place top-check
 
 all: head top
@@ -87,6 +91,11 @@ $(HEAD_VIEWS) &: build/head/views.inputs build/head/place.odb
 	$(foreach corner,slow typ fast,LEVEL=head DESIGN=ssv_head SDC=$(SDC_head) CORNER=$(corner) \
 	  $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/head/views.tcl 2>&1 | tee build/head/views_$(corner).log;)
 
+# Picture of the placed head for the README
+runs/ssv_head_placed.png: build/head/place.odb scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py build/head/instances.tsv $@ --width 300
+head-picture: runs/ssv_head_placed.png
+
 # Checks on the placed design
 head-check: build/head/place.odb
 	LEVEL=head DESIGN=ssv_head SDC=$(SDC_head) $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) \
@@ -101,13 +110,8 @@ ci-head: head-place head-check
 ci-top: top-place top-check
 
 # What CI runs
-test: top-synth
-	$(PYTHON) -m pytest -q model
-	signoff run signoff/ssv_head.toml --only lock,design,bench,mutants
-	signoff run signoff/ssv_top.toml --only lock,design,bench,mutants
-	$(MAKE) ci-head
-	signoff run signoff/ssv_head.toml --early build/head/place.odb
-	signoff run signoff/ssv_top.toml --early build/top/synth.v
+test:
+	bash scripts/run_tests.sh
 
 clean-head:
 	rm -rf build/head

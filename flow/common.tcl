@@ -74,3 +74,16 @@ proc hold_scan_flops {} {
     }
     puts "Scan flops held: $count"
 }
+
+# global_connect skips dont_touch cells, so the stagger's delay cells are
+# released for it and held again after
+proc connect_supplies {} {
+    set held [get_cells -quiet -filter "ref_name =~ sg13g2_dlygate*"]
+    if {[llength $held]} {
+        unset_dont_touch $held
+    }
+    global_connect
+    if {[llength $held]} {
+        set_dont_touch $held
+    }
+}

@@ -1,6 +1,7 @@
 # Placement, slow-corner timing and global route of either level
 source flow/common.tcl
 load_stage $out/pdn.odb
+file delete {*}[glob -nocomplain $out/congestion*.rpt]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers
 
@@ -21,7 +22,7 @@ optimize_mirroring
 check_placement -verbose
 
 # Supply pins of the cells added since the floorplan
-global_connect
+connect_supplies
 
 # Slow-corner timing with placement parasitics
 estimate_parasitics -placement
@@ -58,7 +59,7 @@ repair_timing -setup -skip_last_gasp
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair_timing.rpt
-global_connect
+connect_supplies
 estimate_parasitics -global_routing
 puts "Timing after repair at global route"
 report_tns

@@ -18,16 +18,16 @@ Yosys's statistics):
 Most of the flops sit in a few units, counted by register name in the
 netlist:
 
-=============================== =====
-unit                            flops
-=============================== =====
-``u_pixel.u_color_table``       3,276
-``u_pixel.u_symbol_counters``   1,106
-``u_pixel.u_filter``            1,063
-``u_span`` and ``u_span.u_walk``  891
-``u_fetch``                       399
-``u_pixel.u_tile_counters``       307
-=============================== =====
+================================ =====
+unit                             flops
+================================ =====
+``u_pixel.u_color_table``        3,276
+``u_pixel.u_symbol_counters``    1,106
+``u_pixel.u_filter``             1,063
+``u_span`` and ``u_span.u_walk``   891
+``u_fetch``                        399
+``u_pixel.u_tile_counters``        307
+================================ =====
 
 The colour table alone is 63 entries of 26 bits, staged and live, in flops.
 The standard cells take 624,550 um2 and the scan flops would add 119,605 um2,

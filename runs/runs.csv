@@ -3,4 +3,11 @@ head-1,ssv_head,global route,-1.40,-2.51,-1.91,-992.19,not timed,0,not routed,12
 head-2,ssv_head,global route,0.00,0.00,-2.45,-471.59,not timed,0,not routed,1265083,58%,head_place_supply_and_setup.rst,repair_timing after detailed placement; global_connect
 head-3,ssv_head,global route,0.00,0.00,-0.07,-0.08,not timed,0,not routed,1266501,58%,head_place_detours.rst,repair at global route; checks passed
 top-1,ssv_top,synthesis,,,,,,,,,,top_synthesis.rst,floorplan stopped on black-box parameters (STA-0171)
-head-4,ssv_head,global route,0.00,0.00,-0.38,-1.47,not timed,,not routed,1244521,59%,head_north_region.rst,newer RTL; north region 40% of the free height; stopped after repair because its script was edited while it ran
+head-4,ssv_head,global route,0.00,0.00,-0.38,-1.47,not timed,0,not routed,1244521,59%,head_north_region.rst,newer RTL; north region 40% of the free height; stopped after repair because its script was edited while it ran
+head-5,ssv_head,global route,-0.45,-2.27,-4.31,-1051.66,not timed,4028,not routed,,,head_north_region.rst,north region 25% of the free height; repair at global route stopped after 28 minutes
+head-6,ssv_head,global route,0.00,0.00,0.00,0.00,not timed,0,not routed,1252666,58%,head_north_region.rst,north region back to 40%; before repair at global route -2.21 / -53.08; checks passed
+top-2,ssv_top,global route,-0.09,-0.09,,,not timed,17548,not routed,9445076,92%,top_strip.rst,48 um under the display-list SRAMs; stopped in repair at global route
+top-3,ssv_top,global route,0.00,0.00,0.00,0.00,not timed,0,not routed,9440365,88%,top_grid_taps.rst,strip 351.5 um; worst slack +0.02 placed; check found 66 taps a rail on each edge
+top-4,ssv_top,global route,0.00,0.00,0.00,0.00,not timed,0,not routed,9439247,88%,top_grid_taps.rst,ring sides 30 um; worst slack +0.03 placed and +0.001 after repair at global route (-0.25 / -10.04 before); checks passed
+head-7,ssv_head,global route,0.00,0.00,0.00,0.00,not timed,0,not routed,1252666,58%,ci_checks.rst,make ci-head from an empty build folder in 5 min 18 s on 8 threads; worst slack +0.30 placed and +0.009 after repair at global route; checks and signoff --early passed
+top-5,ssv_top,global route,0.00,0.00,0.00,0.00,not timed,0,not routed,9439247,88%,top_grid_taps.rst,final scripts on the newer top RTL; worst slack +0.03 placed and +0.001 after repair at global route (-0.25 / -10.04 before; an earlier run of the same netlist gave +0.012 and -0.24 / -9.61); checks and signoff --early passed

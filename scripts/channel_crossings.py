@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Nets of the placed head that must pass an SRAM through the side channels.
-
-An SRAM blocks Metal1 to Metal4 and Metal5 runs east-west, so a net with pins
-both north and south of an SRAM row has to go round it. Prints how many such
-nets each SRAM row has, by the unit of their driver, and the ones whose pins
-lie furthest from a channel.
-"""
+"""Nets of the placed head that must pass an SRAM through the side channels."""
 import os
 import re
 import sys
@@ -24,6 +18,8 @@ def unit(name):
     return ".".join(parts[:2]) if len(parts) > 2 else parts[0]
 
 
+# An SRAM blocks Metal1 to Metal4 and Metal5 runs east-west, so a net with pins
+# both north and south of an SRAM row has to go round it.
 def main():
     path = sys.argv[1] if len(sys.argv) > 1 else "build/head/place.odb"
     database = odb.dbDatabase.create()

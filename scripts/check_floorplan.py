@@ -1,16 +1,12 @@
 #!/usr/bin/env python3
-"""Hold a placed level and its flow settings to the floorplan and scan targets.
-
-Runs inside OpenROAD's Python (it starts it if needed) on build/LEVEL/place.odb
-and reads flow/LEVEL/settings.tcl. Prints every figure and exits non-zero on
-any miss. Global-route overflow comes from build/LEVEL/congestion.rpt.
-"""
+"""Hold a placed level and its flow settings to the floorplan and scan targets."""
 import argparse
 import os
 import re
 import sys
 from pathlib import Path
 
+# The database needs OpenROAD's Python, so the script restarts itself there
 try:
     import odb
 except ImportError:
@@ -179,24 +175,28 @@ def side_channel_overflow(design, build, channels):
     for match in re.finditer(r"^(Metal\d)\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)", tables[-1], re.M):
         overall[match.group(1)] = int(match.group(2))
     print("note  global route overflow by layer: " + ", ".join(f"{layer} {value}" for layer, value in overall.items()))
-    reports = sorted(build.glob("congestion*.rpt"))
+    if not channels:
+        check(sum(overall.values()) == 0, f"global route: overflow {sum(overall.values())} in the level")
+        return
+    # The router's report gives each congested gcell a direction but no layer
+    reports = sorted(build.glob("congestion*.rpt"), key=lambda path: path.stat().st_mtime)
     totals = {}
-    pattern = re.compile(r"overflow:\s*(\d+).*?bbox\s*=\s*\(\s*([\d.]+),\s*([\d.]+)\s*\)\s*-\s*"
-                         r"\(\s*([\d.]+),\s*([\d.]+)\s*\)\s*on Layer\s*(\w+)", re.S)
+    pattern = re.compile(r"violation type:\s*(\w+) congestion.*?overflow:\s*(\d+)\s*\n\s*bbox\s*=\s*"
+                         r"\(\s*([\d.]+),\s*([\d.]+)\s*\)\s*-\s*\(\s*([\d.]+),\s*([\d.]+)\s*\)", re.S)
     if reports:
         for match in pattern.finditer(reports[-1].read_text()):
-            overflow = int(match.group(1))
-            x1, y1, x2, y2 = (float(match.group(index)) for index in range(2, 6))
+            overflow = int(match.group(2))
+            x1, y1, x2, y2 = (float(match.group(index)) for index in range(3, 7))
             for name, (cx1, cy1, cx2, cy2) in channels.items():
                 if x1 < cx2 and cx1 < x2 and y1 < cy2 and cy1 < y2:
-                    key = (name, match.group(6))
+                    key = (name, match.group(1).lower())
                     totals[key] = totals.get(key, 0) + overflow
     elif sum(overall.values()):
         check(False, "global route: overflow but no congestion report to place it")
         return
     for name in channels:
-        figures = ", ".join(f"{layer} {totals.get((name, layer), 0)}" for layer in SIGNAL_LAYERS[1:])
-        print(f"note  {name} side channel overflow by layer: {figures}")
+        print(f"note  {name} side channel overflow: horizontal (Metal3, Metal5) "
+              f"{totals.get((name, 'horizontal'), 0)}, vertical (Metal2, Metal4) {totals.get((name, 'vertical'), 0)}")
     total = sum(totals.values())
     check(total == 0, f"global route: overflow {total} in the side channels beside the SRAMs")
 
@@ -330,6 +330,7 @@ def check_top(design, settings, build):
               f"{net}: {north} taps north and {south} south on {sorted(layers)}")
     topmetal2_spacing(design)
     check_scan(design, "top")
+    side_channel_overflow(design, build, {})
 
 
 def main():

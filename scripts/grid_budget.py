@@ -1,17 +1,11 @@
 #!/usr/bin/env python3
-"""Sheet model of the static drop of both grids, for choosing strap width and pitch.
-
-The top feeds each rail from three taps on the north edge and three on the
-south edge. A TopMetal2 bus along each edge carries the current from the taps
-to the north-south TopMetal2 lines, which lie over the partitions' TopMetal1
-straps and carry it to the middle of the die. Inside a partition the current
-leaves the TopMetal1 straps through via stacks into the Metal1 rails.
-"""
+"""Sheet model of the static drop of both grids, for choosing strap width and pitch."""
 import argparse
 
 SUPPLY_V = 1.2
 # Sheet resistance (ohm per square) and cut resistance (ohm) of the kit's technology LEF
 METAL1_RS = 0.135
+TOPMETAL1_RS = 0.021
 TOPMETAL2_RS = 0.0145
 VIA_CUT = 20.0
 TOPVIA1_CUT = 4.0
@@ -34,17 +28,17 @@ def partition_drop(power_w, area_um2, strap_width, strap_pitch):
 
 
 def top_drop(power_w, die_width, die_height, line_width, line_pitch, bus_width, taps):
-    """Worst drop of one rail at the top: north-south lines plus the edge buses."""
+    """Worst drop of one rail at the top: north-south lines plus the ring's edge sides."""
     current = power_w / SUPPLY_V
     line_fraction = line_width / line_pitch
     # Lines fed from both ends with a uniform load: drop of J * Rs/f * H^2 / 8
     density = current / (die_width * die_height)
     lines = density * TOPMETAL2_RS / line_fraction * die_height ** 2 / 8
-    # Each edge bus carries half the current, each tap feeds its share of the edge
+    # Each edge side carries half the current, each tap feeds its share of the edge
     # from its middle, so the load runs out over half a share on either side.
     share = die_width / taps
     branch_current = current / 2 / taps / 2
-    bus = branch_current * (TOPMETAL2_RS / bus_width) * (share / 2) / 2
+    bus = branch_current * (TOPMETAL1_RS / bus_width) * (share / 2) / 2
     return lines + bus
 
 

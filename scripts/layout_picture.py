@@ -1,11 +1,6 @@
 #!/usr/bin/env python3
-"""Picture of a placed level: macros, and cells coloured by the unit in their name.
-
-Run with the Python that has klayout, on the instance list that the placement
-stage writes (name, master, box in um). Cells with generated names (most of
-the logic) stay grey. The colours follow the first level of the instance
-name, so for the head the flops show where each unit was placed.
-"""
+"""Picture of a placed level, with cells coloured by the unit in their name."""
+# Needs the Python that has klayout ($PYTHON_EXE)
 import argparse
 import re
 

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Worst setup paths of a level grouped by the RTL unit of their endpoint.
-
-Reads the JSON that report_checks writes in the placement stage and names a
-unit by the first two levels of the register's hierarchical name.
-"""
+"""Worst setup paths of a level grouped by the RTL units of their registers."""
 import argparse
 import json
 import re

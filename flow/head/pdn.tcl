@@ -8,7 +8,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD!$}
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDDARRAY!$}
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS!$}
-global_connect
+connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid: Metal1 rails under TopMetal1 straps, which are the partition's

@@ -13,7 +13,7 @@ set top_channel 20.0
 set macro_halo 10.0
 set sram_patterns {g_band*0*.u_sram.* g_band*1*.u_sram.* g_band*2*.u_sram.*}
 set band_channel 150.0
-set north_share 0.25
+set north_share 0.40
 set channel_density 0.3
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3

@@ -1,5 +1,4 @@
-# Floorplan of the top: four heads along the south edge, top logic in a
-# strip along the north edge
+# Floorplan of the top
 source flow/common.tcl
 
 # Netlist and constraints
@@ -66,7 +65,7 @@ if {$channel > 30.0} {
 # Core: the row of heads over the tap strip, and the strip of top logic
 set core_width [snap [expr {4 * $head_width + 3 * $channel}] 0.48]
 set strip_area [expr {($cell_area + $scan_area + 2 * $sram_width * $sram_height) / $strip_utilization}]
-set strip_height [expr {max($strip_area / $core_width, $sram_height + 2 * $macro_halo + 10 * 3.78)}]
+set strip_height [expr {max($strip_area / $core_width, $sram_height + $macro_halo + $sram_channel)}]
 set core_height [expr {ceil(($tap_strip + $head_height + $strip_height) / 3.78) * 3.78}]
 set margin_x [expr {ceil($core_margin / 0.48) * 0.48}]
 set margin_y [expr {ceil($core_margin / 3.78) * 3.78}]

@@ -1,6 +1,4 @@
-# Power grid of the top: TopMetal2 lines from edge to edge over the heads'
-# TopMetal1 straps, a ring whose north and south sides gather the taps, and
-# Metal1 rails in the strip
+# Power grid of the top
 source flow/common.tcl
 read_db $out/floorplan.odb
 set block [ord::get_db_block]
@@ -13,13 +11,17 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD!$}
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDDARRAY!$}
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS!$}
-global_connect
+connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Strap positions of the heads, read from head 0's abstract
-set head0 [$block findInst [lindex [lsort [lmap inst [macros] {
-    expr {[[$inst getMaster] getName] eq "ssv_head" ? [$inst getName] : [continue]}
-}]] 0]]
+set heads {}
+foreach inst [macros] {
+    if {[[$inst getMaster] getName] eq "ssv_head"} {
+        lappend heads $inst
+    }
+}
+set head0 [lindex $heads 0]
 set head_x [lindex [$head0 getOrigin] 0]
 set core_x [[$block getCoreArea] xMin]
 set straps [dict create]
@@ -58,6 +60,9 @@ set topmetal2 [$tech findLayer TopMetal2]
 $topmetal1 setDirection HORIZONTAL
 $topmetal2 setDirection VERTICAL
 
+# Ring, lines and rails. The ring's north and south sides carry each tap's
+# current along the edge, most of the top's drop in the sheet model, which
+# sets their width.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_ring -grid top -layers {TopMetal1 TopMetal2} -widths $bus_width -spacings $ring_spacing \
     -core_offsets $ring_offset
@@ -99,9 +104,14 @@ foreach net {VDD VSS} {
             }
         }
     }
+    # pdngen makes a pin of every line that reaches the die edge, and those
+    # would feed the grid all along both edges, so they are removed first.
     set bterm [$block findBTerm $net]
     if {$bterm eq "NULL"} {
         set bterm [odb::dbBTerm_create $net_object $net]
+    }
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
     }
     $bterm setSigType [$net_object getSigType]
     $bterm setIoType INOUT

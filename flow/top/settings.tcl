@@ -8,16 +8,16 @@ set black_boxes {ssv_head}
 # Floorplan
 set min_channel 15.0
 set strip_utilization 0.50
+set sram_channel 150.0
 set tap_strip 22.68
-set core_margin 60.0
+set core_margin 80.0
 set macro_halo 10.0
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
 
 # Power grid
-set strap_width 7.5
 set strap_pitch 75.6
-set bus_width 20.0
+set bus_width 30.0
 set ring_spacing 6.0
 set ring_offset 4.0
 set sram_strap_width 3.0
