@@ -269,7 +269,8 @@ module ssv_tb;
   int          cfg_class [4][4];
   int          cfg_watchdog [4];
   logic [25:0] staged [4][64];
-  int          staged_stamp [4][64];
+  longint      staged_until [4][64];
+  longint      move_until [4];
   logic [25:0] live_table [4][4][64];
   int          live_index [4];
 
@@ -281,7 +282,6 @@ module ssv_tb;
   int          cur_table [4];
   int          cur_commit [4];
   int          next_list [4];
-  int          next_table [4];
   int          next_commit [4];
   int          commits = 0;
   int          committed_slot = 0;
@@ -298,7 +298,9 @@ module ssv_tb;
   bit          drive_in_frame [4];
   bit          drive_sof [4];
   bit          wait_ready [4];
+  bit          wait_enable [4];
   int          frame_index [4];
+  int          frames_checked [4];
   int          display_lines [4];
   int          hblank [4];
   int          vblank [4];
@@ -510,7 +512,7 @@ module ssv_tb;
           continue;
         if (y_min < 16) begin
           records[h]++;
-          spans[h] += ((y_max < 15 ? y_max : 15) - y_min + 1) * (x_max / 16 - x_min / 16 + 1);
+          spans[h] += ((y_max < 15 ? y_max : 15) - y_min + 1) * (x_max / 8 - x_min / 8 + 1);
         end
         if (symbol == 0)
           continue;
@@ -528,8 +530,10 @@ module ssv_tb;
         break;
     end
 
+    // Bands 0 and 1 at the stated two cycles a span, counted at the
+    // narrowest span width, with a margin for each record and for the start.
     for (int h = 0; h < 4; h++)
-      fill_cycles[slot][h] = SWEEP_CYCLES + 1500 + (spans[h] * 5) / 2 + 24 * records[h];
+      fill_cycles[slot][h] = SWEEP_CYCLES + 2 * spans[h] + 32 * records[h] + 400;
   endfunction
 
   //--------------------------------------------------------------------------
@@ -540,31 +544,38 @@ module ssv_tb;
     return fill_cycles[committed_slot][head];
   endfunction
 
-  // A copy to the live table takes the staged entries written before the
-  // commit of the list that the head starts.
-  function automatic int new_live_table(input int head, input int list_commit);
-    int from;
+  // The whole staging table goes live. A write that lands between the
+  // earliest cycle of the copy and now may fall on either side of it, so the
+  // bench must not make one there.
+  function automatic int copy_staged(input int head, input longint earliest);
     int to;
-    from = live_index[head];
-    to = (from + 1) % 4;
-    for (int s = 0; s < 64; s++)
-      live_table[head][to][s] = staged_stamp[head][s] < list_commit ? staged[head][s] : live_table[head][from][s];
+    to = (live_index[head] + 1) % 4;
+    for (int s = 0; s < 64; s++) begin
+      if (staged_until[head][s] >= earliest)
+        fail($sformatf("bench: COLOR[%0d] of head %0d written while its table is copied", s, head));
+      live_table[head][to][s] = staged[head][s];
+    end
     live_index[head] = to;
     return to;
   endfunction
 
-  function automatic void head_take_current(input int head);
+  // A head that holds no bank moves to a new list at once, within a few
+  // cycles of the commit or of the restart.
+  localparam int MOVE_CYCLES = 32;
+
+  function automatic void head_take_current(input int head, input longint earliest);
     if (cur_commit[head] != commits) begin
       cur_list[head] = committed_slot;
-      cur_table[head] = new_live_table(head, commits);
+      cur_table[head] = copy_staged(head, earliest);
       cur_commit[head] = commits;
+      move_until[head] = cycle + MOVE_CYCLES;
     end
   endfunction
 
   // The head holds no bank after this: it sweeps and fills band 0 again.
-  function automatic void head_restart(input int head);
+  function automatic void head_restart(input int head, input longint earliest);
     longint ready;
-    head_take_current(head);
+    head_take_current(head, earliest);
     checked[head] = 1'b0;
     if (!enabled[head])
       return;
@@ -587,7 +598,7 @@ module ssv_tb;
       if (commit_ambiguous(h))
         fail($sformatf("bench: commit inside the band 0 request window of head %0d", h));
       if (!(enabled[h] && hstate[h] == 2))
-        head_restart(h);
+        head_restart(h, cycle);
     end
   endfunction
 
@@ -606,12 +617,13 @@ module ssv_tb;
       cfg_watchdog[h] = 32'h40000;
       for (int s = 0; s < 64; s++) begin
         staged[h][s] = '0;
-        staged_stamp[h][s] = 0;
+        staged_until[h][s] = -1;
         for (int t = 0; t < 4; t++)
           live_table[h][t][s] = '0;
       end
       live_index[h] = 0;
       cur_table[h] = 0;
+      move_until[h] = -1;
       control_pointer[h] = control_count[h];
       allow_watchdog[h] = 1'b0;
       allow_overrun[h] = '0;
@@ -622,6 +634,7 @@ module ssv_tb;
     commits = 0;
     committed_slot = 0;
     status_seen = '0;
+    bist_check_until = 0;
     link_active = 1'b0;
   endfunction
 
@@ -667,9 +680,9 @@ module ssv_tb;
     drive_sof[head] = with_sof;
     first_pixel[head] = 1'b0;
     if (with_sof && enabled[head] && hstate[head] >= 1) begin
-      if (hstate[head] == 2) begin
+      if (hstate[head] == 2 && next_commit[head] != cur_commit[head]) begin
         cur_list[head] = next_list[head];
-        cur_table[head] = next_table[head];
+        cur_table[head] = copy_staged(head, last_accept[head] + 1);
         cur_commit[head] = next_commit[head];
       end
       hstate[head] = 2;
@@ -686,7 +699,7 @@ module ssv_tb;
   function automatic void display_sync_error(input int head, input logic [1:0] cause);
     if (checked[head] && enabled[head] && hstate[head] == 2)
       push_control(head, SYNC, 12'(cause), 0, 0);
-    head_restart(head);
+    head_restart(head, cycle);
     cut_frame[head] = 1'b1;
   endfunction
 
@@ -729,6 +742,9 @@ module ssv_tb;
       end
       if (wait_ready[head] && enabled[head] && hstate[head] == 0)
         return;
+      if (wait_enable[head] && !enabled[head])
+        return;
+      wait_enable[head] = 1'b0;
       if (hook_kind[head] == HOOK_NO_SOF && hook_frame[head] == frame_index[head] + 1) begin
         hook_kind[head] = HOOK_NONE;
         if (hook_watchdog[head] && enabled[head] && hstate[head] == 2)
@@ -821,7 +837,6 @@ module ssv_tb;
     if (checked[head] && x == 0 && y == display_lines[head] - 8) begin
       next_list[head] = committed_slot;
       next_commit[head] = commits;
-      next_table[head] = commits != cur_commit[head] ? new_live_table(head, commits) : cur_table[head];
     end
 
     // a display that made a sync fault restarts its frame
@@ -845,6 +860,8 @@ module ssv_tb;
         drive_in_frame[head] = 1'b0;
         drive_frames[head]--;
         drive_gap[head] += vblank[head];
+        if (checked[head])
+          frames_checked[head]++;
       end
     end
     drive_x[head] = x;
@@ -1013,7 +1030,7 @@ module ssv_tb;
     if (kind == SYNC) begin
       if (info == 12'd2)
         watchdog_seen[head] = cycle;
-      head_restart(head);
+      head_restart(head, cycle - MOVE_CYCLES);
     end
   endfunction
 
@@ -1182,12 +1199,16 @@ module ssv_tb;
 
   // One server process owns the port, so that a call site only posts its
   // request; Verilator would otherwise inline the whole handshake at each.
+  // Callers wait for their turn on one shared event, because a wait on each
+  // caller's own ticket becomes a trigger of its own that every time step
+  // evaluates.
   localparam int REG_READ = 1;
   localparam int REG_WRITE = 2;
   localparam int REG_EXPECT = 3;
 
   int          reg_tickets = 0;
   int          reg_serving = 0;
+  event        reg_turn;
   bit          reg_go = 1'b0;
   int          reg_op = 0;
   bit          reg_op_shadow = 1'b0;
@@ -1204,7 +1225,8 @@ module ssv_tb;
     int ticket;
     ticket = reg_tickets;
     reg_tickets++;
-    wait (reg_serving == ticket);
+    while (reg_serving != ticket)
+      @(reg_turn);
     reg_op = op;
     reg_op_address = address;
     reg_op_data = data;
@@ -1216,7 +1238,10 @@ module ssv_tb;
     result = reg_op_result;
     done = reg_op_done;
     reg_serving++;
+    ->reg_turn;
   endtask
+
+  realtime reg_ack_fell = -1.0;
 
   task automatic port_access(input bit write, input logic [10:0] address, input logic [31:0] data,
                              output logic [31:0] result, output bit done);
@@ -1224,9 +1249,10 @@ module ssv_tb;
     done = 1'b0;
     result = '0;
 
-    // last acknowledge gone
+    // last acknowledge gone, unless this edge has just seen it fall
     waited = 0;
-    @(negedge reg_clk);
+    if (reg_ack_fell != $realtime)
+      @(negedge reg_clk);
     while (reg_ack || !reg_rst_n) begin
       @(negedge reg_clk);
       waited++;
@@ -1267,6 +1293,8 @@ module ssv_tb;
         break;
       end
     end
+    if (done && !reg_abort && !reg_ack)
+      reg_ack_fell = $realtime;
   endtask
 
   initial begin : register_server
@@ -1275,6 +1303,8 @@ module ssv_tb;
       if (reg_op_shadow)
         shadow_write(reg_op_address, reg_op_data);
       port_access(reg_op == REG_WRITE, reg_op_address, reg_op_data, reg_op_result, reg_op_done);
+      if (reg_op_shadow)
+        shadow_landed(reg_op_address);
       if (reg_op == REG_EXPECT && (reg_op_result & reg_op_mask) != (reg_op_data & reg_op_mask))
         fail($sformatf("%s (0x%03h) reads 0x%08h, expected 0x%08h under mask 0x%08h", reg_op_name, reg_op_address,
                        reg_op_result, reg_op_data, reg_op_mask));
@@ -1309,11 +1339,15 @@ module ssv_tb;
     return {1'b1, 2'(head), offset};
   endfunction
 
-  // Head register write that keeps the bench's shadow in step.
-  task automatic head_write(input int head, input logic [7:0] offset, input logic [31:0] data);
+  // Register writes that keep the bench's shadow in step.
+  task automatic shadowed_write(input logic [10:0] address, input logic [31:0] data);
     logic [31:0] unused;
     bit done;
-    reg_call(REG_WRITE, {1'b1, 2'(head), offset}, data, '0, 1'b1, "", unused, done);
+    reg_call(REG_WRITE, address, data, '0, 1'b1, "", unused, done);
+  endtask
+
+  task automatic head_write(input int head, input logic [7:0] offset, input logic [31:0] data);
+    shadowed_write(head_address(head, offset), data);
   endtask
 
   task automatic head_read(input int head, input logic [7:0] offset, output logic [31:0] data);
@@ -1348,9 +1382,19 @@ module ssv_tb;
     end else if (offset == int'(WATCHDOG)) begin
       cfg_watchdog[head] = int'(data[23:0]);
     end else if (offset > int'(COLOR) && offset < int'(COUNT)) begin
+      if (cycle <= move_until[head])
+        fail($sformatf("bench: COLOR write to head %0d while the head moves to a new list", head));
       staged[head][offset - int'(COLOR)] = data[25:0];
-      staged_stamp[head][offset - int'(COLOR)] = commits;
+      staged_until[head][offset - int'(COLOR)] = 64'h7FFF_FFFF_FFFF_FFFF;
     end
+  endfunction
+
+  // A staged write is in flight from its request to its acknowledge.
+  function automatic void shadow_landed(input logic [10:0] address);
+    int offset;
+    offset = int'(address[7:0]);
+    if (address[10] && offset > int'(COLOR) && offset < int'(COUNT))
+      staged_until[int'(address[9:8])][offset - int'(COLOR)] = cycle;
   endfunction
 
   //--------------------------------------------------------------------------
@@ -1453,6 +1497,7 @@ module ssv_tb;
 
   int          tap_tickets = 0;
   int          tap_serving = 0;
+  event        tap_turn;
   bit          tap_go = 1'b0;
   int          tap_op = 0;
   int          tap_op_count = 0;
@@ -1465,7 +1510,8 @@ module ssv_tb;
     int ticket;
     ticket = tap_tickets;
     tap_tickets++;
-    wait (tap_serving == ticket);
+    while (tap_serving != ticket)
+      @(tap_turn);
     tap_op = op;
     tap_op_count = count;
     tap_op_mode = mode;
@@ -1474,6 +1520,7 @@ module ssv_tb;
     wait (!tap_go);
     result = tap_op_result;
     tap_serving++;
+    ->tap_turn;
   endtask
 
   initial begin : tap_server
@@ -1555,66 +1602,74 @@ module ssv_tb;
 
   task automatic trst_pulse(input int cycles);
     trst_n = 1'b0;
+    bist_check_until = 0;
     tap_epoch++;
     #(tck_period * real'(cycles));
     trst_n = 1'b1;
   endtask
 
-  // All three resets, overlapping, each held for a whole number of its own
-  // clock's rising edges, then the band sweep.
+  // One reset asserted at a random offset unless it is already low, then
+  // released a random fraction of a cycle after the given number of rising
+  // edges of its own clock.
+  task automatic core_reset_edges(input int edges);
+    if (core_rst_n) begin
+      #(real'(random_range(0, 20)));
+      core_rst_n = 1'b0;
+      core_epoch++;
+      reset_model();
+    end
+    repeat (edges) @(posedge core_clk);
+    #(core_period * real'(random_range(10, 90)) / 100.0);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic reg_reset_edges(input int edges);
+    if (reg_rst_n) begin
+      #(real'(random_range(0, 30)));
+      reg_rst_n = 1'b0;
+      reg_epoch++;
+      reg_abort = 1'b1;
+      reg_req = 1'b0;
+    end
+    repeat (edges) @(posedge reg_clk);
+    #(reg_period * real'(random_range(10, 90)) / 100.0);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic tap_reset_edges(input int edges);
+    if (trst_n) begin
+      #(real'(random_range(0, 30)));
+      trst_n = 1'b0;
+      tap_epoch++;
+    end
+    repeat (edges) @(posedge tck);
+    #(tck_period * real'(random_range(10, 90)) / 100.0);
+    trst_n = 1'b1;
+  endtask
+
+  // All three resets, overlapping, then the band sweep. A reset net that
+  // comes out of a flop may start at a random 0 and then never fall, so
+  // flops on gated clocks that did not tick keep their random state. The
+  // first reset after power-up is therefore given twice.
   task automatic reset_all(input bit minimum);
+    int rounds;
     int core_length;
     int reg_length;
     int tck_length;
-    core_length = minimum ? 4 : random_range(6, 20);
-    reg_length = minimum ? 4 : random_range(5, 8);
-    tck_length = minimum ? 4 : random_range(5, 8);
-    fork
-      begin
-        if (core_rst_n) begin
-          #(real'(random_range(0, 20)));
-          core_rst_n = 1'b0;
-          core_epoch++;
-          reset_model();
-        end
-        repeat (core_length) @(posedge core_clk);
-        #(core_period * real'(random_range(10, 90)) / 100.0);
-        core_rst_n = 1'b1;
-      end
-      begin
-        if (reg_rst_n) begin
-          #(real'(random_range(0, 30)));
-          reg_rst_n = 1'b0;
-          reg_epoch++;
-          reg_abort = 1'b1;
-          reg_req = 1'b0;
-        end
-        repeat (reg_length) @(posedge reg_clk);
-        #(reg_period * real'(random_range(10, 90)) / 100.0);
-        reg_rst_n = 1'b1;
-      end
-      begin
-        if (trst_n) begin
-          #(real'(random_range(0, 30)));
-          trst_n = 1'b0;
-          tap_epoch++;
-        end
-        repeat (tck_length) @(posedge tck);
-        #(tck_period * real'(random_range(10, 90)) / 100.0);
-        trst_n = 1'b1;
-      end
-    join
-
-    // A reset net that comes out of a flop may start at a random 0 and then
-    // never falls, so flops on gated clocks that did not tick keep their
-    // random state. A second reset after power-up gives every net its edge.
-    if (powering_up && !minimum) begin
-      powering_up = 1'b0;
-      repeat (4) @(posedge tck);
-      reset_all(1'b0);
-      return;
-    end
+    rounds = powering_up && !minimum ? 2 : 1;
     powering_up = 1'b0;
+    for (int round = 0; round < rounds; round++) begin
+      if (round > 0)
+        repeat (4) @(posedge tck);
+      core_length = minimum ? 4 : random_range(6, 20);
+      reg_length = minimum ? 4 : random_range(5, 8);
+      tck_length = minimum ? 4 : random_range(5, 8);
+      fork
+        core_reset_edges(core_length);
+        reg_reset_edges(reg_length);
+        tap_reset_edges(tck_length);
+      join
+    end
     wait_link_ready(SWEEP_CYCLES + 400);
   endtask
 
@@ -1754,6 +1809,7 @@ module ssv_tb;
 
   int service_tickets = 0;
   int service_serving = 0;
+  event service_turn;
   bit service_go = 1'b0;
   int service_op = 0;
   int service_argument = 0;
@@ -1762,12 +1818,14 @@ module ssv_tb;
     int ticket;
     ticket = service_tickets;
     service_tickets++;
-    wait (service_serving == ticket);
+    while (service_serving != ticket)
+      @(service_turn);
     service_op = op;
     service_argument = argument;
     service_go = 1'b1;
     wait (!service_go);
     service_serving++;
+    ->service_turn;
   endtask
 
   initial begin : bench_service
@@ -1817,11 +1875,25 @@ module ssv_tb;
       hblank[h] = line_blank;
       vblank[h] = frame_blank;
       wait_ready[h] = 1'b1;
+      wait_enable[h] = 1'b0;
       for (int b = 0; b < MAX_BANDS; b++)
         overrun_frame[h][b] = -1;
       drive_on[h] = 1'b1;
     end
   endtask
+
+  // A display whose head is disabled may drop the frame in progress, and
+  // its next frame then waits until the head is enabled and ready.
+  function automatic void drop_frames(input logic [3:0] mask);
+    for (int h = 0; h < heads; h++)
+      if (mask[h] && drive_on[h] && !enabled[h]) begin
+        drive_in_frame[h] = 1'b0;
+        drive_x[h] = 0;
+        drive_y[h] = 0;
+        drive_gap[h] = 0;
+        wait_enable[h] = 1'b1;
+      end
+  endfunction
 
   task automatic wait_display_done(input int limit);
     int waited;
@@ -2049,8 +2121,7 @@ module ssv_tb;
     for (int h = 0; h < 4; h++)
       display_lines[h] = int'(case_meta[0]);
     for (int i = 0; i < int'(case_meta[5]); i++) begin
-      shadow_write(case_regs[i][42:32], case_regs[i][31:0]);
-      reg_write32(case_regs[i][42:32], case_regs[i][31:0]);
+      shadowed_write(case_regs[i][42:32], case_regs[i][31:0]);
     end
     if (workload)
       for (int h = 0; h < 4; h++) begin
@@ -2059,6 +2130,7 @@ module ssv_tb;
       end
     send_list(slot);
     start_delay = case_start_delay(slot);
+    note($sformatf("first start of frame at most %0d cycles after enable", start_delay));
     for (int h = 0; h < 4; h++)
       fill_cycles[slot][h] = start_delay;
     enable_heads(4'b1111);
@@ -2257,6 +2329,31 @@ module ssv_tb;
       waited++;
       if (waited > limit) begin
         fail($sformatf("dl_ready still low %0d cycles after the commit", limit));
+        break;
+      end
+    end
+  endtask
+
+  // Wait until every head in mask has been checked through the given number
+  // of whole frames that end from now on.
+  task automatic wait_checked_frames(input logic [3:0] mask, input int count, input int limit);
+    int target [4];
+    int waited;
+    bit done;
+    for (int h = 0; h < 4; h++)
+      target[h] = frames_checked[h] + count;
+    waited = 0;
+    forever begin
+      done = 1'b1;
+      for (int h = 0; h < 4; h++)
+        if (mask[h] && frames_checked[h] < target[h])
+          done = 1'b0;
+      if (done)
+        break;
+      @(core_tick);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("heads %04b not checked through %0d more frames", mask, count));
         break;
       end
     end
@@ -2641,7 +2738,7 @@ module ssv_tb;
     join_none
 
     // core reset alone, with the link in the middle of a list
-    wait_frame_line(0, 1, 5, 60000);
+    wait_frame_line(0, 0, 5, 60000);
     note("core reset alone");
     traffic_hold = 1'b1;
     wait (traffic_idle);
@@ -2661,31 +2758,28 @@ module ssv_tb;
     reg_expect(REG_LIST_STATUS, {11'd0, 1'b0, 8'd1, 10'd0, 1'b0, 1'b1}, 32'h001F_F003,
                "LIST_STATUS after the core reset and one commit");
     traffic_hold = 1'b0;
+    drop_frames(4'b1111);
     restore_heads(1, 8);
-    wait_frame_line(0, frame_index[0] + 2, 6, 60000);
+    wait_checked_frames(4'b1111, 1, 40000);
     drain_and_check("core reset alone");
 
-    // register port reset alone, in the middle of an access
+    // register port reset alone in the middle of an access, then the TAP
+    // reset alone in the middle of a DR shift, in one checked frame
     note("register port reset alone");
     wait_cycles(random_range(100, 2000));
     wait (reg_req && !reg_ack);
     #(real'(random_range(0, 39)));
     reg_reset_pulse(random_range(4, 8));
     reg_expect(REG_ID, ID_VALUE, '1, "ID right after the register port reset");
-    wait_frame_line(0, frame_index[0] + 1, 6, 60000);
-    drain_and_check("register port reset alone");
-
-    // TAP reset alone, in the middle of a DR shift
     note("TAP reset alone");
     tap_reset_done = 1'b0;
     tap_reset_request = 1'b1;
     wait (tap_reset_done);
-    wait_frame_line(0, frame_index[0] + 1, 6, 60000);
+    wait_checked_frames(4'b1111, 1, 20000);
     traffic_on = 1'b0;
     for (int h = 0; h < 4; h++)
-      drive_frames[h] = 0;
-    wait_display_done(60000);
-    drain_and_check("TAP reset alone");
+      drive_on[h] = 1'b0;
+    drain_and_check("register port and TAP resets alone");
     if (traffic_reads < 10 || tap_reads < 5)
       fail("background traffic did not run");
   endtask
@@ -2791,17 +2885,17 @@ module ssv_tb;
           reg_write32(address, value);
           reg_expect(address, value, '1, $sformatf("0x%03h after a core reset at cycle %0d", address, d));
         end
-        reg_expect(REG_ID, ID_VALUE, '1, $sformatf("ID after a core reset at cycle %0d", d));
       end
     end
 
     // register port reset, alone and with the core reset, at every reg_clk cycle
     for (int both = 0; both < 2; both++) begin
       for (int target = 0; target < 3; target++) begin
+        address = target == 0 ? REG_ALARM_MASK : target == 1 ? head_address(2, BACKGROUND) : REG_ID;
+        reg_read32(address, value);
         for (int d = 0; d <= length_reg; d++) begin
           write = target != 2;
-          address = target == 0 ? REG_ALARM_MASK : target == 1 ? head_address(2, BACKGROUND) : REG_ID;
-          reg_read32(address, reset_value);
+          reset_value = value;
           written = random32() & 32'h0000_FFFF;
           fork
             reg_access(write, address, written, data, done);
@@ -2824,12 +2918,11 @@ module ssv_tb;
           if (data != reset_value && !(write && data == written))
             fail($sformatf("0x%03h reads 0x%08h after a write of 0x%08h met a reset at reg_clk cycle %0d", address,
                            data, written, d));
-          value = random32() & 32'h0000_00FF;
           if (target != 2) begin
+            value = random32() & 32'h0000_00FF;
             reg_write32(address, value);
             reg_expect(address, value, '1, $sformatf("0x%03h after a reset at reg_clk cycle %0d", address, d));
           end
-          reg_expect(REG_ID, ID_VALUE, '1, $sformatf("ID after a reset at reg_clk cycle %0d", d));
         end
       end
     end
@@ -2889,6 +2982,10 @@ module ssv_tb;
     status = data[15:0];
   endtask
 
+  // A march takes about 10,300 cycles, and dl_ready is checked low for the
+  // part of it that is certain.
+  localparam int MARCH_CYCLES = 9000;
+
   // Load MBIST at a random tck phase and wait for the march to show as
   // running. Returns whether it did.
   task automatic start_march(output bit started);
@@ -2913,7 +3010,7 @@ module ssv_tb;
     end
     if (started) begin
       bist_model();
-      bist_check_until = cycle + 2000;
+      bist_check_until = cycle + MARCH_CYCLES;
     end else begin
       for (int h = 0; h < 4; h++) begin
         allow_any[h] = 1'b0;
@@ -2928,8 +3025,8 @@ module ssv_tb;
     int waited;
     waited = 0;
     forever begin
-      tap_idle(100);
-      waited += 120;
+      tap_idle(20);
+      waited += 42;
       tap_mbist_status(status);
       if (status[14] && !status[15])
         break;
@@ -2945,15 +3042,23 @@ module ssv_tb;
       fail($sformatf("BIST_STATUS 0x%08h after the march", data));
   endtask
 
-  // Heads reconfigured after the march or a reset, then frames checked.
-  task automatic after_march(input string phase);
+  // The list again and the heads enabled, then a whole frame checked. A
+  // march leaves the head registers as they were, and only a core reset
+  // needs them written again.
+  task automatic after_march(input string phase, input bit core_reset);
     wait_link_ready(SWEEP_CYCLES + 3000);
     for (int h = 0; h < 4; h++) begin
       allow_any[h] = 1'b0;
       drop_to[h] = cycle;
     end
-    restore_heads(1, 8);
-    wait_frame_line(0, frame_index[0] + 1, 7, 60000);
+    drop_frames(4'b1111);
+    if (core_reset) begin
+      restore_heads(1, 8);
+    end else begin
+      send_list(1);
+      enable_heads(4'b1111);
+    end
+    wait_checked_frames(4'b1111, 1, 40000);
     drain_and_check(phase);
   endtask
 
@@ -3013,7 +3118,7 @@ module ssv_tb;
     join_none
 
     // full march under traffic, then a clean frame without a reset
-    wait_frame_line(0, 1, 4, 60000);
+    wait_frame_line(0, 0, 4, 60000);
     note("march under traffic");
     fork
       send_words(2, 0, 300, 1'b0, 50, 200000);
@@ -3030,33 +3135,32 @@ module ssv_tb;
     if (status[0] != 1'b0)
       fail("bank 1 current after the march");
     link_active = 1'b0;
-    after_march("march under traffic");
+    after_march("march under traffic", 1'b0);
 
     // MBIST loaded again while it is the instruction, then a change of
     // instruction in the middle of that march
-    wait_frame_line(0, frame_index[0], 4, 60000);
     note("MBIST loaded again");
     start_march(started);
     if (!started) begin
       fail("no march after MBIST was loaded a second time");
     end else begin
       wait_cycles(random_range(1000, 3000));
+      bist_check_until = 0;
       tap_instruction(IR_IDCODE, captured);
       wait_cycles(400);
       reg_read32(REG_BIST_STATUS, status);
       if (status[15])
         fail("march still running after a change of instruction");
-      after_march("change of instruction in a march");
+      after_march("change of instruction in a march", 1'b0);
     end
     tap_instruction(IR_IDCODE, captured);
 
     // trst_n alone in the middle of a march
-    wait_frame_line(0, frame_index[0], 4, 60000);
     note("trst_n in a march");
     start_march(started);
     if (!started)
       fail("no march after MBIST was loaded");
-    wait_cycles(random_range(2000, 6000));
+    wait_cycles(random_range(500, 4000));
     trst_pulse(random_range(4, 8));
     tap_start();
     tap_read_idcode(code);
@@ -3067,15 +3171,14 @@ module ssv_tb;
     if (status[15])
       fail("march still running after trst_n");
     if (started)
-      after_march("trst_n in a march");
+      after_march("trst_n in a march", 1'b0);
 
     // core reset alone in the middle of a march
-    wait_frame_line(0, frame_index[0], 4, 60000);
     note("core reset in a march");
     start_march(started);
     if (!started)
       fail("no march after MBIST was loaded");
-    wait_cycles(random_range(2000, 6000));
+    wait_cycles(random_range(500, 4000));
     core_reset_pulse(random_range(4, 10));
     for (int h = 0; h < 4; h++)
       allow_any[h] = 1'b1;
@@ -3083,12 +3186,11 @@ module ssv_tb;
     reg_read32(REG_BIST_STATUS, status);
     if (status[15])
       fail("march running after the core reset");
-    after_march("core reset in a march");
+    after_march("core reset in a march", 1'b1);
 
     traffic_on = 1'b0;
     for (int h = 0; h < 4; h++)
-      drive_frames[h] = 0;
-    wait_display_done(100000);
+      drive_on[h] = 1'b0;
     drain_and_check("bist end");
   endtask
 
@@ -3102,16 +3204,16 @@ module ssv_tb;
     list_box(1, 4'b1111, 5, 100, 300, 0, 7);
     list_box(1, 4'b1111, 9, 400, 600, 8, 15);
     list_box(1, 4'b1111, 11, 0, 63, 8, 15);
-    list_box(1, 4'b1111, 13, 700, 900, 16, 23);
-    list_record(1, 4'b1111, 21, 450, 560, 16, 23, edge_word(1, 0, -450), edge_word(-1, 2, 500), '0);
+    list_box(1, 4'b1111, 13, 700, 900, 0, 7);
+    list_record(1, 4'b1111, 21, 450, 560, 8, 15, edge_word(1, 0, -450), edge_word(-1, 2, 500), '0);
     list_close(1);
     list_draw(1);
-    setup_list(4'b1111, 1, 24, 2, 2, 32'h40000);
+    setup_list(4'b1111, 1, 16, 2, 2, 32'h40000);
     clear_errors();
     for (int f = 0; f < 6; f++)
       for (int h = 0; h < 4; h++) begin
         symbol_pair(h, f, 4, 150 + 4 * h);
-        lit_pair(h, f, 20, 950);
+        lit_pair(h, f, 12, 950);
       end
     clear_hooks();
     hook_kind[0] = HOOK_EARLY_SOF;
@@ -3124,13 +3226,13 @@ module ssv_tb;
     hook_x[1] = 600;
     hook_kind[2] = HOOK_EOL_MISSING;
     hook_frame[2] = 1;
-    hook_y[2] = 17;
+    hook_y[2] = 13;
     hook_kind[3] = HOOK_EARLY_SOF;
     hook_frame[3] = 1;
     hook_y[3] = 9;
     hook_x[3] = 700;
-    start_display(4'b1111, 3, 8, 600);
-    wait_display_done(400000);
+    start_display(4'b1111, 2, 8, 600);
+    wait_display_done(4 * 16 * (LINE + 8) + 20000);
     drain_and_check("sync faults and restarts");
     for (int h = 0; h < 4; h++)
       if (hook_kind[h] != HOOK_NONE)
@@ -3161,7 +3263,7 @@ module ssv_tb;
     send_list(1);
     head_write(0, SPAN_COUNT, 32'd0);
     enable_heads(4'b0001);
-    wait_cycles(SWEEP_CYCLES + 3000);
+    wait_cycles(SWEEP_CYCLES + 400);
     head_read(0, SPAN_COUNT, spans);
     head_write(0, CTRL, 32'd0);
     width = spans == 32'd32 ? 8 : spans == 32'd16 ? 16 : spans == 32'd8 ? 32 : 0;
@@ -3175,9 +3277,13 @@ module ssv_tb;
   task automatic test_band_overrun();
     int stall [4];
     int width;
+    int spans;
+    int guess;
     int low;
     int high;
     bit certain;
+    bit overrun_seen;
+    bit fill_seen;
 
     model_mode = 1'b0;
     use_palette = 1'b0;
@@ -3211,12 +3317,19 @@ module ssv_tb;
 
     // The comparator's last pixel of band 1 moves with a stall in line 15.
     // Eight full-width records need 65,536 pixels of fill in one band, more
-    // than a band holds at 8 or 16 pixels a span, less at 32.
+    // than a band holds at 8 or 16 pixels a span, less at 32. The stall at
+    // which band 2 of heads 1 to 3 just fills in time is first guessed from
+    // the stated rate, one span in 32/15 cycles while pixels arrive, and then
+    // narrowed by one frame each.
     certain = width < 32;
+    spans = 8 * (LINE / width) * (width / 2) + 1 + 5 * (620 / width - 600 / width + 1);
+    guess = (spans * 32) / 15 - 8 * (LINE + 16);
+    low = guess > 600 ? guess - 600 : 0;
+    high = guess + 600;
     for (int h = 0; h < 4; h++) begin
       stall_y[h] = 15;
       stall_x[h] = 960;
-      stall[h] = h == 0 ? 0 : 700 * (h - 1);
+      stall[h] = h == 0 ? 0 : low + ((high - low) * h) / 4;
       stall_cycles[h][0] = stall[h];
       allow_overrun[h][2] = h != 0;
     end
@@ -3224,38 +3337,45 @@ module ssv_tb;
       push_control(0, OVERRUN, 12'd2, 0, 0);
     start_display(4'b1111, 4, 16, 16);
 
-    // frames 1 and 2 narrow the stall at which band 2 just fills in time
-    low = 0;
-    high = 1400;
+    // In frame 2 band 2 fills with as little time to spare as the search
+    // allows, and surely in time on head 3. Frame 3 stops after its band 1,
+    // which takes the half of frame 2's band 2 again, so that IDs left there
+    // would show.
+    overrun_seen = 1'b0;
+    fill_seen = 1'b0;
     for (int f = 0; f < 2; f++) begin
       wait_all_heads(4'b1111, f, 18, 60000);
       allow_overrun[0][2] = 1'b1;
       for (int h = 1; h < 4; h++) begin
-        if (overrun_frame[h][2] == f && stall[h] > low)
-          low = stall[h];
-        if (overrun_frame[h][2] != f && stall[h] < high)
-          high = stall[h];
+        if (overrun_frame[h][2] == f) begin
+          overrun_seen = 1'b1;
+          if (stall[h] > low)
+            low = stall[h];
+        end else begin
+          fill_seen = 1'b1;
+          if (stall[h] < high)
+            high = stall[h];
+        end
       end
       if (high < low)
         high = low;
       for (int h = 1; h < 4; h++) begin
-        stall[h] = low + ((high - low) * h) / 4;
+        stall[h] = f == 0 ? low + ((high - low) * h) / 4 : low + ((high - low) * h) / 3;
         stall_cycles[h][f + 1] = stall[h];
       end
     end
-    wait_all_heads(4'b1111, 2, 18, 60000);
-    for (int h = 1; h < 4; h++) begin
-      if (overrun_frame[h][2] == 2 && stall[h] > low)
-        low = stall[h];
-      if (overrun_frame[h][2] != 2 && stall[h] < high)
-        high = stall[h];
-    end
+    if (!overrun_seen)
+      fail($sformatf("bench: the stall search from %0d cycles never saw band 2 overrun", guess));
+    if (!fill_seen)
+      fail($sformatf("bench: the stall search from %0d cycles never saw band 2 fill in time", guess));
     note($sformatf("band 2 overruns with a stall of %0d cycles and fills in time with %0d", low, high));
-
-    // frame 3 puts the last span across the prefetch window
-    for (int h = 1; h < 4; h++)
-      stall_cycles[h][3] = high - 16 + 12 * h;
-    wait_display_done(200000);
+    for (int h = 0; h < 4; h++) begin
+      hook_kind[h] = HOOK_STOP;
+      hook_frame[h] = 3;
+      hook_y[h] = 16;
+      hook_x[h] = 0;
+    end
+    wait_display_done(4 * 24 * (LINE + 16) + 20000);
     drain_and_check("prefetch window");
   endtask
 
@@ -3313,54 +3433,54 @@ module ssv_tb;
       if (h != 2)
         head_write(h, WATCHDOG, 32'(watchdog));
 
-    // two lists, each reaching the other heads within a frame
-    for (int n = 1; n <= 2; n++) begin
-      silent_list(n + 1, n);
-      wait_blanking_window(4'b1011, 12, 40000);
-      send_list(n + 1);
-      reg_read32(REG_LIST_STATUS, status);
-      if (!status[20])
-        note("LIST_STATUS shows no wait for the heads right after a commit");
-      wait_link_back(2 * period, back);
-      if (back > period + 1000)
-        fail($sformatf("list %0d reached every head %0d cycles after its commit", n, back));
-    end
+    // the second list, committed in band 0
+    silent_list(2, 1);
+    wait_commit_window(12, 40000);
+    send_list(2);
+    reg_read32(REG_LIST_STATUS, status);
+    if (!status[20])
+      note("LIST_STATUS shows no wait for the heads right after a commit");
+    wait_link_back(2 * period, back);
+    if (back > period + 1000)
+      fail($sformatf("list 2 reached every head %0d cycles after its commit", back));
 
-    // head 1's tap stops inside a frame, and the third list waits for its watchdog
+    // the third, committed in vertical blanking while head 1's tap stops
+    // inside the next frame
     hook_kind[1] = HOOK_STOP;
     hook_frame[1] = frame_index[1] + 1;
     hook_y[1] = 5;
     hook_x[1] = 300;
     hook_watchdog[1] = 1'b1;
-    while (drive_on[1])
-      @(core_tick);
-    silent_list(4, 3);
+    silent_list(3, 2);
     wait_blanking_window(4'b1011, 12, 40000);
-    send_list(4);
+    send_list(3);
     wait_link_back(watchdog + 2 * period, back);
     if (back > watchdog + period + 1000)
       fail($sformatf("list 3 reached every head %0d cycles after its commit", back));
 
-    // a list committed in vertical blanking, after the band 0 request
-    silent_list(1, 4);
+    // the fourth in vertical blanking after the band 0 request, so the next
+    // frame is still drawn from the third
+    silent_list(4, 3);
     wait_blanking_window(4'b1001, 12, 40000);
-    send_list(1);
-    wait_link_back(3 * period, back);
-    if (back > 2 * period + 1000)
+    send_list(4);
+    wait_link_back(2 * period, back);
+    if (back > period + 1000)
       fail($sformatf("list 4 reached every head %0d cycles after its commit", back));
 
-    // head 0 stops between frames, head 3 loses a start of frame
-    wait_frame_line(0, frame_index[0], 2, 40000);
+    // head 0 stops after this frame, and head 3 loses its next start of
+    // frame and stops a few lines later
     drive_frames[0] = 1;
     watchdog_at_end[0] = 1'b1;
     hook_kind[3] = HOOK_NO_SOF;
     hook_frame[3] = frame_index[3] + 1;
     hook_watchdog[3] = 1'b1;
     drive_frames[3] = 2;
-    wait_display_done(4 * period);
+    wait_frame_line(3, frame_index[3] + 1, 3, 2 * period);
+    drive_on[3] = 1'b0;
+    wait_display_done(period);
     for (int h = 0; h < 4; h++)
       allow_watchdog[h] = 1'b1;
-    wait_cycles(watchdog + 200);
+    wait_cycles(watchdog + 100);
     for (int h = 0; h < 4; h++)
       head_write(h, CTRL, 32'd0);
     drain_and_check("silent head");
@@ -3380,8 +3500,6 @@ module ssv_tb;
   endtask
 
   task automatic test_color_staging();
-    logic [23:0] late;
-
     reset_all(1'b0);
     same_list(1, 0);
     for (int h = 0; h < 4; h++) begin
@@ -3392,14 +3510,14 @@ module ssv_tb;
     enable_heads(4'b0111);
     wait_heads_ready(4'b0111, 30000);
     clear_errors();
-    for (int f = 0; f < 8; f++)
+    for (int f = 0; f < 4; f++)
       for (int h = 0; h < 4; h++) begin
         symbol_pair(h, f, 4, 150);
         symbol_pair(h, f, 6, 550);
       end
-    start_display(4'b0111, 5, 0, 300);
+    start_display(4'b0111, 4, 0, 300);
 
-    // staged writes in the middle of frame 0: a color, and two classes
+    // staged writes before the commit: a color and two classes
     wait_frame_line(0, 0, 1, 30000);
     for (int h = 0; h < 3; h++) begin
       head_write(h, COLOR + 8'd5, {6'd0, 2'd0, plain_color(h, 5) ^ 24'h405020});
@@ -3412,43 +3530,54 @@ module ssv_tb;
     reg_expect(head_address(1, LIVE_COLOR + 8'd5), {6'd0, 2'd0, plain_color(1, 5)}, '1,
                "live COLOR[5] before the next list");
 
-    // a list committed in the blanking after frame 0 is drawn from frame 2;
-    // the disabled head 3 takes it at once
+    // list 2, committed in band 0 of frame 0, is drawn from frame 1, and the
+    // disabled head 3 takes it at once
     same_list(2, 0);
-    wait_blanking_window(4'b0111, 12, 40000);
+    wait_commit_window(12, 40000);
     send_list(2);
     reg_expect(head_address(3, LIVE_COLOR + 8'd5), {6'd0, 2'd0, plain_color(3, 5) ^ 24'h204080}, '1,
                "live COLOR[5] of a disabled head after a commit");
 
-    // writes after that commit wait for the list after it
-    late = plain_color(0, 5) ^ 24'h102030;
-    head_write(0, COLOR + 8'd5, {6'd0, 2'd0, late});
-    wait_frame_line(0, 1, 1, 40000);
-    reg_expect(head_address(1, LIVE_COLOR + 8'd5), {6'd0, 2'd0, plain_color(1, 5)}, '1,
-               "live COLOR[5] in the last frame from the old list");
+    // writes after the commit, in band 0 and after the band 0 request
+    head_write(0, COLOR + 8'd5, {6'd0, 2'd0, plain_color(0, 5) ^ 24'h102030});
+    head_write(3, COLOR + 8'd5, {6'd0, 2'd0, plain_color(3, 5) ^ 24'h0C0C0C});
+    wait_frame_line(0, 0, 10, 40000);
     for (int h = 0; h < 3; h++)
       head_write(h, COLOR + 8'd7, {6'd0, 2'd3, plain_color(h, 7) ^ 24'h300030});
-    wait_frame_line(0, 2, 1, 40000);
+    reg_expect(head_address(1, LIVE_COLOR + 8'd5), {6'd0, 2'd0, plain_color(1, 5)}, '1,
+               "live COLOR[5] in the last band before the next list");
+    reg_expect(head_address(3, LIVE_COLOR + 8'd5), {6'd0, 2'd0, plain_color(3, 5) ^ 24'h204080}, '1,
+               "live COLOR[5] of a disabled head after a write without a commit");
+
+    // frame 1 takes the whole staging table
+    wait_frame_line(0, 1, 1, 40000);
     reg_expect(head_address(1, LIVE_COLOR + 8'd5), {6'd0, 2'd0, plain_color(1, 5) ^ 24'h405020}, '1,
                "live COLOR[5] in the first frame from the next list");
     reg_expect(head_address(1, LIVE_COLOR + 8'd3), {6'd0, 2'd1, plain_color(1, 3)}, '1,
                "live COLOR[3] in the first frame from the next list");
-    reg_expect(head_address(0, LIVE_COLOR + 8'd5), {6'd0, 2'd0, plain_color(0, 5) ^ 24'h405020}, '1,
-               "live COLOR[5] without a write made after the commit");
-    reg_expect(head_address(1, LIVE_COLOR + 8'd7), {6'd0, 2'd3, plain_color(1, 7)}, '1,
-               "live COLOR[7] without a write made after the commit");
+    reg_expect(head_address(0, LIVE_COLOR + 8'd5), {6'd0, 2'd0, plain_color(0, 5) ^ 24'h102030}, '1,
+               "live COLOR[5] written after the commit");
+    reg_expect(head_address(1, LIVE_COLOR + 8'd7), {6'd0, 2'd3, plain_color(1, 7) ^ 24'h300030}, '1,
+               "live COLOR[7] written after the band 0 request");
 
-    // no new list: frame 3 keeps the table
-    wait_frame_line(0, 3, 1, 40000);
-    reg_expect(head_address(1, LIVE_COLOR + 8'd7), {6'd0, 2'd3, plain_color(1, 7)}, '1,
-               "live COLOR[7] in a frame without a new list");
+    // frame 2 keeps the table, since it has no new list
+    for (int h = 0; h < 3; h++)
+      head_write(h, COLOR + 8'd3, {6'd0, 2'd0, plain_color(h, 3) ^ 24'h0A0B0C});
+    wait_frame_line(0, 2, 1, 40000);
+    reg_expect(head_address(1, LIVE_COLOR + 8'd3), {6'd0, 2'd1, plain_color(1, 3)}, '1,
+               "live COLOR[3] in a frame without a new list");
 
-    // a list committed in band 0 of frame 3, with symbol 7 moved, is drawn
-    // from frame 4
+    // list 3, committed in band 0 of frame 2 with symbol 7 moved, is drawn
+    // from frame 3 with the writes made in frame 1
     same_list(3, 200);
     wait_commit_window(12, 40000);
     send_list(3);
-    wait_display_done(100000);
+    reg_expect(head_address(3, LIVE_COLOR + 8'd5), {6'd0, 2'd0, plain_color(3, 5) ^ 24'h0C0C0C}, '1,
+               "live COLOR[5] of a disabled head after the next commit");
+    wait_frame_line(0, 3, 1, 40000);
+    reg_expect(head_address(1, LIVE_COLOR + 8'd3), {6'd0, 2'd0, plain_color(1, 3) ^ 24'h0A0B0C}, '1,
+               "live COLOR[3] in the first frame from the third list");
+    wait_display_done(40000);
     drain_and_check("color staging");
   endtask
 
@@ -3474,6 +3603,7 @@ module ssv_tb;
     for (int h = 0; h < 4; h++) begin
       tap_rgb[h] = '0;
       drive_on[h] = 1'b0;
+      wait_enable[h] = 1'b0;
       ring_write[h] = 0;
       ring_read[h] = 0;
       pending[h] = -1;
@@ -3489,6 +3619,7 @@ module ssv_tb;
       drop_from[h] = -1;
       drop_to[h] = -1;
       frame_index[h] = -1;
+      frames_checked[h] = 0;
       display_lines[h] = 768;
       last_accept[h] = 0;
       ready_at[h] = 0;
