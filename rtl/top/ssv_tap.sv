@@ -1,6 +1,7 @@
-// IEEE 1149.1 test access port with IDCODE, MBIST and BYPASS. The MBIST
-// instruction raises the march request, which stays up until another
-// instruction is loaded or the TAP is reset, and its data register captures
+// IEEE 1149.1 test access port with IDCODE, MBIST and BYPASS. Every Update-IR
+// with MBIST drops the march request and raises it again a few tck cycles
+// later, so that each load starts a march; the request stays up until another
+// instruction is loaded or the TAP is reset, and the data register captures
 // the march status brought over from core_clk. tdo is driven from a flop on
 // the falling edge of tck and is 0 outside the two shift states.
 module ssv_tap (
@@ -114,17 +115,31 @@ module ssv_tap (
   // seen at tdo, since no data register is captured before Capture-DR.
   logic [3:0] instruction_shift;
   logic [3:0] instruction;
+  logic [2:0] request_delay;
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction_shift <= '0;
       instruction <= IDCODE;
       mbist_request <= 1'b0;
+      request_delay <= '0;
     end else begin
+      // Request low for seven tck cycles (350 ns), longer than the march
+      // controller takes to see it fall and finish a stop (about 25 core
+      // cycles), so that it is idle and armed when the request rises again.
+      if (request_delay != '0) begin
+        request_delay <= request_delay - 1'b1;
+      end
+
+      if (request_delay == 3'd1 && instruction == MBIST) begin
+        mbist_request <= 1'b1;
+      end
+
       case (state)
         TEST_LOGIC_RESET: begin
           instruction <= IDCODE;
           mbist_request <= 1'b0;
+          request_delay <= '0;
         end
 
         CAPTURE_IR: begin
@@ -137,7 +152,13 @@ module ssv_tap (
 
         UPDATE_IR: begin
           instruction <= instruction_shift;
-          mbist_request <= (instruction_shift == MBIST);
+          mbist_request <= 1'b0;
+
+          if (instruction_shift == MBIST) begin
+            request_delay <= 3'd7;
+          end else begin
+            request_delay <= '0;
+          end
         end
 
         default: begin
