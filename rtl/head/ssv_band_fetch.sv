@@ -86,14 +86,8 @@ module ssv_band_fetch (
     // Unpack
     // The first pixel of a word is read from the next word, which moves
     // to the current word at the same edge.
-    always_comb begin
-        for (int j = 0; j < 3; j++) begin
-            if (pixel == 5'd0) begin
-                pixel_id[2 * j +: 2] = next_word[j][1:0];
-            end else begin
-                pixel_id[2 * j +: 2] = current_word[j][2 * pixel +: 2];
-            end
-        end
+    for (genvar j = 0; j < 3; j++) begin : g_plane
+        assign pixel_id[2 * j +: 2] = (pixel == 5'd0) ? next_word[j][1:0] : current_word[j][2 * pixel +: 2];
     end
 
 endmodule

@@ -147,7 +147,13 @@ module ssv_band_port #(
                 s1_kind <= NONE;
                 s2_kind <= NONE;
             end else begin
-                s0_kind <= fetch_grant ? CLEAR : (span_grant ? SPAN : NONE);
+                if (fetch_grant) begin
+                    s0_kind <= CLEAR;
+                end else if (span_grant) begin
+                    s0_kind <= SPAN;
+                end else begin
+                    s0_kind <= NONE;
+                end
                 s1_kind <= s0_kind;
                 s2_kind <= s1_kind;
             end
@@ -217,10 +223,14 @@ module ssv_band_port #(
                 sram_req <= 1'b1;
                 sram_write <= 1'b1;
                 sram_kind <= SWEEP;
-            end else if (load_read && (fetch_grant || span_grant)) begin
+            end else if (load_read && fetch_grant) begin
                 sram_req <= 1'b1;
                 sram_write <= 1'b0;
-                sram_kind <= fetch_grant ? CLEAR : SPAN;
+                sram_kind <= CLEAR;
+            end else if (load_read && span_grant) begin
+                sram_req <= 1'b1;
+                sram_write <= 1'b0;
+                sram_kind <= SPAN;
             end else if (load_write) begin
                 sram_req <= 1'b1;
                 sram_write <= 1'b1;
@@ -255,13 +265,17 @@ module ssv_band_port #(
 
     // Bit planes
     // SRAM j holds bits 2j+1:2j of each pixel's ID.
+    logic [63:0] update_bits;
+
     always_comb begin
-        for (int j = 0; j < 3; j++) begin
-            for (int p = 0; p < 32; p++) begin
-                sram_wdata[j][2 * p +: 2] = sram_symbol[2 * j +: 2];
-                sram_wmask[j][2 * p +: 2] = {2{sram_update[p]}};
-            end
+        for (int p = 0; p < 32; p++) begin
+            update_bits[2 * p +: 2] = {2{sram_update[p]}};
         end
+    end
+
+    for (genvar j = 0; j < 3; j++) begin : g_plane
+        assign sram_wdata[j] = {32{sram_symbol[2 * j +: 2]}};
+        assign sram_wmask[j] = update_bits;
     end
 
     assign idle = !sram_req && (s0_kind == NONE) && (s1_kind == NONE) && (s2_kind == NONE) && !sweep_valid;

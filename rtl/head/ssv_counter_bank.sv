@@ -128,11 +128,31 @@ module ssv_counter_bank #(
     end
 
     // Register window read
+    // The read takes two cycles. Each group of eight counters is read into a
+    // register of its own first, because the counters spread over the
+    // partition and one wide mux across all of them does not close.
+    localparam int GROUPS = ENTRIES / 8;
+
+    logic [GROUPS-1:0][WIDTH-1:0] group_value;
+    logic [INDEX_WIDTH-4:0]       group_select;
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_read
+        logic [WIDTH-1:0] selected;
+
+        always_ff @(posedge clk) begin
+            selected <= value[8 * g + int'(read_index[2:0])];
+        end
+
+        assign group_value[g] = selected;
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            group_select <= '0;
             read_value <= '0;
         end else begin
-            read_value <= value[read_index];
+            group_select <= read_index[INDEX_WIDTH-1:3];
+            read_value <= group_value[group_select];
         end
     end
 

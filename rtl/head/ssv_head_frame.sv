@@ -120,19 +120,29 @@ module ssv_head_frame (
     assign bist_exit = !bist_mode && bist_mode_q;
 
     // Position
+    // The line and frame ends are kept decoded in flops. A line changes only
+    // at its end, a whole line before the compare is used again.
     state_t     state_q;
     logic [9:0] x;
+    logic       x_last;
+    logic       line_last;
     logic       frame_done;
     logic       band_overrun;
-    logic [9:0] last_line;
     logic       line_end;
     logic       band_end;
     logic       frame_end;
 
-    assign last_line = frame_lines - 10'd1;
-    assign line_end = x == 10'd1023;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            line_last <= 1'b0;
+        end else begin
+            line_last <= line == frame_lines - 10'd1;
+        end
+    end
+
+    assign line_end = x_last;
     assign band_end = line_end && (line[2:0] == 3'd7);
-    assign frame_end = line_end && (line == last_line);
+    assign frame_end = line_end && line_last;
 
     // Pixel acceptance
     // After the last pixel of a frame only a start of frame is taken.
@@ -187,12 +197,25 @@ module ssv_head_frame (
     end
 
     // Restart
+    // The band side takes its flush from a flop one cycle later, because it
+    // sits across the partition and fans out to every record register of the
+    // span engine. It keeps running for that cycle, and the flush then
+    // cancels whatever it started.
     logic restart;
+    logic flush_now;
 
     assign restart = sync_alarm || (band_restart_q && enable) || enable_rise || bist_exit;
-    assign flush = restart || enable_fall || bist_hold;
+    assign flush_now = restart || enable_fall || bist_hold;
     assign sweep_start = restart;
     assign sweep_cancel = enable_fall;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            flush <= 1'b0;
+        end else begin
+            flush <= flush_now;
+        end
+    end
 
     // Head state
     always_ff @(posedge clk or negedge rst_n) begin
@@ -205,8 +228,10 @@ module ssv_head_frame (
         end else begin
             case (state_q)
                 SWEEP: begin
-                    if (sweep_done) begin
-                        state_q <= enable ? WAITING : DISABLED;
+                    if (sweep_done && enable) begin
+                        state_q <= WAITING;
+                    end else if (sweep_done) begin
+                        state_q <= DISABLED;
                     end
                 end
                 WAITING: begin
@@ -219,17 +244,19 @@ module ssv_head_frame (
         end
     end
 
-    assign band_run = (state_q == WAITING || state_q == IN_FRAME) && !flush;
+    assign band_run = state_q == WAITING || state_q == IN_FRAME;
 
     // Position counters
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             x <= 10'd0;
+            x_last <= 1'b0;
             line <= 10'd0;
             frame_done <= 1'b0;
             band_overrun <= 1'b0;
-        end else if (flush || state_q != IN_FRAME && !accept) begin
+        end else if (flush_now || state_q != IN_FRAME && !accept) begin
             x <= 10'd0;
+            x_last <= 1'b0;
             line <= 10'd0;
             frame_done <= 1'b0;
             band_overrun <= 1'b0;
@@ -240,9 +267,11 @@ module ssv_head_frame (
             end
             if (line_end) begin
                 x <= 10'd0;
+                x_last <= 1'b0;
                 line <= frame_end ? 10'd0 : line + 10'd1;
             end else begin
                 x <= x + 10'd1;
+                x_last <= x == 10'd1022;
             end
         end
     end

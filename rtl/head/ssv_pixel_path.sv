@@ -84,6 +84,9 @@ module ssv_pixel_path (
     logic        access_read;
     logic [1:0]  access_space;
     logic [5:0]  access_symbol;
+    logic        table_read;
+    logic [1:0]  table_space;
+    logic [5:0]  table_symbol;
     logic        read_count;
 
     // Color table
@@ -99,9 +102,9 @@ module ssv_pixel_path (
         .background    (background),
         .lookup_color  (reference),
         .lookup_class  (reference_class),
-        .read          (access_read),
-        .read_live     (access_space == SPACE_LIVE),
-        .read_symbol   (access_symbol),
+        .read          (table_read),
+        .read_live     (table_space == SPACE_LIVE),
+        .read_symbol   (table_symbol),
         .read_data     (table_data)
     );
 
@@ -221,11 +224,16 @@ module ssv_pixel_path (
     // Table and counter reads
     // The address is registered next to the tables before it fans out to every
     // entry, because it comes from the configuration window across the partition.
+    // A counter read takes two cycles, so the table read starts a cycle later
+    // from a second copy of the address and both end together.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             access_read   <= 1'b0;
             access_space  <= '0;
             access_symbol <= '0;
+            table_read    <= 1'b0;
+            table_space   <= '0;
+            table_symbol  <= '0;
             entry_ack     <= 1'b0;
             read_count    <= 1'b0;
         end else begin
@@ -234,8 +242,13 @@ module ssv_pixel_path (
                 access_space  <= entry_space;
                 access_symbol <= entry_symbol;
             end
-            entry_ack  <= access_read;
-            read_count <= access_space == SPACE_COUNT;
+            table_read <= access_read;
+            if (access_read) begin
+                table_space  <= access_space;
+                table_symbol <= access_symbol;
+            end
+            entry_ack  <= table_read;
+            read_count <= table_space == SPACE_COUNT;
         end
     end
 

@@ -95,15 +95,20 @@ module ssv_span_engine #(
     logic       stop_band;
     logic       pipeline_empty;
     logic       request;
+    logic       request_pending;
+    logic       request_sent;
 
-    logic                    setup_collecting;
+    logic                    setup_busy;
     logic [2:0]              setup_count;
     logic                    walker_active;
     logic                    b_valid;
 
+    // A request waits one cycle in request_pending before it goes out, so
+    // that a restart, which reaches us a cycle late, can still cancel it.
     assign stop_band = abandon && (abandon_half == fill_half_q) && (fill_state != FINISH);
     assign request = (fill_state == IDLE) && run && !outstanding && !restart && !stop_band;
-    assign pipeline_empty = setup_collecting && (setup_count == 3'd0) && !walker_active && !b_valid;
+    assign request_sent = request_pending && !restart;
+    assign pipeline_empty = !setup_busy && !walker_active && !b_valid;
 
     always_comb begin
         fill_state_next = fill_state;
@@ -119,6 +124,10 @@ module ssv_span_engine #(
             end
         end
 
+        if (request_sent) begin
+            outstanding_next = 1'b1;
+        end
+
         if (restart) begin
             fill_state_next = IDLE;
             dropping_next = outstanding_next;
@@ -132,7 +141,6 @@ module ssv_span_engine #(
                 IDLE: begin
                     if (request) begin
                         fill_state_next = STREAM;
-                        outstanding_next = 1'b1;
                     end
                 end
                 STREAM: begin
@@ -159,6 +167,7 @@ module ssv_span_engine #(
             dropping <= 1'b0;
             drop_quiet <= 1'b0;
             end_seen <= 1'b0;
+            request_pending <= 1'b0;
             band_req <= 1'b0;
             band_index <= 7'd0;
             new_list <= 1'b0;
@@ -167,10 +176,11 @@ module ssv_span_engine #(
             outstanding <= outstanding_next;
             dropping <= dropping_next;
             end_seen <= end_seen_next;
-            band_req <= request;
+            request_pending <= request;
+            band_req <= request_sent;
             new_list <= in_marker && prim_data_q[0] && !(dropping && drop_quiet);
 
-            if (request) begin
+            if (request_sent) begin
                 band_index <= fill_band;
             end
 
@@ -194,14 +204,17 @@ module ssv_span_engine #(
     assign band_done_half = fill_half_q;
 
     // Flow control
-    // We open the port only while the record buffer has room for the word in
-    // the input register and one more on the port.
+    // The word taken on the port in this cycle is counted from prim_valid
+    // itself, ahead of its boundary register. Counting prim_ready instead
+    // would drop ready every other cycle while one slot is left.
     logic       ready_next;
+    logic       port_taken;
     logic [2:0] words_held;
 
-    assign words_held = setup_count + {2'b00, in_word} + {2'b00, prim_ready};
+    assign port_taken = prim_valid && prim_ready;
+    assign words_held = setup_count + {2'b00, in_word} + {2'b00, port_taken};
     assign ready_next = dropping_next
-                     || (fill_state_next == STREAM && !end_seen_next && setup_collecting && words_held < 3'd4);
+                     || (fill_state_next == STREAM && !end_seen_next && words_held < 3'd4);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -213,7 +226,6 @@ module ssv_span_engine #(
 
     // Record setup
     logic                flush;
-    logic                setup_flush;
     logic                setup_valid;
     logic                take;
     logic                walker_free;
@@ -227,7 +239,6 @@ module ssv_span_engine #(
     logic [2:0][33:0]    record_e;
 
     assign flush = restart || stop_band;
-    assign setup_flush = flush || (in_marker && setup_collecting);
     assign take = setup_valid && walker_free;
 
     ssv_span_setup #(
@@ -235,12 +246,13 @@ module ssv_span_engine #(
     ) u_setup (
         .clk               (clk),
         .rst_n             (rst_n),
-        .flush             (setup_flush),
+        .flush             (flush),
+        .drop              (in_marker),
         .word_valid        (in_word && fill_state == STREAM && !dropping),
         .word_data         (prim_data_q),
         .band              (band_index),
         .word_count        (setup_count),
-        .collecting        (setup_collecting),
+        .busy              (setup_busy),
         .record_valid      (setup_valid),
         .record_take       (take),
         .record_symbol     (record_symbol),
@@ -309,7 +321,7 @@ module ssv_span_engine #(
         .a        (walk_a),
         .multiple (walk_multiple),
         .clip     (walk_clip),
-        .coverage    (coverage)
+        .coverage (coverage)
     );
 
     // Mask register
@@ -329,6 +341,8 @@ module ssv_span_engine #(
         end
     end
 
+    // A record counts for SPAN_CYCLES from its first word in the buffer to
+    // its last span here, while the half that it fills can be written.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             b_valid <= 1'b0;
@@ -339,7 +353,7 @@ module ssv_span_engine #(
             end else if (advance) begin
                 b_valid <= walker_active;
             end
-            span_busy <= (walker_active || b_valid) && fill_writable;
+            span_busy <= (setup_busy || walker_active || b_valid) && fill_writable;
         end
     end
 

@@ -15,37 +15,41 @@ module ssv_span_eval #(
 
     localparam int WIDE = SUM_BITS + 1;
     localparam int GROUPS = SPAN_WIDTH / 4;
+    localparam int MULTIPLES = (GROUPS > 4) ? GROUPS : 4;
 
-    // Multiples of A from 0 to 7
-    logic [2:0][7:0][WIDE-1:0] product;
+    logic [2:0][SPAN_WIDTH-1:0] positive;
 
-    always_comb begin
-        for (int k = 0; k < 3; k++) begin
-            product[k][0] = '0;
-            product[k][1] = WIDE'(signed'(a[k]));
-            product[k][2] = WIDE'(signed'(a[k])) <<< 1;
-            product[k][3] = WIDE'(signed'(multiple[k][0]));
-            product[k][4] = WIDE'(signed'(a[k])) <<< 2;
-            product[k][5] = WIDE'(signed'(multiple[k][ODD_COUNT > 1 ? 1 : 0]));
-            product[k][6] = WIDE'(signed'(multiple[k][0])) <<< 1;
-            product[k][7] = WIDE'(signed'(multiple[k][ODD_COUNT > 2 ? 2 : 0]));
+    for (genvar k = 0; k < 3; k++) begin : g_edge
+        logic [MULTIPLES-1:0][WIDE-1:0] product;
+        logic [WIDE-1:0]                start;
+
+        // Multiples of A from 0 to 3, and to 7 for eight groups
+        assign product[0] = '0;
+        assign product[1] = WIDE'(signed'(a[k]));
+        assign product[2] = WIDE'(signed'(a[k])) <<< 1;
+        assign product[3] = WIDE'(signed'(multiple[k][0]));
+
+        if (MULTIPLES > 4) begin : g_high
+            assign product[4] = WIDE'(signed'(a[k])) <<< 2;
+            assign product[5] = WIDE'(signed'(multiple[k][1]));
+            assign product[6] = WIDE'(signed'(multiple[k][0])) <<< 1;
+            assign product[7] = WIDE'(signed'(multiple[k][2]));
         end
-    end
 
-    // Group bases and pixel signs
-    // Pixel 4j+b is E + 4jA + bA. Only the sign of the last sum is kept.
-    logic [2:0][GROUPS-1:0][WIDE-1:0]     base;
-    logic [2:0][SPAN_WIDTH-1:0][WIDE-1:0] total;
-    logic [2:0][SPAN_WIDTH-1:0]           positive;
+        assign start = WIDE'(signed'(e[k]));
 
-    always_comb begin
-        for (int k = 0; k < 3; k++) begin
-            for (int j = 0; j < GROUPS; j++) begin
-                base[k][j] = WIDE'(signed'(e[k])) + (product[k][j] <<< 2);
-                for (int b = 0; b < 4; b++) begin
-                    total[k][4 * j + b] = base[k][j] + product[k][b];
-                    positive[k][4 * j + b] = !total[k][4 * j + b][WIDE-1];
-                end
+        // Group bases and pixel signs
+        // Pixel 4j+b is E + 4jA + bA. Only the sign of the last sum is kept.
+        for (genvar j = 0; j < GROUPS; j++) begin : g_group
+            logic [WIDE-1:0] base;
+
+            assign base = start + (product[j] <<< 2);
+
+            for (genvar b = 0; b < 4; b++) begin : g_pixel
+                logic [WIDE-1:0] total;
+
+                assign total = base + product[b];
+                assign positive[k][4 * j + b] = !total[WIDE-1];
             end
         end
     end

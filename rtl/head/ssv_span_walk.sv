@@ -64,16 +64,15 @@ module ssv_span_walk #(
     // Odd multiples of A for the pixel evaluation
     logic [2:0][ODD_COUNT-1:0][19:0] load_multiple;
 
-    logic [2:0][19:0] load_a_wide;
+    for (genvar e = 0; e < 3; e++) begin : g_multiple
+        logic [19:0] a_wide;
 
-    always_comb begin
-        for (int e = 0; e < 3; e++) begin
-            load_a_wide[e] = {{4{load_a[e][15]}}, load_a[e]};
-            load_multiple[e][0] = load_a_wide[e] + (load_a_wide[e] <<< 1);
-            if (ODD_COUNT > 1) begin
-                load_multiple[e][ODD_COUNT > 1 ? 1 : 0] = load_a_wide[e] + (load_a_wide[e] <<< 2);
-                load_multiple[e][ODD_COUNT > 2 ? 2 : 0] = (load_a_wide[e] <<< 3) - load_a_wide[e];
-            end
+        assign a_wide = {{4{load_a[e][15]}}, load_a[e]};
+        assign load_multiple[e][0] = a_wide + (a_wide <<< 1);
+
+        if (ODD_COUNT > 1) begin : g_wide
+            assign load_multiple[e][1] = a_wide + (a_wide <<< 2);
+            assign load_multiple[e][2] = (a_wide <<< 3) - a_wide;
         end
     end
 
@@ -82,14 +81,9 @@ module ssv_span_walk #(
     // of this line to the start of the next.
     logic [2:0][33:0] e_next;
 
-    always_comb begin
-        for (int e = 0; e < 3; e++) begin
-            if (last_in_line) begin
-                e_next[e] = e_line[e] + {{18{b[e][15]}}, b[e]};
-            end else begin
-                e_next[e] = e_span[e] + ({{18{a[e][15]}}, a[e]} <<< SPAN_BITS);
-            end
-        end
+    for (genvar e = 0; e < 3; e++) begin : g_step
+        assign e_next[e] = last_in_line ? e_line[e] + {{18{b[e][15]}}, b[e]}
+                                        : e_span[e] + ({{18{a[e][15]}}, a[e]} <<< SPAN_BITS);
     end
 
     // Record and edge state
@@ -155,14 +149,11 @@ module ssv_span_walk #(
     logic [SPAN_BITS-1:0] clip_low;
     logic [SPAN_BITS-1:0] clip_high;
 
-    always_comb begin
-        for (int e = 0; e < 3; e++) begin
-            if (&e_span[e][33:SUM_BITS-1] || ~|e_span[e][33:SUM_BITS-1]) begin
-                span_e[e] = e_span[e][SUM_BITS-1:0];
-            end else begin
-                span_e[e] = {e_span[e][33], {(SUM_BITS - 1){~e_span[e][33]}}};
-            end
-        end
+    for (genvar e = 0; e < 3; e++) begin : g_clamp
+        logic in_range;
+
+        assign in_range = &e_span[e][33:SUM_BITS-1] || ~|e_span[e][33:SUM_BITS-1];
+        assign span_e[e] = in_range ? e_span[e][SUM_BITS-1:0] : {e_span[e][33], {(SUM_BITS - 1){~e_span[e][33]}}};
     end
 
     assign clip_low = line_start ? x_min_low : '0;
