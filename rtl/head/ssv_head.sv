@@ -167,6 +167,7 @@ module ssv_head #(
     logic        sweep_cancel;
     logic        sweep_done;
     logic        band_run;
+    logic        band_zero_open;
     logic        abandon;
     logic        abandon_half;
     logic        new_list;
@@ -210,6 +211,7 @@ module ssv_head #(
         .sweep_cancel      (sweep_cancel),
         .sweep_done        (sweep_done),
         .band_run          (band_run),
+        .band_zero_open    (band_zero_open),
         .abandon           (abandon),
         .abandon_half      (abandon_half),
         .new_list          (new_list),
@@ -259,6 +261,8 @@ module ssv_head #(
         .clk            (clk),
         .rst_n          (rst_n),
         .run            (band_run),
+        .band_zero_open (band_zero_open),
+        .frame_start    (pixel_valid && pixel_frame_start),
         .restart        (flush),
         .abandon        (abandon),
         .abandon_half   (abandon_half),

@@ -26,6 +26,7 @@ module ssv_head_frame (
     output logic        sweep_cancel,
     input  logic        sweep_done,
     output logic        band_run,
+    output logic        band_zero_open,
     output logic        abandon,
     output logic        abandon_half,
     input  logic        new_list,
@@ -245,6 +246,19 @@ module ssv_head_frame (
     end
 
     assign band_run = state_q == WAITING || state_q == IN_FRAME;
+
+    // Band 0 of the next frame
+    // A head asks for band 0 of its next frame only while it scans the
+    // frame's last band or the blanking after it, so that the bank it gets is
+    // the one current then. The span engine asks for the first band 0 after a
+    // restart without waiting for this, and for one band 0 in each frame.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            band_zero_open <= 1'b0;
+        end else begin
+            band_zero_open <= in_frame && !start_accept && (frame_done || (line[9:3] == frame_lines[9:3] - 7'd1));
+        end
+    end
 
     // Position counters
     always_ff @(posedge clk or negedge rst_n) begin

@@ -11,6 +11,8 @@ module ssv_span_engine #(
     input  logic                    rst_n,
 
     input  logic                    run,
+    input  logic                    band_zero_open,
+    input  logic                    frame_start,
     input  logic                    restart,
     input  logic                    abandon,
     input  logic                    abandon_half,
@@ -98,6 +100,8 @@ module ssv_span_engine #(
     logic       request_pending;
     logic       request_sent;
 
+    logic                    first_band;
+    logic                    zero_taken;
     logic                    setup_busy;
     logic [2:0]              setup_count;
     logic                    walker_active;
@@ -106,7 +110,8 @@ module ssv_span_engine #(
     // A request waits one cycle in request_pending before it goes out, so
     // that a restart, which reaches us a cycle late, can still cancel it.
     assign stop_band = abandon && (abandon_half == fill_half_q) && (fill_state != FINISH);
-    assign request = (fill_state == IDLE) && run && !outstanding && !restart && !stop_band;
+    assign request = (fill_state == IDLE) && run && !outstanding && !restart && !stop_band
+                  && ((fill_band != 7'd0) || first_band || (band_zero_open && !zero_taken));
     assign request_sent = request_pending && !restart;
     assign pipeline_empty = !setup_busy && !walker_active && !b_valid;
 
@@ -155,6 +160,25 @@ module ssv_span_engine #(
                     end
                 end
             endcase
+        end
+    end
+
+    // Band 0 requests
+    // With frames of one or two bands the fill can reach band 0 again in the
+    // blanking before the frame that it has just filled; zero_taken keeps
+    // that request back until the comparator has started the next frame.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            first_band <= 1'b1;
+            zero_taken <= 1'b0;
+        end else if (restart) begin
+            first_band <= 1'b1;
+            zero_taken <= 1'b0;
+        end else if (request_sent && (fill_band == 7'd0)) begin
+            first_band <= 1'b0;
+            zero_taken <= !first_band;
+        end else if (frame_start) begin
+            zero_taken <= 1'b0;
         end
     end
 
