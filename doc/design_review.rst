@@ -6,8 +6,9 @@ plan alone. Concrete cases were worked through it, and only faults that could
 be shown with a failing case were kept. The plan was then fixed, and the
 specification describes the design as fixed. The tables give each failing
 case, its severity, the fix, and the test or run that covers it. Testbench
-runs are named by their ``+test=`` value. None of these tests or runs has
-been run yet, and those marked planned do not exist yet.
+runs are named by their ``+test=`` value. The testbench runs and the RTL
+assertions named here were run in the sign-off bench at commit 54169f2 and
+pass; those marked planned do not exist yet.
 
 First review
 ------------
@@ -101,3 +102,28 @@ case failing case                     resolution                         covered
                                       so the first and last span of a
                                       line are masked.
 ==== ================================ ================================== ======================
+
+Faults found later
+------------------
+
+The top-level testbench found three faults in the RTL after the review. Each
+was fixed at its cause and the run that found it now passes.
+
+===== ================================== ============================== ======================
+found failing case                       fix                            covered by
+===== ================================== ============================== ======================
+bench A head asked for band 0 of its     Band 0 is asked for once a     ``silent_head``,
+      next frame as soon as the band     frame, while the comparator    ``color_staging``
+      before it was filled, a band or    scans the last band or the
+      more before it scanned the last    blanking after it.
+      band, so a list committed in band
+      0 was drawn a frame late.
+bench Loading MBIST while MBIST was      Each Update-IR with MBIST      ``bist``
+      already the instruction started    drops the march request for
+      no march.                          seven ``tck`` cycles and
+                                         raises it again.
+unit  The head's ``prim_ready`` fell     The word count takes the word  head unit bench
+      every other cycle with one record  actually taken, not the ready
+      slot left, which livelocked the    flop.
+      distributor's retry.
+===== ================================== ============================== ======================

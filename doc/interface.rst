@@ -29,9 +29,12 @@ port            dir   width  function
 A word is transferred in every cycle in which ``dl_valid`` and ``dl_ready`` are
 both high. Both sides are registered at the port, and a two-entry skid buffer
 lets ``dl_ready`` fall one cycle late without losing a word. ``dl_ready`` is
-low while the core reset is asserted, for the first 4 cycles after it ends,
-while the band sweep after reset runs, while the back bank is still in use by
-some head (see Display-list banks) and during memory BIST.
+low while the core reset is asserted and for 532 cycles after the top's reset
+synchronizer releases it. The 532 cycles are counted at the top and cover 4
+cycles, the heads' 512-cycle band sweep and 16 cycles for the heads' later
+reset release and port registers. ``dl_ready`` is also low while the back
+bank is still in use by some head (see Display-list banks), during memory
+BIST and for 532 cycles after it.
 
 Pixel taps (south edge, ``core_clk``), one set for each head ``N`` = 0 to 3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -98,13 +101,21 @@ The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 then lowers ``reg_req``, and the port lowers ``reg_ack``. The host raises the
 next request only after it has seen ``reg_ack`` low. Address and data are held
 in ``reg_clk`` registers and crossed to ``core_clk`` by a synchronized
-handshake. An access takes about 4 ``reg_clk`` cycles plus 6 ``core_clk``
-cycles from ``reg_req`` to ``reg_ack``, longer for a head window access. The
-port does not acknowledge while its own reset or the core reset is asserted,
-so an access that meets a core reset completes after the core reset ends.
-A write that meets a core reset in flight may be performed once or not at all
-(the core reset sets the register back to its reset value in any case), and it
-is never performed twice with different effect.
+handshake. An access to a top register takes about 4 ``reg_clk`` cycles plus
+6 ``core_clk`` cycles from ``reg_req`` to ``reg_ack``. A head register and
+``HEAD_STATUS`` add 5 ``core_clk`` cycles, and a read of a color table entry
+or a symbol counter adds 8 (see the ``cfg`` port in the partition interface).
+``reg_ack`` falls only after the host has lowered ``reg_req`` and the core
+side's acknowledge has been seen low.
+
+The core reset also clears the ``reg_clk`` side of the port, through a reset
+synchronizer on ``reg_clk``, so the port does not acknowledge while either
+reset is asserted. Since the host still holds its request, an access that
+meets a core reset is taken again after it. The access may therefore run once
+before the core reset and once after it, but it never runs twice between two
+core resets. A reset of the ``reg_clk`` side alone makes the core side finish
+an access that it has started without acknowledging it, and a host that keeps
+``reg_req`` high through its own ``reg_rst_n`` gets the access run again.
 
 Clocks, resets and test (north and east edges)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -137,7 +148,8 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. A reset clears only its own domain.
+synchronizer in its own domain. A reset clears only its own domain, except
+that the core reset also clears the ``reg_clk`` side of the register port.
 
 ============== ============================ ==================================
 reset          minimum low time             what it does
@@ -146,20 +158,25 @@ reset          minimum low time             what it does
                                             state (both lists empty, bank 0
                                             current), the distributor, the
                                             register file, the alarm
-                                            collection, the march controller
-                                            and all four heads (heads
-                                            disabled, configuration at reset
-                                            values). After it ends each head
-                                            runs the band sweep (512 cycles).
+                                            collection, the march controller,
+                                            the ``reg_clk`` side of the
+                                            register port and all four heads
+                                            (configuration at reset values,
+                                            ``CTRL.enable`` 0). After it ends
+                                            each head runs the band sweep
+                                            (512 cycles), in which ``STATUS``
+                                            reads sweep, and is then disabled.
 ``reg_rst_n``  4 ``reg_clk`` cycles         clears the ``reg_clk`` side of the
                                             register port. ``reg_ack`` is low.
-                                            A transfer in flight is dropped
-                                            by the core side, which lowers
-                                            its acknowledge.
+                                            The core side gives no
+                                            acknowledge for an access in
+                                            flight.
 ``trst_n``     4 ``tck`` cycles             puts the TAP in Test-Logic-Reset
-                                            with IDCODE selected. A march in
-                                            progress is stopped by the normal
-                                            exit sequence.
+                                            with IDCODE selected. The TAP
+                                            ignores ``tms`` for two ``tck``
+                                            cycles after ``trst_n`` rises. A
+                                            march in progress is stopped by
+                                            the normal exit sequence.
 ============== ============================ ==================================
 
 The minimum lengths cover the two synchronizer stages, the handshake of the
@@ -210,7 +227,7 @@ so it never overflows. A pixel (x, y) is covered by a record when
 x_min <= x <= x_max, y_min <= y <= y_max and E(x, y) >= 0 for all three edges.
 The bounding box clips coverage inside a span too, so the result does not
 depend on ``SPAN_WIDTH``. A record with x_min > x_max or y_min > y_max covers
-nothing.
+nothing and is not sent to any head.
 
 Where several records of one head cover a pixel, the pixel takes the largest
 symbol ID. The result does not depend on record order.
@@ -230,14 +247,15 @@ the list: the back bank becomes the current bank, and the commit count in
 overflow bit is set, and the list is still committed by its ``dl_last``.
 
 Each head reads the bank that it took at its request for band 0 of a frame,
-which it makes while it scans the last band of the previous frame. A head
-that holds a bank (``band_hold`` in the partition interface) moves to a newly
-committed list only at its next band 0 request, so a list committed during
-vertical blanking, after that request, is first used one frame later. A head
-that holds no bank (disabled, after a sync alarm, after enable or reset and
-before its first start of frame) moves at once: it drops what it has filled,
-runs the band sweep and fills band 0 again from the new bank before it
-accepts a start of frame.
+which it makes while it scans the last band of the previous frame or the
+blanking after it. A head that holds a bank (``band_hold`` in the partition
+interface) moves to a newly committed list only at its next band 0 request,
+so a list committed during vertical blanking, after that request, is first
+used one frame later. A head that holds no bank (disabled, in the sweep,
+waiting for its first start of frame) moves at once. An enabled head then
+drops what it has filled, runs the band sweep and fills band 0 again from the
+new bank before it accepts a start of frame. A disabled head only copies its
+staged color table (see Color and class writes).
 
 The link writes the old bank only after every head has moved to the new one,
 and holds ``dl_ready`` low until then. Every head moves within one frame,
@@ -259,41 +277,60 @@ Head states
 ============ =================================================================
 state        behaviour
 ============ =================================================================
-disabled     ``CTRL.enable`` is 0. The tap is ignored, no band is requested,
-             no alarm is raised. The head holds no bank.
+disabled     ``CTRL.enable`` is 0 and no sweep runs. The tap is ignored, no
+             band is requested and no new alarm is raised. The head holds no
+             bank.
 sweep        the band sweep writes zero to all 512 words of the band buffer.
-             It runs after the core reset, on enable, after memory BIST, after
-             a sync alarm and when a waiting head moves to a new list.
-waiting      bands 0 and 1 are being filled; pixels are ignored until a start
-             of frame is accepted. The head holds no bank.
-in frame     the comparator checks pixels; the head holds its bank from its
+             It runs after the core reset and after memory BIST whether or not
+             the head is enabled, and on enable, after a sync alarm and at
+             every ``band_restart`` of an enabled head. The tap is ignored. A
+             head that is not enabled goes to disabled when the sweep ends.
+waiting      bands 0 and 1 are being filled, and pixels are ignored until a
+             start of frame is accepted. The head holds no bank.
+in frame     the comparator checks pixels. The head holds its bank from its
              first accepted start of frame on, including the blanking between
              frames.
 ============ =================================================================
 
-A start of frame is accepted in the waiting state when band 0 is ready, and
-in the in-frame state after the last pixel of the frame's last line. A start
-of frame that arrives in the waiting state before band 0 is ready is
-accepted, and band 0 of that frame has overrun.
+Clearing ``CTRL.enable`` takes the head to the disabled state at once,
+whatever it was doing, and cancels a sweep in progress. The clear that the
+head makes itself at the end of memory BIST does not cancel the sweep that
+follows BIST. Setting ``CTRL.enable`` starts the band sweep. While memory BIST
+holds the head (``bist_hold`` in the partition interface) the head is in the
+sweep state, drops what it has filled, ignores the tap and waits. The sweep
+runs when the hold ends.
+
+In the waiting state the head takes the first pixel with ``tap_sof`` as the
+start of a frame. If band 0 is not ready by then, band 0 of that frame has
+overrun. In a frame, after the last pixel of the frame's last line, only a
+pixel with ``tap_sof`` is taken, as the next start of frame. Other pixels
+there are ignored, raise no alarm and do not restart the watchdog.
 
 Sync alarms
 ~~~~~~~~~~~
 
-In the in-frame state a sync alarm is raised, and the head goes to sweep and
-then waiting, when:
+A sync alarm is raised, and the head goes to sweep and then waiting, when:
 
-* a pixel with ``tap_sof`` arrives while the head does not expect line 0,
-  x 0 (cause 0);
-* ``tap_eol`` is high at a pixel other than x 1023, or low at x 1023
+* a pixel with ``tap_sof`` arrives in a frame before the frame's last pixel
+  (cause 0);
+* ``tap_eol`` is high at a pixel other than x 1023, or low at x 1023, at a
+  pixel that the head would otherwise take, a start of frame included
   (cause 1);
 * the frame watchdog expires (cause 2).
 
-The frame watchdog counts ``core_clk`` cycles since the head last accepted a
-pixel (a pixel accepted in a frame, or an accepted start of frame). It runs
-whenever the head is enabled, in the waiting state too, and in the blanking
-between frames. When it reaches ``WATCHDOG`` it raises a sync alarm (cause 2),
-restarts the head and starts counting again. ``WATCHDOG`` must be set longer
-than the vertical blanking. A value of 0 stops the watchdog.
+A pixel with a sync fault is not accepted. It is not checked, and it does not
+start an overrun check.
+
+The frame watchdog counts ``core_clk`` cycles in every state of an enabled
+head, the sweep and the memory BIST hold included. The count starts again at
+every accepted pixel (a pixel of a frame or an accepted start of frame), while
+the head is disabled and after each expiry. The watchdog expires in the cycle
+in which the count since the last accepted pixel equals ``WATCHDOG``, raises
+a sync alarm (cause 2) and restarts the head. ``WATCHDOG`` must be set longer
+than the vertical blanking. A value of 0 stops the watchdog. Note that it
+also counts while the head waits for a start of frame, so a head that is
+enabled in the middle of a frame raises a sync alarm when the next start of
+frame is more than ``WATCHDOG`` cycles away.
 
 Bands, overrun and the band buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -323,7 +360,9 @@ A mismatch is counted only when the pixel to its left, the pixel to its right
 or the pixel above it in the same frame is also a mismatch. Pixel x 0 has no
 left neighbor, pixel x 1023 has no right neighbor, and line 0 has no line
 above. Neighbors in an overrun band are taken as matching, and pixels of an
-overrun band are never counted.
+overrun band are never counted. When a line is cut short, because a new line
+starts (after a sync restart) while the last pixel taken is not x 1023, that
+pixel is dropped without a decision.
 
 A counted pixel with s > 0 adds one to symbol counter s (16 bits, saturating).
 When the counter becomes equal to ``CLASS_THRESHOLD[c]``, where c is the class
@@ -335,7 +374,14 @@ A counted pixel with s = 0 adds one to the tile counter of column x / 32
 (8 bits, saturating). When it becomes equal to ``TILE_THRESHOLD`` a tile
 alarm is raised with the band and the column, at most once for each tile in a
 band. The tile counters and their alarm flags clear at the first pixel of
-each band.
+each band, a start of frame included.
+
+A counter that stays at its maximum (0xFFFF, or 0xFF for a tile) raises
+nothing more. An alarm flag that is set stays set until its clear, so a
+threshold that is raised in the middle of a frame or band gives no second
+alarm. A clear at a frame or band start takes effect after any decision in
+the same cycle, so the last pixel of the previous frame or band is still
+counted and can still raise its alarm.
 
 Alarm lane
 ~~~~~~~~~~
@@ -343,41 +389,69 @@ Alarm lane
 Each head's lane carries at most one event a cycle. Symbol and tile events
 come from different pixels, so they never meet, and they are sent in pixel
 order with a fixed latency. An overrun or sync event that meets a symbol or
-tile event in one cycle waits until the lane is free; if both an overrun and a
-sync event wait, the sync event goes first. The latency from a pixel at a top
-tap port to the symbol or tile event that it completes at ``alarm_*`` is at
-most 12 ``core_clk`` cycles. A pixel is decided when its right neighbor
-arrives (pixel x 1023 one cycle after itself), so the latency counts from the
-later of the pixel and its right neighbor.
+tile event in one cycle waits until the lane is free. If both an overrun and a
+sync event wait, the sync event goes first. One event of each of these two
+kinds can wait, and a newer event of the same kind replaces the waiting one.
+A waiting event still goes out after the head is disabled. The latency from a
+pixel at a top tap port to the symbol or tile event that it completes at
+``alarm_*`` is at most 12 ``core_clk`` cycles. A pixel is decided when its
+right neighbor arrives (pixel x 1023 one cycle after itself), so the latency
+counts from the later of the pixel and its right neighbor.
 
 Color and class writes
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``COLOR[s]`` writes go to a staging table in the head. The whole staging
 table is copied to the live table, which the comparator reads, when the head
-starts the first frame drawn from a list newer than its previous one: in the
-blanking before that frame's start of frame, or at once when the head moves
-while it holds no bank. A write goes live with the first copy after it. The
-host therefore writes the changed colors and classes and then commits the list
-that uses them. A write and a copy in the same cycle: the copy takes the table
-as it was before the write, and the written value waits for the next copy. The
-other head registers take effect at once; they are meant to be written while
-the head is disabled.
+starts the first frame drawn from a list newer than its previous one. The
+band 0 end marker with the new-list bit (see the partition interface) asks
+for the copy. If it arrives while the head scans a frame, the copy goes out
+with the frame's last pixel. The live table loads at the end of that cycle,
+so that pixel is still checked against the old colors. In the blanking, or
+when the head holds no bank, the copy is made at once. If band 0 overruns and
+its end marker arrives after the start of frame, the copy waits for the
+blanking after that frame. Every ``band_restart`` also copies the table,
+whether or not the head is enabled.
+
+A write goes live with the first copy after it. The host therefore writes the
+changed colors and classes and then commits the list that uses them. A write
+and a copy in the same cycle: the copy takes the table as it was before the
+write, and the written value waits for the next copy. The other head
+registers take effect at once. They are meant to be written while the head
+is disabled.
 
 Memory BIST
 -----------
 
 The TAP instruction MBIST starts a march over all 14 SRAMs (March C-, 10
-operations a word, with backgrounds of all zeros and all ones). The request
-crosses to ``core_clk`` through a synchronizer. The controller stops the link
-and the distributor, holds the heads, waits until every SRAM port has been
-idle for two cycles, switches the collars, runs the march, and switches back
-with the ports idle for two cycles on each side. After the march every head is
-disabled, both lists are empty (bank 0 current) and each head runs the band
-sweep. A change of instruction, ``trst_n`` or the core reset stops a march in
-progress by the same exit. ``BIST_STATUS`` and the MBIST data register give
-done, pass and a fail bit for each SRAM. The march takes about 10,300
-``core_clk`` cycles.
+operations a word, with backgrounds of all zeros and all ones). Every
+Update-IR with MBIST drops the request for seven ``tck`` cycles and raises it
+again, so every load of MBIST starts a march, also when MBIST was already the
+instruction. The request crosses to ``core_clk`` through a synchronizer. The
+controller stops the link and the distributor, holds the heads, waits until
+every SRAM port has been idle for two cycles, switches the collars, runs the
+march, and switches back with the ports idle for two cycles on each side.
+Each operation takes two cycles, with writes in the first and reads in the
+second, so a march takes about 10,270 ``core_clk`` cycles in all, 10,240 of
+them in the march itself.
+
+A change of instruction or ``trst_n`` stops a march at the end of the
+current operation and takes the same exit. The core reset clears the
+controller at once with the rest of the core. A request that stays high
+through a core reset starts no march, and MBIST must be loaded again.
+
+Every exit from BIST, a stop before the collars switched included, leaves the
+list state as after the core reset: bank 0 current, both lists empty, the
+commit count and the overflow bit cleared, and words held in the link's skid
+buffer dropped. ``dl_ready`` then stays low for 532 cycles. After a march that
+switched the collars, every head is disabled and runs the band sweep. A stop
+before the collars switched leaves ``CTRL.enable`` as it was, and an enabled
+head sweeps and returns to waiting.
+
+``BIST_STATUS`` and the MBIST data register give running, done and a fail bit
+for each SRAM. Running is set from the start of the drain to the end of the
+exit. Done is set only after a complete march and cleared at the next start.
+A stopped march leaves done at 0, with the fail bits that it had seen so far.
 
 SRAM numbering: 0 and 1 are the display-list banks, 2 + 3N to 4 + 3N are head
 N's band SRAMs 0 to 2.
@@ -396,6 +470,10 @@ MBIST       1000    16 bits: bit 15 running, 14 done, 13:0 fail per SRAM;
                     Update-IR with MBIST starts a march
 BYPASS      1111    1 bit; every other code also selects BYPASS
 =========== ======= ===========================================================
+
+The instruction register loads on the rising edge of ``tck`` that leaves
+Update-IR, half a cycle after the standard's falling edge. This cannot be
+seen at ``tdo``, since no data register is captured before Capture-DR.
 
 Registers
 ---------
@@ -422,10 +500,17 @@ address name           type   reset      fields
 0x003   ALARM_MASK     RW     0          bit 4N+k: ``alarm_irq`` enable
 0x004   BIST_STATUS    RO     0          13:0 fail per SRAM; 14 done; 15
                                          running
-0x005   HEAD_STATUS    RO     0          bits 4N+1:4N: head N state (0
+0x005   HEAD_STATUS    RO     0x1111     bits 4N+1:4N: head N state (0
                                          disabled, 1 sweep, 2 waiting, 3 in
                                          frame); bit 4N+2: head N holds a bank
 ======= ============== ====== ========== ====================================
+
+``HEAD_STATUS`` is built by reading ``STATUS`` of all four heads over their
+``cfg`` ports, so it always agrees with them and takes as long as a head
+register read. Right after the core reset every head reads sweep, and it
+reads disabled once its band sweep has ended. An alarm event and a
+write-one-to-clear that meet on one ``ALARM_STATUS`` bit in the same cycle
+leave the bit set.
 
 Head registers (window offset)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -440,21 +525,35 @@ offset      name               type reset     fields
 0x04 - 0x07 CLASS_THRESHOLD[c] RW   0         15:0
 0x08        WATCHDOG           RW   0x040000  23:0 cycles
 0x09        FRAME_LINES        RW   768       9:0
-0x0A        STATUS             RO   0         1:0 state; 2 holds a bank;
+0x0A        STATUS             RO   0x1       1:0 state; 2 holds a bank;
                                               12:3 current line
-0x0B        SPAN_COUNT         RW   0         31:0 spans written by the
-                                              span engine (saturating); a
-                                              write clears it
-0x0C        SPAN_CYCLES        RW   0         31:0 cycles in which the span
-                                              engine held a record
-                                              (saturating); a write clears it
+0x0B        SPAN_COUNT         RW   0         31:0 spans walked by the span
+                                              engine, one for every span of
+                                              a record's box in the band,
+                                              covered pixels or not
+                                              (saturating); a write clears
+                                              it
+0x0C        SPAN_CYCLES        RW   0         31:0 cycles from a record's
+                                              first word in the span
+                                              engine's input buffer to its
+                                              last span, counted while the
+                                              half that it fills is writable
+                                              (saturating); a write clears
+                                              it
 0x41 - 0x7F COLOR[s] (staged)  RW   0         23:0 RGB; 25:24 class
 0x81 - 0xBF COUNT[s]           RO   0         15:0 symbol counter
 0xC1 - 0xFF COLOR[s] (live)    RO   0         23:0 RGB; 25:24 class
 =========== ================== ==== ========= ================================
 
-Clearing ``CTRL.enable`` takes the head to the disabled state at once,
-whatever it was doing. Setting it starts the band sweep.
+Writes to the live color and counter spaces are ignored, and so are writes
+to the symbol 0 offsets 0x40, 0x80 and 0xC0, which read 0. A color write
+keeps bits 25:0 and drops bits 31:26. Every write is acknowledged with read
+data 0. ``FRAME_LINES`` stores bits 9:0 as written, without a range check,
+and a value that is not a multiple of 8 from 8 to 768 gives undefined
+behaviour. The clear of ``CTRL.enable`` that the head makes at the end of
+memory BIST wins over a ``CTRL`` write in the same cycle. A span event in the
+same cycle as a write to its counter is lost, because the write clears the
+counter.
 
 Partition interface (``ssv_head``)
 ----------------------------------
@@ -472,19 +571,19 @@ port                dir   width function
 ``band_index``      out   7     the band requested, with ``band_req``
 ``band_hold``       out   1     the head holds its bank
 ``band_restart``    in    1     one-cycle pulse: the head's bank changed while
-                                it held none; drop the filled bands and start
-                                again from the sweep
+                                it held none; an enabled head drops the filled
+                                bands and starts again from the sweep
 ``prim_valid``      in    1     a record word or end marker is offered
 ``prim_data``       in    64    the word
 ``prim_end``        in    1     end of the band's records; ``prim_data`` bit 0
-                                is 1 when the band is band 0 of a list newer
-                                than the head's previous one
+                                is the new-list bit
 ``prim_ready``      out   1     the head takes the word in this cycle
 ``cfg_req``         in    1     one-cycle register access request
 ``cfg_write``       in    1     write
 ``cfg_addr``        in    8     head register offset
 ``cfg_wdata``       in    32    write data
-``cfg_ack``         out   1     one-cycle acknowledge, some cycles later
+``cfg_ack``         out   1     one-cycle acknowledge, 3 cycles after
+                                ``cfg_req``, or 6 for a table or counter read
 ``cfg_rdata``       out   32    read data, valid with ``cfg_ack``
 ``tap_valid``       in    1     pixel tap
 ``tap_rgb``         in    24
@@ -510,7 +609,40 @@ port                dir   width function
 ``scan_out``        out   12
 =================== ===== ===== ===============================================
 
-A head has at most one band request outstanding. The distributor answers it
-with the matching records, four words each, then one end marker. After
-``band_restart`` the head accepts and drops the rest of any stream in
-progress, up to its end marker, before it makes a new request.
+A head has at most one band request outstanding, and every request gets
+exactly one end marker. The distributor answers it with the matching records,
+four words each, then the end marker. It sends only the records whose head
+mask includes the head and whose box is not empty and meets the band. The
+head does not read the head mask, and it drops a record with symbol 0 or with
+no line or pixel of its box in the band. A move of the head's bank or the end
+of memory BIST cuts a stream short, and the end marker still follows, with the
+new-list bit at 0. A request in the same cycle as a move is served from the
+new bank. The distributor offers each word for one cycle and offers the next
+only after it has seen ``prim_ready`` through its boundary register, so a
+head receives at most 0.5 words a cycle.
+
+The new-list bit is 1 at the end of band 0 when the commit count of the list
+differs from the one at the head's last band 0 end marker. A move also takes
+the count of the new list, so after a ``band_restart`` the next band 0 end
+marker has the bit at 0, because the head has copied its table at the
+restart.
+
+The head asks for the bands of a frame in order and may ask for band k+1
+before the comparator has freed the half of the band buffer that it will
+fill. The spans of that band then wait inside the head. Band 0 of the next
+frame is asked for once a frame, and only while the comparator scans the
+frame's last band or the blanking after it. The first band 0 after a restart
+is asked for as soon as the sweep has ended.
+
+``band_restart`` restarts an enabled head in any state, without an alarm.
+Since ``band_hold`` reaches the distributor a few cycles late, the pulse can
+arrive just after the head has accepted a start of frame, and that frame is
+then not checked. After ``band_restart`` the head accepts and drops the rest
+of any stream in progress, up to its end marker, before it makes a new
+request. Every pulse copies the staged color table, whether or not the head
+is enabled.
+
+The top makes one ``cfg`` request at a time and waits for its acknowledge.
+``cfg_ack`` comes 3 cycles after ``cfg_req`` for every write and for a read of
+a register, and 6 cycles after it for a read of a color table entry or a
+symbol counter.

@@ -35,17 +35,22 @@ sends every record whose head mask includes the head and whose bounding box
 meets the band. It serves the heads record by record in rotation, so a head
 that applies backpressure never holds up another.
 
-In the head, the span engine walks each record's bounding box inside the
-band in spans of ``SPAN_WIDTH`` pixels, aligned to multiples of the span
-width, and evaluates the three edge functions at every pixel of the span.
-``SPAN_WIDTH`` is 8, 16 or 32, so that a span never crosses a 32-pixel word.
-We plan 16 and settle it at the first synthesis, taking the value whose cell
-count comes nearest to 18,000. The bounding box clips coverage inside a span
-as well, so the result does not depend on the span width. The covered pixels
-of a span are merged into the band buffer by a read-modify-write that keeps
-the larger symbol ID, so record order does not matter. One span is written
-every two cycles, which gives a fill rate of half the span width per cycle,
-or fifteen sixteenths of that while the tap runs at one pixel per cycle.
+In the head, the span engine walks each record's bounding box inside the band
+in spans of ``SPAN_WIDTH`` pixels, aligned to multiples of the span width, and
+evaluates the three edge functions at every pixel of the span. ``SPAN_WIDTH``
+is 8, 16 or 32, so that a span never crosses a 32-pixel word. The plan named
+16 and left the choice to the first synthesis, taking the value whose cell
+count came nearest to 18,000. That was 8, with 31,167 logic cells against
+33,904 at 16 and 38,902 at 32 (run record Span width at the first synthesis),
+so the head is built with ``SPAN_WIDTH`` = 8. The bounding box clips coverage
+inside a span as well, so the result does not depend on the span width. The
+covered pixels of a span are merged into the band buffer by a
+read-modify-write that keeps the larger symbol ID, so record order does not
+matter. One span is written every two cycles, which gives a fill rate of half
+the span width per cycle, or fifteen sixteenths of that while the tap runs at
+one pixel per cycle. At a width of 8 that is 4 and 3.75 pixels a cycle. The
+``workload`` run measures 0.48 spans a cycle (``SPAN_COUNT`` over
+``SPAN_CYCLES``).
 
 The comparator takes the tap, at most one pixel a cycle. For each pixel it
 looks up the symbol's color and class, decides whether the pixel matches,
@@ -67,6 +72,13 @@ split by bit plane, so SRAM 0 holds bits 1:0 of the 32 pixels, SRAM 1 bits
 comparator reads band k from one half, the span engine fills band k+1 into
 the other, and a half changes hands only when the last write of its previous
 owner has landed.
+
+The halves alternate in fill order, starting with half 0 after every sweep,
+and not by band number. So a frame with an odd number of bands simply starts
+the next frame in the other half. A finished band is handed to the
+comparator only when its half is empty and no span write to it is still in
+flight. The span engine may ask for band k+1 before that half is free, and
+its spans then wait at the port.
 
 Port schedule
 ~~~~~~~~~~~~~
@@ -91,10 +103,10 @@ cycle port             operation A      operation B
 When an operation reads the word that the one before it is about to write,
 the merged word is forwarded from the write register. The comparator has
 priority and needs one operation every 32 pixels, and the span engine takes
-all the remaining slots. The comparator's word buffer and unpack mux sit in the band
-channel, so only the current pixel's ID leaves it. Since the comparator never
-touches the half that the span engine owns, forwarding is needed only between
-spans.
+all the remaining slots. The comparator's word buffer and unpack mux sit in
+the band channel, so only the current pixel's ID leaves it. Since the
+comparator never touches the half that the span engine owns, forwarding is
+needed only between spans.
 
 Bands and overrun
 ~~~~~~~~~~~~~~~~~
@@ -109,19 +121,24 @@ overrun alarm.
 The SRAMs hold random data at power-up, and the merge keeps the larger ID, so
 the head writes zero to all 512 words (512 cycles) after the core reset, on
 enable, after memory BIST, at every sync restart and when a head that holds
-no bank moves to a new list. Neither half is released before that sweep ends.
+no bank moves to a new list. The sweeps after the core reset and after memory
+BIST run even while the head is disabled. Neither half is released before
+the sweep ends.
 
 Display-list banks
 ------------------
 
 Each head reads the bank that was current when it asked for band 0 of its
-frame, which it does while it scans the last band of the previous frame. A
-head that holds a bank keeps it until its next band 0 request, so a list
-committed during vertical blanking, after that request, is first used one
-frame later and a frame is never drawn from two lists. A head that holds no
-bank (disabled, waiting for its first start of frame, or after a sync alarm)
-moves at once. It drops the bands it has filled, runs the band sweep and
-fills band 0 again from the new bank before it accepts a start of frame.
+frame. It asks for band 0 of the next frame once a frame, and only while the
+comparator scans the frame's last band or the blanking after it, so the bank
+it gets is the one current then. The first band 0 after a restart is asked
+for as soon as the sweep has ended. A head that holds a bank keeps it until its next band 0
+request, so a list committed during vertical blanking, after that request, is
+first used one frame later and a frame is never drawn from two lists. A head
+that holds no bank (disabled, waiting for its first start of frame, or after
+a sync alarm) moves at once. An enabled head drops the bands it has filled,
+runs the band sweep and fills band 0 again from the new bank before it
+accepts a start of frame.
 
 The link writes the old bank only after every head has moved to the new one,
 and holds ``dl_ready`` low until then. Every head moves within one frame,
@@ -137,7 +154,10 @@ A head is disabled, sweeping, waiting for a start of frame, or in a frame, as
 the interface specification describes in section Head operation. Color and
 class writes go to a staging table in the head and are copied to the live
 table with the first frame drawn from the next committed list, so colors and
-geometry always change together at a frame boundary. The other head
+geometry normally change together at a frame boundary. The copy goes out with
+the last pixel of the frame before. An overrun of band 0 delays it by a frame,
+as the interface specification describes in section Color and class writes.
+The other head
 registers take effect at once and are meant to be written while the head is
 disabled.
 
@@ -205,9 +225,16 @@ domain runs on ``core_clk`` in the functional modes, on ``tck`` in capture
 and on its staggered copy in shift. The register port has a selector of its
 own, which passes ``reg_clk`` in the functional modes and the top domain's
 test clock in the test modes. The TAP stays on ``tck`` in every mode and off
-the chains, because it holds the test setup while the chains shift. The
-selectors are plain multiplexer cells, which is safe because their selects
-change only while the test protocol holds ``tck`` low.
+the chains, because it holds the test setup while the chains shift.
+
+The selectors are plain multiplexer cells. Their selects change only while
+the test protocol holds ``tck`` low, so the test side of a selector is quiet
+when it switches. The rule covers ``tck`` only. ``core_clk`` and ``reg_clk``
+keep running, so a change of ``test_mode`` can clip one pulse of either at
+the mode selectors, and the state of the functional flops after such a change
+is not defined. On entry to the test modes the chains are loaded before any
+capture, and after leaving them the functional state is undefined until a
+core reset anyway, so the clipped pulse does no harm.
 
 Resets
 ~~~~~~
@@ -249,31 +276,42 @@ transparent while that clock is low. Each scan port meets its chain through a
 lockup latch on the undelayed ``tck``, so the scan ports are timed against
 the test pin.
 
+The plan's 12 chains and the 500-flop limit cannot both hold. The plan had
+room for about 6,000 flops in a head, and a head now has about 8,400 in the
+current synthesis, so 12 chains come out at about 700 flops each, and chains
+of at most 500 would need 17. The run record Scan chains shows the same on a
+placed head of an earlier version, with 8,179 flops in chains of 677 to 682,
+and a top chain adds about 60 top flops to that. The partition interface fixes
+``scan_in`` and ``scan_out`` at 12 bits. The conflict stays open, to be
+decided when the chains are stitched for sign-off.
+
 In shift the launch edges are staggered to spread the shift current. The
 offsets are head0 0, head1 one step, top two steps, head2 three steps and
 head3 four steps, and the top sits in the middle so that no crossing spans
 more than two steps. A step is a chain of 11 ``sg13g2_dlygate4sd3_1`` cells.
 The fastest arc of that cell in the fast Liberty is 0.240 ns, so a step is at
 least 2.64 ns, or 2.51 ns after the 5% early derate, against the 2.5 ns that
-the stagger needs. At the slow corner a cell in the chain takes about 0.62
-ns, so a step is about 6.8 ns and head3's copy lags about 27 ns.
+the stagger needs. At the slow corner a step takes about 6.2 ns for a rising
+edge of ``tck``, and head3's copy lags about 25 ns. Both slow figures are
+estimates from the cells alone, without wires.
 
-A crossing of two steps then spans about 13.7 ns at the slow corner. The
+A crossing of two steps then spans about 12.4 ns at the slow corner. The
 lockup latch opens half a period (25 ns) after its launching edge, so it
-leaves about 11 ns before the capturing edge on either side, or about 9 ns
+leaves about 12.5 ns before the capturing edge on either side, or about 10 ns
 after the latch, the wire and the skew between the trees. The crossings need
 no hold buffers.
 
 Test protocol
 ~~~~~~~~~~~~~
 
-Since head3's copy lags about 27 ns, the five copies of ``tck`` are never low
-together while ``tck`` runs. The tester therefore holds ``tck`` low for at
-least one full period before and after every change of ``scan_en`` or
-``test_mode``, and the selectors switch only then. While ``scan_en`` is high
-it also holds the three resets high and leaves the TAP in Run-Test/Idle with
-``tms`` low, so that no reset clears the chains and the TAP keeps its state. The interface specification
-states both rules in section Clocks, resets and test.
+Since head3's copy lags about 25 ns, half the ``tck`` period, the five copies
+of ``tck`` are practically never low together while ``tck`` runs. The tester
+therefore holds ``tck`` low for at least one full period before and after
+every change of ``scan_en`` or ``test_mode``, and the selectors switch only
+then. While ``scan_en`` is high it also holds the three resets high and
+leaves the TAP in Run-Test/Idle with ``tms`` low, so that no reset clears the
+chains and the TAP keeps its state. The interface specification states both
+rules in section Clocks, resets and test.
 
 Floorplan
 ---------
@@ -282,48 +320,60 @@ Partition
 ~~~~~~~~~
 
 The partition is portrait, about 1.6:1, at 56% utilization counting cells and
-macros over the core. Its size follows from the plan's estimates.
+macros over the core. The plan sized it from an estimate of 18,000 cells. The
+head came out at about 32,000 logic cells at ``SPAN_WIDTH`` 8 (31,883 in the
+first full synthesis, 31,167 to 33,656 over the versions of the RTL), and
+the floorplan script derives the core from the synthesized cell area, so the
+built partition is larger than planned.
 
-============================================ ===================
-item                                         area
-============================================ ===================
-18,000 cells with scan (plan estimate)       0.40 mm2
-three SRAMs, 784.48 x 191.34 um each         0.45 mm2
-together                                     0.85 mm2
-core at 56%                                  1.52 mm2
-============================================ ===================
+============================== ================== ========================
+item                           plan estimate      built
+============================== ================== ========================
+logic cells                    18,000             about 32,000
+cell area with scan flops      0.40 mm2           0.74 mm2
+three SRAMs                    0.45 mm2           0.45 mm2
+together                       0.85 mm2           1.19 mm2
+core at 56%                    1.52 mm2           2.14 mm2
+core                           975 um x 1560 um   1169 um x 1833 um
+side channels together         190 um             385 um
+============================== ================== ========================
 
-At 1.6:1 that is 1.52 mm2 = 975 um x 1560 um. From north to south the core
-holds these regions.
+Each SRAM is 784.48 um x 191.34 um. The built cell area is that of the first
+full synthesis, 624,550 um2 of cells and 119,605 um2 more for the scan flops
+(run record First synthesis of the head). The built core is the head outline
+of runs top-3 to top-5 in the table of runs, at an aspect of 1.57. From north
+to south the core holds these regions.
 
 =========================== ========== =======================================
 region                      height     contents
 =========================== ========== =======================================
-north region                about 330  partition pins toward the top,
+north region                about 435  partition pins toward the top,
                             um         primitive input and span engine
 SRAM 0                      191 um     pins facing south
-band channel                about 150  band datapath of SRAMs 0 and 1, the
-                            um         comparator's word buffer and unpack mux
+band channel                150 um     band datapath of SRAMs 0 and 1, the
+                                       comparator's word buffer and unpack mux
 SRAM 1                      191 um     pins facing north
 gap                         about 20   two keep-outs
                             um
 SRAM 2                      191 um     pins facing south
-comparator region           about 490  color tables, filter, line buffer,
+comparator region           about 655  color tables, filter, line buffer,
                             um         counters, alarm lane, tap pins at the
                                        south edge
 =========================== ========== =======================================
 
-The SRAM stack takes 3 x 191 + 150 + 20 = 744 um, and the remaining 816 um is
-split about 40 to 60 between the north region and the comparator region,
-which holds most of the flops. The SRAMs are centred, so the side channels
-beside them are 975 - 784.5 = 190 um together. On Metal2 and Metal4 at 0.48
-um pitch that is 2 x 190 / 0.48 = 794 vertical tracks, the only vertical
-routes past the SRAMs. Only the span's bits of SRAM 2, its address and
-controls, the current pixel's ID, the configuration window and the test
-signals cross there, about 200 wires, so a quarter of the tracks carries the
-crossing with room for pin access and the grid's vias. The floorplan script
-rounds the width to the top's strap pitch and keeps the area, so the built
-core can differ from 975 um by a few tens of microns.
+The SRAM stack takes 3 x 191 + 150 + 20 = 744 um, and the remaining 1089 um
+is split 40 to 60 between the north region and the comparator region, which
+holds most of the flops. A north region of 25% was tried and routed worse
+(run record Head floorplan: height of the north region). The SRAMs are
+centred, so the side channels beside them are 1169 - 784.5 = 385 um together.
+On Metal2 and Metal4 at 0.48 um pitch that is 2 x 385 / 0.48 = 1604 vertical
+tracks, the only vertical routes past the SRAMs. The plan expected about 200
+wires to cross there, the span's bits of SRAM 2, its address and controls,
+the current pixel's ID, the configuration window and the test signals. The
+placed head has 260 to 281 nets past each SRAM row (run record Head
+placement: nets that go round the SRAMs), under a fifth of the tracks. The
+floorplan script rounds the width so that the heads repeat at 16 strap
+pitches of the top's grid (1209.6 um) with 20.16 um channels.
 
 Top level
 ~~~~~~~~~
@@ -334,21 +384,34 @@ logic. The display-list SRAMs sit side by side at the west end of the strip,
 against the north edge with their pins facing south, next to the display-list
 pins, and the distributor lies between them and the heads.
 
-=========================================== =====================
-item                                        size
-=========================================== =====================
-partition outline (core and 10 um margins)  995 um x 1580 um
-row of four with three 20 um channels       4040 um wide
-top logic, 12,000 cells (plan estimate)     0.27 mm2
-display-list SRAMs                          0.30 mm2
-north strip at 50% over 4040 um             about 300 um deep
-die with 30 um margins and the tap strip    about 4100 um x 2000 um
-=========================================== =====================
+=========================================== ================== ===============
+item                                        plan estimate      built
+=========================================== ================== ===============
+partition outline (core and margins)        995 um x 1580 um   1189 um x
+                                                               1856 um
+row of four with three channels             4040 um wide,      4818 um wide,
+                                            20 um channels     20.16 um
+                                                               channels
+top logic cells                             12,000, 0.27 mm2   11,441
+display-list SRAMs                          0.30 mm2           0.30 mm2
+north strip                                 about 300 um deep  351.5 um deep
+tap strip along the south edge              about 23 um        22.68 um
+core                                                           4818 um x
+                                                               2230 um
+die                                         about 4100 um x    about 4980 um
+                                            2000 um            x 2390 um
+=========================================== ================== ===============
 
-The strip's depth is set by (0.27 + 0.30) / 0.5 = 1.13 mm2 over 4040 um,
-which gives 282 um, rounded up so that the SRAMs (191 um) leave a band of
-logic under them. A strip of about 23 um along the south edge holds the tap
-port buffers under the partitions.
+The plan set the strip's depth from (0.27 + 0.30) / 0.5 = 1.13 mm2 over
+4040 um, which gives 282 um. Run top-2 showed that a strip sized from the
+cell area alone leaves too little under the display-list SRAMs (48 um, with
+17,548 gcells of overflow), so the strip is now an SRAM, its keep-out and a
+150 um channel high, 351.5 um (run record Top floorplan: room under the
+display-list SRAMs). The logic cell count is from the top's first synthesis
+with the heads as black boxes (run record First synthesis of the top), and
+the die has 80 um margins for the ring of the power grid (run record Top
+power grid: taps and ring width). The tap strip holds the tap port buffers
+under the partitions.
 
 Pins
 ~~~~
@@ -380,10 +443,10 @@ TopMetal2 bus along each edge carries the tap current to the lines. Signals
 use Metal1 to Metal5 at both levels.
 
 The top's TopMetal2 lines and the partition's TopMetal1 straps are 7.5 um
-wide at a pitch of 75.6 um for each rail, about 10% of the width. The VDD and VSS lines alternate at half that
-pitch, 30.3 um apart, and the edge buses of the two rails stand 6 um apart,
-both above the 5 um that the kit's TM2.bR rule asks of wide TopMetal2 lines
-running side by side.
+wide at a pitch of 75.6 um for each rail, about 10% of the width. The VDD
+and VSS lines alternate at half that pitch, 30.3 um apart, and the edge
+buses of the two rails stand 6 um apart, both above the 5 um that the kit's
+TM2.bR rule asks of wide TopMetal2 lines running side by side.
 
 IR budget
 ~~~~~~~~~
@@ -435,8 +498,17 @@ ohm per um) carries half the current from three taps, and each tap feeds
 1367 um of edge, half to each side, so a half carries 16 mA over 683 um with
 a uniform draw and drops 16e-3 x 4.83e-4 x 683 / 2 = 2.6 mV. The top's drop
 is about 4.3 mV, or 0.36%, a third of its share. Scaled to 1.25 times the
-power, the two levels together drop about 0.46% against the 2% limit. The IR
-run of the full pass gives the measured figures for both workloads.
+power, the two levels together drop about 0.46% against the 2% limit.
+
+These hand figures use the plan's sizes and power. A sheet model of the built
+grid (``scripts/grid_budget.py``) puts the top's drop at 0.80% and the
+partition's at 0.006% for a die of 350 mW, four heads at 80 mW and the top's
+own logic and SRAMs at 30 mW (run record Top power grid: taps and ring
+width). The head's 80 mW allows for the clock tree on top of the 60 mW that
+``report_power`` gives on the placed head at the typical corner with ideal
+clocks. The model and these powers are estimates too. The IR run of the full
+pass, which has not been made yet, gives the measured figures for both
+workloads.
 
 Timing budgets
 --------------
@@ -543,18 +615,21 @@ Crossings and asynchronous inputs
 =============================== ============================= ================
 crossing                        scheme                        bound
 =============================== ============================= ================
-register port request and       two-flop synchronizers        8.51 ns, no hold
-acknowledge                                                   check
-register port address, data and held while the synchronized   8.51 ns, no hold
-read data                       handshake runs                check
+register port handshake         two-flop synchronizers        8.51 ns, no hold
+                                                              check
+register port address and data  held while the synchronized   8.51 ns, no hold
+                                handshake runs                check
 MBIST request, TAP to core      two-flop synchronizer         8.51 ns, no hold
                                                               check
 BIST status, core to TAP        synchronizers, fail bits held 8.51 ns, no hold
                                                               check
-``core_rst_n``, ``reg_rst_n``,  asynchronous assertion,       8.51 ns to the
-``trst_n``                      synchronized release          synchronizer, no
+the three reset pins            asynchronous assertion,       8.51 ns to the
+                                synchronized release          synchronizer, no
                                                               removal check
 =============================== ============================= ================
+
+The register port handshake is its request and acknowledge, and its held data
+includes the read data on the way back.
 
 One core period is less than the two cycles of the far clock that a
 synchronizer takes, so held data always settles before it is used.
@@ -563,43 +638,41 @@ Alarm latency
 ~~~~~~~~~~~~~
 
 The latency from the pixel that completes a count, at a top tap port, to its
-event at ``alarm_*`` is at most 12 core cycles. The plan uses ten register
-stages, which leaves two for a repeater stage on a long lane across the
-north strip.
+event at ``alarm_*`` is at most 12 core cycles. The plan allowed ten register
+stages. The RTL has eight, and the ``workload`` run measures 8 cycles, which
+leaves four for a repeater stage on a long lane across the north strip.
 
-====== ================================================ =======
-stage  register                                         level
-====== ================================================ =======
-1      tap port register                                head
-2      live color of the pixel's ID                     head
-3      class and mismatch                               head
-4      adjacency filter, decided at the right neighbor  head
-5      counter read with bypass                         head
-6      counter update and threshold                     head
-7      alarm lane output                                head
-8      boundary register                                top
-9      alarm collection                                 top
-10     north edge output register                       top
-====== ================================================ =======
-
-The workload run measures the figure and holds it to 12 cycles.
+====== ===================================================== =======
+stage  register                                              level
+====== ===================================================== =======
+1      tap port register                                     head
+2      accepted pixel with its ID from the band fetch        head
+3      pixel with the live color of its ID                   head
+4      mismatch bits, where the arriving right neighbor      head
+       decides the held pixel
+5      counter read with bypass, then increment and          head
+       threshold
+6      alarm lane output                                     head
+7      boundary register                                     top
+8      north edge output register                            top
+====== ===================================================== =======
 
 Hold buffers
 ~~~~~~~~~~~~
 
 Hold buffers must stay under 10% of the standard-cell area at each level.
-The partition's estimate is about 0.40 mm2 and the top's about 0.27 mm2.
+The plan estimated the cell area at about 0.40 mm2 for the partition and 0.27
+mm2 for the top, and the table below is its estimate of the repair.
 
 ===================================== ================== =================
 hold repair                           partition          top
 ===================================== ================== =================
-SRAM inputs, 140 a macro, one or two  420 pins,          280 pins,
-delay cells of 16.3 um2               6,900 to 13,700    4,600 to 9,100
+SRAM inputs                           420 pins,          280 pins,
+                                      6,900 to 13,700    4,600 to 9,100
                                       um2                um2
-scan hops inside a domain, one        6,000 flops,       4,000 flops,
-in five needs a ``sg13g2_buf_1``      8,700 um2          5,800 um2
-(7.3 um2)
-boundary inputs, one delay cell       170 pins,          248 registers
+scan hops inside a domain             6,000 flops,       4,000 flops,
+                                      8,700 um2          5,800 um2
+boundary inputs                       170 pins,          248 registers
                                       2,800 um2          that capture
                                                          partition pins,
                                                          4,000 um2
@@ -607,8 +680,15 @@ total                                 18,400 to 25,200   14,400 to 18,900
                                       um2, 4.6 to 6.3%   um2, 5.4 to 7.1%
 ===================================== ================== =================
 
-The lockup latches leave the staggered crossings about 9 ns of hold, so they
-need none.
+Each SRAM has 140 inputs that take one or two delay cells of 16.3 um2, one
+scan hop in five inside a domain takes a ``sg13g2_buf_1`` (7.3 um2), and each
+boundary input takes one delay cell.
+
+The lockup latches leave the staggered crossings about 10 ns of hold, so they
+need none. On the built head, whose cells take 0.62 mm2 before scan, the
+clock tree stage put in 305 to 695 hold buffers at the slow corner, 1.2% of
+the cell area (run record Head clock tree: dummy loads, buffer distance and
+skew). The top's hold repair has not been measured yet.
 
 Constraints
 -----------

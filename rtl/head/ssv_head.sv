@@ -204,7 +204,6 @@ module ssv_head #(
         .watchdog          (watchdog),
         .frame_lines       (frame_lines),
         .bist_hold         (bist_hold_q),
-        .bist_mode         (bist_mode_q),
         .enable_clear      (enable_clear),
         .flush             (flush),
         .sweep_start       (sweep_start),

@@ -18,7 +18,6 @@ module ssv_head_frame (
     input  logic [23:0] watchdog,
     input  logic [9:0]  frame_lines,
     input  logic        bist_hold,
-    input  logic        bist_mode,
     output logic        enable_clear,
 
     output logic        flush,
@@ -93,10 +92,11 @@ module ssv_head_frame (
     end
 
     // Enable and BIST edges
-    // The enable that falls after our own clear at the end of BIST must not
-    // cancel the sweep that the BIST exit started.
+    // Every BIST exit, a stop before the collars switched too, ends with the
+    // hold falling; the head then disables itself and sweeps. The enable that
+    // falls after our own clear must not cancel the sweep that the exit started.
     logic enable_q;
-    logic bist_mode_q;
+    logic bist_hold_q;
     logic clear_sent;
     logic enable_rise;
     logic enable_fall;
@@ -105,12 +105,12 @@ module ssv_head_frame (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             enable_q <= 1'b0;
-            bist_mode_q <= 1'b0;
+            bist_hold_q <= 1'b0;
             enable_clear <= 1'b0;
             clear_sent <= 1'b0;
         end else begin
             enable_q <= enable;
-            bist_mode_q <= bist_mode;
+            bist_hold_q <= bist_hold;
             enable_clear <= bist_exit;
             clear_sent <= enable_clear;
         end
@@ -118,7 +118,7 @@ module ssv_head_frame (
 
     assign enable_rise = enable && !enable_q;
     assign enable_fall = !enable && enable_q && !clear_sent;
-    assign bist_exit = !bist_mode && bist_mode_q;
+    assign bist_exit = !bist_hold && bist_hold_q;
 
     // Position
     // The line and frame ends are kept decoded in flops. A line changes only
