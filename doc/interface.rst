@@ -443,10 +443,9 @@ through a core reset starts no march, and MBIST must be loaded again.
 Every exit from BIST, a stop before the collars switched included, leaves the
 list state as after the core reset: bank 0 current, both lists empty, the
 commit count and the overflow bit cleared, and words held in the link's skid
-buffer dropped. ``dl_ready`` then stays low for 532 cycles. After a march that
-switched the collars, every head is disabled and runs the band sweep. A stop
-before the collars switched leaves ``CTRL.enable`` as it was, and an enabled
-head sweeps and returns to waiting.
+buffer dropped. ``dl_ready`` then stays low for 532 cycles. Every head clears
+its ``CTRL.enable`` and runs the band sweep when the hold falls at the end of
+the exit.
 
 ``BIST_STATUS`` and the MBIST data register give running, done and a fail bit
 for each SRAM. Running is set from the start of the drain to the end of the
