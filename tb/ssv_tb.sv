@@ -181,9 +181,10 @@ module ssv_tb;
   real    tck_period = 50.0;
   longint cycle = 0;
 
-  // The head loops run to a variable, since a constant bound lets the
-  // simulator unroll them and build the checker four times over.
+  // The head and symbol loops run to a variable, since a constant bound lets
+  // the simulator unroll them and build the checker four times over.
   int     heads = 4;
+  int     symbols = 64;
 
   int     errors = 0;
   int     fail_limit = 25;
@@ -1262,10 +1263,11 @@ module ssv_tb;
       end
     end
 
+    // A read carries noise on reg_wdata, which the port must ignore.
     reg_abort = 1'b0;
     reg_write = write;
     reg_addr = address;
-    reg_wdata = data;
+    reg_wdata = write ? data : 32'(cycle) * 32'h9E37_79B9;
     reg_req = 1'b1;
     waited = 0;
     forever begin
@@ -2385,6 +2387,9 @@ module ssv_tb;
     logic [31:0] value;
     int count;
     int waited;
+    int width [64];
+    int wide [8];
+    int x_min;
 
     reset_all(1'b0);
     tap_start();
@@ -2417,12 +2422,10 @@ module ssv_tb;
       reg_expect(head_address(h, STATUS), 32'd0, '1, "STATUS");
       reg_expect(head_address(h, SPAN_COUNT), 32'd0, '1, "SPAN_COUNT");
       reg_expect(head_address(h, SPAN_CYCLES), 32'd0, '1, "SPAN_CYCLES");
-      for (int i = 0; i < 6; i++) begin
-        logic [7:0] symbol;
-        symbol = i < 3 ? 8'(1 + 30 * i) : 8'(2 + 30 * (i - 3));
-        reg_expect(head_address(h, COLOR + symbol), 32'd0, '1, "COLOR");
-        reg_expect(head_address(h, COUNT + symbol), 32'd0, '1, "COUNT");
-        reg_expect(head_address(h, LIVE_COLOR + symbol), 32'd0, '1, "live COLOR");
+      for (int s = 1; s < symbols; s++) begin
+        reg_expect(head_address(h, COLOR + 8'(s)), 32'd0, '1, "COLOR");
+        reg_expect(head_address(h, COUNT + 8'(s)), 32'd0, '1, "COUNT");
+        reg_expect(head_address(h, LIVE_COLOR + 8'(s)), 32'd0, '1, "live COLOR");
       end
       reg_expect(head_address(h, 8'h0D), 32'd0, '1, "unused head offset");
       reg_expect(head_address(h, 8'h40), 32'd0, '1, "unused head offset");
@@ -2492,6 +2495,14 @@ module ssv_tb;
       reg_expect(head_address(h, SPAN_COUNT), 32'd0, '1, "SPAN_COUNT after a write");
       reg_expect(head_address(h, SPAN_CYCLES), 32'd0, '1, "SPAN_CYCLES after a write");
     end
+
+    // writes to read-only table spaces
+    for (int s = 1; s < symbols; s++) begin
+      reg_write32(head_address(0, COUNT + 8'(s)), random32() | 32'h0100_0001);
+      reg_write32(head_address(0, LIVE_COLOR + 8'(s)), random32() | 32'h0100_0001);
+    end
+    for (int s = 1; s < symbols; s++)
+      reg_expect(head_address(0, COLOR + 8'(s)), {6'd0, staged[0][s]}, '1, "head 0 COLOR after ignored writes");
 
     // list status: words, commits, bank, overflow
     list_clear(2);
@@ -2612,6 +2623,43 @@ module ssv_tb;
     head_write(0, CTRL, 32'd0);
     reg_expect(REG_HEAD_STATUS, 32'd0, '1, "HEAD_STATUS after disable");
     reg_expect(head_address(0, STATUS), 32'd0, 32'h0000_0007, "head 0 STATUS after disable");
+
+    // large counts in every counter group
+    wide = '{64, 96, 72, 68, 66, 100, 127, 65};
+    list_clear(4);
+    x_min = 0;
+    for (int s = 1; s < symbols; s++) begin
+      width[s] = s % 8 == 4 ? wide[s / 8] : 6;
+      list_box(4, 4'b1111, s, x_min, x_min + width[s] - 1, 0, 7);
+      x_min += width[s];
+    end
+    list_close(4);
+    list_draw(4);
+    for (int h = 0; h < heads; h++) begin
+      configure_head(h, 8, 2, 24'h000000, 0, 40, 40, 40, 40, 0);
+      palette[h][0] = 24'h000000;
+      for (int s = 1; s < symbols; s++)
+        palette[h][s] = staged[h][s][23:0] ^ 24'h808080;
+    end
+    send_list(4);
+    clear_errors();
+    clear_hooks();
+    use_palette = 1'b1;
+    enable_heads(4'b1111);
+    wait_heads_ready(4'b1111, 30000);
+    start_display(4'b1111, 1, 8, 100);
+    wait_display_done(30000);
+    drain_and_check("counter frame");
+    use_palette = 1'b0;
+    for (int s = 1; s < symbols; s++) begin
+      if (symbol_count[0][s] != 16'(8 * width[s]))
+        fail($sformatf("bench: head 0 symbol %0d counted %0d pixels, drawn %0d", s, symbol_count[0][s],
+                       8 * width[s]));
+      reg_expect(head_address(0, COUNT + 8'(s)), 32'(8 * width[s]), '1, "head 0 COUNT after the counter frame");
+    end
+    for (int h = 0; h < heads; h++)
+      head_write(h, CTRL, 32'd0);
+
     traffic_on = 1'b0;
     count = tap_reads;
     if (count == 0)
@@ -3199,6 +3247,9 @@ module ssv_tb;
   //--------------------------------------------------------------------------
 
   task automatic test_sync_restart();
+    logic [31:0] data;
+    int waited;
+
     reset_all(1'b0);
     list_clear(1);
     list_box(1, 4'b1111, 5, 100, 300, 0, 7);
@@ -3232,6 +3283,20 @@ module ssv_tb;
     hook_y[3] = 9;
     hook_x[3] = 700;
     start_display(4'b1111, 2, 8, 600);
+
+    // A start of frame in the middle of a frame is not accepted, so the
+    // counters keep the partial frame until the next start of frame.
+    waited = 0;
+    while (hook_kind[0] != HOOK_NONE && waited < 4 * 16 * (LINE + 8)) begin
+      @(core_tick);
+      waited++;
+    end
+    head_read(0, COUNT + 8'd5, data);
+    if (hook_kind[0] != HOOK_NONE || frame_index[0] != 1 || drive_in_frame[0])
+      fail("bench: head 0 counter read not between the early start of frame and the next frame");
+    else if (data != 32'd2)
+      fail($sformatf("head 0 COUNT[5] reads %0d after an early start of frame, expected 2", data));
+
     wait_display_done(4 * 16 * (LINE + 8) + 20000);
     drain_and_check("sync faults and restarts");
     for (int h = 0; h < 4; h++)
