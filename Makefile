@@ -21,6 +21,8 @@ RTL_head = $(sort $(wildcard rtl/common/*.sv rtl/head/*.sv))
 RTL_top = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv rtl/head/*.sv))
 SDC_head ?= constraints/ssv_head/flow.sdc
 SDC_top ?= constraints/ssv_top/flow.sdc
+# The head's views come from its placed database until the head routes
+HEAD_VIEW_STAGE ?= place
 HEAD_VIEWS = build/head/views/ssv_head.lef $(foreach corner,slow typ fast,build/head/views/ssv_head_$(corner).lib)
 
 RUN_OPENROAD = LEVEL=$* DESIGN=ssv_$* SDC=$(SDC_$*) $(OPENROAD) -exit -no_init -threads $(NUM_THREADS)
@@ -32,17 +34,22 @@ FLOORPLAN_INPUTS_head = $(SDC_head) flow/common.tcl flow/head/settings.tcl flow/
 FLOORPLAN_INPUTS_top = $(SDC_top) flow/common.tcl flow/top/settings.tcl flow/top/floorplan.tcl $(HEAD_VIEWS)
 PDN_INPUTS_head = flow/common.tcl flow/head/settings.tcl flow/head/pdn.tcl
 PDN_INPUTS_top = flow/common.tcl flow/top/settings.tcl flow/top/pdn.tcl $(HEAD_VIEWS)
-PLACE_INPUTS_head = $(SDC_head) flow/common.tcl flow/head/settings.tcl flow/place.tcl
-PLACE_INPUTS_top = $(SDC_top) flow/common.tcl flow/top/settings.tcl flow/place.tcl $(HEAD_VIEWS)
+PLACE_INPUTS_head = $(SDC_head) flow/common.tcl flow/head/settings.tcl flow/place.tcl flow/head/scan.tcl
+PLACE_INPUTS_top = $(SDC_top) flow/common.tcl flow/top/settings.tcl flow/place.tcl flow/top/scan.tcl $(HEAD_VIEWS)
+CTS_INPUTS_head = $(SDC_head) flow/common.tcl flow/head/settings.tcl flow/cts.tcl
+CTS_INPUTS_top = $(SDC_top) flow/common.tcl flow/top/settings.tcl flow/cts.tcl $(HEAD_VIEWS)
+ROUTE_INPUTS_head = $(SDC_head) flow/common.tcl flow/head/settings.tcl flow/route.tcl
+ROUTE_INPUTS_top = $(SDC_top) flow/common.tcl flow/top/settings.tcl flow/route.tcl $(HEAD_VIEWS)
 VIEWS_INPUTS_head = $(SDC_head) flow/common.tcl flow/head/settings.tcl flow/head/views.tcl
 
-.PHONY: FORCE all head top test ci-head ci-top clean-head clean-top \
+.PHONY: FORCE all head top test ci-head ci-top clean-head clean-top signoff \
 	head-synth head-floorplan head-pdn head-place head-views head-check head-picture \
-	top-synth top-floorplan top-pdn top-place top-check
+	head-cts head-route head-gds top-synth top-floorplan top-pdn top-place top-check \
+	top-cts top-route top-gds
 
 all: head top
-head: head-views
-top: top-place
+head: head-gds head-views
+top: top-gds
 
 head-synth: build/head/synth.v
 head-floorplan: build/head/floorplan.odb
@@ -53,6 +60,12 @@ top-synth: build/top/synth.v
 top-floorplan: build/top/floorplan.odb
 top-pdn: build/top/pdn.odb
 top-place: build/top/place.odb
+head-cts: build/head/cts.odb
+head-route: build/head/final.odb
+head-gds: build/head/final.gds
+top-cts: build/top/cts.odb
+top-route: build/top/final.odb
+top-gds: build/top/final.gds
 
 build/%/synth.inputs: FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(SYNTH_INPUTS_$*)
@@ -62,11 +75,16 @@ build/%/pdn.inputs: FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(PDN_INPUTS_$*)
 build/%/place.inputs: FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(PLACE_INPUTS_$*)
+build/%/cts.inputs: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(CTS_INPUTS_$*)
+build/%/route.inputs: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(ROUTE_INPUTS_$*)
 build/%/views.inputs: FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(VIEWS_INPUTS_$*)
 
-# The top reads the placed head's views
-build/top/floorplan.inputs build/top/pdn.inputs build/top/place.inputs: $(HEAD_VIEWS)
+# The top reads the head's views
+build/top/floorplan.inputs build/top/pdn.inputs build/top/place.inputs build/top/cts.inputs \
+	build/top/route.inputs: $(HEAD_VIEWS)
 
 # Synthesis
 build/%/synth.v: build/%/synth.inputs
@@ -85,10 +103,34 @@ build/%/pdn.odb: build/%/pdn.inputs build/%/floorplan.odb
 build/%/place.odb: build/%/place.inputs build/%/pdn.odb
 	$(RUN_OPENROAD) flow/place.tcl 2>&1 | tee build/$*/place.log
 
-# Abstract and timing views of the placed head, one session per corner
-$(HEAD_VIEWS) &: build/head/views.inputs build/head/place.odb
+# Clock tree, then setup and hold repair
+build/%/cts.odb: build/%/cts.inputs build/%/place.odb
+	$(RUN_OPENROAD) flow/cts.tcl 2>&1 | tee build/$*/cts.log
+
+# Routing, fill and the final database, netlist and parasitics
+build/%/final.odb: build/%/route.inputs build/%/cts.odb
+	$(RUN_OPENROAD) flow/route.tcl 2>&1 | tee build/$*/route.log
+
+# Layout: the routed DEF merged with the cells' and macros' GDS by the
+# platform's stream script
+GDS_head = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+GDS_top = $(GDS_head) build/head/final.gds
+LEF_head = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+LEF_top = $(LEF_head) $(abspath build/head/views/ssv_head.lef)
+build/top/final.gds: build/head/final.gds
+build/%/final.gds: build/%/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output build/$*/klayout.lyt --reference-dir build/$* \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(LEF_$*) --map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  klayout -zz -rd design_name=ssv_$* -rd in_def=build/$*/final.def -rd in_files="$(GDS_$*)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=build/$*/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee build/$*/gds.log
+
+# Abstract and timing views of the head, one session per corner
+$(HEAD_VIEWS) &: build/head/views.inputs build/head/$(HEAD_VIEW_STAGE).odb
 	mkdir -p build/head/views
-	$(foreach corner,slow typ fast,LEVEL=head DESIGN=ssv_head SDC=$(SDC_head) CORNER=$(corner) \
+	$(foreach corner,slow typ fast,LEVEL=head DESIGN=ssv_head SDC=$(SDC_head) CORNER=$(corner) VIEW_STAGE=$(HEAD_VIEW_STAGE) \
 	  $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/head/views.tcl 2>&1 | tee build/head/views_$(corner).log;)
 
 # Picture of the placed head for the README
@@ -108,6 +150,12 @@ top-check: build/top/place.odb
 
 ci-head: head-place head-check
 ci-top: top-place top-check
+
+# Sign-off of both levels on their final layouts, the head first because
+# the top's run needs its verdict
+signoff: head top
+	signoff run signoff/ssv_head.toml
+	signoff run signoff/ssv_top.toml
 
 # What CI runs
 test:

@@ -13,14 +13,28 @@ set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef \
 set sram_libraries $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set libraries [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                    $sram_libraries/${sram_master}_slow_1p08V_125C.lib]
+set fast_libraries [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $sram_libraries/${sram_master}_fast_1p32V_m55C.lib]
 if {$level eq "top"} {
     lappend lefs build/head/views/ssv_head.lef
     lappend libraries build/head/views/ssv_head_slow.lib
+    lappend fast_libraries build/head/views/ssv_head_fast.lib
 }
 
 proc read_libraries {} {
     foreach library $::libraries {
         read_liberty $library
+    }
+}
+
+# Routing repairs setup at the slow corner and hold at both, in one session
+proc read_corners {} {
+    define_corners slow fast
+    foreach library $::libraries {
+        read_liberty -corner slow $library
+    }
+    foreach library $::fast_libraries {
+        read_liberty -corner fast $library
     }
 }
 
@@ -85,5 +99,23 @@ proc connect_supplies {} {
     global_connect
     if {[llength $held]} {
         set_dont_touch $held
+    }
+}
+
+# The SRAMs obstruct Metal2 to Metal4 in fine detail, and the global router
+# found tracks between the shapes and took nets straight across. Those
+# layers are closed over them, so that only Metal5 passes.
+proc close_sram_layers {} {
+    set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    foreach inst [macros] {
+        if {[[$inst getMaster] getName] ne $::sram_master} {
+            continue
+        }
+        set box [$inst getBBox]
+        set region [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+                        [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+        foreach layer {Metal2 Metal3 Metal4} {
+            set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+        }
     }
 }

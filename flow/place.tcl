@@ -10,6 +10,9 @@ buffer_ports
 
 # Global placement
 global_placement -density $place_density -timing_driven -routability_driven
+
+# Scan chains by location, ahead of the repairs that buffer them
+source flow/$level/scan.tcl
 estimate_parasitics -placement
 
 # Electrical repair, setup repair and legalization
@@ -42,6 +45,7 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+close_sram_layers
 global_route -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 puts "Timing at global route"

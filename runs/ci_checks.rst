@@ -60,6 +60,7 @@ that table is missing. The router's report of congested gcells gives a
 direction but no layer, so the side channels are reported by direction
 (horizontal on Metal3 and Metal5, vertical on Metal2 and Metal4).
 
-The scan chains are not stitched yet, so the check only prints how many
-chains the flop count needs: the head has about 8,200 flops, which at 500 a
-chain need 17 chains, and the partition has 12 scan ports.
+The chains are now stitched in the placement stage, and the script traces
+each of them (see the record of the scan chains). The head's chains of
+682 flops against 500 are reported as open while ``signoff/pending``
+lists ``scan_chain_length``, and fail without that row.

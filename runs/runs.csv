@@ -11,3 +11,8 @@ top-3,ssv_top,global route,0.00,0.00,0.00,0.00,not timed,0,not routed,9440365,88
 top-4,ssv_top,global route,0.00,0.00,0.00,0.00,not timed,0,not routed,9439247,88%,top_grid_taps.rst,ring sides 30 um; worst slack +0.03 placed and +0.001 after repair at global route (-0.25 / -10.04 before); checks passed
 head-7,ssv_head,global route,0.00,0.00,0.00,0.00,not timed,0,not routed,1252666,58%,ci_checks.rst,make ci-head from an empty build folder in 5 min 18 s on 8 threads; worst slack +0.30 placed and +0.009 after repair at global route; checks and signoff --early passed
 top-5,ssv_top,global route,0.00,0.00,0.00,0.00,not timed,0,not routed,9439247,88%,top_grid_taps.rst,final scripts on the newer top RTL; worst slack +0.03 placed and +0.001 after repair at global route (-0.25 / -10.04 before; an earlier run of the same netlist gave +0.012 and -0.24 / -9.61); checks and signoff --early passed
+head-8,ssv_head,clock tree,0.00,0.00,,,+0.07 slow,348,not routed,1381846,64%,head_clock_tree.rst,chains stitched (682 flops); tree with both corners and no dummy loads: skew 2.41 ns and 1677 hold buffers; global route of the routing stage stopped on overflow (GRT-0116)
+head-9,ssv_head,clock tree,,,,,+0.07 slow,798,not routed,1354107,63%,head_route.rst,tree at the slow corner alone: skew 1.03 ns and 305 hold buffers; global route crossed the SRAMs on Metal4 and stopped (GRT-0116)
+head-10,ssv_head,clock tree,0.00,0.00,0.00,0.00,+0.07 slow,1083,not routed,1378962,63%,head_route.rst,newer RTL with 8408 flops (chains of 701); Metal2 to Metal4 closed over the SRAMs; placed global route clean (-1.94 / -40.04 before its repair); skew 1.20 ns and 695 hold buffers; routing stage stopped on overflow over SRAM 0 (GRT-0116)
+top-6,ssv_top,global route,0.00,0.00,0.00,0.00,not timed,0,not routed,9450291,88%,top_clock_tree.rst,48 chains with 192 lockup latches; five clock tree attempts in scratch stopped or ran out of hold buffers (RSZ-0060)
+head-11,ssv_head,detailed route (stopped),0.00,0.00,-0.95,-11.39,-0.45 fast at global route,379,381 after 18 passes (173 after 12),1378962,63%,head_route.rst,scratch copy of the routing stage on the tree of head-10: overflow allowed and no repair at global route; 144 Metal4 shorts

@@ -18,6 +18,7 @@ ASPECT = 1.6
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 TOP_CHANNEL_MAX = 30.0
 CHAIN_LENGTH_MAX = 500
+PENDING_CHAIN_LENGTH = "scan_chain_length"
 SCAN_PORTS = {"head": 12, "top": 48}
 SRAM_MASTER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 TOP_TEST_PINS = re.compile(r"^(tck|tms|tdi|tdo|trst_n|test_mode|scan_en|scan_in|scan_out)")
@@ -132,13 +133,110 @@ def check_pins(design, expected_side, allowed_layers):
     check(layers <= set(allowed_layers), f"pin layers {sorted(layers)} within {allowed_layers[0]} to {allowed_layers[-1]}")
 
 
-def check_scan(design, level):
+PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate)")
+LOCKUP = re.compile(r"^sg13g2_dl")
+
+
+def chain_next(net):
+    """The next scan element fed by a net, through buffers and inverters."""
+    found = []
+    nets, seen = [net], set()
+    while nets:
+        net = nets.pop()
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        found += [("port", bterm) for bterm in net.getBTerms() if bterm.getName().startswith("scan_out")]
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst, pin = iterm.getInst(), iterm.getMTerm().getName()
+            master = inst.getMaster()
+            if master.isBlock():
+                if pin.startswith("scan_in"):
+                    found.append(("block", iterm))
+            elif pin == "SCD":
+                found.append(("flop", inst))
+            elif LOCKUP.match(master.getName()) and pin == "D":
+                found.append(("lockup", inst))
+            elif PASS_THROUGH.match(master.getName()):
+                nets += [out.getNet() for out in inst.getITerms() if out.isOutputSignal()]
+    return found
+
+
+def trace_chain(design, bterm, block_chains):
+    """Own flops, flops inside blocks, lockup latches and the end port of the
+    chain that starts at a scan input."""
+    flops = inside = latches = 0
+    net = bterm.getNet()
+    for _ in range(100000):
+        found = chain_next(net)
+        if len(found) != 1:
+            return flops, inside, latches, f"{len(found)} branches" if found else None
+        kind, item = found[0]
+        if kind == "port":
+            return flops, inside, latches, item.getName()
+        if kind == "block":
+            out_pin = item.getMTerm().getName().replace("scan_in", "scan_out")
+            inside += block_chains.get(out_pin, 0)
+            net = item.getInst().findITerm(out_pin).getNet()
+            continue
+        if kind == "lockup":
+            latches += 1
+        else:
+            flops += 1
+        net = item.findITerm("Q").getNet()
+    return flops, inside, latches, "a loop"
+
+
+def scan_chains(design, block_chains=None):
+    chains = {}
+    for bterm in design.block.getBTerms():
+        if bterm.getName().startswith("scan_in"):
+            chains[bterm.getName()] = trace_chain(design, bterm, block_chains or {})
+    return chains
+
+
+def check_scan(design, level, build):
     flops = [inst for inst in design.cells() if re.match(r"sg13g2_s?df", inst.getMaster().getName())]
     plain = [inst for inst in flops if not inst.getMaster().getName().startswith("sg13g2_sdf")]
     check(not plain, f"scan: {len(flops) - len(plain)} of {len(flops)} flops are scan flops")
-    needed = -(-len(flops) // CHAIN_LENGTH_MAX)
-    print(f"note  scan: {len(flops)} flops need at least {needed} chains of {CHAIN_LENGTH_MAX}; "
-          f"the level has {SCAN_PORTS[level]} scan ports (chains are not stitched yet)")
+    block_chains = {}
+    if level == "top":
+        head_path = build.parent / "head" / "place.odb"
+        if not head_path.is_file():
+            check(False, f"scan: {head_path} missing for the head's chains")
+            return
+        head = Design(head_path)
+        block_chains = {name.replace("scan_in", "scan_out"): chain[0]
+                        for name, chain in scan_chains(head).items()}
+    chains = scan_chains(design, block_chains)
+    check(len(chains) == SCAN_PORTS[level], f"scan: {len(chains)} chains (ports {SCAN_PORTS[level]})")
+    broken = [f"{name} ({end or 'no end'})" for name, (_, _, _, end) in chains.items()
+              if end != name.replace("scan_in", "scan_out")]
+    check(not broken, f"scan: {len(chains) - len(broken)} chains end on their own scan_out"
+          + (f" ({', '.join(sorted(broken)[:4])})" if broken else ""))
+    lengths = [chain[0] + chain[1] for chain in chains.values()]
+    own = sum(chain[0] for chain in chains.values())
+    latches = sum(chain[2] for chain in chains.values())
+    print(f"note  scan: chains of {min(lengths)} to {max(lengths)} flops, {latches} lockup latches")
+    scanned = sum(1 for inst in flops if inst.getMaster().getName().startswith("sg13g2_sdf"))
+    if level == "head":
+        check(own == scanned, f"scan: {own} of {scanned} scan flops on the chains")
+    else:
+        print(f"note  scan: {own} of the top's {scanned} scan flops on the chains (the TAP's stay off)")
+    longest = max(lengths)
+    if longest > CHAIN_LENGTH_MAX and PENDING_CHAIN_LENGTH in pending_keys():
+        print(f"open  scan: longest chain {longest} flops (at most {CHAIN_LENGTH_MAX}), "
+              f"listed in signoff/pending as {PENDING_CHAIN_LENGTH}")
+    else:
+        check(longest <= CHAIN_LENGTH_MAX, f"scan: longest chain {longest} flops (at most {CHAIN_LENGTH_MAX})")
+
+
+def pending_keys():
+    path = Path("signoff/pending")
+    rows = path.read_text().splitlines() if path.is_file() else []
+    return {row.split()[0] for row in rows if row.strip()}
 
 
 def check_settings(settings, level):
@@ -242,7 +340,7 @@ def check_head(design, settings, build):
         if bterm:
             supply_layers |= {box.getTechLayer().getName() for bpin in bterm.getBPins() for box in bpin.getBoxes()}
     check(supply_layers == {"TopMetal1"}, f"supply pins on {sorted(supply_layers)}")
-    check_scan(design, "head")
+    check_scan(design, "head", build)
 
     low = min(box[1] for box in boxes) - settings["macro_halo"]
     high = max(box[3] for box in boxes) + settings["macro_halo"]
@@ -329,7 +427,7 @@ def check_top(design, settings, build):
         check(north == 3 and south == 3 and layers == {"TopMetal2"},
               f"{net}: {north} taps north and {south} south on {sorted(layers)}")
     topmetal2_spacing(design)
-    check_scan(design, "top")
+    check_scan(design, "top", build)
     side_channel_overflow(design, build, {})
 
 

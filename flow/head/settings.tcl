@@ -28,3 +28,21 @@ set sram_strap_pitch 20.0
 # Placement
 set place_density 0.62
 set routing_layers Metal2-Metal5
+
+# Scan
+set scan_row_height 20.0
+set scan_port_buffer sg13g2_buf_4
+
+# Clock tree and timing repair
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 200
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set setup_margin 0.05
+set hold_margin 0.1
+set hold_buffer_percent 15
+
+# Routing
+set antenna_diode sg13g2_antennanp
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

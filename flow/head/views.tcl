@@ -6,12 +6,18 @@ set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 
 # One corner in the session, since with several loaded every view gets the
 # slow corner's clock-to-output
-read_db $out/place.odb
+set stage $::env(VIEW_STAGE)
+read_db $out/$stage.odb
 read_liberty $platform/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
 read_liberty $sram_libraries/${sram_master}_[dict get $sram_corners $corner].lib
+set ::clock_tree_built [expr {$stage ne "place"}]
 read_sdc $::env(SDC)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$stage eq "final"} {
+    read_spef $out/final.spef
+} else {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+}
 
 # The model carries the partition's own latency but no source latency
 set_clock_latency -source 0 [all_clocks]

@@ -26,3 +26,23 @@ set sram_strap_pitch 20.0
 # Placement
 set place_density 0.60
 set routing_layers Metal2-Metal5
+
+# Scan
+set scan_port_buffer sg13g2_buf_4
+set lockup_latch sg13g2_dllrq_1
+set lockup_tie sg13g2_tiehi
+
+# Clock tree and timing repair
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 200
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set clock_selector sg13g2_mux2_2
+set setup_margin 0.05
+set hold_margin 0.1
+set hold_buffer_percent 15
+
+# Routing
+set antenna_diode sg13g2_antennanp
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -1,0 +1,76 @@
+# Global and detailed routing of either level, fill cells and the final views
+source flow/common.tcl
+read_db $out/cts.odb
+read_corners
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $routing_layers
+
+# Global route, with the adjustments of the placement stage
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+close_sram_layers
+global_route -congestion_iterations 100 -congestion_report_file $out/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "Timing at global route"
+report_tns
+report_wns
+report_worst_slack -min
+
+# Repair with the routed lengths
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+puts "Timing after repair at global route"
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+
+# Antenna diodes on the global routes, then fill before detailed routing,
+# where the fill cells route clean. No decap cells.
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+filler_placement $fill_cells
+check_placement -verbose
+connect_supplies
+
+# Detailed route
+detailed_route -output_drc $out/route_drc.rpt -output_maze $out/route_maze.log -verbose 1
+set rounds 0
+while {[check_antennas] && $rounds < 2} {
+    repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+    detailed_route -output_drc $out/route_drc.rpt -verbose 1
+    incr rounds
+}
+check_antennas -report_file $out/route_antennas.rpt
+connect_supplies
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog -remove_cells $fill_cells $out/final.v
+
+# Final timing with parasitics extracted from the routes, at both corners
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $out/final.spef
+read_spef -corner slow $out/final.spef
+read_spef -corner fast $out/final.spef
+puts "Timing after detailed route"
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout input_pin} \
+    > $out/route_timing.rpt
+report_checks -path_delay min -group_path_count 5 -scenes fast -fields {slew cap fanout input_pin} \
+    >> $out/route_timing.rpt

@@ -1,0 +1,193 @@
+# Scan chains of the top, stitched by location after global placement. Chain
+# k runs from scan_in[k] through a segment of top flops, chain k mod 12 of
+# head k / 12 and a second segment of top flops to scan_out[k].
+set block [ord::get_db_block]
+
+proc add_scan_cell {master name location} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Cells for a port go on its pin, and cells for a head's pin just north of
+# the head's keep-out, since the legalizer moves a cell left inside a head
+# by up to 1 mm
+proc port_location {bterm} {
+    set box [$bterm getBBox]
+    return [list [$box xMin] [$box yMin]]
+}
+
+proc head_pin_location {iterm} {
+    set block [ord::get_db_block]
+    set margin [expr {round(($::macro_halo + 5.0) * [$block getDbUnitsPerMicron])}]
+    return [list [[$iterm getBBox] xMin] [expr {[[[$iterm getInst] getBBox] yMax] + $margin}]]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# The domain selector that clocks a flop, found up its clock net through
+# buffers, inverters and clock gates
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_slgcp* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return [$inst getName]
+        }
+    }
+    return ""
+}
+
+# Flops of the top's shift domain: the top's selector and the register
+# port's, which takes the top's copy of tck in the test modes. The TAP's
+# flops stay on tck and off the chains.
+set top_selector {u_test_clocks.g_domain\[2\].u_mode_select.u_mux}
+set flops {}
+set skipped 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} {
+        continue
+    }
+    set source [clock_source [$inst findITerm CLK]]
+    if {$source eq $top_selector || [string match u_test_clocks.u_reg_select.* $source]} {
+        lassign [$inst getLocation] x y
+        lappend flops [list $x $y $inst]
+    } else {
+        incr skipped
+    }
+}
+set top_clock [[[$block findInst $top_selector] findITerm X] getNet]
+set test_clock [[$block findBTerm tck] getNet]
+
+# Heads west to east
+set heads {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ssv_head"} {
+        lappend heads $inst
+    }
+}
+set heads [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $heads]
+set head_chains 0
+while {[[lindex $heads 0] findITerm "scan_in\[$head_chains\]"] ne "NULL"} {
+    incr head_chains
+}
+set chain_count [expr {[llength $heads] * $head_chains}]
+puts "Scan: [llength $flops] top flops in $chain_count chains, $skipped scan flops of other domains left out"
+
+# Top flops west to east, a quarter for each head and two segments a chain
+set flops [lsort -integer -index 0 $flops]
+set segment_count [expr {2 * $chain_count}]
+set segments {}
+for {set segment 0} {$segment < $segment_count} {incr segment} {
+    set first [expr {$segment * [llength $flops] / $segment_count}]
+    set last [expr {($segment + 1) * [llength $flops] / $segment_count - 1}]
+    set order {}
+    foreach flop [lsort -integer -decreasing -index 1 [lrange $flops $first $last]] {
+        lappend order [lindex $flop 2]
+    }
+    # No chain may end on a synchronizer's first stage
+    if {$segment % 2 && [string match *first_stage* [[lindex $order end] getName]]} {
+        for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+            if {![string match *first_stage* [[lindex $order $index] getName]]} {
+                set swap [lindex $order $index]
+                lset order $index [lindex $order end]
+                lset order end $swap
+                break
+            }
+        }
+    }
+    lappend segments $order
+}
+
+# A segment of flops between two nets: returns the net of the last Q
+proc stitch_segment {order net} {
+    foreach flop $order {
+        set data [$flop findITerm SCD]
+        $data disconnect
+        $data connect $net
+        set net [[$flop findITerm Q] getNet]
+    }
+    return $net
+}
+
+# Lockup latch on the launching domain's clock, transparent while it is low
+proc add_lockup {name clock data location} {
+    set block [ord::get_db_block]
+    set latch [add_scan_cell $::lockup_latch $name $location]
+    set tie [add_scan_cell $::lockup_tie ${name}_tie $location]
+    set high [odb::dbNet_create $block ${name}_reset_n]
+    [$tie findITerm L_HI] connect $high
+    [$latch findITerm RESET_B] connect $high
+    [$latch findITerm GATE_N] connect $clock
+    [$latch findITerm D] connect $data
+    set out [odb::dbNet_create $block ${name}_q]
+    [$latch findITerm Q] connect $out
+    return $out
+}
+
+foreach head $heads {
+    set head_clock [[$head findITerm clk] getNet]
+    for {set local 0} {$local < $head_chains} {incr local} {
+        set chain [expr {[lsearch $heads $head] * $head_chains + $local}]
+        set in_port [$block findBTerm "scan_in\[$chain\]"]
+        set out_port [$block findBTerm "scan_out\[$chain\]"]
+        set head_in [$head findITerm "scan_in\[$local\]"]
+        set head_out [$head findITerm "scan_out\[$local\]"]
+
+        # Port to the first segment, through a latch on the undelayed tck
+        set net [$head_in getNet]
+        $head_in disconnect
+        set net [add_lockup scan_in_lockup_$chain $test_clock $net [port_location $in_port]]
+        set net [stitch_segment [lindex $segments [expr {2 * $chain}]] $net]
+
+        # Into the head, through a latch on the top's clock
+        set net [add_lockup scan_head_lockup_$chain $top_clock $net [head_pin_location $head_in]]
+        $head_in connect $net
+
+        # Out of the head, through a latch on the head's clock
+        set net [$head_out getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block scan_head_out_$chain]
+            $head_out connect $net
+        }
+        set net [add_lockup scan_top_lockup_$chain $head_clock $net [head_pin_location $head_out]]
+        set net [stitch_segment [lindex $segments [expr {2 * $chain + 1}]] $net]
+
+        # To the port, through a latch on the undelayed tck and a buffer.
+        # The RTL ties scan_out low, so its tie cell goes.
+        set net [add_lockup scan_out_lockup_$chain $test_clock $net [port_location $out_port]]
+        set port_net [$out_port getNet]
+        set driver [driver_of $port_net]
+        if {$driver ne ""} {
+            set inst [$driver getInst]
+            if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+                set port_net [[$inst findITerm A] getNet]
+                set inst [[driver_of $port_net] getInst]
+            }
+            odb::dbInst_destroy $inst
+        }
+        set buffer [add_scan_cell $scan_port_buffer scan_out_buffer_$chain [port_location $out_port]]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $port_net
+    }
+}
