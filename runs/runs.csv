@@ -16,3 +16,5 @@ head-9,ssv_head,clock tree,,,,,+0.07 slow,798,not routed,1354107,63%,head_route.
 head-10,ssv_head,clock tree,0.00,0.00,0.00,0.00,+0.07 slow,1083,not routed,1378962,63%,head_route.rst,newer RTL with 8408 flops (chains of 701); Metal2 to Metal4 closed over the SRAMs; placed global route clean (-1.94 / -40.04 before its repair); skew 1.20 ns and 695 hold buffers; routing stage stopped on overflow over SRAM 0 (GRT-0116)
 top-6,ssv_top,global route,0.00,0.00,0.00,0.00,not timed,0,not routed,9450291,88%,top_clock_tree.rst,48 chains with 192 lockup latches; five clock tree attempts in scratch stopped or ran out of hold buffers (RSZ-0060)
 head-11,ssv_head,detailed route (stopped),0.00,0.00,-0.95,-11.39,-0.45 fast at global route,379,381 after 18 passes (173 after 12),1378962,63%,head_route.rst,scratch copy of the routing stage on the tree of head-10: overflow allowed and no repair at global route; 144 Metal4 shorts
+head-12,ssv_head,global route,+0.17,0.00,-0.07,-0.40,not timed,0,not routed,1275222,59%,placed_final.rst,commit 3b3e6de; chains stitched (12 of 700 to 701 flops); -2.38 / -60.08 at global route before its repair; checks passed
+top-7,ssv_top,global route,-0.01,-0.01,+0.02,0.00,not timed,0,not routed,9596768,88%,placed_final.rst,commit 3b3e6de; 48 chains of 758 to 760 flops with 192 lockup latches; -0.47 / -12.96 at global route before its repair; checks passed
