@@ -7,7 +7,7 @@ be shown with a failing case were kept. The plan was then fixed, and the
 specification describes the design as fixed. The tables give each failing
 case, its severity, the fix, and the test or run that covers it. Testbench
 runs are named by their ``+test=`` value. The testbench runs and the RTL
-assertions named here were run in the sign-off bench at commit 54169f2 and
+assertions named here were run in the sign-off bench at commit 3b3e6de and
 pass; those marked planned do not exist yet.
 
 First review
