@@ -52,7 +52,8 @@ head of 8,408 flops):
    note  scan: chains of 755 to 760 flops, 192 lockup latches
    note  scan: 2815 of the top's 2903 scan flops on the chains (the TAP's stay off)
    FAIL  scan: longest chain 760 flops (at most 500)
- This is a consequence of the head's size (8,179 flops where the
+
+This is a consequence of the head's size (8,179 flops where the
 plan had room for about 6,000 at 12 chains), and it stays open until the
 interface gets more scan ports or the head fewer flops. It stands in
 ``signoff/pending`` as ``scan_chain_length``, and the script reports the
