@@ -288,24 +288,44 @@ decided when the chains are stitched for sign-off.
 In shift the launch edges are staggered to spread the shift current. The
 offsets are head0 0, head1 one step, top two steps, head2 three steps and
 head3 four steps, and the top sits in the middle so that no crossing spans
-more than two steps. A step is a chain of 11 ``sg13g2_dlygate4sd3_1`` cells.
-The fastest arc of that cell in the fast Liberty is 0.240 ns, so a step is at
-least 2.64 ns, or 2.51 ns after the 5% early derate, against the 2.5 ns that
-the stagger needs. At the slow corner a step takes about 6.2 ns for a rising
-edge of ``tck``, and head3's copy lags about 25 ns. Both slow figures are
-estimates from the cells alone, without wires.
+more than two steps. Each step is a chain of ``sg13g2_dlygate4sd3_1`` cells.
+The fastest arc of that cell in the fast Liberty is 0.240 ns, so eleven cells
+would give the 2.5 ns that the stagger needs between the selectors. The
+flops of a domain, however, are spread over its clock tree, and any two
+domains must launch at least 2 ns apart at their flops. On the routed head
+of run head-20 a head's flops were clocked from about 1.0 to 2.4 ns behind
+its clock pin at the fast corner, the read registers of its SRAMs last, and
+the top's flops spread over about 1.6 ns. A cell took about 0.26 ns at the
+fast corner and 0.61 ns at the slow one on the routed top of run top-11. The
+steps are therefore of different length:
 
-A crossing of two steps then spans about 12.4 ns at the slow corner. The
-lockup latch opens half a period (25 ns) after its launching edge, so it
-leaves about 12.5 ns before the capturing edge on either side, or about 10 ns
-after the latch, the wire and the skew between the trees. The crossings need
-no hold buffers.
+========================= ======= ==========================================
+step                      cells   binding gap at the fast corner
+========================= ======= ==========================================
+head0 to head1            16      head0's last flop to head1's first
+head1 to top              19      head1's last flop to the top's first
+top to head2              12      the top's last flop to head2's first
+head2 to head3            18      head2's last flop to head3's first
+========================= ======= ==========================================
+
+The top's own registers on a head's clock (its reset synchronizer and the
+lockup latches after the head's chains) are clocked through four more delay
+cells behind the head's clock pin, so that they land inside the head's
+window rather than about 1 ns ahead of it.
+
+A crossing of two steps then spans about 21 ns at the slow corner (head0 and
+the top, 35 cells). The lockup latch opens half a period (25 ns) after its
+launching edge, so it leaves about 4 ns before the capturing edge on either
+side, less the latch, the wire and the skew between the trees. The
+crossings need no hold buffers. Sign-off times every crossing in shift mode
+at both corners.
 
 Test protocol
 ~~~~~~~~~~~~~
 
-Since head3's copy lags about 25 ns, half the ``tck`` period, the five copies
-of ``tck`` are practically never low together while ``tck`` runs. The tester
+Since head3's copy lags about 40 ns at the slow corner (65 cells), more than
+half the ``tck`` period, the five copies of ``tck`` are never low together
+while ``tck`` runs. The tester
 therefore holds ``tck`` low for at least one full period before and after
 every change of ``scan_en`` or ``test_mode``, and the selectors switch only
 then. While ``scan_en`` is high it also holds the three resets high and

@@ -148,6 +148,84 @@ foreach inst [$block getInsts] {
     puts "Clock tree: [$inst getName] split into $group groups"
 }
 
+# Head domains at the top. The head's clock pin and the top's registers on
+# the same domain clock (the head's reset synchronizer and the lockup
+# latches on its clock) share one tree, which balances them against each
+# other but not against the head's own insertion delay, so in shift those
+# registers launched about 1 ns ahead of the head's flops at the fast
+# corner and widened the domain's window. They are moved behind a chain of
+# delay cells that stands for the head's insertion delay.
+proc delay_stage {block master name input x y} {
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $net
+    $inst setLocation $x [expr {$y + [um 8.0]}]
+    $inst setPlacementStatus PLACED
+    return $net
+}
+if {[info exists head_delay_cell]} {
+    set block [ord::get_db_block]
+    set delay_master [[ord::get_db] findMaster $head_delay_cell]
+    foreach head [macros] {
+        if {[[$head getMaster] getName] ne "ssv_head"} {
+            continue
+        }
+        set name [$head getName]
+        set clock_pin [$head findITerm clk]
+        set head_net [$clock_pin getNet]
+        # every register on the same domain root, found through the tree's buffers
+        set root [[[$head_net getFirstOutput] getInst] findITerm A]
+        while {[string match sg13g2_buf_* [[[$root getInst] getMaster] getName]]} {
+            set upper [[$root getNet] getFirstOutput]
+            if {$upper eq "NULL" || ![string match sg13g2_buf_* [[[$upper getInst] getMaster] getName]]} {
+                break
+            }
+            set root [[$upper getInst] findITerm A]
+        }
+        set sinks {}
+        set nets [list [$root getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach pin [$net getITerms] {
+                if {[$pin isOutputSignal]} {
+                    continue
+                }
+                set load [$pin getInst]
+                if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+                    lappend nets [[$load findITerm X] getNet]
+                } elseif {$load ne $head} {
+                    lappend sinks $pin
+                }
+            }
+        }
+        if {![llength $sinks]} {
+            continue
+        }
+        # chain in front of the sinks, driven from the head's own leaf net
+        lassign [$clock_pin getAvgXY] found x y
+        set previous $head_net
+        for {set cell 1} {$cell < $head_delay_cells} {incr cell} {
+            set previous [delay_stage $block $delay_master "${name}_latency_$cell" $previous $x $y]
+        }
+        # the last cell is repeated for each group of eight registers, the
+        # kit's fanout limit
+        set group 0
+        while {[llength $sinks]} {
+            set net [delay_stage $block $delay_master "${name}_latency_last_$group" $previous $x $y]
+            foreach pin [lrange $sinks 0 7] {
+                $pin disconnect
+                $pin connect $net
+            }
+            set sinks [lrange $sinks 8 end]
+            incr group
+        }
+        puts "Clock tree: registers of $name behind $head_delay_cells delay cells in $group groups"
+    }
+    detailed_placement
+}
+
 # Each SRAM joins the tree sram_clock_levels buffers above the leaf that
 # clocks its read registers, found through any repair buffers.
 foreach inst $sram_clocks {
@@ -184,6 +262,7 @@ detailed_placement
 # constraints read from the built tree, so they are read again now.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency

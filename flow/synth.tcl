@@ -22,6 +22,26 @@ hierarchy -check -top $design
 # latches) are the design's own, so they must survive every optimization.
 setattr -set keep 1 t:sg13g2_*
 
+# Registers that the RTL keeps apart on purpose (keep_registers in the
+# level's settings), such as one copy for each head or a copy under another
+# name, are merged otherwise: wreduce takes equal bits of one register for a
+# sign extension, and opt_merge joins equal flops. They are mapped to
+# single-bit flops first and kept.
+if {[info exists keep_registers]} {
+    yosys proc
+    yosys flatten
+    set union [lmap pattern $keep_registers {string cat w: $pattern}]
+    lappend union {*}[lrepeat [expr {[llength $union] - 1}] %u]
+    foreach pattern $keep_registers {
+        select -assert-min 1 w:$pattern {%ci1:+[Q]} w:* %d
+    }
+    select -set kept {*}$union {%ci1:+[Q]} w:* %d
+    techmap @kept
+    select -set kept {*}$union {%ci1:+[Q]} w:* %d
+    setattr -set keep 1 @kept
+    tee -o $out/kept_registers.txt select -count @kept
+}
+
 # Generic synthesis, flat
 synth -top $design -flatten -noabc
 opt_clean -purge

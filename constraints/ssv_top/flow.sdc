@@ -20,3 +20,10 @@ source $constraints/conditions.sdc
 source $constraints/ports.sdc
 source $constraints/budgets.sdc
 source $constraints/crossings.sdc
+
+# The flow's own slew limit, under Liberty's 2.5 ns: with the routed
+# lengths sign-off's extraction gave long nets more capacitance than the
+# flow's estimates, and nets left at 1 to 3 ns of slew by the repairs (the
+# scan inputs of the register port's flops behind the scan-in lockup
+# latches among them) came out up to 3.4 ns. Repair buffers them earlier.
+set_max_transition 0.8 [current_design]

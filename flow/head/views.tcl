@@ -19,8 +19,12 @@ if {$stage eq "final"} {
     estimate_parasitics -placement
 }
 
-# The model carries the partition's own latency but no source latency
+# The model carries the partition's own latency but no source latency, and
+# no driving cell at its ports: write_timing_model counts the driving cell
+# of the SDC into every arc, and the top drives the pins with cells of its
+# own, which its timing counts.
 set_clock_latency -source 0 [all_clocks]
+set_drive 0 [all_inputs]
 set views $::env(VIEW_DIR)
 write_timing_model -library_name ssv_head_$corner -cell_name $design $views/${design}_$corner.lib
 

@@ -142,9 +142,13 @@ foreach domain {0 1 2 3 4} x $domain_x {
     place_fixed "u_test_clocks.g_domain\\\[$domain\\\].u_test_select.u_mux" $x [expr {$selector_y + 3.78}]
     if {$domain > 0} {
         set cell_x [expr {$x + $width + 2.0}]
-        for {set cell 0} {$cell < 11} {incr cell} {
+        # every cell of the chain, however long its step
+        for {set cell 0} {[$block findInst "u_test_clocks.g_step\\\[$domain\\\].u_chain.g_cell\\\[$cell\\\].u_delay"] ne "NULL"} {incr cell} {
             set width [place_fixed "u_test_clocks.g_step\\\[$domain\\\].u_chain.g_cell\\\[$cell\\\].u_delay" $cell_x [expr {$selector_y + 3.78}]]
             set cell_x [expr {$cell_x + $width + 0.96}]
+        }
+        if {$cell == 0} {
+            error "no delay cells in the chain of step $domain"
         }
     }
 }

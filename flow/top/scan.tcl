@@ -92,7 +92,7 @@ while {[[lindex $heads 0] findITerm "scan_in\[$head_chains\]"] ne "NULL"} {
     incr head_chains
 }
 set chain_count [expr {[llength $heads] * $head_chains}]
-puts "Scan: [llength $flops] top flops in $chain_count chains, $skipped scan flops of other domains left out"
+puts "Scan: [llength $flops] top flops in $chain_count chains, $skipped scan flops on other clocks"
 
 # Top flops west to east, a quarter for each head and two segments a chain
 set flops [lsort -integer -index 0 $flops]
@@ -145,6 +145,26 @@ proc add_lockup {name clock data location} {
     return $out
 }
 
+# The top's flops on a head's clock (its reset synchronizer) go on the
+# head's first chain, between the head's scan output and the lockup latch
+set head_selectors [dict create]
+foreach head $heads domain {0 1 3 4} {
+    dict set head_selectors "u_test_clocks.g_domain\\\[$domain\\\].u_mode_select.u_mux" [$head getName]
+}
+set head_flops [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} {
+        continue
+    }
+    set source [clock_source [$inst findITerm CLK]]
+    if {[dict exists $head_selectors $source]} {
+        dict lappend head_flops [dict get $head_selectors $source] $inst
+    }
+}
+dict for {name insts} $head_flops {
+    puts "Scan: [llength $insts] top flops on the clock of $name"
+}
+
 foreach head $heads {
     set head_clock [[$head findITerm clk] getNet]
     for {set local 0} {$local < $head_chains} {incr local} {
@@ -169,6 +189,11 @@ foreach head $heads {
         if {$net eq "NULL"} {
             set net [odb::dbNet_create $block scan_head_out_$chain]
             $head_out connect $net
+        }
+        if {$local == 0 && [dict exists $head_flops [$head getName]]} {
+            set order [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+                           [dict get $head_flops [$head getName]]]
+            set net [stitch_segment $order $net]
         }
         set net [add_lockup scan_top_lockup_$chain $head_clock $net [head_pin_location $head_out]]
         set net [stitch_segment [lindex $segments [expr {2 * $chain + 1}]] $net]

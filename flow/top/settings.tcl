@@ -4,6 +4,10 @@
 set clock_period_ps 8510
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set black_boxes {ssv_head}
+# The BIST controls go to each head from a register of its own, and the
+# march's running flag is a register of its own beside the hold that
+# follows the same states
+set keep_registers {head_bist_* u_march.running}
 
 # Floorplan
 set min_channel 15.0
@@ -40,6 +44,8 @@ set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set sram_clock_levels 3
 set clock_selector sg13g2_mux2_2
+set head_delay_cell sg13g2_dlygate4sd3_1
+set head_delay_cells 4
 set setup_margin 0.05
 set hold_margin 0.1
 set hold_buffer_percent 15

@@ -1,11 +1,9 @@
 // Chain of kit delay cells for the shift stagger
 module ssv_delay_chain #(
-  // A step must be at least 2.5 ns at the fast corner. The fastest arc of
-  // sg13g2_dlygate4sd3_1 in the fast 1.32 V, -40 C library is 0.240 ns
-  // (rise, 18.6 ps input slew, 1 fF load), and a cell in the chain drives a
-  // larger load, so it is slower. Ten cells give 2.40 ns, so we use eleven:
-  // 11 x 0.240 = 2.64 ns, or 2.51 ns after a 5% early derate. At the slow
-  // corner the same cell takes at least 0.538 ns, about 5.9 ns a step.
+  // Number of sg13g2_dlygate4sd3_1 cells in series. Each step of the shift
+  // stagger sets its own length (ssv_test_clocks). On the routed top of run
+  // top-11 a cell took about 0.26 ns at the fast corner and 0.61 ns at the
+  // slow one.
   parameter int CELLS = 11
 ) (
   input  logic clk_in,
