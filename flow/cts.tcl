@@ -18,6 +18,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         lappend roots [[[$inst findITerm X] getNet] getName]
     }
 }
+
 set root_options {}
 if {[llength $roots]} {
     set root_options [list -clk_nets [join [concat tck $roots] " "]]
@@ -107,6 +108,95 @@ if {[llength $held]} {
 # Long wires from the port to the region roots
 if {[info exists clock_region_port]} {
     repair_clock_nets
+}
+
+# The registers on tck (the TAP and the lockup latches at the scan ports)
+# move to a short tree of their own, split in halves down to groups of
+# eight. On the tree that tck shares with the clock selectors they were
+# clocked 4 to 8 ns after tck at the slow corner, the scan ports' latches
+# about 2 ns after the top's flops at the fast corner, so the hold repair
+# strung about 20 delay cells in front of each scan output's latch and the
+# functional crossing into it missed by 7 ns.
+proc clock_buffer {name input pins} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::cts_root_buffer] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        lassign [$pin getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    $inst setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+    $inst setPlacementStatus PLACED
+    return $net
+}
+proc bisected_tree {pins input name} {
+    set net [clock_buffer $name $input $pins]
+    if {[llength $pins] <= $::cts_cluster_size} {
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $net
+        }
+        return 1
+    }
+    set xs [lmap pin $pins {lindex [$pin getAvgXY] 1}]
+    set ys [lmap pin $pins {lindex [$pin getAvgXY] 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set pins [lsort -command [list apply {{axis a b} {expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]}}} $axis] $pins]
+    set half [expr {[llength $pins] / 2}]
+    set count [bisected_tree [lrange $pins 0 [expr {$half - 1}]] $net ${name}_0]
+    incr count [bisected_tree [lrange $pins $half end] $net ${name}_1]
+    return [expr {$count + 1}]
+}
+if {[info exists tck_registers]} {
+    set block [ord::get_db_block]
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^sg13g2_(s?df|dl)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach pattern $tck_registers {
+            if {[string match $pattern [$inst getName]]} {
+                set pin [$inst findITerm CLK]
+                if {$pin eq "NULL"} {
+                    set pin [$inst findITerm GATE_N]
+                }
+                lappend pins $pin
+                break
+            }
+        }
+    }
+    if {![llength $pins]} {
+        error "no register matches $tck_registers"
+    }
+    set buffers [bisected_tree $pins [[$block findBTerm tck] getNet] clkbuf_tck_registers]
+    puts "Clock tree: [llength $pins] registers on tck on a tree of $buffers buffers"
+
+    # tree buffers left without loads
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} {
+                continue
+            }
+            set net [[$inst findITerm X] getNet]
+            if {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $net
+                incr removed
+                set found 1
+            }
+        }
+    }
+    puts "Clock tree: $removed buffers without loads removed"
 }
 
 # The tree builder left a root buffer with 16 loads at the top, over the
@@ -224,6 +314,37 @@ if {[info exists head_delay_cell]} {
         puts "Clock tree: registers of $name behind $head_delay_cells delay cells in $group groups"
     }
     detailed_placement
+}
+
+# The register port's tree at the top starts at its own selector and came
+# out about 0.6 ns (fast corner) and 1.3 ns (slow) shorter than the top
+# domain's, which it joins in the test modes. Its registers then launched
+# ahead of the top's window in shift, and its outputs missed hold against
+# the top's mean arrival. Delay cells go between the selector and its tree.
+if {[info exists reg_clock_root]} {
+    set block [ord::get_db_block]
+    set selector [$block findInst $reg_clock_root]
+    if {$selector eq "NULL"} {
+        error "no instance $reg_clock_root"
+    }
+    set output [$selector findITerm X]
+    set tree_net [$output getNet]
+    set net [odb::dbNet_create $block reg_clock_delay_0_net]
+    $net setSigType CLOCK
+    $output disconnect
+    $output connect $net
+    lassign [$output getAvgXY] found x y
+    set delay_master [[ord::get_db] findMaster $reg_clock_delay_cell]
+    for {set cell 1} {$cell < $reg_clock_delay_cells} {incr cell} {
+        set net [delay_stage $block $delay_master reg_clock_delay_$cell $net $x $y]
+    }
+    set last [odb::dbInst_create $block $delay_master reg_clock_delay_$cell]
+    [$last findITerm A] connect $net
+    [$last findITerm X] connect $tree_net
+    $last setLocation $x [expr {$y + [um 8.0]}]
+    $last setPlacementStatus PLACED
+    detailed_placement
+    puts "Clock tree: $reg_clock_delay_cells delay cells after $reg_clock_root"
 }
 
 # Each SRAM joins the tree sram_clock_levels buffers above the leaf that

@@ -67,7 +67,7 @@ reason = "the TAP's BIST request reaches the march controller through two flops"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["bist_finished", "bist_hold", "bist_result"]
+from = ["bist_finished", "bist_running", "bist_result"]
 reason = "BIST status read by the TAP through two flops; the result bits are steady once the march has finished"
 
 [[crossing]]

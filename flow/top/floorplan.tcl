@@ -112,8 +112,10 @@ cut_rows -halo_width_x [expr {$channel / 2}] -halo_width_y $macro_halo
 
 # Clock selectors and stagger chains, each domain's above the clock pin that
 # it drives: the heads' pins on their north edges and the top's tree in the
-# middle of the strip. Chain N feeds domain N's test selector, so it sits
-# beside that selector, and the chains in series follow the row of heads.
+# middle of the strip. Chain N runs from domain N-1's selectors to domain
+# N's, its cells spread evenly along the way. Kept beside domain N's
+# selector, the last cell of a chain drove the wire to the next domain
+# alone (331 fF against the 300 fF limit).
 set head_clock_x {}
 foreach head $heads {
     set pin_box [[lindex [[[$head getMaster] findMTerm clk] getMPins] 0] getBBox]
@@ -138,17 +140,21 @@ proc place_fixed {name x y} {
     return [expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 foreach domain {0 1 2 3 4} x $domain_x {
-    set width [place_fixed "u_test_clocks.g_domain\\\[$domain\\\].u_mode_select.u_mux" $x $selector_y]
+    place_fixed "u_test_clocks.g_domain\\\[$domain\\\].u_mode_select.u_mux" $x $selector_y
     place_fixed "u_test_clocks.g_domain\\\[$domain\\\].u_test_select.u_mux" $x [expr {$selector_y + 3.78}]
     if {$domain > 0} {
-        set cell_x [expr {$x + $width + 2.0}]
-        # every cell of the chain, however long its step
-        for {set cell 0} {[$block findInst "u_test_clocks.g_step\\\[$domain\\\].u_chain.g_cell\\\[$cell\\\].u_delay"] ne "NULL"} {incr cell} {
-            set width [place_fixed "u_test_clocks.g_step\\\[$domain\\\].u_chain.g_cell\\\[$cell\\\].u_delay" $cell_x [expr {$selector_y + 3.78}]]
-            set cell_x [expr {$cell_x + $width + 0.96}]
+        set cells 0
+        while {[$block findInst "u_test_clocks.g_step\\\[$domain\\\].u_chain.g_cell\\\[$cells\\\].u_delay"] ne "NULL"} {
+            incr cells
         }
-        if {$cell == 0} {
+        if {$cells == 0} {
             error "no delay cells in the chain of step $domain"
+        }
+        set start [lindex $domain_x [expr {$domain - 1}]]
+        set pitch [expr {($x - $start) / $cells}]
+        for {set cell 0} {$cell < $cells} {incr cell} {
+            place_fixed "u_test_clocks.g_step\\\[$domain\\\].u_chain.g_cell\\\[$cell\\\].u_delay" \
+                [expr {$start + ($cell + 0.5) * $pitch}] [expr {$selector_y + 3.78}]
         }
     }
 }
