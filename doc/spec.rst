@@ -294,39 +294,47 @@ would give the 2.5 ns that the stagger needs between the selectors. The
 flops of a domain, however, are spread over its clock tree, and any two
 domains must launch at least 2 ns apart at their flops. On the routed head
 of run head-20 a head's flops were clocked from about 1.0 to 2.4 ns behind
-its clock pin at the fast corner, the read registers of its SRAMs last, and
-the top's flops spread over about 1.6 ns. A cell took about 0.26 ns at the
-fast corner and 0.61 ns at the slow one on the routed top of run top-11. The
-steps are therefore of different length:
+its clock pin at the fast corner, with the read registers of its SRAMs last.
 
-========================= ======= ==========================================
-step                      cells   binding gap at the fast corner
-========================= ======= ==========================================
-head0 to head1            16      head0's last flop to head1's first
-head1 to top              19      head1's last flop to the top's first
-top to head2              12      the top's last flop to head2's first
-head2 to head3            18      head2's last flop to head3's first
-========================= ======= ==========================================
+Two limits then set the length of each step. At the fast corner a step
+must cover the window of the domain before it plus 2 ns. At the slow corner
+the two-step crossings (the top into head0, and head3 into the top) launch
+from a lockup latch that opens half a period (25 ns) after the launching
+edge, and the capturing head or top flop is clocked two steps earlier, so
+the two steps, the latch, the wire and the trees must fit in the other half
+period. On the routed top of run top-13 a cell took about 0.25 ns at the
+fast corner and 0.58 to 0.66 ns at the slow one, and with 16, 19, 12 and 18
+cells every fast-corner gap passed (2.4 to 3.3 ns) while both two-step
+crossings missed setup in shift by 1.2 ns at the slow corner. The steps
+are therefore:
 
-The top's own registers on a head's clock (its reset synchronizer and the
-lockup latches after the head's chains) are clocked through four more delay
-cells behind the head's clock pin, so that they land inside the head's
-window rather than about 1 ns ahead of it.
+========================= ======= =============================================
+step                      cells   binding limit
+========================= ======= =============================================
+head0 to head1            13      the crossing from the top into head0 at slow
+head1 to top              17      head1's window at the fast corner
+top to head2              10      the planned 2.5 ns at the fast corner
+head2 to head3            16      the crossing from head3 into the top at slow
+========================= ======= =============================================
 
-A crossing of two steps then spans about 21 ns at the slow corner (head0 and
-the top, 35 cells). The lockup latch opens half a period (25 ns) after its
-launching edge, so it leaves about 4 ns before the capturing edge on either
-side, less the latch, the wire and the skew between the trees. The
-crossings need no hold buffers. Sign-off times every crossing in shift mode
-at both corners.
+so that the two-step crossings span 30 cells (head0 and the top) and 26
+cells (the top and head3). Three adjustments of the top's clock trees keep
+the windows narrow. The top's own registers on a head's clock (its reset
+synchronizer and the lockup latches after the head's chains) are clocked
+through four delay cells behind the head's clock pin, so that they land
+inside the head's window rather than about 1 ns ahead of it. The register
+port's tree, which joins the top domain in the test modes, starts two delay
+cells after its selector, since it was about 0.6 ns shorter than the top's
+at the fast corner. The TAP's registers and the lockup latches at the scan
+ports hang on a short tree of their own from ``tck``, behind four delay
+cells, rather than on the tree that ``tck`` shares with the selectors.
 
 Test protocol
 ~~~~~~~~~~~~~
 
-Since head3's copy lags about 40 ns at the slow corner (65 cells), more than
+Since head3's copy lags about 35 ns at the slow corner (56 cells), more than
 half the ``tck`` period, the five copies of ``tck`` are never low together
-while ``tck`` runs. The tester
-therefore holds ``tck`` low for at least one full period before and after
+while ``tck`` runs. The tester therefore holds ``tck`` low for at least one full period before and after
 every change of ``scan_en`` or ``test_mode``, and the selectors switch only
 then. While ``scan_en`` is high it also holds the three resets high and
 leaves the TAP in Run-Test/Idle with ``tms`` low, so that no reset clears the

@@ -149,7 +149,21 @@ proc bisected_tree {pins input name} {
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
     set pins [lsort -command [list apply {{axis a b} {expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]}}} $axis] $pins]
+    # Split at the median, or at the widest gap where the registers lie in
+    # groups apart (the TAP in the strip, the latches at the east edge): a
+    # split at the median put latches and TAP flops 2 mm apart on one leaf.
     set half [expr {[llength $pins] / 2}]
+    set widest 0
+    for {set index 1} {$index < [llength $pins]} {incr index} {
+        set gap [expr {[lindex [[lindex $pins $index] getAvgXY] $axis] - [lindex [[lindex $pins $index-1] getAvgXY] $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set widest_index $index
+        }
+    }
+    if {$widest > [um 100.0]} {
+        set half $widest_index
+    }
     set count [bisected_tree [lrange $pins 0 [expr {$half - 1}]] $net ${name}_0]
     incr count [bisected_tree [lrange $pins $half end] $net ${name}_1]
     return [expr {$count + 1}]
@@ -167,6 +181,11 @@ if {[info exists tck_registers]} {
                 if {$pin eq "NULL"} {
                     set pin [$inst findITerm GATE_N]
                 }
+                # a falling-edge flop keeps its inverter
+                set driver [[$pin getNet] getFirstOutput]
+                if {$driver ne "NULL" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
+                    set pin [[$driver getInst] findITerm A]
+                }
                 lappend pins $pin
                 break
             }
@@ -175,8 +194,27 @@ if {[info exists tck_registers]} {
     if {![llength $pins]} {
         error "no register matches $tck_registers"
     }
-    set buffers [bisected_tree $pins [[$block findBTerm tck] getNet] clkbuf_tck_registers]
-    puts "Clock tree: [llength $pins] registers on tck on a tree of $buffers buffers"
+
+    # In capture the top's flops are clocked from tck through the domain
+    # selectors, and the port registers must lie within 1.5 ns of their
+    # mean arrival, so the tree starts behind delay cells.
+    set port [$block findBTerm tck]
+    set net [$port getNet]
+    set x [[$port getBBox] xMin]
+    set y [[$port getBBox] yMin]
+    set delay_master [[ord::get_db] findMaster $tck_register_delay_cell]
+    for {set cell 0} {$cell < $tck_register_delay_cells} {incr cell} {
+        set inst [odb::dbInst_create $block $delay_master tck_register_delay_$cell]
+        set next [odb::dbNet_create $block tck_register_delay_${cell}_net]
+        $next setSigType CLOCK
+        [$inst findITerm A] connect $net
+        [$inst findITerm X] connect $next
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set net $next
+    }
+    set buffers [bisected_tree $pins $net clkbuf_tck_registers]
+    puts "Clock tree: [llength $pins] registers on tck behind $tck_register_delay_cells delay cells, on a tree of $buffers buffers"
 
     # tree buffers left without loads
     set removed 0

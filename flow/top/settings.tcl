@@ -49,7 +49,9 @@ set head_delay_cells 4
 set reg_clock_root {u_test_clocks.u_reg_select.u_mux}
 set reg_clock_delay_cell sg13g2_dlygate4sd3_1
 set reg_clock_delay_cells 2
-set tck_registers {u_tap.* u_tap_reset.* scan_in_lockup_* scan_out_lockup_*}
+set tck_registers {u_tap.* u_tap_reset.* tdo* scan_in_lockup_* scan_out_lockup_*}
+set tck_register_delay_cell sg13g2_dlygate4sd3_1
+set tck_register_delay_cells 4
 set setup_margin 0.05
 set hold_margin 0.1
 set hold_buffer_percent 15

@@ -17,17 +17,13 @@ module ssv_test_clocks (
 );
 
   // Shift stagger
-  // Domains by step: head0, head1, top, head2, head3. Each step must leave
-  // 2 ns between the latest flop of one domain and the earliest of the next
-  // at the fast corner, and a domain's flops spread over its clock tree: a
-  // head's from about 1.0 to 2.4 ns behind its clock pin, with the read
-  // registers of its SRAMs last, and the top's over about 1.6 ns. At 0.26 ns
-  // a cell (fast corner, run top-11), the steps into head1 and head3 need 16
-  // and 18 cells, the step from head1 into the top, which waits for head1's
-  // last flops, 19, and the step from the top into head2 12. At the slow
-  // corner head0 and the top are then about 21 ns apart, under the 25 ns
-  // that the lockup latches allow at a crossing.
-  localparam int STEP_CELLS [1:4] = '{16, 19, 12, 18};
+  // Domains by step: head0, head1, top, head2, head3. Neighbouring domains
+  // must launch at least 2 ns apart at their flops at the fast corner, and
+  // a head's flops spread from about 1.0 to 2.4 ns behind its clock pin. At
+  // the slow corner the two-step crossings between the top and head0 or
+  // head3 must stay within the half period that their lockup latches allow.
+  // The step lengths balance the two on runs head-20 and top-13.
+  localparam int STEP_CELLS [1:4] = '{13, 17, 10, 16};
 
   logic [4:0] shift_clk;
 
