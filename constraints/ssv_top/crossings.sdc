@@ -22,9 +22,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
 # Scan inputs in the functional modes
 # The scan-port lockup latches run on tck and meet flops of the register
 # port, on reg_clk in these modes, only at their scan inputs, which scan_en
-# holds unselected. The crossing is bounded like the others.
-set_max_delay -ignore_clock_latency 8.51 -from [get_clocks tck] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks tck] -to [get_clocks reg_clk]
+# holds unselected. The crossing is bounded like the others, once the
+# chains are stitched and the latches exist.
+if {[llength [get_cells -quiet scan_in_lockup_*]]} {
+  set_max_delay -ignore_clock_latency 8.51 -from [get_clocks tck] -to [get_clocks reg_clk]
+  set_false_path -hold -from [get_clocks tck] -to [get_clocks reg_clk]
+}
 
 # Asynchronous resets
 # Each reset is asserted at once and released through its own synchronizer,
