@@ -82,14 +82,15 @@ which the functional state is undefined until a core reset.
 
 In shift the domains launch one step apart in the order head0, head1, top,
 head2, head3, to spread the shift current. The copies come from four chains
-of 11 ``sg13g2_dlygate4sd3_1`` cells in series behind ``tck``. On the routed
-layouts of runs head-20 and top-11 the steps at the selectors are 6.1 to
-7.4 ns at the slow corner and 2.7 to 3.1 ns at the fast one, and head3's
-flops launch up to 37 ns after ``tck`` at slow. The requirement that any two
-domains launch at least 2 ns apart at their flops is met at slow but missed
-at fast, where neighbouring domains land 0.46 to 0.56 ns apart, because each
-head's domain spans its own clock tree and the top's registers on its clock
-(``make timing-checks``, report ``build/checks/stagger.rpt``). This is open.
+of 13, 17, 10 and 16 ``sg13g2_dlygate4sd3_1`` cells in series behind
+``tck``, spread along the strip between the selectors. The top's registers
+on a head's clock sit four delay cells behind the head's clock pin, inside
+the head's window. On the routed layouts of runs head-20 and top-16 the
+steps at the selectors are 6.0 to 10.2 ns at the slow corner and 2.57 to
+4.31 ns at the fast one, neighbouring domains launch 2.37 to 3.00 ns apart
+at their flops at the fast corner and at least 6.26 ns apart at the slow
+one, and head3's flops launch up to 45.7 ns after ``tck`` at slow (``make
+timing-checks``, report ``build/checks/stagger.rpt``).
 
 Resets
 ------
@@ -133,13 +134,15 @@ the chains and the TAP keeps its instruction.
 
 The macro has 48 scan chains from ``scan_in[k]`` to ``scan_out[k]``. Chain k
 passes a lockup latch on ``tck``, a segment of top flops, a latch on the
-top's clock, chain k mod 12 of head k / 12, a latch on that head's clock, a
-second segment of top flops, a latch on ``tck`` and a ``sg13g2_buf_4``. So
+top's clock, chain k mod 12 of head k / 12 (on a head's first chain
+followed by the two flops of the head's reset synchronizer in the top), a
+latch on that head's clock, a second segment of top flops, a latch on
+``tck`` and a ``sg13g2_buf_4``. So
 every scan port is timed against ``tck`` whichever domain it feeds. The
 latches are ``sg13g2_dllrq_1``, transparent while their clock is low, four a
 chain and 192 in all. The TAP's 88 flops and the other ``tck`` registers stay
 off the chains. A head chain holds 700 to 701 flops (run head-20), and a top
-chain adds 58 or 59 top flops to it (run top-11), so a load takes about 760
+chain adds 59 to 61 top flops to it (run top-16), so a load takes about 760
 ``tck`` cycles (38 us). Both are over the 500 flops that the requirements
 allow, an open item of sign-off. The RTL ties ``scan_out`` low, but after
 stitching each ``scan_out`` follows the last stage of its chain in every
@@ -244,9 +247,10 @@ What is not final
 -----------------
 
 Both levels are routed, and the figures above come from runs head-20 and
-top-11. Neither level is signed off: timing, electrical limits and the
-clocks' port skew and slew are missed at both levels, the stagger at the
-fast corner, the chain length and the head's size as well, each listed in
-``signoff/pending`` with its figure. The RTL is not frozen, because the fix
-for the stagger lengthens the delay chains, so the views may still change
-in timing, though not in outline, pins or supply taps.
+top-16. Neither level is signed off: at the head timing, electrical limits
+and the clocks' port skew and slew are missed, and at the top the
+distributor's functional setup, hold and removal in capture, three SRAM
+input slews and the 150 ps clock slew, each listed in ``signoff/pending``
+with its figure, as are the chain length and the head's size. The RTL is
+frozen (see the README), so the views may still change in timing through
+layout work, though not in outline, pins or supply taps.

@@ -30,3 +30,9 @@ head-19,ssv_head,timing repair on the routed database,,,,,-0.19 fast,0,0,,,signo
 top-10,ssv_top,timing repair on the routed database,,,,,-0.16 fast,0,0,,,signoff_first_pass.rst,repair stage on top-9's routes; -0.90 / -259.44 before and -0.83 / -219.81 after (flow extraction); first whole sign-off run found 49 shorts at the heads' edges (LVS)
 head-20,ssv_head,timing repair on the routed database,,,,,-0.19 fast,0,0,,,signoff_first_pass.rst,repair with 20% slew and capacitance margin (108 buffers in 99 nets); -1.61 / -27.08 after (flow extraction)
 top-11,ssv_top,timing repair on the routed database,,,,,-0.22 fast,0,0,,,signoff_first_pass.rst,head abstract blocking Metal1 to Metal5 over the whole outline; clock root with 16 loads split in two; -1.71 / -560.86 after detailed route and -1.81 / -545.26 after repair with 20% margin (flow extraction)
+head-21,ssv_head,routing stage global route (stopped),+0.32,0.00,-0.10,-0.16,not timed,GRT-0232 after hold repair,not routed,1287417 placed,59% placed,head_region_balance.rst,scratch flow not committed: clock regions timed on a global route at the tree stage with a delay cell ahead of the north and south roots and a 0.8 ns flow slew limit; -0.40 at the routing stage's global route; hold repair there (1922 then 1689 endpoints) filled the routing and was stopped
+top-12,ssv_top,timing repair on the routed database,+0.10,0.00,-0.02,-0.08,-0.13 fast,0,0,9696215,89%,top_stagger_trees.rst,commit d5169fd: kept registers and steps of 16/19/12/18 cells; -0.17 after the repair (flow extraction); not streamed
+top-13,ssv_top,timing repair on the routed database,+0.10,0.00,-0.04,-0.10,-0.06 fast,0,0,9695301,89%,top_stagger_trees.rst,commit d5169fd with the heads' reset synchronizers on the chains; -0.08 after the repair; sign-off run stopped after timing: func setup -7.12 ns into the scan-output latches
+top-14,ssv_top,timing repair on the routed database,+0.06,0.00,-0.00,-0.00,-0.10 fast,0,0,9678675,89%,top_stagger_trees.rst,files of commit 83d0d4f with steps of 15/17/9/17 cells (not committed); -0.17 after the repair; whole sign-off run: shift setup -0.90 ns and func -0.60 ns at slow; antenna on 2 nets
+top-15,ssv_top,timing repair on the routed database,-0.01,-0.01,0.00,0.00,-0.16 fast,0,0,9678303,89%,top_stagger_trees.rst,files of commit de9caee without the split at the widest gap; -0.14 after the repair; tck leaves split at the median mixed TAP flops and port latches (1.17 ns clock slew at typ)
+top-16,ssv_top,timing repair on the routed database,-0.01,-0.01,0.00,0.00,-0.46 fast,0,0,9678435,89%,top_stagger_trees.rst,commit de9caee from the tree stage on (placement of top-15); tck leaves split at the widest gap; -0.17 after the repair; the final layout of the top

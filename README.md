@@ -12,7 +12,7 @@ IHP SG13G2 at 117.5 MHz (8.51 ns).
 
 ![Routed ssv_top: the strip of top logic with the two display-list SRAMs along the north edge, and the four heads below it](runs/ssv_top_layout.png)
 
-*The routed top, 4979 x 2427 um (run top-11 in `runs/runs.csv`), with each
+*The routed top, 4979 x 2427 um (run top-16 in `runs/runs.csv`), with each
 head's cells drawn in place and coloured by unit: in each head the span
 engine to the north, the band datapath in the channel between SRAM 0 and
 SRAMs 1 and 2, and the pixel path around them. The routed head alone is
@@ -27,37 +27,42 @@ Targets and results
 
 Figures come from the runs named in `runs/runs.csv` (records in `runs/`):
 the sign-off command's whole runs on the final layouts of runs head-20 and
-top-11, the project's own checks (`make checks`) on the same layouts, and
-the flow's reports. All were made with the RTL, testbench, flow and
-sign-off configuration of commit d455940, which later commits leave
-unchanged (the top's layout was built in a separate build folder from the
-same files). Sign-off timing is per mode and corner with its own
-extraction and 5% OCV; the slow corner is 1.08 V, 125 C and the fast one
-1.32 V, -40 C.
+top-16, the project's own checks (`make checks`) on the same layouts, and
+the flow's reports. The head's layout was built from commit d455940 (later
+commits change the head's flow only in settings-guarded code that the head
+does not run, and write its timing views without driving cells), and the
+top's from commit de9caee.
+The head's whole sign-off run was made at commit de9caee, and the top's run
+and the own checks at commit 3405389, which differs from de9caee only in a
+bound on a functional crossing in the top's constraints. Later commits
+change no RTL, flow or constraint file. Sign-off timing is per mode
+and corner with its own extraction and 5% OCV; the slow corner is 1.08 V,
+125 C and the fast one 1.32 V, -40 C.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| setup at 117.5 MHz, slow corner | slack at least 0 | head -2.53 ns (218 of 17,402 endpoints), top -3.08 ns (1,074 of 6,787); miss | sign-off `slack`, head-20, top-11 |
-| hold at slow and fast | slack at least 0 | head -0.14 ns (at most 15 endpoints a mode), top -0.78 ns (33 reg_rdata outputs in shift); miss | sign-off `slack` |
-| slew, capacitance, fanout | Liberty and SDC limits | head 67 pins over slew and 52 over capacitance at slow, top 29 and 38; miss | sign-off `electrical` |
-| flat timing, top with four heads | slack at least 0 | func setup -2.79 ns at slow, capture hold -1.82 ns; no path across a head's pins misses; miss | `make timing-checks` |
+| setup at 117.5 MHz, slow corner | slack at least 0 | head -2.53 ns (218 of 17,402 endpoints), top -0.61 ns (334 of 6,885, in the distributor); shift meets timing at the top; miss | sign-off `slack`, head-20, top-16 |
+| hold at slow and fast | slack at least 0 | head -0.14 ns (at most 15 endpoints a mode), top -0.55 ns in capture (28 endpoints into the TAP's status synchronizer); miss | sign-off `slack` |
+| slew, capacitance, fanout | Liberty and SDC limits | head 67 pins over slew and 52 over capacitance at slow, top 3 over slew (display-list SRAM inputs) and none over capacitance; miss | sign-off `electrical` |
+| flat timing, top with four heads | slack at least 0 | func setup -1.61 ns at slow (inside the heads), hold -0.63 ns on alarm outputs, capture hold -0.59 ns; no path across a head's pins misses (setup +0.05 ns, hold +0.12 ns at worst); miss | `make timing-checks` |
 | spans per cycle while the span engine holds a record | at least 0.45 | 0.4793 | bench `+test=workload` |
 | alarm latency, tap port to alarm port | at most 12 core cycles | 8 | bench `+test=workload` |
 | head size | about 18,000 cells | 32,289 logic cells (8,411 flops) at `SPAN_WIDTH` 8; miss | synthesis, head-20 |
-| top size, own logic | about 12,000 cells | 11,715 logic cells | synthesis, top-11 |
+| top size, own logic | about 12,000 cells | 11,508 logic cells | synthesis, top-16 |
 | partition shape | about 1.6:1, 56% | 1.59:1 (core 1169 x 1864 um), 56% planned with scan, 65% after the clock tree and repairs | floorplan and repair stage, head-20 |
-| channels between partitions | at most 30 um | 20.16 um | floorplan, top-11 |
-| scan chains | at most 500 flops | 12 chains of 700 to 701 flops a head, 48 of about 760 at the top; miss | placement, head-20, top-11 |
-| lockup latch at every domain crossing | every crossing | 192 at the top, four a chain, listed by sign-off `structure` | top-11 |
-| shift stagger at the flops | at least 2 ns apart | slow: least gap 2.13 ns; fast: 0.46 to 0.56 ns between neighbouring heads and the top; miss | `make timing-checks` |
+| channels between partitions | at most 30 um | 20.16 um | floorplan, top-16 |
+| scan chains | at most 500 flops | 12 chains of 700 to 701 flops a head, 48 of 760 to 762 at the top; miss | placement, head-20, top-16 |
+| lockup latch at every domain crossing | every crossing | 192 at the top, four a chain, listed by sign-off `structure` | top-16 |
+| shift stagger at the flops | at least 2 ns apart | fast: 2.37 to 3.00 ns between neighbouring domains, steps 2.57 to 4.31 ns at the selectors; slow: at least 6.26 ns | `make timing-checks` |
 | static IR drop at 1.25 times each workload, both levels | at most 2% a rail | functional 1.37% (VSS), shift 0.53% | `make power-checks` |
-| hold buffers | under 10% of cell area | head 3.63%, top 6.94% | `make timing-checks` |
+| hold buffers | under 10% of cell area | head 3.63%, top 3.59% | `make timing-checks` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no violation at either level | `make power-checks` |
-| clock-tree slew | Liberty limits (the SDC sets none) | pass; sign-off's 150 ps clock slew at typ is missed (head 328 ps, top 372 ps) | `make timing-checks`, sign-off `clocks` |
-| DRC and LVS | clean | head clean; top LVS puts every pin and port on its net but stopped on the heads' insides, since the head's run had not finished; one of the top's three DRC deck runs was killed, so its DRC is unknown (see `signoff/pending`) | sign-off `drc`, `lvs` |
-| memory BIST on the final netlists | all 14 SRAMs pass | pass, 10,298 core cycles | `make gatesim` |
+| clock-tree slew | Liberty limits (the SDC sets none) | pass; sign-off's 150 ps clock slew at typ is missed (head 328 ps, top 590 ps) | `make timing-checks`, sign-off `clocks` |
+| port registers near the mean clock arrival | 0.5 ns (1.5 ns for tck) | head 1.28 ns; top within every limit | sign-off `clocks` |
+| DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
+| memory BIST on the final netlists | all 14 SRAMs pass | pass, 10,379 core cycles | `make gatesim` |
 | no control output unknown after reset (four-state) | none | none at the top (689 samples) or the head | `make gatesim` |
-| scan shift simulation through every chain | every bit | head: all 8,412 bits of its 12 chains through a flush and a load, capture and unload across the `scan_en` change, at slow and fast delays, on the final netlist of run head-19; the top's run had not finished when this landing was made | `make scan` |
+| scan shift simulation through every chain | every bit | head alone: all 8,412 bits through a flush and a load, capture and unload at slow and fast delays; top: all 36,576 bits of its 48 chains through the flush at both corners and the capture at slow, but at fast the capture unloads 2 wrong bits from head1's SRAM write-mask flops, the hold misses inside the heads that flat timing shows; miss | `make scan` |
 | mutants | 85% of 30, 70% of 20 in control logic | 25 of 30 at each level (83.3%), control 19 of 20; miss | sign-off `mutants` |
 | coverage | 90% of lines and branches | head 99.77% and 99.72%, top 98.60% and 98.62% | sign-off `coverage` |
 
@@ -65,16 +70,18 @@ What is closed and what is open
 -------------------------------
 
 The design is not signed off. Both levels are routed to GDS and `signoff
-run` was started on each in all four modes. The head's run is complete and
-ends SIGNOFF FAIL (24 checks pass; slack, clocks and electrical fail; mutants
-open). The top's run is complete and ends SIGNOFF FAIL: 21 checks pass,
-gate simulation among them; equivalence (the heads' scan inputs), the
-comparison with the RTL, slack, clocks, electrical and levels fail,
-mutants are open at 25 of 30, LVS stopped on the heads' insides, and one
-of the three DRC deck runs was killed (signal 9) while the machine's memory
-was shared, so the top's DRC is unknown. Every
-miss that a finished check reported stands in `signoff/pending` with its
-figure.
+run` was made on each in all four modes on the final layouts. The head's
+whole run ends SIGNOFF OPEN: 24 checks pass, and slack, clocks,
+electrical and mutants fail with their figures in `signoff/pending`. The
+top's whole run ends SIGNOFF OPEN as well: 23 checks pass, DRC and LVS
+among them, and slack, clocks, electrical and mutants fail, as do
+equivalence and the comparison with the RTL on the heads' 48 scan inputs
+(`tool:` rows) and levels, which waits for the head's own run to pass.
+Every miss stands in `signoff/pending` with its figure.
+
+The RTL is frozen at commit de9caee, the last RTL change (the shift
+stagger's step lengths). Later RTL changes need a reason from a report, a
+review or a failing test.
 
 Closed:
 
@@ -85,36 +92,46 @@ Closed:
 * the flow from synthesis to GDS at both levels (`make all`), with scan
   stitched at placement, region clock trees in the head with its SRAMs
   clocked ahead of their read registers, the top's clock selectors and
-  stagger chains placed by script, routing, antenna repair, fill and a
-  timing repair stage on the routed database; the hand-off views
+  stagger chains placed by script, the top's registers on each head's
+  clock behind the head's insertion delay, a tree of its own for the
+  TAP and the scan ports' lockup latches, routing, antenna repair, fill
+  and a timing repair stage on the routed database; the hand-off views
   (`make views`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
   of both levels);
-* at the head: DRC, LVS, equivalence, RTL, crossings, structure, grid,
-  routing, antennas, power and IR in sign-off;
-* the project's own checks on the final layouts: memory BIST and the
-  four-state run on the final netlists, IR drop at 1.25 times both
-  workloads, TopMetal2 spacing, the hold-buffer share and clock-tree slew;
+* at both levels: DRC, LVS, antennas, crossings, structure, grid,
+  routing, power and IR in sign-off; at the head also equivalence and the
+  comparison with the RTL; at the top shift-mode timing at every corner;
+* the project's own checks on the final layouts: the shift stagger, memory
+  BIST and the four-state run on the final netlists, the head's scan shift
+  simulation, IR drop at 1.25 times both workloads, TopMetal2 spacing, the
+  hold-buffer share and clock-tree slew;
 * coverage in CI beside the mutants.
 
 Open (each listed in `signoff/pending`):
 
-* timing at both levels: setup, hold, slew and capacitance, the port
-  registers' distance from the mean clock arrival and the 150 ps clock
-  slew, in sign-off and in flat timing;
-* the shift stagger at the fast corner, whose fix lengthens the delay
-  chains and so changes the RTL: the RTL is therefore not frozen yet;
+* timing at both levels: the head's setup (-2.53 ns), where the band
+  region's registers are clocked about 1.2 ns after the rest on the routed
+  head (record Head clock regions on routed lengths), its slew and
+  capacitance and its port registers' distance from the mean clock
+  arrival; the top's distributor paths (-0.61 ns), the capture-mode hold
+  into the TAP's status synchronizer, the removal checks of the reset
+  synchronizers, three SRAM input slews and the 150 ps clock slew; flat
+  timing, whose hold misses inside the heads at the fast corner also show
+  as 2 wrong bits in the top's scan simulation;
 * the scan chain length, which the 12 chains of the plan cannot meet with a
   head of this size, and the head's planned size;
 * the mutant bar over all modules, one mutant short at each level;
-* the top's equivalence check of the heads' scan inputs, which the command
-  cannot be told about (a `tool:` row), and its comparison with the RTL;
-* the top's DRC, whose extra-rule deck run was killed, the levels check,
-  and the top's scan shift simulation, which had not finished.
+* the top's equivalence and RTL comparison of the heads' scan inputs,
+  which the command cannot be told about (`tool:` rows), and the levels
+  check, which needs the head's own run to pass.
 
 `make signoff` rebuilds both levels from a clean checkout, writes the views,
 runs the command at both levels and then `make checks`, on one pinned thread
-count (`NUM_THREADS`, 8 in these runs). It has not been run end to end from
-a clean checkout; its stages were run one by one as recorded in `runs/`.
+count (`NUM_THREADS`). It has not been run end to end from a clean checkout;
+its stages were run one by one as recorded in `runs/`. The head's final run
+used 8 threads, and run top-16 used 7 and was built in a separate build
+folder from the files of commit de9caee and copied into `build/`, so a
+rebuild at another count may not repeat the top's layout exactly.
 
 Layout of the repository
 ------------------------
