@@ -786,8 +786,8 @@ run                what it checks
                    the frame after it
 ``band_overrun``   a certain overrun, and a last span inside the prefetch
                    window
-``silent_head``    a head without pixels never holds back the list, and a
-                   commit in vertical blanking
+``silent_head``    a head without pixels never holds back the list, a commit
+                   in vertical blanking, and the watchdog at its reset value
 ``tile_bands``     lit pairs in one tile column of several bands, below, at
                    and above the threshold
 ``span_clip``      boxes that start and end off every span boundary

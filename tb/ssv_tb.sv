@@ -238,6 +238,12 @@ module ssv_tb;
     end
   endtask
 
+  // Runs that leave the TAP alone stop tck low once their resets are over,
+  // as IEEE 1149.1 allows. Every tck edge passes the clock selectors of all
+  // five domains and costs simulation time.
+  bit tap_in_use = 1'b1;
+  bit tck_hold = 1'b0;
+
   task automatic run_tck(input real phase);
     #(phase);
     forever begin
@@ -245,6 +251,8 @@ module ssv_tb;
       #(tck_period / 2.0);
       tck = 1'b0;
       #(tck_period / 2.0);
+      if (tck_hold)
+        wait (!tck_hold);
     end
   endtask
 
@@ -1669,6 +1677,7 @@ module ssv_tb;
     int core_length;
     int reg_length;
     int tck_length;
+    tck_hold = 1'b0;
     rounds = powering_up && !minimum ? 2 : 1;
     powering_up = 1'b0;
     for (int round = 0; round < rounds; round++) begin
@@ -1684,6 +1693,7 @@ module ssv_tb;
       join
     end
     wait_link_ready(SWEEP_CYCLES + 400);
+    tck_hold = !tap_in_use;
   endtask
 
   task automatic wait_link_ready(input int limit);
@@ -3560,8 +3570,11 @@ module ssv_tb;
     watchdog = 2500;
     period = 16 * LINE + 300;
     reset_all(1'b0);
-    for (int h = 0; h < 4; h++) begin
-      configure_head(h, 16, 2, 24'h000000, 2, 2, 0, 3, 1, h == 2 ? watchdog : 0);
+
+    // Head 0 keeps every register at its reset value, so its watchdog
+    // expires 2^18 cycles after the enable, near the end of the run.
+    for (int h = 1; h < 4; h++) begin
+      configure_head(h, 16, 2, 24'h000000, 2, 2, 0, 3, 1, 0);
       head_write(h, COLOR + 8'd2, {6'd0, 2'd0, plain_color(h, 2)});
       for (int n = 0; n < 5; n++) begin
         head_write(h, COLOR + 8'(10 + n), {6'd0, 2'd0, plain_color(h, 10 + n)});
@@ -3572,23 +3585,21 @@ module ssv_tb;
     send_list(1);
     clear_errors();
     for (int f = 0; f < 30; f++)
-      for (int h = 0; h < 4; h++) begin
+      for (int h = 1; h < 4; h++) begin
         symbol_pair(h, f, 3, 70 + 2 * h);
         lit_pair(h, f, 14, 700);
       end
 
-    // head 2 enabled with its tap silent
+    // head 0 enabled with its tap silent
     started = cycle;
     enable_heads(4'b1111);
     ended = cycle;
-    push_control(2, SYNC, 12'd2, started + watchdog - 8, ended + watchdog + 600);
-    allow_watchdog[2] = 1'b1;
-    wait_heads_ready(4'b1011, 30000);
-    start_display(4'b1011, 30, 0, 300);
-    wait_all_heads(4'b1011, 0, 1, 40000);
-    for (int h = 0; h < 4; h++)
-      if (h != 2)
-        head_write(h, WATCHDOG, 32'(watchdog));
+    push_control(0, SYNC, 12'd2, started + 64'h4_0000 - 8, ended + 64'h4_0000 + 64);
+    wait_heads_ready(4'b1110, 30000);
+    start_display(4'b1110, 30, 0, 300);
+    wait_all_heads(4'b1110, 0, 1, 40000);
+    for (int h = 1; h < 4; h++)
+      head_write(h, WATCHDOG, 32'(watchdog));
 
     // the second list, committed in band 0
     silent_list(2, 1);
@@ -3609,7 +3620,7 @@ module ssv_tb;
     hook_x[1] = 300;
     hook_watchdog[1] = 1'b1;
     silent_list(3, 2);
-    wait_blanking_window(4'b1011, 12, 40000);
+    wait_blanking_window(4'b1110, 12, 40000);
     send_list(3);
     wait_link_back(watchdog + 2 * period, back);
     if (back > watchdog + period + 1000)
@@ -3618,16 +3629,16 @@ module ssv_tb;
     // the fourth in vertical blanking after the band 0 request, so the next
     // frame is still drawn from the third
     silent_list(4, 3);
-    wait_blanking_window(4'b1001, 12, 40000);
+    wait_blanking_window(4'b1100, 12, 40000);
     send_list(4);
     wait_link_back(2 * period, back);
     if (back > period + 1000)
       fail($sformatf("list 4 reached every head %0d cycles after its commit", back));
 
-    // head 0 stops after this frame, and head 3 loses its next start of
+    // head 2 stops after this frame, and head 3 loses its next start of
     // frame and stops a few lines later
-    drive_frames[0] = 1;
-    watchdog_at_end[0] = 1'b1;
+    drive_frames[2] = 1;
+    watchdog_at_end[2] = 1'b1;
     hook_kind[3] = HOOK_NO_SOF;
     hook_frame[3] = frame_index[3] + 1;
     hook_watchdog[3] = 1'b1;
@@ -3635,9 +3646,15 @@ module ssv_tb;
     wait_frame_line(3, frame_index[3] + 1, 3, 2 * period);
     drive_on[3] = 1'b0;
     wait_display_done(period);
-    for (int h = 0; h < 4; h++)
+    for (int h = 1; h < 4; h++)
       allow_watchdog[h] = 1'b1;
     wait_cycles(watchdog + 100);
+
+    // head 0 still silent until its watchdog expires
+    while (watchdog_seen[0] < ended && cycle < ended + 64'h4_0000 + 200)
+      @(core_tick);
+    if (watchdog_seen[0] < ended)
+      fail("head 0 raised no watchdog alarm with WATCHDOG at its reset value");
     for (int h = 0; h < 4; h++)
       head_write(h, CTRL, 32'd0);
     drain_and_check("silent head");
@@ -3830,6 +3847,7 @@ module ssv_tb;
   initial begin : model_case_runs
     wait (tests_start);
     if (is_case_run()) begin
+      tap_in_use = 1'b0;
       // The taps may pause anywhere, so the random case also has gaps inside its lines.
       if (test_name == "random_errors")
         pixel_gaps = 5;
@@ -3875,6 +3893,7 @@ module ssv_tb;
   initial begin : sync_restart_run
     wait (tests_start);
     if (test_name == "sync_restart") begin
+      tap_in_use = 1'b0;
       test_sync_restart();
       finish_run();
     end
@@ -3883,6 +3902,7 @@ module ssv_tb;
   initial begin : silent_head_run
     wait (tests_start);
     if (test_name == "silent_head") begin
+      tap_in_use = 1'b0;
       test_silent_head();
       finish_run();
     end
@@ -3891,6 +3911,7 @@ module ssv_tb;
   initial begin : color_staging_run
     wait (tests_start);
     if (test_name == "color_staging") begin
+      tap_in_use = 1'b0;
       test_color_staging();
       finish_run();
     end
