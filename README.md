@@ -63,7 +63,7 @@ and corner with its own extraction and 5% OCV; the slow corner is 1.08 V,
 | memory BIST on the final netlists | all 14 SRAMs pass | pass, 10,379 core cycles | `make gatesim` |
 | no control output unknown after reset (four-state) | none | none at the top (689 samples) or the head | `make gatesim` |
 | scan shift simulation through every chain | every bit | head alone: all 8,412 bits through a flush and a load, capture and unload at slow and fast delays; top: all 36,576 bits of its 48 chains through the flush at both corners and the capture at slow, but at fast the capture unloads 2 wrong bits from head1's SRAM write-mask flops, the hold misses inside the heads that flat timing shows; miss | `make scan` |
-| mutants | 85% of 30, 70% of 20 in control logic | 25 of 30 at each level (83.3%), control 19 of 20; miss | sign-off `mutants` |
+| mutants | 85% of 30, 70% of 20 in control logic | top 26 of 30 (86.7%), control 19 of 20, at commit ad42ed1; head 25 of 30 (83.3%), control 19 of 20; miss at the head | sign-off `mutants` |
 | coverage | 90% of lines and branches | head 99.77% and 99.72%, top 98.60% and 98.62% | sign-off `coverage` |
 
 What is closed and what is open
