@@ -45,12 +45,14 @@ ROUTE_INPUTS_head = $(SDC_head) flow/common.tcl flow/head/settings.tcl flow/rout
 ROUTE_INPUTS_top = $(SDC_top) flow/common.tcl flow/top/settings.tcl flow/route.tcl $(HEAD_ABSTRACT)
 ECO_INPUTS_head = $(SDC_head) flow/common.tcl flow/head/settings.tcl flow/eco.tcl
 ECO_INPUTS_top = $(SDC_top) flow/common.tcl flow/top/settings.tcl flow/eco.tcl $(HEAD_ABSTRACT)
+REPAIR_INPUTS_head = $(SDC_head) flow/common.tcl flow/head/settings.tcl flow/repair.tcl
+REPAIR_INPUTS_top = $(SDC_top) flow/common.tcl flow/top/settings.tcl flow/repair.tcl $(HEAD_ABSTRACT)
 VIEWS_INPUTS_head = $(SDC_head) flow/common.tcl flow/head/settings.tcl flow/head/views.tcl
 
 .PHONY: FORCE all head top views checks pictures test ci-head ci-top clean-head clean-top signoff \
 	head-synth head-floorplan head-pdn head-place head-views head-check head-picture \
-	head-cts head-route head-eco head-gds head-abstract top-synth top-floorplan top-pdn top-place top-check \
-	top-cts top-route top-eco top-gds
+	head-cts head-route head-eco head-repair head-gds head-abstract top-synth top-floorplan top-pdn top-place top-check \
+	top-cts top-route top-eco top-repair top-gds
 
 all: head top
 head: head-gds head-views
@@ -68,11 +70,13 @@ top-pdn: build/top/pdn.odb
 top-place: build/top/place.odb
 head-cts: build/head/cts.odb
 head-route: build/head/routed.odb
-head-eco: build/head/final.odb
+head-eco: build/head/eco.odb
+head-repair: build/head/final.odb
 head-gds: build/head/final.gds
 top-cts: build/top/cts.odb
 top-route: build/top/routed.odb
-top-eco: build/top/final.odb
+top-eco: build/top/eco.odb
+top-repair: build/top/final.odb
 top-gds: build/top/final.gds
 
 build/%/synth.inputs: FORCE
@@ -89,12 +93,14 @@ build/%/route.inputs: FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(ROUTE_INPUTS_$*)
 build/%/eco.inputs: FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(ECO_INPUTS_$*)
+build/%/repair.inputs: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(REPAIR_INPUTS_$*)
 build/%/views.inputs: FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(VIEWS_INPUTS_$*)
 
 # The top reads the head's abstract
 build/top/floorplan.inputs build/top/pdn.inputs build/top/place.inputs build/top/cts.inputs \
-	build/top/route.inputs build/top/eco.inputs: $(HEAD_ABSTRACT)
+	build/top/route.inputs build/top/eco.inputs build/top/repair.inputs: $(HEAD_ABSTRACT)
 
 # Synthesis
 build/%/synth.v: build/%/synth.inputs
@@ -121,10 +127,14 @@ build/%/cts.odb: build/%/cts.inputs build/%/place.odb
 build/%/routed.odb: build/%/route.inputs build/%/cts.odb
 	$(RUN_OPENROAD) flow/route.tcl 2>&1 | tee build/$*/route.log
 
-# Timing repair on the routed database, and the final database, DEF,
-# netlist and parasitics
-build/%/final.odb: build/%/eco.inputs build/%/routed.odb
+# Timing repair on the routed database, every net routed again
+build/%/eco.odb: build/%/eco.inputs build/%/routed.odb
 	$(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee build/$*/eco.log
+
+# Repair on the extracted parasitics, and the final database, DEF, netlist
+# and parasitics
+build/%/final.odb: build/%/repair.inputs build/%/eco.odb
+	$(RUN_OPENROAD) flow/repair.tcl 2>&1 | tee build/$*/repair.log
 
 # Layout: the routed DEF merged with the cells' and macros' GDS by the
 # platform's stream script

@@ -39,7 +39,10 @@ for each corner in ``build/signoff/ssv_top/layout/final.v`` and
 The Liberty files are timing models at 1.08 V and 125 C, 1.2 V and 25 C,
 and 1.32 V and -40 C, each written in a session with that corner alone, with
 the level's own clock latency and no source latency. The top's models are
-written with its functional constraints. The head's LEF blocks Metal1 to
+written with its functional constraints, the head's with the flow's own
+constraints, which leave hold from ``scan_en`` and ``test_mode`` to the
+modes that hold both by case analysis, so the head's models carry no hold
+check on those two pins. The head's LEF blocks Metal1 to
 Metal5 over the whole outline and shows the supply straps on TopMetal1. The
 top itself is laid out against an abstract written from the head's clock
 tree stage (``build/head/abstract``), whose outline, pins and straps are

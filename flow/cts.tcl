@@ -110,6 +110,111 @@ if {[info exists clock_region_port]} {
     repair_clock_nets
 }
 
+# Tree buffers beside the SRAM stack. The tree builder takes the SRAMs as
+# one blockage, which covers the band channel between them, so it moved
+# the band region's buffers to the row above SRAM 0, and on the routed head
+# of run head-20 the band's clock crossed the stack five times (1.2 ns). A
+# buffer whose wire to its loads crosses an SRAM goes back to the centre of
+# its loads, leaves first, and off the SRAM where that centre falls on one.
+if {[info exists clock_region_port]} {
+    set block [ord::get_db_block]
+    set halo [um $macro_halo]
+    set boxes {}
+    foreach inst [macros] {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                           [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+    proc crosses_macro {boxes x0 y0 x1 y1} {
+        for {set step 0} {$step <= 64} {incr step} {
+            set x [expr {$x0 + ($x1 - $x0) * $step / 64.0}]
+            set y [expr {$y0 + ($y1 - $y0) * $step / 64.0}]
+            foreach box $boxes {
+                lassign $box left bottom right top
+                if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+                    return 1
+                }
+            }
+        }
+        return 0
+    }
+    proc off_macros {boxes x y} {
+        foreach box $boxes {
+            lassign $box left bottom right top
+            if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+                set margin [um 2.0]
+                set sides [list [list [expr {$x - $left}] [expr {$left - $margin}] $y] \
+                               [list [expr {$right - $x}] [expr {$right + $margin}] $y] \
+                               [list [expr {$y - $bottom}] $x [expr {$bottom - $margin}]] \
+                               [list [expr {$top - $y}] $x [expr {$top + $margin}]]]
+                lassign [lindex [lsort -real -index 0 $sides] 0] distance x y
+            }
+        }
+        return [list $x $y]
+    }
+
+    # buffers below the region roots, parents before children
+    set order {}
+    set nets {}
+    foreach region {north band south} {
+        set root [$block findInst clkregion_$region]
+        if {$root ne "NULL"} {
+            lappend nets [[$root findITerm X] getNet]
+        }
+    }
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach pin [$net getITerms] {
+            set load [$pin getInst]
+            if {[$pin isOutputSignal]} {
+                continue
+            }
+            # clock gates stay, their trees below them are taken too
+            if {[string match sg13g2_*lgcp_* [[$load getMaster] getName]]} {
+                set output [[$load findITerm GCLK] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
+                continue
+            }
+            if {![regexp {^sg13g2_(buf|dlygate)} [[$load getMaster] getName]]} {
+                continue
+            }
+            set output [[$load findITerm X] getNet]
+            if {$output ne "NULL"} {
+                lappend order $load
+                lappend nets $output
+            }
+        }
+    }
+    set moved 0
+    foreach inst [lreverse $order] {
+        set loads [lmap pin [[[$inst findITerm X] getNet] getITerms] {expr {[$pin isOutputSignal] ? [continue] : $pin}}]
+        if {![llength $loads]} {
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach pin $loads {
+            lassign [$pin getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set x [expr {$sum_x / [llength $loads]}]
+        set y [expr {$sum_y / [llength $loads]}]
+        lassign [$inst getLocation] old_x old_y
+        if {![crosses_macro $boxes $old_x $old_y $x $y]} {
+            continue
+        }
+        lassign [off_macros $boxes $x $y] x y
+        $inst setLocation [expr {int($x)}] [expr {int($y)}]
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    puts "Clock tree: $moved of [llength $order] region tree buffers moved off the far side of an SRAM"
+    detailed_placement
+}
+
 # The registers on tck (the TAP and the lockup latches at the scan ports)
 # move to a short tree of their own, split in halves down to groups of
 # eight. On the tree that tck shares with the clock selectors they were
@@ -421,6 +526,102 @@ detailed_placement
 # constraints read from the built tree, so they are read again now.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+
+# Region trees on routed lengths. The tree builder balances the regions on
+# straight-line estimates, but the band region's nets reach it round SRAM 0
+# through the side channels, and on the routed head of run head-20 its
+# registers were clocked about 1.2 ns after the rest at the slow corner
+# (0.85 ns at the fast one), against 0.1 ns apart at this stage's estimate.
+# The regions are therefore timed on a global route, and each region whose
+# registers' median arrival is early gets delay cells ahead of its root.
+proc region_arrivals {} {
+    set block [ord::get_db_block]
+    set arrival [dict create]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict set arrival [[$iterm getInst] getName] [get_property $pin arrival_max_rise]
+    }
+    set medians [dict create]
+    foreach region {north band south} {
+        set root [$block findInst clkregion_$region]
+        if {$root eq "NULL"} {
+            continue
+        }
+        set values {}
+        set nets [list [[$root findITerm X] getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach pin [$net getITerms] {
+                if {[$pin isOutputSignal]} {
+                    continue
+                }
+                set inst [$pin getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^sg13g2_(buf|dlygate|inv|s?lgcp)} $master]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend nets [$output getNet]
+                        }
+                    }
+                } elseif {[dict exists $arrival [$inst getName]]} {
+                    lappend values [dict get $arrival [$inst getName]]
+                }
+            }
+        }
+        if {[llength $values] < 8} {
+            error "region $region: only [llength $values] registers found below its root"
+        }
+        set values [lsort -real $values]
+        dict set medians $region [lindex $values [expr {[llength $values] / 2}]]
+        puts [format "Clock tree: %s region, %d registers, arrival %.3f to %.3f ns, median %.3f ns" \
+                  $region [llength $values] [lindex $values 0] [lindex $values end] [dict get $medians $region]]
+    }
+    return $medians
+}
+proc route_for_estimates {} {
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.15
+    close_sram_layers
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+}
+if {[info exists clock_region_port]} {
+    route_for_estimates
+    set medians [region_arrivals]
+    set latest [tcl::mathfunc::max {*}[dict values $medians]]
+    set block [ord::get_db_block]
+    set delay_master [[ord::get_db] findMaster $region_delay_cell]
+    dict for {region median} $medians {
+        set cells [expr {int(round(($latest - $median) / $region_delay_step))}]
+        if {$cells < 1} {
+            continue
+        }
+        set root [$block findInst clkregion_$region]
+        set input [$root findITerm A]
+        set net [$input getNet]
+        lassign [$input getAvgXY] found x y
+        $input disconnect
+        for {set cell 0} {$cell < $cells} {incr cell} {
+            set inst [odb::dbInst_create $block $delay_master clkregion_${region}_delay_$cell]
+            set next [odb::dbNet_create $block clkregion_${region}_delay_${cell}_net]
+            $next setSigType CLOCK
+            [$inst findITerm A] connect $net
+            [$inst findITerm X] connect $next
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            set net $next
+        }
+        $input connect $net
+        puts "Clock tree: $cells delay cells ahead of the $region region's root"
+    }
+    detailed_placement
+    route_for_estimates
+    puts "Clock tree: regions after the delay cells"
+    region_arrivals
+}
+
 
 estimate_parasitics -placement
 report_clock_skew

@@ -1,4 +1,4 @@
-# Timing repair on the routed database of either level, then the final views
+# Timing repair on the routed database of either level
 source flow/common.tcl
 read_db $out/routed.odb
 read_corners
@@ -88,25 +88,8 @@ check_antennas -report_file $out/eco_antennas.rpt
 filler_placement $fill_cells
 connect_supplies
 
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches
-write_db $out/final.odb
-write_def $out/final.def
-write_verilog -remove_cells $fill_cells $out/final.v
-
-# Final timing with parasitics extracted from the routes, at both corners
+# The database is written ahead of extraction, which drops the router's
+# patches. The repair stage that follows reads both.
+write_db $out/eco.odb
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $out/final.spef
-read_spef -corner slow $out/final.spef
-read_spef -corner fast $out/final.spef
-puts "Timing after the repair"
-report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout input_pin} \
-    > $out/final_timing.rpt
-report_checks -path_delay min -group_path_count 5 -scenes fast -fields {slew cap fanout input_pin} \
-    >> $out/final_timing.rpt
+write_spef $out/eco.spef

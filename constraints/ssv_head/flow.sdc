@@ -9,3 +9,16 @@ set clock_period 8.51
 source $constraints/clock.sdc
 source $constraints/ports.sdc
 source $constraints/budgets.sdc
+
+# The flow's own slew limit, under Liberty's 2.5 ns. On the routed head of
+# run head-20 the repairs had left long nets at 1.1 to 1.7 ns of slew on
+# small drivers, and with the capacitance of sign-off's extraction those
+# paths came out about 1.5 ns slower than the flow's estimates. Repair
+# buffers them earlier.
+set_max_transition 0.8 [current_design]
+
+# Hold from the test pins is left to sign-off, which holds both by case
+# analysis in every mode. With the clock's latency against the pins' budget,
+# the flow's hold repair strung delay cells in front of about 1,900 scan
+# enable pins.
+set_false_path -hold -from [get_ports {scan_en test_mode}]

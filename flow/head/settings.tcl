@@ -41,6 +41,9 @@ set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set sram_clock_levels 3
 set clock_region_port clk
+set region_delay_cell sg13g2_dlygate4sd3_1
+# a delay cell ahead of a region's root at the slow corner, ns
+set region_delay_step 0.6
 set setup_margin 0.05
 set hold_margin 0.1
 set hold_buffer_percent 15

@@ -1,0 +1,165 @@
+# Repair on the extracted parasitics of the routed database, rerouting only
+# the nets that change
+source flow/common.tcl
+read_db $out/eco.odb
+read_corners
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $routing_layers
+set block [ord::get_db_block]
+
+# The earlier repairs worked from global routes, whose estimates fell short
+# of the extraction on the long nets (1.3 times on nets of 100 to 200 fF in
+# run head-22), so SRAM inputs kept slews over their limit and SRAM outputs
+# too much load. This round sees the extracted nets.
+read_spef -corner slow $out/eco.spef
+read_spef -corner fast $out/eco.spef
+puts "Timing on the extracted routes"
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Cells and their places before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+close_sram_layers
+global_route -start_incremental
+
+# SRAM pins. All of an SRAM's pins lie on one edge, and nets from the far
+# side of the stack reach them round it, where repair_design left them:
+# on run head-22, 26 inputs of SRAMs 1 and 2 were over their slew limit
+# (0.78 ns) and 2 outputs of SRAM 0 over their load, whose read registers
+# stand north of it. Each such pin gets a buffer just outside the SRAM's
+# edge, the inputs on their own and the outputs ahead of all their loads.
+# The limits are the SRAM's Liberty ones at the slow corner (ns, pF).
+set sram_input_slew 0.5952
+set sram_output_load 0.064
+set scene [lindex [sta::scenes] 0]
+set dbu [$block getDbUnitsPerMicron]
+set added_at_srams 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"]] {
+    set net [get_nets -quiet -of_objects $pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$net eq "" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+        continue
+    }
+    if {[$iterm isInputSignal]} {
+        set over [expr {[get_property $pin slew_max] > $sram_input_slew * (1.0 - $repair_margin / 100.0)}]
+        set loads [list $pin]
+    } else {
+        set over [expr {[$net capacitance $scene max] > $sram_output_load * (1.0 - $repair_margin / 100.0)}]
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+    }
+    if {!$over || ![llength $loads]} {
+        continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set step [expr {[um $macro_halo] + [um 3.0]}]
+    lassign [$iterm getAvgXY] found x y
+    set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step}] $y] \
+                   [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y] \
+                   [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $step}]] \
+                   [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
+    lassign [lindex [lsort -real -index 0 $edges] 0] distance x y
+    # a name of its own, since insert_buffer crashed making one
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name sram_pin_buffer_$added_at_srams -net_name sram_pin_net_$added_at_srams
+    incr added_at_srams
+}
+puts "Repair: $added_at_srams buffers beside SRAM pins"
+
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# Only new and resized cells move in legalization
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
+# Wires of the nets on new, resized or moved cells go, and only those nets
+# are routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        incr added
+    }
+}
+puts "Repair: $added cells added, [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $out/repair_congestion.rpt
+connect_supplies
+
+detailed_route -output_drc $out/repair_drc.rpt -verbose 1
+set rounds 0
+while {[check_antennas] && $rounds < 2} {
+    repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+    detailed_route -output_drc $out/repair_drc.rpt -verbose 1
+    incr rounds
+}
+check_antennas -report_file $out/repair_antennas.rpt
+filler_placement $fill_cells
+connect_supplies
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog -remove_cells $fill_cells $out/final.v
+
+# Final timing with parasitics extracted from the routes, at both corners
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $out/final.spef
+read_spef -corner slow $out/final.spef
+read_spef -corner fast $out/final.spef
+puts "Timing after the repair"
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout input_pin} \
+    > $out/final_timing.rpt
+report_checks -path_delay min -group_path_count 5 -scenes fast -fields {slew cap fanout input_pin} \
+    >> $out/final_timing.rpt
