@@ -46,6 +46,9 @@ global_route -start_incremental
 # The limits are the SRAM's Liberty ones at the slow corner (ns, pF).
 set sram_input_slew 0.5952
 set sram_output_load 0.064
+# Outputs whose loads lie farther away are buffered too, since a route
+# round the SRAM can come out longer once the net is routed again (um).
+set sram_output_reach 150.0
 set scene [lindex [sta::scenes] 0]
 set dbu [$block getDbUnitsPerMicron]
 set added_at_srams 0
@@ -59,8 +62,15 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"]
         set over [expr {[get_property $pin slew_max] > $sram_input_slew * (1.0 - $repair_margin / 100.0)}]
         set loads [list $pin]
     } else {
-        set over [expr {[$net capacitance $scene max] > $sram_output_load * (1.0 - $repair_margin / 100.0)}]
         set loads [get_pins -of_objects $net -filter "direction == input"]
+        lassign [$iterm getAvgXY] found x y
+        set farthest 0
+        foreach load $loads {
+            lassign [[sta::sta_to_db_pin $load] getAvgXY] found load_x load_y
+            set farthest [expr {max($farthest, abs($load_x - $x) + abs($load_y - $y))}]
+        }
+        set over [expr {[$net capacitance $scene max] > $sram_output_load * (1.0 - $repair_margin / 100.0)
+                        || $farthest > [um $sram_output_reach]}]
     }
     if {!$over || ![llength $loads]} {
         continue
