@@ -36,3 +36,6 @@ top-13,ssv_top,timing repair on the routed database,+0.10,0.00,-0.04,-0.10,-0.06
 top-14,ssv_top,timing repair on the routed database,+0.06,0.00,-0.00,-0.00,-0.10 fast,0,0,9678675,89%,top_stagger_trees.rst,files of commit 83d0d4f with steps of 15/17/9/17 cells (not committed); -0.17 after the repair; whole sign-off run: shift setup -0.90 ns and func -0.60 ns at slow; antenna on 2 nets
 top-15,ssv_top,timing repair on the routed database,-0.01,-0.01,0.00,0.00,-0.16 fast,0,0,9678303,89%,top_stagger_trees.rst,files of commit de9caee without the split at the widest gap; -0.14 after the repair; tck leaves split at the median mixed TAP flops and port latches (1.17 ns clock slew at typ)
 top-16,ssv_top,timing repair on the routed database,-0.01,-0.01,0.00,0.00,-0.46 fast,0,0,9678435,89%,top_stagger_trees.rst,commit de9caee from the tree stage on (placement of top-15); tck leaves split at the widest gap; -0.17 after the repair; the final layout of the top
+head-22,ssv_head,repair on the extracted parasitics,,,-0.99,-6.54,+0.07 (flow),0,0,1429325,66%,head_band_tree.rst,separate build from the placement of head-20 with 3 to 4 threads; region tree buffers moved back off the far side of an SRAM (78 of 1989); 0.8 ns flow slew limit; no flow hold repair from scan_en and test_mode; repair stage on extracted parasitics run three times (the third with buffers at 50 SRAM pins); +0.59 setup after it (flow extraction)
+head-23,ssv_head,timing repair on the routed database,,,-1.24,-38.51,-0.19 fast,0,0,1413715,65%,clean_rebuild.rst,make signoff NUM_THREADS=8 in a fresh clone of commit f81ef9e; identical to head-20 in every flow and sign-off figure
+top-17,ssv_top,timing repair on the routed database,0.00,0.00,-12.08,-397.55,-0.15 fast,0,0,9679122,89%,clean_rebuild.rst,make signoff NUM_THREADS=8 in a fresh clone of commit f81ef9e; the flow's -12 ns is the tck to reg_clk bound on the register port's read data outputs (flow constraints only); distributor -0.17 behind it

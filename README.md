@@ -12,7 +12,7 @@ IHP SG13G2 at 117.5 MHz (8.51 ns).
 
 ![Routed ssv_top: the strip of top logic with the two display-list SRAMs along the north edge, and the four heads below it](runs/ssv_top_layout.png)
 
-*The routed top, 4979 x 2427 um (run top-16 in `runs/runs.csv`), with each
+*The routed top, 4979 x 2427 um (run top-17 in `runs/runs.csv`), with each
 head's cells drawn in place and coloured by unit: in each head the span
 engine to the north, the band datapath in the channel between SRAM 0 and
 SRAMs 1 and 2, and the pixel path around them. The routed head alone is
@@ -25,41 +25,44 @@ the notes for chip integration are `doc/integration.rst`.
 Targets and results
 -------------------
 
-Figures come from the runs named in `runs/runs.csv` (records in `runs/`):
-the sign-off command's whole runs on the final layouts of runs head-20 and
-top-16, the project's own checks (`make checks`) on the same layouts, and
-the flow's reports. The head's layout was built from commit d455940 (later
-commits change the head's flow only in settings-guarded code that the head
-does not run, and write its timing views without driving cells), and the
-top's from commit de9caee.
-The head's whole sign-off run was made at commit de9caee, and the top's run
-and the own checks at commit 3405389, which differs from de9caee only in a
-bound on a functional crossing in the top's constraints. Later commits
-change no RTL, flow or constraint file. Sign-off timing is per mode
-and corner with its own extraction and 5% OCV; the slow corner is 1.08 V,
-125 C and the fast one 1.32 V, -40 C.
+Figures come from the runs named in `runs/runs.csv` (records in `runs/`).
+The figures of record come from one `make signoff` run with 8 threads in a
+fresh clone of commit f81ef9e (runs head-23 and top-17, record Rebuild from
+a clean checkout): both levels built from synthesis to GDS, the sign-off
+command's whole runs on both, and the project's own checks (`make checks`)
+on the same layouts. The head's layout repeats run head-20 exactly. Of the
+later commits, ad42ed1 and 880b5d0 change the testbench and the pending
+list (the top's mutants come from a run at ad42ed1), and 1578a67 and
+66a91af change the head's clock tree stage and flow constraints and add a
+last repair stage on the extracted parasitics at both levels. That flow
+was run on the head alone, in a separate build from the placement of run
+head-20 (run head-22, record Head band tree off the SRAM stack); its
+figures are given beside those of record, and neither the top nor `make
+signoff` has been run on it. Sign-off timing is per mode and corner with
+its own extraction and 5% OCV; the slow corner is 1.08 V, 125 C and the
+fast one 1.32 V, -40 C.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| setup at 117.5 MHz, slow corner | slack at least 0 | head -2.53 ns (218 of 17,402 endpoints), top -0.61 ns (334 of 6,885, in the distributor); shift meets timing at the top; miss | sign-off `slack`, head-20, top-16 |
-| hold at slow and fast | slack at least 0 | head -0.14 ns (at most 15 endpoints a mode), top -0.55 ns in capture (28 endpoints into the TAP's status synchronizer); miss | sign-off `slack` |
-| slew, capacitance, fanout | Liberty and SDC limits | head 67 pins over slew and 52 over capacitance at slow, top 3 over slew (display-list SRAM inputs) and none over capacitance; miss | sign-off `electrical` |
-| flat timing, top with four heads | slack at least 0 | func setup -1.61 ns at slow (inside the heads), hold -0.63 ns on alarm outputs, capture hold -0.59 ns; no path across a head's pins misses (setup +0.05 ns, hold +0.12 ns at worst); miss | `make timing-checks` |
+| setup at 117.5 MHz, slow corner | slack at least 0 | head -2.53 ns (218 of 17,402 endpoints), top -0.57 ns (252 of 6,885, in the distributor); shift meets timing at the top; miss. Run head-22: head +0.23 ns | sign-off `slack`, head-23, top-17, head-22 |
+| hold at slow and fast | slack at least 0 | head -0.14 ns (at most 15 endpoints a mode), top -0.20 ns in capture (8 endpoints into the TAP's status synchronizer) and removal -0.035 ns at fast; miss. Run head-22: head +0.076 ns | sign-off `slack` |
+| slew, capacitance, fanout | Liberty and SDC limits | head 67 pins over slew and 52 over capacitance at slow, top 1 over slew (a display-list SRAM address input, 0.64 ns) and none over capacitance; miss. Run head-22: none at the head | sign-off `electrical` |
+| flat timing, top with four heads | slack at least 0 | func setup -1.61 ns at slow (inside the heads), hold -0.59 ns on alarm outputs, capture hold -0.63 ns, shift hold -0.17 ns at fast inside the heads; no path across a head's pins misses (setup +0.05 ns, hold +0.16 ns at worst); miss | `make timing-checks`, head-23 and top-17 |
 | spans per cycle while the span engine holds a record | at least 0.45 | 0.4793 | bench `+test=workload` |
 | alarm latency, tap port to alarm port | at most 12 core cycles | 8 | bench `+test=workload` |
-| head size | about 18,000 cells | 32,289 logic cells (8,411 flops) at `SPAN_WIDTH` 8; miss | synthesis, head-20 |
-| top size, own logic | about 12,000 cells | 11,508 logic cells | synthesis, top-16 |
-| partition shape | about 1.6:1, 56% | 1.59:1 (core 1169 x 1864 um), 56% planned with scan, 65% after the clock tree and repairs | floorplan and repair stage, head-20 |
-| channels between partitions | at most 30 um | 20.16 um | floorplan, top-16 |
-| scan chains | at most 500 flops | 12 chains of 700 to 701 flops a head, 48 of 760 to 762 at the top; miss | placement, head-20, top-16 |
-| lockup latch at every domain crossing | every crossing | 192 at the top, four a chain, listed by sign-off `structure` | top-16 |
-| shift stagger at the flops | at least 2 ns apart | fast: 2.37 to 3.00 ns between neighbouring domains, steps 2.57 to 4.31 ns at the selectors; slow: at least 6.26 ns | `make timing-checks` |
+| head size | about 18,000 cells | 32,289 logic cells (8,411 flops) at `SPAN_WIDTH` 8; miss | synthesis, head-23 |
+| top size, own logic | about 12,000 cells | 11,452 logic cells | synthesis, top-17 |
+| partition shape | about 1.6:1, 56% | 1.59:1 (core 1169 x 1864 um), 56% planned with scan, 65% after the clock tree and repairs | floorplan and repair stage, head-23 |
+| channels between partitions | at most 30 um | 20.16 um | floorplan, top-17 |
+| scan chains | at most 500 flops | 12 chains of 700 to 701 flops a head, 48 of 760 to 762 at the top; miss | placement, head-23, top-17 |
+| lockup latch at every domain crossing | every crossing | 192 at the top, four a chain, listed by sign-off `structure` | top-17 |
+| shift stagger at the flops | at least 2 ns apart | fast: 2.38 to 3.02 ns between neighbouring domains, steps 2.59 to 4.33 ns at the selectors; slow: at least 6.26 ns | `make timing-checks` |
 | static IR drop at 1.25 times each workload, both levels | at most 2% a rail | functional 1.37% (VSS), shift 0.53% | `make power-checks` |
-| hold buffers | under 10% of cell area | head 3.63%, top 3.59% | `make timing-checks` |
+| hold buffers | under 10% of cell area | head 3.63%, top 3.55% | `make timing-checks` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no violation at either level | `make power-checks` |
-| clock-tree slew | Liberty limits (the SDC sets none) | pass; sign-off's 150 ps clock slew at typ is missed (head 328 ps, top 590 ps) | `make timing-checks`, sign-off `clocks` |
-| port registers near the mean clock arrival | 0.5 ns (1.5 ns for tck) | head 1.28 ns; top within every limit | sign-off `clocks` |
-| DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
+| clock-tree slew | Liberty limits (the SDC sets none) | pass; sign-off's 150 ps clock slew at typ is missed (head 328 ps, top 581 ps); run head-22: the head passes | `make timing-checks`, sign-off `clocks` |
+| port registers near the mean clock arrival | 0.5 ns (1.5 ns for tck) | head 1.28 ns; top within every limit; run head-22: head 0.44 ns | sign-off `clocks` |
+| DRC and LVS | clean | clean at both levels, and on run head-22 | sign-off `drc`, `lvs` |
 | memory BIST on the final netlists | all 14 SRAMs pass | pass, 10,379 core cycles | `make gatesim` |
 | no control output unknown after reset (four-state) | none | none at the top (689 samples) or the head | `make gatesim` |
 | scan shift simulation through every chain | every bit | head alone: all 8,412 bits through a flush and a load, capture and unload at slow and fast delays; top: all 36,576 bits of its 48 chains through the flush at both corners and the capture at slow, but at fast the capture unloads 2 wrong bits from head1's SRAM write-mask flops, the hold misses inside the heads that flat timing shows; miss | `make scan` |
@@ -69,15 +72,17 @@ and corner with its own extraction and 5% OCV; the slow corner is 1.08 V,
 What is closed and what is open
 -------------------------------
 
-The design is not signed off. Both levels are routed to GDS and `signoff
-run` was made on each in all four modes on the final layouts. The head's
-whole run ends SIGNOFF OPEN: 24 checks pass, and slack, clocks,
-electrical and mutants fail with their figures in `signoff/pending`. The
-top's whole run ends SIGNOFF OPEN as well: 23 checks pass, DRC and LVS
-among them, and slack, clocks, electrical and mutants fail, as do
-equivalence and the comparison with the RTL on the heads' 48 scan inputs
-(`tool:` rows) and levels, which waits for the head's own run to pass.
-Every miss stands in `signoff/pending` with its figure.
+The design is not signed off. `make signoff NUM_THREADS=8` was run from a
+clean checkout of commit f81ef9e: it rebuilt both levels to GDS, wrote the
+views, ran `signoff run` on each level in all four modes and ran the own
+checks (record Rebuild from a clean checkout). The head's whole run ends
+SIGNOFF OPEN: 23 checks pass, and slack, clocks, electrical and mutants
+fail with their figures in `signoff/pending`. The top's whole run ends
+SIGNOFF OPEN as well: 22 checks pass, DRC and LVS among them, and slack,
+clocks, electrical and mutants fail, as do equivalence and the comparison
+with the RTL on the heads' 48 scan inputs (`tool:` rows) and levels, which
+waits for the head's own run to pass. Every miss stands in
+`signoff/pending` with its figure.
 
 The RTL is frozen at commit de9caee, the last RTL change (the shift
 stagger's step lengths). Later RTL changes need a reason from a report, a
@@ -94,10 +99,12 @@ Closed:
   clocked ahead of their read registers, the top's clock selectors and
   stagger chains placed by script, the top's registers on each head's
   clock behind the head's insertion delay, a tree of its own for the
-  TAP and the scan ports' lockup latches, routing, antenna repair, fill
-  and a timing repair stage on the routed database; the hand-off views
-  (`make views`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
-  of both levels);
+  TAP and the scan ports' lockup latches, routing, antenna repair, fill,
+  a timing repair stage on the routed database and, from commit 1578a67,
+  a last repair on the extracted parasitics with buffers beside SRAM pins;
+  the hand-off views (`make views`: GDS, LEF, Liberty for each corner,
+  netlist, SPEF and SDC of both levels);
+* `make signoff` from a clean checkout, at commit f81ef9e;
 * at both levels: DRC, LVS, antennas, crossings, structure, grid,
   routing, power and IR in sign-off; at the head also equivalence and the
   comparison with the RTL; at the top shift-mode timing at every corner;
@@ -105,33 +112,40 @@ Closed:
   BIST and the four-state run on the final netlists, the head's scan shift
   simulation, IR drop at 1.25 times both workloads, TopMetal2 spacing, the
   hold-buffer share and clock-tree slew;
+* the mutant bar at the top (26 of 30);
 * coverage in CI beside the mutants.
 
 Open (each listed in `signoff/pending`):
 
-* timing at both levels: the head's setup (-2.53 ns), where the band
-  region's registers are clocked about 1.2 ns after the rest on the routed
-  head (record Head clock regions on routed lengths), its slew and
-  capacitance and its port registers' distance from the mean clock
-  arrival; the top's distributor paths (-0.61 ns), the capture-mode hold
-  into the TAP's status synchronizer, the removal checks of the reset
-  synchronizers, three SRAM input slews and the 150 ps clock slew; flat
-  timing, whose hold misses inside the heads at the fast corner also show
-  as 2 wrong bits in the top's scan simulation;
+* timing at both levels in the runs of record: the head's setup (-2.53 ns)
+  and hold, its slew and capacitance, its clock slew and its port
+  registers' distance from the mean clock arrival; the top's distributor
+  paths (-0.57 ns), the capture-mode hold into the TAP's status
+  synchronizer, a removal check of the core reset's synchronizer, one SRAM
+  input slew and the 150 ps clock slew; flat timing and the top's scan
+  simulation, which unloads 2 wrong bits at the fast capture from head 1's
+  SRAM write-mask flops, where flat timing finds hold misses inside the
+  heads. Run head-22, on the flow of commit 66a91af, meets setup, hold,
+  the clock checks and the electrical limits at the head (record Head
+  band tree off the SRAM stack), but the top has not been built on it and
+  `make signoff` has not been run on that flow;
+* the flow's own constraints of the top, whose bound on the functional
+  crossing from tck to reg_clk also lands on the register port's read
+  data outputs while `test_mode` is free, so that the flow reads -12.05 ns
+  there (record Rebuild from a clean checkout); sign-off does not see
+  these paths;
 * the scan chain length, which the 12 chains of the plan cannot meet with a
   head of this size, and the head's planned size;
-* the mutant bar over all modules, one mutant short at each level;
+* the mutant bar at the head, one mutant short (25 of 30), whose
+  survivors no test from the specification can reach;
 * the top's equivalence and RTL comparison of the heads' scan inputs,
   which the command cannot be told about (`tool:` rows), and the levels
   check, which needs the head's own run to pass.
 
 `make signoff` rebuilds both levels from a clean checkout, writes the views,
 runs the command at both levels and then `make checks`, on one pinned thread
-count (`NUM_THREADS`). It has not been run end to end from a clean checkout;
-its stages were run one by one as recorded in `runs/`. The head's final run
-used 8 threads, and run top-16 used 7 and was built in a separate build
-folder from the files of commit de9caee and copied into `build/`, so a
-rebuild at another count may not repeat the top's layout exactly.
+count (`NUM_THREADS`). At commit f81ef9e with 8 threads it took 4 h 51
+min, and the head's layout came out identical to run head-20's.
 
 Layout of the repository
 ------------------------
