@@ -110,10 +110,11 @@ if {[info exists clock_region_port]} {
     repair_clock_nets
 }
 
-# Tree buffers beside the SRAM stack. The tree builder takes the SRAMs as
-# one blockage, which covers the band channel between them, so it moved
-# the band region's buffers to the row above SRAM 0, and on the routed head
-# of run head-20 the band's clock crossed the stack five times (1.2 ns). A
+# Tree buffers beside the SRAM stack. The tree builder reports one blockage
+# for the three SRAMs and put the band region's buffers on the row above
+# SRAM 0, as if the band channel between them were blocked, and on the
+# routed head of run head-20 the band's clock crossed the stack five times
+# (1.2 ns). A
 # buffer whose wire to its loads crosses an SRAM goes back to the centre of
 # its loads, leaves first, and off the SRAM where that centre falls on one.
 if {[info exists clock_region_port]} {

@@ -31,10 +31,12 @@ so the clock crossed the SRAM stack five times through the side channels:
      delaybuf_57_clk .. delaybuf_61_clk         (~580,   1445)    out 1.980 to 2.412
      clkregion_band                             (  607.2, 1166.2) out 1.576
 
-The tree builder takes the three SRAMs as one blockage (``[INFO CTS-0201]
-1 blockages from hard placement blockages and placed macros will be
-used.``), which covers the band channel, and moved the band's buffers out
-of it to the nearest free rows, north of SRAM 0.
+The tree builder reports a single blockage for the three SRAMs
+(``[INFO CTS-0201] 1 blockages from hard placement blockages and placed
+macros will be used.``). The buffers stand where a blockage round the
+whole stack, band channel included, would have pushed them: to the nearest
+free rows, north of SRAM 0. The tool's blockage itself was not printed, so
+this cause is inferred from the placement.
 
 Changes
 -------
