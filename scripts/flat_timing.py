@@ -281,8 +281,8 @@ def report_timing(args, sessions):
         "Every mode is timed with the top's own constraints, read from the project's root, with the",
         "clocks propagated and the 5% derates of the constraints (early 0.95, late 1.05 on cells and",
         "nets). Uncertainty comes from the constraints (0.26 ns setup, 0.05 ns hold). The port budgets",
-        "count from the register named by the constraints' mean clock arrival, which in this flat",
-        "session is taken over the heads' registers as well as the top's.",
+        "count from the register nearest the mean clock arrival of the top's own registers, as in the",
+        "top's sign-off, where the heads are macros.",
         "",
     ]
     problems = session_problems(sessions)
@@ -316,7 +316,7 @@ def report_timing(args, sessions):
                      f" {show(figures['across_max'], 11)} {show(figures['across_min'], 12)}")
         for key in ["wns_max", "wns_min", "across_max", "across_min"]:
             if figures[key] is not None and figures[key] < 0:
-                verdict = FAIL
+                verdict = max(verdict, FAIL)
 
         details.append(f"{session.mode} at {session.corner}:")
         for side, label in [("max", "setup"), ("min", "hold")]:
@@ -324,7 +324,10 @@ def report_timing(args, sessions):
             details += [f"  {label + ' across':<13}{path_line(check, heads)}" for check in figures[f"boundary_{side}"][:1]]
         for reference in session.summary.get("port_reference", []):
             clock, pin, at, mean = (reference.split(" ") + ["", ""])[:4]
-            if level_of(pin, heads) != "top" and at and mean:
+            if level_of(pin, heads) != "top":
+                verdict = max(verdict, CANNOT)
+                details.append(f"  {clock} budgets count from {pin}, inside a head, so the cut to the top's own registers failed")
+            elif at and mean:
                 offset = float(at) - float(mean)
                 details.append(f"  {clock} budgets count from {pin}, {offset:+.3f} ns from the mean of the top's own registers")
     lines += ["", "Slacks in ns. 'across' is the worst slack at a load on the far side of a net that passes a pin",
@@ -407,7 +410,7 @@ def report_stagger(args, sessions):
             clock = DOMAIN_CLOCKS[domain]
             if clock not in windows:
                 lines.append(f"  {domain:<8} {clock:<12} no registers")
-                verdict = FAIL
+                verdict = max(verdict, FAIL)
                 continue
             low, high = windows[clock]
             lines.append(f"  {domain:<8} {clock:<12} {counts[clock]:>9} {low:>9.3f} {high:>9.3f}")
@@ -427,7 +430,7 @@ def report_stagger(args, sessions):
                 if DOMAINS.index(second) == DOMAINS.index(first) + 1 or mark:
                     lines.append(f"    {first:>5} -> {second:<5} {gap:8.3f}{mark}")
                 if mark:
-                    verdict = FAIL
+                    verdict = max(verdict, FAIL)
         credits = [common.get((DOMAIN_CLOCKS[one], DOMAIN_CLOCKS[two]), 0.0) for one, two in zip(DOMAINS, DOMAINS[1:])]
         lines.append("  common path pessimism given back for each step, ns: " + " ".join(f"{value:.3f}" for value in credits))
 
@@ -443,11 +446,11 @@ def report_stagger(args, sessions):
             note = f" (the specification plans at least {STEP_FAST_NS} ns at fast)" if session.corner == "fast" else ""
             lines.append(f"  steps between the copies at their selectors, ns: {' '.join(steps)}{note}")
         if strays:
-            verdict = FAIL
+            verdict = max(verdict, FAIL)
             lines.append(f"  {len(strays)} head registers off their head's domain, for example:")
             lines += [f"    {stray}" for stray in strays[:5]]
         if unclocked:
-            verdict = FAIL
+            verdict = max(verdict, FAIL)
             lines.append(f"  {len(unclocked)} registers without a clock in shift, for example:")
             lines += [f"    {pin}" for pin in unclocked[:5]]
         lines.append("")

@@ -197,6 +197,36 @@ foreach line [split $listing \n] {
 }
 note unannotated $unannotated
 
+# The top's port budgets count from the mean clock arrival at the top's own
+# registers, since in the top's sign-off the heads are macros. Flat, the
+# helper that the constraints source would also average the heads' registers,
+# which moved the reference 1.0 ns late on run top-17 and showed hold misses
+# at the top's outputs that no real path has. The helper's list of registers
+# is cut to the top's own after each time it is sourced.
+proc top_registers_only {} {
+  if {[info commands ::clock_arrival::every_latency] ne ""} {
+    rename ::clock_arrival::every_latency ""
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::every_latency
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    dict for {clock pins} [every_latency $skip] {
+      dict for {pin corners} $pins {
+        set name [sta::get_full_name $pin]
+        if {[::level_of $name $::heads] eq "top" && ![::is_memory_pin [get_pins $name]]} {
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    return $found
+  }
+}
+trace add execution source leave [list apply {{command args} {
+  if {[file tail [lindex $command end]] eq "sdc.tcl" && [info commands ::clock_arrival::latencies] ne ""} {
+    top_registers_only
+  }
+}}]
+
 # Constraints of the mode, with the clocks propagated through the built tree
 # as the sign-off reads them
 set ::clock_tree_built 1
@@ -219,8 +249,8 @@ sta::worst_slack_cmd max
 sta::worst_slack_cmd min
 
 # Port budgets count from the register that the constraints pick nearest
-# the mean clock arrival. Flat, that mean takes in the heads' registers, so
-# the mean over the top's own registers is noted beside it.
+# the mean clock arrival of the top's own registers, and that mean is noted
+# beside it as a check of the cut above.
 foreach name [lsort [array names ::clock_arrival::chosen]] {
   regexp {^([^,]+),(.*)$} $name -> clock label
   set reference [rise_midpoint $::clock_arrival::chosen($name) $clock]

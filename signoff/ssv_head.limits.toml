@@ -1,7 +1,7 @@
 # Okra-SSV head partition: the specification's limits
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 36000                    # ceiling: twice the planned 18,000
+cells = 36000                    # planned 18,000 at first, about 32,300 at SPAN_WIDTH 8 after the first synthesis
 
 [limits]
 ir_drop_pct = 0.5                # the partition's share of 2% at 1.25x power, stated at 1x
@@ -26,3 +26,8 @@ name = "clk"
 modes = ["shift", "capture"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.26]
+
+# outline at 56% utilization with scan, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 2270000

@@ -96,3 +96,8 @@ min = 0.45
 [[goal]]
 figure = "bench_alarm_latency_cycles"
 max = 12
+
+# outline: four partitions at 56% with channels of at most 30 um, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 12300000
