@@ -123,8 +123,8 @@ module ssv_tb;
   wire         tdo;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
-  logic [47:0] scan_in = '0;
-  wire  [47:0] scan_out;
+  logic [79:0] scan_in = '0;
+  wire  [79:0] scan_out;
 
   ssv_top dut (
     .dl_valid    (dl_valid),
@@ -218,13 +218,21 @@ module ssv_tb;
   endfunction
 
   // clocks
+  // A run may stop core_clk low for a while, as in a reset with the clock
+  // stopped. The time of each rising edge is kept for the register timing.
+  bit      core_hold = 1'b0;
+  realtime core_rise = -1.0;
+
   task automatic run_core_clock(input real phase);
     #(phase);
     forever begin
       core_clk = 1'b1;
+      core_rise = $realtime;
       #(core_period / 2.0);
       core_clk = 1'b0;
       #(core_period / 2.0);
+      if (core_hold)
+        wait (!core_hold);
     end
   endtask
 
@@ -328,6 +336,11 @@ module ssv_tb;
   int          stall_y [4];
   int          stall_x [4];
   int          stall_cycles [4][64];
+  int          hold_frame [4];
+  int          hold_y [4];
+  int          hold_x [4];
+  longint      hold_release [4];
+  bit          hold_reached [4];
   bit          use_palette = 1'b0;
   int          pixel_gaps = 0;
   logic [23:0] palette [4][64];
@@ -489,6 +502,30 @@ module ssv_tb;
     list_box(slot, mask, symbol, x_min, x_max, y_min, y_max);
     list_length[slot] -= 4 - words;
     symbol_used[slot][symbol] = 1'b0;
+  endfunction
+
+  // Records that keep the distributor busy, in every band of a frame. Each
+  // head first gets a wide record, whose spans hold back its stream (about
+  // two thousand cycles for a whole line), then small records under every
+  // pair of head masks, records that the heads drop (symbol 0) and records
+  // that no head gets (no mask, empty box). A variant moves the boxes.
+  function automatic void list_stream_load(input int slot, input int lines, input int wide, input int variant);
+    logic [3:0] pairs [6];
+    int x;
+    pairs = '{4'b0011, 4'b0110, 4'b1100, 4'b1001, 4'b1010, 4'b0101};
+    for (int b = 0; b < lines / 8; b++) begin
+      for (int h = 0; h < 4; h++)
+        list_record(slot, 4'(1 << h), 40 + h, 0, wide - 1, 8 * b, 8 * b + 7,
+                    edge_word(-1, 0, longint'(100 + 40 * h + 16 * b + 24 * variant)), '0, '0);
+      for (int k = 0; k < 6; k++) begin
+        x = 560 + 36 * k + 12 * variant;
+        list_box(slot, pairs[k], 44 + k, x, x + 20, 8 * b + 1 + k % 3, 8 * b + 3 + k % 3);
+      end
+      list_box(slot, 4'b1111, 0, 300, 400, 8 * b, 8 * b + 7);
+      list_box(slot, 4'b1111, 56 + b % 2, 900 - 20 * variant, 950, 8 * b + 4, 8 * b + 6);
+      list_box(slot, 4'b0000, 58, 0, LINE - 1, 8 * b, 8 * b + 7);
+      list_box(slot, 4'b1111, 59, 500, 400, 8 * b, 8 * b + 7);
+    end
   endfunction
 
   // Records are read as the distributor reads a bank: complete records from
@@ -784,6 +821,14 @@ module ssv_tb;
       drive_gap[head] = stall_cycles[head][frame_index[head]] - 1;
       stall_cycles[head][frame_index[head]] = 0;
       return;
+    end
+
+    // a pixel held back until a set cycle
+    if (frame_index[head] == hold_frame[head] && y == hold_y[head] && x == hold_x[head]) begin
+      hold_reached[head] = 1'b1;
+      if (cycle < hold_release[head])
+        return;
+      hold_frame[head] = -1;
     end
 
     // display faults
@@ -1876,6 +1921,8 @@ module ssv_tb;
       hook_watchdog[h] = 1'b0;
       stall_y[h] = -1;
       stall_x[h] = -1;
+      hold_frame[h] = -1;
+      hold_reached[h] = 1'b0;
       for (int f = 0; f < 64; f++)
         stall_cycles[h][f] = 0;
     end
@@ -1934,10 +1981,17 @@ module ssv_tb;
 
   // Let the reference catch up and every pending event arrive, then compare counts.
   task automatic drain_and_check(input string phase);
+    drain_and_check_heads(phase, 4'b1111);
+  endtask
+
+  // The heads left out keep their outstanding events for a later check.
+  task automatic drain_and_check_heads(input string phase, input logic [3:0] mask);
     wait_cycles(LAG + 96);
     service(SERVICE_FLUSH, 0);
     wait_cycles(8);
     for (int h = 0; h < 4; h++) begin
+      if (!mask[h])
+        continue;
       if (dut_count[h] != expect_count[h]) begin
         fail($sformatf("%s: head %0d raised %0d symbol and tile events, expected %0d", phase, h, dut_count[h],
                        expect_count[h]));
@@ -2789,6 +2843,7 @@ module ssv_tb;
     list_clear(1);
     list_box(1, 4'b1111, 3, 100, 300, 0, 5);
     list_record(1, 4'b1111, 12, 800, 900, 1, 7, edge_word(1, -1, -800), '0, '0);
+    list_stream_load(1, 8, 256, 0);
     list_close(1);
     list_draw(1);
     list_clear(2);
@@ -2809,15 +2864,16 @@ module ssv_tb;
       tap_reset_traffic();
     join_none
 
-    // core reset alone, with the link in the middle of a list
-    wait_frame_line(0, 0, 5, 60000);
-    note("core reset alone");
+    // Core reset alone, with the link in the middle of a list and the heads'
+    // streams for their next frame running.
     traffic_hold = 1'b1;
     wait (traffic_idle);
+    wait_frame_line(0, 0, 0, 60000);
+    note("core reset alone");
     fork
       send_words(2, 0, 400, 1'b0, 80, 200000);
     join_none
-    wait_cycles(random_range(100, 400));
+    wait_cycles(random_range(20, 200));
     core_reset_pulse(random_range(4, 12));
     fork
       send_list(1);
@@ -2906,6 +2962,28 @@ module ssv_tb;
     wait_link_ready(SWEEP_CYCLES + 400);
     reg_expect(REG_LIST_STATUS, 32'd0, '1, "LIST_STATUS after the core reset alone");
     check_ports("after the core reset alone");
+
+    // core reset asserted while core_clk stands still: the ports show it at
+    // once, and the reset then runs its minimum length on the clock
+    wait_link_ready(SWEEP_CYCLES + 400);
+    @(negedge core_clk);
+    core_hold = 1'b1;
+    #(core_period);
+    core_rst_n = 1'b0;
+    core_epoch++;
+    reset_model();
+    #1.0;
+    if (dl_ready || alarm_valid != 4'd0 || alarm_irq || reg_ack)
+      fail("a port out of its reset state in a core reset with core_clk stopped");
+    #(6.0 * core_period);
+    if (dl_ready || alarm_valid != 4'd0 || alarm_irq || reg_ack)
+      fail("a port out of its reset state in a core reset with core_clk stopped");
+    core_hold = 1'b0;
+    repeat (4) @(posedge core_clk);
+    #(core_period / 3.0);
+    core_rst_n = 1'b1;
+    wait_link_ready(SWEEP_CYCLES + 400);
+    check_ports("after a core reset with core_clk stopped");
     #(real'(random_range(0, 39)));
     reg_reset_pulse(4);
     check_ports("after the register port reset alone");
@@ -3228,10 +3306,12 @@ module ssv_tb;
     if (code != IDCODE_VALUE)
       fail($sformatf("IDCODE 0x%08h after an Update-IR without a shift, read with a pause", code));
 
-    // traffic
+    // traffic, with streams that are in flight when the march drains the
+    // distributor
     list_clear(1);
     list_box(1, 4'b1111, 3, 100, 300, 0, 5);
     list_box(1, 4'b1111, 9, 600, 700, 3, 7);
+    list_stream_load(1, 8, 256, 0);
     list_close(1);
     list_draw(1);
     list_clear(2);
@@ -3251,8 +3331,10 @@ module ssv_tb;
       register_traffic();
     join_none
 
-    // full march under traffic, then a clean frame without a reset
-    wait_frame_line(0, 0, 4, 60000);
+    // Full march under traffic, then a clean frame without a reset. The
+    // march starts just after a start of frame, while every head's stream
+    // for its next frame runs.
+    wait_frame_line(0, 0, 0, 60000);
     note("march under traffic");
     fork
       send_words(2, 0, 300, 1'b0, 50, 200000);
@@ -3339,6 +3421,101 @@ module ssv_tb;
   // sync_restart: first frame from random SRAMs, sync faults and the next frame
   //--------------------------------------------------------------------------
 
+  // Hold a head's tap at one pixel until it is reached, then read STATUS
+  // and let the pixel go out at the given core_clk edge after the one that
+  // takes the request into the core. The reg_clk edge that registers the
+  // request must not meet a core_clk edge, or the count is off by one.
+  task automatic held_status_read(input int head, input int frame, input int y, input int x, input int offset,
+                                  output logic [31:0] data, output bit valid);
+    int waited;
+    bit clash;
+    realtime taken;
+    hold_frame[head] = frame;
+    hold_y[head] = y;
+    hold_x[head] = x;
+    hold_release[head] = 64'h7FFF_FFFF_FFFF_FFFF;
+    hold_reached[head] = 1'b0;
+    waited = 0;
+    while (!hold_reached[head] && waited < 40000) begin
+      @(core_tick);
+      waited++;
+    end
+    valid = hold_reached[head];
+    if (!valid) begin
+      fail($sformatf("bench: tap of head %0d never reached line %0d pixel %0d of frame %0d", head, y, x, frame));
+      hold_release[head] = 0;
+      data = '0;
+      return;
+    end
+    clash = 1'b0;
+    fork
+      head_read(head, STATUS, data);
+      begin
+        @(posedge reg_req);
+        @(posedge reg_clk);
+        taken = $realtime;
+        clash = core_rise == taken;
+        @(posedge core_clk);
+        clash = clash || $realtime == taken;
+        hold_release[head] = cycle + longint'(offset);
+      end
+    join
+    if (clash)
+      valid = 1'b0;
+  endtask
+
+  // The line field counts up and clears at a sync fault at the same edge
+  // after the pixel. The offset at which a read still sees a line end is
+  // found on line ends, and a start of frame in the middle of a frame must
+  // then show as line 0 at that offset.
+  task automatic status_line_timing(input int head, input int fault_frame, input int fault_y, input int fault_x);
+    logic [31:0] data;
+    int low;
+    int high;
+    int middle;
+    int y;
+    bit valid;
+    bit moved;
+
+    low = 1;
+    high = 48;
+    y = 1;
+    for (int probe = 0; probe < 2; probe++) begin
+      middle = probe == 0 ? low : high;
+      held_status_read(head, 0, y, LINE - 1, middle, data, valid);
+      if (valid && (data[12:3] != 10'(y) + 10'd1) == (probe == 0))
+        fail($sformatf("head %0d STATUS line %0d for a line end %0d cycles after the request, expected %0d", head,
+                       data[12:3], middle, probe == 0 ? y + 1 : y));
+      y++;
+    end
+    while (high - low > 1 && y < 12) begin
+      middle = (low + high) / 2;
+      held_status_read(head, 0, y, LINE - 1, middle, data, valid);
+      if (valid) begin
+        moved = data[12:3] == 10'(y) + 10'd1;
+        if (!moved && data[12:3] != 10'(y))
+          fail($sformatf("head %0d STATUS line %0d around the end of line %0d", head, data[12:3], y));
+        if (moved)
+          low = middle;
+        else
+          high = middle;
+      end
+      y++;
+    end
+    if (high - low > 1) begin
+      fail("bench: no line end offset found for the STATUS timing");
+      return;
+    end
+    note($sformatf("head %0d STATUS shows a line end at most %0d cycles after the request", head, low));
+
+    held_status_read(head, fault_frame, fault_y, fault_x, low, data, valid);
+    if (!valid)
+      note("STATUS read at the sync fault met a core_clk edge, so it was not judged");
+    else if (data[12:3] != 10'd0)
+      fail($sformatf("head %0d STATUS line %0d at the edge at which a sync fault clears it, expected 0", head,
+                     data[12:3]));
+  endtask
+
   task automatic test_sync_restart();
     logic [31:0] data;
     int waited;
@@ -3385,6 +3562,7 @@ module ssv_tb;
     hook_y[3] = 9;
     hook_x[3] = 700;
     start_display(4'b1111, 2, 8, 600);
+    status_line_timing(0, 1, 12, 0);
 
     // A start of frame in the middle of a frame is not accepted, so the
     // counters keep the partial frame until the next start of frame.
@@ -3559,6 +3737,143 @@ module ssv_tb;
     list_draw(slot);
   endtask
 
+  // Spans that a head's span engine walks for one fill of every band of a
+  // frame: each span of a record's box in the frame, for the records that
+  // the head draws.
+  function automatic int frame_spans(input int slot, input int head, input int lines, input int width);
+    logic [63:0] header;
+    int total;
+    int x_min, x_max, y_min, y_max;
+    total = 0;
+    for (int start = 0; start + 4 <= list_length[slot] && start + 4 <= BANK_WORDS; start += 4) begin
+      header = list_word[slot][start];
+      x_min = int'(header[19:10]);
+      x_max = int'(header[29:20]);
+      y_min = int'(header[39:30]);
+      y_max = int'(header[49:40]);
+      if (y_max > lines - 1)
+        y_max = lines - 1;
+      if (header[head] && header[9:4] != 6'd0 && x_min <= x_max && y_min <= y_max)
+        total += (y_max - y_min + 1) * (x_max / width - x_min / width + 1);
+      if (header[63])
+        break;
+    end
+    return total;
+  endfunction
+
+  // SPAN_COUNT of the heads in mask after the given number of fills of the
+  // whole frame. The span width is whichever of 8, 16 and 32 fits every head.
+  task automatic check_spans(input logic [3:0] mask, input int slot, input int lines, input int fills,
+                             input string phase);
+    logic [31:0] spans [4];
+    bit fits;
+    bit found;
+    found = 1'b0;
+    for (int h = 0; h < 4; h++)
+      if (mask[h])
+        head_read(h, SPAN_COUNT, spans[h]);
+    for (int width = 8; width <= 32; width *= 2) begin
+      fits = 1'b1;
+      for (int h = 0; h < 4; h++)
+        if (mask[h] && spans[h] != 32'(fills * frame_spans(slot, h, lines, width)))
+          fits = 1'b0;
+      found = found || fits;
+    end
+    if (!found)
+      for (int h = 0; h < 4; h++)
+        if (mask[h] && spans[h] != 32'(fills * frame_spans(slot, h, lines, 8)))
+          fail($sformatf("%s: head %0d SPAN_COUNT %0d, expected %0d at a span width of 8", phase, h, spans[h],
+                         fills * frame_spans(slot, h, lines, 8)));
+  endtask
+
+  // Heads 1 to 3 take streams that their own span engines hold back, are
+  // restarted by sync faults and by commits while a stream is in flight, and
+  // every record must reach each head of its mask once: the pixels are
+  // checked and SPAN_COUNT counts the spans walked.
+  task automatic distributor_streams();
+    int delays [8];
+    int first;
+    int second;
+    longint committed;
+
+    // backpressure
+    note("distributor streams under backpressure");
+    for (int h = 1; h < 4; h++)
+      head_write(h, CTRL, 32'd0);
+    list_clear(1);
+    list_stream_load(1, 16, LINE, 0);
+    list_close(1);
+    list_draw(1);
+    list_clear(2);
+    list_stream_load(2, 16, LINE, 1);
+    list_close(2);
+    list_draw(2);
+    for (int h = 1; h < 4; h++) begin
+      configure_head(h, 16, 2, 24'h000000, 2, 2, 0, 3, 1, 0);
+      write_colors(h, 1, 0);
+      head_write(h, SPAN_COUNT, 32'd0);
+    end
+    send_list(1);
+    clear_errors();
+    clear_hooks();
+    for (int f = 0; f < 4; f++)
+      for (int h = 1; h < 4; h++) begin
+        symbol_pair(h, f, 9, 20 + 4 * h);
+        lit_pair(h, f, 3, 990);
+      end
+    enable_heads(4'b1110);
+    wait_heads_ready(4'b1110, 40000);
+    start_display(4'b1110, 2, 8, 400);
+    wait_display_done(3 * 16 * (LINE + 8) + 20000);
+    wait_cycles(4000);
+    drain_and_check_heads("streams under backpressure", 4'b1110);
+    check_spans(4'b1110, 1, 16, 3, "streams under backpressure");
+
+    // Sync faults in band 1, while band 0 of the next frame streams in
+    // behind its wide record.
+    note("sync restarts with a stream in flight");
+    hook_kind[2] = HOOK_EOL_EARLY;
+    hook_frame[2] = 0;
+    hook_y[2] = 9;
+    hook_x[2] = 300;
+    hook_kind[3] = HOOK_EARLY_SOF;
+    hook_frame[3] = 0;
+    hook_y[3] = 9;
+    hook_x[3] = 700;
+    start_display(4'b1110, 2, 8, 400);
+    wait_display_done(4 * 16 * (LINE + 8) + 20000);
+    drain_and_check_heads("sync restarts with a stream in flight", 4'b1110);
+
+    // Commits that restart the heads at set points of their band 0 stream.
+    // The first commit of each pair starts a fresh stream, the second cuts
+    // it, and the refill that follows must walk every span once.
+    note("restarts with a stream in flight");
+    for (int h = 1; h < 4; h++)
+      head_write(h, CTRL, 32'd0);
+    for (int h = 1; h < 4; h++) begin
+      head_write(h, FRAME_LINES, 32'd8);
+      display_lines[h] = 8;
+    end
+    enable_heads(4'b1110);
+    delays = '{2, 19, 47, 110, 290, 700, 1400, 2100};
+    for (int i = 0; i < 8; i++) begin
+      first = i % 2 == 0 ? 2 : 1;
+      second = 3 - first;
+      send_list(first);
+      committed = cycle;
+      send_words(second, 0, list_length[second] - 1, 1'b0, 0, 4000);
+      while (cycle < committed + longint'(SWEEP_CYCLES + delays[i]))
+        @(core_tick);
+      send_words(second, list_length[second] - 1, 1, 1'b1, 0, 4000);
+      for (int h = 1; h < 4; h++)
+        head_write(h, SPAN_COUNT, 32'd0);
+      wait_heads_ready(4'b1110, 20000);
+      check_spans(4'b1110, second, 8, 1, $sformatf("restart %0d cycles into a stream", delays[i]));
+    end
+    for (int h = 1; h < 4; h++)
+      head_write(h, CTRL, 32'd0);
+  endtask
+
   task automatic test_silent_head();
     int back;
     int period;
@@ -3649,8 +3964,10 @@ module ssv_tb;
     for (int h = 1; h < 4; h++)
       allow_watchdog[h] = 1'b1;
     wait_cycles(watchdog + 100);
+    distributor_streams();
 
     // head 0 still silent until its watchdog expires
+    note("heads 1 to 3 done, head 0 waits for its watchdog");
     while (watchdog_seen[0] < ended && cycle < ended + 64'h4_0000 + 200)
       @(core_tick);
     if (watchdog_seen[0] < ended)

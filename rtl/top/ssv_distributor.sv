@@ -2,9 +2,10 @@
 // context with its bank, its scan position and at most one band request, and
 // the contexts share one read pipeline into the banks in rotation: a header
 // read, then the three edge reads of a record whose head mask and bounding box
-// meet the band. Words go through a four-word buffer for each head, so a head
-// that holds off its words never stops another, and every request ends with
-// one end marker. A committed list moves a head at once while it holds no
+// meet the band. The word read is selected and checked beside the banks, then
+// registered and broadcast to a four-word buffer for each head, in which every
+// read in flight holds an entry, so a head that holds off its words never
+// stops another. A committed list moves a head at once while it holds no
 // bank, or at its next band 0 request while it does.
 module ssv_distributor (
   input  logic              clk,
@@ -67,8 +68,8 @@ module ssv_distributor (
   end
 
   // Read pipeline
-  // Stage 1 drives the bank port, stage 2 is the SRAM access and stage 3
-  // holds the wrapper's read register.
+  // Stage 1 drives the bank port, stage 2 is the SRAM access, stage 3 holds
+  // the wrapper's read register and stage 4 is the broadcast register.
   logic        launch;
   logic [1:0]  grant;
   logic        launch_bank;
@@ -121,7 +122,7 @@ module ssv_distributor (
   assign read_bank = stage1_bank;
   assign distributor_idle = !stage1_valid && !stage2_valid && !stage3_valid;
 
-  // Header check
+  // Word select and header check
   logic [63:0] word;
   logic [6:0]  word_band;
   logic [3:0]  head_mask;
@@ -152,6 +153,34 @@ module ssv_distributor (
                      && (y_min <= band_last)
                      && (y_max >= band_first);
 
+  // Broadcast register
+  // It is placed beside the banks and drives the head buffers along the strip
+  // with no logic in between, because head 3's buffer lies about 4 mm east.
+  // A word is marked for a head only if it comes from the head's bank and no
+  // move or end of memory BIST meets it, so a read from before either goes
+  // no further.
+  logic [63:0] broadcast_word;
+  logic [3:0]  broadcast_write;
+  logic [3:0]  arriving;
+  logic [3:0]  move_now;
+  logic        keep_word;
+
+  assign keep_word = !stage3_header || header_match;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      broadcast_write <= '0;
+    end else if (bist_done) begin
+      broadcast_write <= '0;
+    end else begin
+      broadcast_write <= arriving & {4{keep_word}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    broadcast_word <= word;
+  end
+
   // Head contexts
   stream_state_t [3:0] state;
   logic [3:0]          context_bank;
@@ -162,10 +191,11 @@ module ssv_distributor (
   logic [3:0]          wants_read;
 
   for (genvar h = 0; h < 4; h++) begin : g_head
-    logic        move_now;
     logic        start;
     logic        granted;
-    logic        returned;
+    logic [2:0]  reads_pending;
+    logic [3:0]  entries_claimed;
+    logic        room;
     logic [9:0]  words_here;
     logic        record_complete;
     logic        final_record;
@@ -175,37 +205,43 @@ module ssv_distributor (
     logic        finish_now;
 
     logic        push;
-    logic [64:0] push_word;
     logic        pop;
     logic        flush;
-    logic [3:0][64:0] buffer;
-    logic [64:0] buffer_head;
+    logic [3:0][63:0] buffer_word;
+    logic [3:0]  buffer_end;
+    logic [3:0]  buffer_new_list;
     logic [1:0]  write_pointer;
     logic [1:0]  read_pointer;
     logic [2:0]  count;
     logic        checking;
 
-    assign move_now = (context_bank[h] != current_bank) && !hold_seen[h];
+    assign move_now[h] = (context_bank[h] != current_bank) && !hold_seen[h];
     assign start = request_seen[h] && (state[h] == STREAM_IDLE);
     assign granted = launch && (grant == 2'(h));
-    assign returned = stage3_valid && (stage3_head == 2'(h)) && (stage3_bank == context_bank[h]);
+    assign arriving[h] = stage3_valid && (stage3_head == 2'(h)) && (stage3_bank == context_bank[h]) && !move_now[h];
     assign words_here = bank_words[context_bank[h]];
     assign record_complete = {position[h], 2'b11} < words_here;
     assign record_address[h] = position[h][6:0];
     assign new_list = (band[h] == 7'd0) && !aborted && (bank_sequence[context_bank[h]] != last_sequence);
 
-    assign finish_now = (state[h] == STREAM_FINISH) && !in_flight[h] && (count != 3'd4) && !move_now && !bist_done;
+    assign finish_now = (state[h] == STREAM_FINISH) && !in_flight[h] && (count != 3'd4) && !move_now[h] && !bist_done;
 
-    assign in_flight[h] = (stage1_valid && (stage1_head == 2'(h)))
-                       || (stage2_valid && (stage2_head == 2'(h)))
-                       || (stage3_valid && (stage3_head == 2'(h)));
+    // Reservation
+    // Every read in flight holds a buffer entry until its word is written or
+    // its header is dropped, so a word never arrives at a full buffer and
+    // the pipeline never stalls.
+    assign reads_pending = 3'(stage1_valid && (stage1_head == 2'(h)))
+                         + 3'(stage2_valid && (stage2_head == 2'(h)))
+                         + 3'(stage3_valid && (stage3_head == 2'(h)))
+                         + 3'(broadcast_write[h]);
+    assign entries_claimed = {1'b0, count} + {1'b0, reads_pending};
+    assign room = entries_claimed < 4'd4;
+    assign in_flight[h] = reads_pending != 3'd0;
 
-    // The next header is read only into an empty buffer, which then has room
-    // for the whole record.
     assign wants_read[h] = !bist_hold
-                        && !move_now
-                        && (((state[h] == STREAM_SCAN) && record_complete && (count == 3'd0) && !in_flight[h])
-                         || (state[h] == STREAM_EDGES));
+                        && !move_now[h]
+                        && room
+                        && (((state[h] == STREAM_SCAN) && record_complete) || (state[h] == STREAM_EDGES));
 
     // Stream
     always_ff @(posedge clk or negedge rst_n) begin
@@ -229,9 +265,9 @@ module ssv_distributor (
           aborted <= 1'b1;
         end
       end else begin
-        band_restart[h] <= move_now;
+        band_restart[h] <= move_now[h];
 
-        if (move_now) begin
+        if (move_now[h]) begin
           context_bank[h] <= current_bank;
           last_sequence <= bank_sequence[current_bank];
         end else if (start && (index_seen[h] == 7'd0)) begin
@@ -245,7 +281,7 @@ module ssv_distributor (
           band[h] <= index_seen[h];
           position[h] <= '0;
           aborted <= 1'b0;
-        end else if (move_now && (state[h] != STREAM_IDLE)) begin
+        end else if (move_now[h] && (state[h] != STREAM_IDLE)) begin
           state[h] <= STREAM_FINISH;
           aborted <= 1'b1;
         end else begin
@@ -258,8 +294,10 @@ module ssv_distributor (
               end
             end
 
+            // The header is decided as it leaves the read register, a cycle
+            // ahead of its broadcast, so that the edge reads start early.
             STREAM_DECIDE: begin
-              if (returned && stage3_header) begin
+              if (arriving[h] && stage3_header) begin
                 if (header_match) begin
                   state[h] <= STREAM_EDGES;
                   edge_index[h] <= 2'd1;
@@ -308,48 +346,50 @@ module ssv_distributor (
     // Word buffer
     // Words of a stream that a move or the end of memory BIST cuts short are
     // flushed, and its end marker follows, because the head drops words up
-    // to that marker after its own restart.
-    always_comb begin
-      push = 1'b0;
-      push_word = {1'b0, word};
+    // to that marker after its own restart. The end marker never meets a
+    // broadcast word, since it waits until no read of its head is in flight.
+    assign push = broadcast_write[h] || finish_now;
+    assign flush = (move_now[h] || bist_done) && (state[h] != STREAM_IDLE);
 
-      if (finish_now) begin
-        push = 1'b1;
-        push_word = {1'b1, 63'd0, new_list};
-      end else if (returned && !stage3_header) begin
-        push = 1'b1;
-      end else if (returned && (state[h] == STREAM_DECIDE) && stage3_header && header_match) begin
-        push = 1'b1;
-      end
-    end
-
-    assign flush = (move_now || bist_done) && (state[h] != STREAM_IDLE);
-
+    // Pointers and buffer rules
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         write_pointer <= '0;
         read_pointer <= '0;
         count <= '0;
-      end else if (flush) begin
-        write_pointer <= '0;
-        read_pointer <= '0;
-        count <= '0;
       end else begin
-        if (push) begin
-          write_pointer <= write_pointer + 1'b1;
-        end
+        a_entry_reserved : assert (entries_claimed <= 4'd4);
+        a_marker_alone : assert (!(finish_now && broadcast_write[h]));
+        a_word_in_stream : assert (!(broadcast_write[h] && (state[h] == STREAM_IDLE)));
 
-        if (pop) begin
-          read_pointer <= read_pointer + 1'b1;
-        end
+        if (flush) begin
+          write_pointer <= '0;
+          read_pointer <= '0;
+          count <= '0;
+        end else begin
+          if (push) begin
+            write_pointer <= write_pointer + 1'b1;
+          end
 
-        count <= count + {2'd0, push} - {2'd0, pop};
+          if (pop) begin
+            read_pointer <= read_pointer + 1'b1;
+          end
+
+          count <= count + {2'd0, push} - {2'd0, pop};
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (broadcast_write[h]) begin
+        buffer_word[write_pointer] <= broadcast_word;
       end
     end
 
     always_ff @(posedge clk) begin
       if (push) begin
-        buffer[write_pointer] <= push_word;
+        buffer_end[write_pointer] <= finish_now;
+        buffer_new_list[write_pointer] <= new_list;
       end
     end
 
@@ -363,7 +403,6 @@ module ssv_distributor (
     logic retry_late;
     logic retry_wait;
 
-    assign buffer_head = buffer[read_pointer];
     assign pop = (count != 3'd0) && ((!prim_valid[h] && !checking && !retry_wait) || (checking && ready_seen[h]));
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -397,9 +436,12 @@ module ssv_distributor (
       if (!rst_n) begin
         prim_data[h] <= '0;
         prim_end[h] <= 1'b0;
+      end else if (pop && buffer_end[read_pointer]) begin
+        prim_data[h] <= {63'd0, buffer_new_list[read_pointer]};
+        prim_end[h] <= 1'b1;
       end else if (pop) begin
-        prim_data[h] <= buffer_head[63:0];
-        prim_end[h] <= buffer_head[64];
+        prim_data[h] <= buffer_word[read_pointer];
+        prim_end[h] <= 1'b0;
       end
     end
   end
