@@ -19,7 +19,7 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 TOP_CHANNEL_MAX = 30.0
 CHAIN_LENGTH_MAX = 500
 PENDING_CHAIN_LENGTH = "scan_chain_length"
-SCAN_PORTS = {"head": 12, "top": 48}
+SCAN_PORTS = {"head": 20, "top": 80}
 SRAM_MASTER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 TOP_TEST_PINS = re.compile(r"^(tck|tms|tdi|tdo|trst_n|test_mode|scan_en|scan_in|scan_out)")
 TM2_WIDE = 5.0
@@ -135,6 +135,40 @@ def check_pins(design, expected_side, allowed_layers):
 
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 LOCKUP = re.compile(r"^sg13g2_dl")
+CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp")
+# Shift domains by the step of their selector; the register port's selector
+# takes the top's copy of tck in the test modes
+SHIFT_DOMAINS = ["head0", "head1", "top", "head2", "head3"]
+SELECTOR_STEP = re.compile(r"g_domain\\?\[(\d)\\?\]")
+
+
+def driver(net):
+    return next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+
+
+def clock_domain(iterm):
+    """The port or domain selector that clocks a pin, up through buffers and clock gates."""
+    net = iterm.getNet() if iterm else None
+    for _ in range(1000):
+        if net is None:
+            return "unclocked"
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        source = driver(net)
+        if source is None:
+            return "unclocked"
+        inst = source.getInst()
+        master = inst.getMaster().getName()
+        if CLOCK_GATE.match(master):
+            net = inst.findITerm("CLK").getNet()
+        elif PASS_THROUGH.match(master):
+            net = inst.findITerm("A").getNet()
+        else:
+            step = SELECTOR_STEP.search(inst.getName())
+            if step:
+                return SHIFT_DOMAINS[int(step.group(1))]
+            return "top" if "u_reg_select" in inst.getName() else inst.getName()
+    return "unclocked"
 
 
 def chain_next(net):
@@ -165,28 +199,28 @@ def chain_next(net):
 
 
 def trace_chain(design, bterm, block_chains):
-    """Own flops, flops inside blocks, lockup latches and the end port of the
-    chain that starts at a scan input."""
-    flops = inside = latches = 0
+    """Elements of the chain that starts at a scan input, each as (kind, name, domain, cells),
+    where a block's chain counts its flops and latches, and the port where the chain ends."""
+    elements = []
     net = bterm.getNet()
     for _ in range(100000):
         found = chain_next(net)
         if len(found) != 1:
-            return flops, inside, latches, f"{len(found)} branches" if found else None
+            return elements, f"{len(found)} branches" if found else None
         kind, item = found[0]
         if kind == "port":
-            return flops, inside, latches, item.getName()
+            return elements, item.getName()
         if kind == "block":
+            inst = item.getInst()
             out_pin = item.getMTerm().getName().replace("scan_in", "scan_out")
-            inside += block_chains.get(out_pin, 0)
-            net = item.getInst().findITerm(out_pin).getNet()
+            elements.append(("block", f"{inst.getName()}/{item.getMTerm().getName()}", clock_domain(inst.findITerm("clk")),
+                             block_chains.get(out_pin, 0)))
+            net = inst.findITerm(out_pin).getNet()
             continue
-        if kind == "lockup":
-            latches += 1
-        else:
-            flops += 1
+        clock = item.findITerm("GATE_N" if kind == "lockup" else "CLK")
+        elements.append((kind, item.getName(), clock_domain(clock), 1))
         net = item.findITerm("Q").getNet()
-    return flops, inside, latches, "a loop"
+    return elements, "a loop"
 
 
 def scan_chains(design, block_chains=None):
@@ -195,6 +229,23 @@ def scan_chains(design, block_chains=None):
         if bterm.getName().startswith("scan_in"):
             chains[bterm.getName()] = trace_chain(design, bterm, block_chains or {})
     return chains
+
+
+def open_crossings(elements, port_domain):
+    """Crossings between shift domains along a chain, and those without a lockup latch. A block's
+    chain ends in a latch of its own, and the ports of the top are on tck."""
+    crossings, uncovered = 0, []
+    last, latched = port_domain, False
+    for kind, name, domain, _ in elements + [("port", "scan_out", port_domain, 0)]:
+        if kind == "lockup":
+            latched = True
+            continue
+        if last is not None and domain is not None and domain != last:
+            crossings += 1
+            if not latched:
+                uncovered.append(f"{name} ({last} to {domain})")
+        last, latched = domain, kind == "block"
+    return crossings, uncovered
 
 
 def check_scan(design, level, build):
@@ -208,29 +259,46 @@ def check_scan(design, level, build):
             check(False, f"scan: {head_path} missing for the head's chains")
             return
         head = Design(head_path)
-        block_chains = {name.replace("scan_in", "scan_out"): chain[0]
-                        for name, chain in scan_chains(head).items()}
+        block_chains = {name.replace("scan_in", "scan_out"): sum(element[3] for element in elements)
+                        for name, (elements, _) in scan_chains(head).items()}
     chains = scan_chains(design, block_chains)
     check(len(chains) == SCAN_PORTS[level], f"scan: {len(chains)} chains (ports {SCAN_PORTS[level]})")
-    broken = [f"{name} ({end or 'no end'})" for name, (_, _, _, end) in chains.items()
+    broken = [f"{name} ({end or 'no end'})" for name, (_, end) in chains.items()
               if end != name.replace("scan_in", "scan_out")]
     check(not broken, f"scan: {len(chains) - len(broken)} chains end on their own scan_out"
           + (f" ({', '.join(sorted(broken)[:4])})" if broken else ""))
-    lengths = [chain[0] + chain[1] for chain in chains.values()]
-    own = sum(chain[0] for chain in chains.values())
-    latches = sum(chain[2] for chain in chains.values())
-    print(f"note  scan: chains of {min(lengths)} to {max(lengths)} flops, {latches} lockup latches")
+    if not chains:
+        return
+    lengths = {name: sum(element[3] for element in elements) for name, (elements, _) in chains.items()}
+    own = sum(1 for elements, _ in chains.values() for element in elements if element[0] == "flop")
+    latches = sum(1 for elements, _ in chains.values() for element in elements if element[0] == "lockup")
+    print(f"note  scan: chains of {min(lengths.values())} to {max(lengths.values())} cells, flops and lockup "
+          f"latches{', those in the heads included' if level == 'top' else ''}; {latches} lockup latches here")
     scanned = sum(1 for inst in flops if inst.getMaster().getName().startswith("sg13g2_sdf"))
     if level == "head":
         check(own == scanned, f"scan: {own} of {scanned} scan flops on the chains")
+        unlatched = [name for name, (elements, _) in chains.items()
+                     if not elements or elements[-1][0] != "lockup" or elements[-1][2] != "clk"]
+        check(not unlatched, f"scan: {len(chains) - len(unlatched)} chains end in a lockup latch on clk"
+              + (f" ({', '.join(sorted(unlatched)[:4])})" if unlatched else ""))
     else:
         print(f"note  scan: {own} of the top's {scanned} scan flops on the chains (the TAP's stay off)")
-    longest = max(lengths)
-    if longest > CHAIN_LENGTH_MAX and PENDING_CHAIN_LENGTH in pending_keys():
-        print(f"open  scan: longest chain {longest} flops (at most {CHAIN_LENGTH_MAX}), "
-              f"listed in signoff/pending as {PENDING_CHAIN_LENGTH}")
+        crossings, uncovered = 0, []
+        for elements, _ in chains.values():
+            count, missing = open_crossings(elements, "tck")
+            crossings += count
+            uncovered += missing
+        check(not uncovered, f"scan: {crossings - len(uncovered)} of {crossings} crossings between shift domains "
+              f"pass a lockup latch" + (f" (not {', '.join(uncovered[:3])})" if uncovered else ""))
+    longest = max(lengths, key=lengths.get)
+    message = f"scan: longest chain {lengths[longest]} cells, {longest} (at most {CHAIN_LENGTH_MAX})"
+    listed = PENDING_CHAIN_LENGTH in pending_keys()
+    if lengths[longest] > CHAIN_LENGTH_MAX and listed:
+        print(f"open  {message}, listed in signoff/pending as {PENDING_CHAIN_LENGTH}")
     else:
-        check(longest <= CHAIN_LENGTH_MAX, f"scan: longest chain {longest} flops (at most {CHAIN_LENGTH_MAX})")
+        check(lengths[longest] <= CHAIN_LENGTH_MAX, message)
+        if listed:
+            print(f"note  scan: the chains meet the limit, so signoff/pending need not list {PENDING_CHAIN_LENGTH}")
 
 
 def pending_keys():

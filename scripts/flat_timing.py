@@ -372,8 +372,8 @@ def report_stagger(args, sessions):
     lines += [
         "Each register's launch edge is the rising edge of its domain's copy of tck as it arrives at",
         "its clock pin, early and late with the 5% derates. A register belongs to the domain whose",
-        "copy clocks it, so the heads' reset synchronizers and the lockup latches on a head's copy in",
-        "the top count with that head. A domain's window runs from its earliest to its latest",
+        "copy clocks it, so the heads' reset synchronizers in the top count with that head, as do the",
+        "lockup latches that end the head's chains. A domain's window runs from its earliest to its latest",
         f"arrival. Every two domains must be at least {args.stagger_min_ns} ns apart, in the order {', '.join(DOMAINS)}.",
         "The copies run through one delay chain, so the derates on the part of the chain that two",
         "domains have in common are given back, as the timer does for a path between registers.",

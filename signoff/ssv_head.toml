@@ -54,6 +54,11 @@ driver = "sg13g2_buf_4"
 load_ff = 10.0
 
 [[allow]]
+what = "latch"
+names = ["scan_out_lockup_*"]
+reason = "lockup latch at the end of each scan chain, on the head's clock, so that the top's later shift domains take the chain's last bit half a period later"
+
+[[allow]]
 what = "unread_input"
 names = ["cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "the head keeps bits 25:0 of a configuration write and drops bits 31:26, as the interface specification gives"

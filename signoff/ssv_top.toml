@@ -38,8 +38,8 @@ reason = "scan chains are stitched after global placement; the RTL ties scan_out
 
 [[allow]]
 what = "latch"
-names = ["scan_in_lockup_*", "scan_head_lockup_*", "scan_top_lockup_*", "scan_out_lockup_*"]
-reason = "lockup latches of the scan chains, at each port and at every crossing between shift domains"
+names = ["scan_in_lockup_*", "scan_head_lockup_*", "scan_out_lockup_*"]
+reason = "lockup latches of the scan chains, at each port and ahead of each head's chain; the latch after a head's chain is the head's own last cell"
 
 # Clock-domain crossings
 

@@ -1,7 +1,6 @@
 # Scan chains of the head, stitched by location after global placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set buffer_master [[ord::get_db] findMaster $scan_port_buffer]
 
 # Scan flops and ports
 set flops {}
@@ -41,14 +40,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend chains $order
 }
 
-# Port buffers, placed on their pins for the legalizer
-proc scan_port_buffer {name bterm} {
-    set buffer [odb::dbInst_create [ord::get_db_block] $::buffer_master $name]
+# Port cells, placed on their pins for the legalizer
+proc scan_port_cell {master name bterm} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
     set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    return $buffer
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+    return $inst
 }
+
+proc scan_port_buffer {name bterm} {
+    return [scan_port_cell $::scan_port_buffer $name $bterm]
+}
+set clock_net [[$block findBTerm clk] getNet]
 
 # Stitching: scan_in, SCD to Q along the chain, scan_out. The RTL ties
 # scan_out low, so its tie cell goes.
@@ -70,6 +74,18 @@ foreach order $chains {
         $data connect $previous
         set previous [[$flop findITerm Q] getNet]
     }
+
+    # Lockup latch on the head's clock, transparent while it is low, so that
+    # the top's later shift domains take the last bit a half period late
+    set latch [scan_port_cell $lockup_latch "scan_out_lockup_$index" $out_port]
+    set tie [scan_port_cell $lockup_tie "scan_out_lockup_${index}_tie" $out_port]
+    set high [odb::dbNet_create $block "scan_out_lockup_${index}_reset_n"]
+    [$tie findITerm L_HI] connect $high
+    [$latch findITerm RESET_B] connect $high
+    [$latch findITerm GATE_N] connect $clock_net
+    [$latch findITerm D] connect $previous
+    set previous [odb::dbNet_create $block "scan_out_lockup_${index}_q"]
+    [$latch findITerm Q] connect $previous
 
     set buffer [scan_port_buffer "scan_out_buffer_$index" $out_port]
     [$buffer findITerm A] connect $previous

@@ -32,6 +32,8 @@ set routing_layers Metal2-Metal5
 # Scan
 set scan_row_height 20.0
 set scan_port_buffer sg13g2_buf_4
+set lockup_latch sg13g2_dllrq_1
+set lockup_tie sg13g2_tiehi
 
 # Clock tree and timing repair
 set cts_cluster_size 8

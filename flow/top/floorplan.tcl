@@ -185,7 +185,13 @@ set strip_low [expr {$head_y + $head_height + $macro_halo}]
 set_io_pin_constraint -region left:$strip_low-$core_top -pin_names [dict get $sides west]
 set_io_pin_constraint -region top:[expr {$sram_east + $macro_halo}]-[expr {$margin_x + $core_width}] \
     -pin_names [dict get $sides north]
-set_io_pin_constraint -region right:* -pin_names [dict get $sides east]
+# The scan pins stay on the north strip's east edge, beside the chains' top
+# segments. Spread over the whole edge, the scan outputs of the 80 chains
+# landed at the south-east corner, 1.9 mm from the chains' ends, and the
+# placed top overflowed by 343 in global route beside head3.
+set scan_pins [lsearch -all -inline -regexp [dict get $sides east] {^scan_(in|out)}]
+set_io_pin_constraint -region right:$strip_low-$core_top -pin_names $scan_pins
+set_io_pin_constraint -region right:* -pin_names [lsearch -all -inline -not -regexp [dict get $sides east] {^scan_(in|out)}]
 foreach head $heads number {0 1 2 3} {
     set box [$head getBBox]
     set_io_pin_constraint -region bottom:[expr {[$box xMin] / double($dbu)}]-[expr {[$box xMax] / double($dbu)}] \

@@ -1,6 +1,7 @@
-# Scan chains of the top, stitched by location after global placement. Chain
-# k runs from scan_in[k] through a segment of top flops, chain k mod 12 of
-# head k / 12 and a second segment of top flops to scan_out[k].
+# Scan chains of the top, stitched by location after global placement. With
+# n chains a head, chain n * h + k runs from its scan_in through a segment of
+# top flops, chain k of head h and a second segment of top flops to its
+# scan_out.
 set block [ord::get_db_block]
 
 proc add_scan_cell {master name location} {
@@ -33,6 +34,10 @@ proc driver_of {net} {
     return ""
 }
 
+proc by_name {insts} {
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts]
+}
+
 # The domain selector that clocks a flop, found up its clock net through
 # buffers, inverters and clock gates
 proc clock_source {iterm} {
@@ -58,11 +63,31 @@ proc clock_source {iterm} {
     return ""
 }
 
-# Flops of the top's shift domain: the top's selector and the register
-# port's, which takes the top's copy of tck in the test modes. The TAP's
-# flops stay on tck and off the chains.
+# Heads west to east, with their domain selectors by step
+set heads {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ssv_head"} {
+        lappend heads $inst
+    }
+}
+set heads [by_name $heads]
+set head_chains 0
+while {[[lindex $heads 0] findITerm "scan_in\[$head_chains\]"] ne "NULL"} {
+    incr head_chains
+}
+set chain_count [expr {[llength $heads] * $head_chains}]
+set head_selectors [dict create]
+foreach head $heads domain {0 1 3 4} {
+    dict set head_selectors "u_test_clocks.g_domain\\\[$domain\\\].u_mode_select.u_mux" [$head getName]
+}
+
+# Scan flops by domain. The top's domain holds the flops of the top's
+# selector and of the register port's, which takes the top's copy of tck in
+# the test modes. The top's flops on a head's clock are its reset
+# synchronizer. The TAP's flops stay on tck and off the chains.
 set top_selector {u_test_clocks.g_domain\[2\].u_mode_select.u_mux}
 set flops {}
+set head_flops [dict create]
 set skipped 0
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL"} {
@@ -72,51 +97,63 @@ foreach inst [$block getInsts] {
     if {$source eq $top_selector || [string match u_test_clocks.u_reg_select.* $source]} {
         lassign [$inst getLocation] x y
         lappend flops [list $x $y $inst]
+    } elseif {[dict exists $head_selectors $source]} {
+        dict lappend head_flops [dict get $head_selectors $source] $inst
     } else {
         incr skipped
     }
 }
 set top_clock [[[$block findInst $top_selector] findITerm X] getNet]
 set test_clock [[$block findBTerm tck] getNet]
+puts "Scan: [llength $flops] top flops in $chain_count chains, $skipped scan flops on tck"
+dict for {name insts} $head_flops {
+    puts "Scan: [llength $insts] top flops on the clock of $name, on its chain 0"
+}
 
-# Heads west to east
-set heads {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "ssv_head"} {
-        lappend heads $inst
+# Top flops west to east, so that each head's chains take the quarter above
+# it. A chain that also carries a head's synchronizer takes that many fewer.
+set extra {}
+foreach head $heads {
+    set count 0
+    if {[dict exists $head_flops [$head getName]]} {
+        set count [llength [dict get $head_flops [$head getName]]]
     }
+    lappend extra $count {*}[lrepeat [expr {$head_chains - 1}] 0]
 }
-set heads [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $heads]
-set head_chains 0
-while {[[lindex $heads 0] findITerm "scan_in\[$head_chains\]"] ne "NULL"} {
-    incr head_chains
-}
-set chain_count [expr {[llength $heads] * $head_chains}]
-puts "Scan: [llength $flops] top flops in $chain_count chains, $skipped scan flops on other clocks"
-
-# Top flops west to east, a quarter for each head and two segments a chain
+set share [expr {([llength $flops] + [tcl::mathop::+ {*}$extra]) / double($chain_count)}]
 set flops [lsort -integer -index 0 $flops]
-set segment_count [expr {2 * $chain_count}]
 set segments {}
-for {set segment 0} {$segment < $segment_count} {incr segment} {
-    set first [expr {$segment * [llength $flops] / $segment_count}]
-    set last [expr {($segment + 1) * [llength $flops] / $segment_count - 1}]
-    set order {}
-    foreach flop [lsort -integer -decreasing -index 1 [lrange $flops $first $last]] {
-        lappend order [lindex $flop 2]
+set taken 0
+set wanted 0.0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set wanted [expr {$wanted + $share - [lindex $extra $chain]}]
+    set last [expr {$chain == $chain_count - 1 ? [llength $flops] : round($wanted)}]
+    set middle [expr {$taken + ($last - $taken) / 2}]
+    foreach {first next} [list $taken $middle $middle $last] {
+        set order {}
+        foreach flop [lsort -integer -decreasing -index 1 [lrange $flops $first [expr {$next - 1}]]] {
+            lappend order [lindex $flop 2]
+        }
+        lappend segments $order
     }
-    # No chain may end on a synchronizer's first stage
-    if {$segment % 2 && [string match *first_stage* [[lindex $order end] getName]]} {
-        for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
-            if {![string match *first_stage* [[lindex $order $index] getName]]} {
-                set swap [lindex $order $index]
-                lset order $index [lindex $order end]
-                lset order end $swap
-                break
-            }
+    set taken $last
+}
+
+# No chain may end on a synchronizer's first stage
+for {set segment 1} {$segment < [llength $segments]} {incr segment 2} {
+    set order [lindex $segments $segment]
+    if {![string match *first_stage* [[lindex $order end] getName]]} {
+        continue
+    }
+    for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+        if {![string match *first_stage* [[lindex $order $index] getName]]} {
+            set swap [lindex $order $index]
+            lset order $index [lindex $order end]
+            lset order end $swap
+            lset segments $segment $order
+            break
         }
     }
-    lappend segments $order
 }
 
 # A segment of flops between two nets: returns the net of the last Q
@@ -145,58 +182,50 @@ proc add_lockup {name clock data location} {
     return $out
 }
 
-# The top's flops on a head's clock (its reset synchronizer) go on the
-# head's first chain, between the head's scan output and the lockup latch
-set head_selectors [dict create]
-foreach head $heads domain {0 1 3 4} {
-    dict set head_selectors "u_test_clocks.g_domain\\\[$domain\\\].u_mode_select.u_mux" [$head getName]
-}
-set head_flops [dict create]
-foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] eq "NULL"} {
-        continue
-    }
-    set source [clock_source [$inst findITerm CLK]]
-    if {[dict exists $head_selectors $source]} {
-        dict lappend head_flops [dict get $head_selectors $source] $inst
-    }
-}
-dict for {name insts} $head_flops {
-    puts "Scan: [llength $insts] top flops on the clock of $name"
-}
-
+set lengths {}
 foreach head $heads {
-    set head_clock [[$head findITerm clk] getNet]
     for {set local 0} {$local < $head_chains} {incr local} {
         set chain [expr {[lsearch $heads $head] * $head_chains + $local}]
         set in_port [$block findBTerm "scan_in\[$chain\]"]
         set out_port [$block findBTerm "scan_out\[$chain\]"]
         set head_in [$head findITerm "scan_in\[$local\]"]
         set head_out [$head findITerm "scan_out\[$local\]"]
+        set first [lindex $segments [expr {2 * $chain}]]
+        set second [lindex $segments [expr {2 * $chain + 1}]]
 
         # Port to the first segment, through a latch on the undelayed tck
         set net [$head_in getNet]
         $head_in disconnect
         set net [add_lockup scan_in_lockup_$chain $test_clock $net [port_location $in_port]]
-        set net [stitch_segment [lindex $segments [expr {2 * $chain}]] $net]
+        set net [stitch_segment $first $net]
 
-        # Into the head, through a latch on the top's clock
+        # Into the head's domain, through a latch on the top's clock. The
+        # latch opens half a period after the top's launch, so a bit for
+        # head0 or head1, whose edges come one or two steps earlier, must
+        # still reach them within the other half at the slow corner.
         set net [add_lockup scan_head_lockup_$chain $top_clock $net [head_pin_location $head_in]]
+
+        # The top's flops on the head's clock go just ahead of the head's
+        # chain 0, first stage before second, so the first stage feeds only
+        # the second.
+        set synchronizer {}
+        if {$local == 0 && [dict exists $head_flops [$head getName]]} {
+            set synchronizer [by_name [dict get $head_flops [$head getName]]]
+            set net [stitch_segment $synchronizer $net]
+        }
         $head_in connect $net
 
-        # Out of the head, through a latch on the head's clock
+        # The head ends each chain in a latch on its own clock, so the second
+        # segment takes the head's output directly. From head2 and head3,
+        # whose edges come after the top's, that latch is open when the top
+        # takes the bit, so from head3 the two steps must also fit in half a
+        # period at the slow corner.
         set net [$head_out getNet]
         if {$net eq "NULL"} {
             set net [odb::dbNet_create $block scan_head_out_$chain]
             $head_out connect $net
         }
-        if {$local == 0 && [dict exists $head_flops [$head getName]]} {
-            set order [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
-                           [dict get $head_flops [$head getName]]]
-            set net [stitch_segment $order $net]
-        }
-        set net [add_lockup scan_top_lockup_$chain $head_clock $net [head_pin_location $head_out]]
-        set net [stitch_segment [lindex $segments [expr {2 * $chain + 1}]] $net]
+        set net [stitch_segment $second $net]
 
         # To the port, through a latch on the undelayed tck and a buffer.
         # The RTL ties scan_out low, so its tie cell goes.
@@ -214,5 +243,7 @@ foreach head $heads {
         set buffer [add_scan_cell $scan_port_buffer scan_out_buffer_$chain [port_location $out_port]]
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $port_net
+        lappend lengths "$chain:[llength $first]+[llength $synchronizer]+[llength $second]"
     }
 }
+puts "Scan: top flops of each chain, ahead of the head, on its clock and after it: $lengths"

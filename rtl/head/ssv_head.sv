@@ -51,9 +51,9 @@ module ssv_head #(
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic        scan_en,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  logic [11:0] scan_in,
+    input  logic [19:0] scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output logic [11:0] scan_out
+    output logic [19:0] scan_out
 );
 
     localparam int SLOT_BITS = (SPAN_WIDTH == 32) ? 1 : 5 - $clog2(SPAN_WIDTH);

@@ -19,11 +19,15 @@ module ssv_test_clocks (
   // Shift stagger
   // Domains by step: head0, head1, top, head2, head3. Neighbouring domains
   // must launch at least 2 ns apart at their flops at the fast corner, and
-  // a head's flops spread from about 1.0 to 2.4 ns behind its clock pin. At
-  // the slow corner the two-step crossings between the top and head0 or
+  // at the slow corner the two-step crossings between the top and head0 or
   // head3 must stay within the half period that their lockup latches allow.
-  // The step lengths balance the two on runs head-20 and top-13.
-  localparam int STEP_CELLS [1:4] = '{13, 17, 10, 16};
+  // Each step is the fewest cells that leave 2.3 ns between neighbours at
+  // the fast corner, from the gaps of run top-17 with its heads' windows
+  // replaced by those of run head-22 (1.05 to 1.47 ns behind the clock pin)
+  // and of the 20-chain head at its tree stage (run head-24, about 1.2 to
+  // 2.0 ns once routed), whichever needs more. A cell is about 0.26 ns at
+  // fast and 0.68 ns at slow.
+  localparam int STEP_CELLS [1:4] = '{12, 16, 9, 12};
 
   logic [4:0] shift_clk;
 

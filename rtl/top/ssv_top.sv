@@ -56,8 +56,8 @@ module ssv_top (
   output logic        tdo,
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [47:0] scan_in,
-  output logic [47:0] scan_out
+  input  logic [79:0] scan_in,
+  output logic [79:0] scan_out
 );
 
   // Clocks
@@ -413,7 +413,7 @@ module ssv_top (
   // Heads
   // Scan chains are stitched at scan insertion, which also drives scan_out.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0][11:0] head_scan_out;
+  logic [3:0][19:0] head_scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign scan_out = '0;
@@ -454,7 +454,7 @@ module ssv_top (
     .bist_fail    (head_bist_fail[0]),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[11:0]),
+    .scan_in      (scan_in[19:0]),
     .scan_out     (head_scan_out[0])
   );
 
@@ -494,7 +494,7 @@ module ssv_top (
     .bist_fail    (head_bist_fail[1]),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[23:12]),
+    .scan_in      (scan_in[39:20]),
     .scan_out     (head_scan_out[1])
   );
 
@@ -534,7 +534,7 @@ module ssv_top (
     .bist_fail    (head_bist_fail[2]),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[35:24]),
+    .scan_in      (scan_in[59:40]),
     .scan_out     (head_scan_out[2])
   );
 
@@ -574,7 +574,7 @@ module ssv_top (
     .bist_fail    (head_bist_fail[3]),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[47:36]),
+    .scan_in      (scan_in[79:60]),
     .scan_out     (head_scan_out[3])
   );
 

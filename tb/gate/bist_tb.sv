@@ -40,7 +40,7 @@ module bist_tb;
   wire         reg_ack;
   wire  [31:0] reg_rdata;
   wire         tdo;
-  wire  [47:0] scan_out;
+  wire  [79:0] scan_out;
 
   ssv_top u_top (
     .dl_valid    (1'b0),
@@ -84,7 +84,7 @@ module bist_tb;
     .tdo         (tdo),
     .test_mode   (1'b0),
     .scan_en     (1'b0),
-    .scan_in     (48'd0),
+    .scan_in     (80'd0),
     .scan_out    (scan_out)
   );
 

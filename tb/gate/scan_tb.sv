@@ -4,9 +4,9 @@
 module scan_tb;
 
 `ifdef SCAN_TOP
-  localparam int CHAINS = 48;
+  localparam int CHAINS = 80;
 `else
-  localparam int CHAINS = 12;
+  localparam int CHAINS = 20;
 `endif
   localparam int MAX_SHIFTS = 4096;
   localparam real PERIOD = 50.0;

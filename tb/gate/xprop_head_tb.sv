@@ -23,7 +23,7 @@ module xprop_head_tb;
   wire  [11:0] alarm_info;
   wire         bist_idle;
   wire  [2:0]  bist_fail;
-  wire  [11:0] scan_out;
+  wire  [19:0] scan_out;
 
   ssv_head u_head (
     .clk          (clk),
@@ -61,7 +61,7 @@ module xprop_head_tb;
     .bist_fail    (bist_fail),
     .test_mode    (1'b0),
     .scan_en      (1'b0),
-    .scan_in      (12'd0),
+    .scan_in      (20'd0),
     .scan_out     (scan_out)
   );
 

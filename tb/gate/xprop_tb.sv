@@ -26,7 +26,7 @@ module xprop_tb;
   wire         reg_ack;
   wire  [31:0] reg_rdata;
   wire         tdo;
-  wire  [47:0] scan_out;
+  wire  [79:0] scan_out;
 
   ssv_top u_top (
     .dl_valid    (1'b0),
@@ -70,7 +70,7 @@ module xprop_tb;
     .tdo         (tdo),
     .test_mode   (1'b0),
     .scan_en     (1'b0),
-    .scan_in     (48'd0),
+    .scan_in     (80'd0),
     .scan_out    (scan_out)
   );
 
@@ -103,9 +103,9 @@ module xprop_tb;
     return text;
   endfunction
 
-  function automatic int unknown_bits(input logic [47:0] value);
+  function automatic int unknown_bits(input logic [79:0] value);
     int count = 0;
-    for (int i = 0; i < 48; i++) begin
+    for (int i = 0; i < 80; i++) begin
       if ($isunknown(value[i])) begin
         count++;
       end
