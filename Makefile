@@ -30,6 +30,25 @@ export HEAD_ABSTRACT_DIR
 
 RUN_OPENROAD = LEVEL=$* DESIGN=ssv_$* SDC=$(SDC_$*) $(OPENROAD) -exit -no_init -threads $(NUM_THREADS)
 
+# Hold repair in every sign-off mode after the tree, and the timing of every
+# mode after each routed stage, one session for each mode and corner:
+# $(call repair_modes,STAGE,HEAD_VIEWS_DIR), the views serving only the top
+MODES = func shift capture bist
+CONSTRAINTS_head = $(sort $(wildcard constraints/ssv_head/*.sdc))
+CONSTRAINTS_top = $(sort $(wildcard constraints/ssv_top/*.sdc))
+define mode_sessions
+$(foreach mode,$(MODES),$(foreach corner,slow fast,LEVEL=$* DESIGN=ssv_$* HEAD_ABSTRACT_DIR=$(3) \
+  MODE=$(mode) CORNER=$(corner) MODE_STAGE=$(1) MODE_ACTION=$(2) $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) \
+  flow/modes.tcl 2>&1 | tee build/$*/$(1)_$(2)_$(mode)_$(corner).log;))
+endef
+repair_modes = rm -f build/$*/$(1)_modes.guard; $(call mode_sessions,$(1),repair,$(2))
+report_modes = $(call mode_sessions,$(1),report,$(2)) grep -h '^Mode timing' $(foreach mode,$(MODES),$(foreach corner,slow fast,build/$*/$(1)_report_$(mode)_$(corner).log)) > build/$*/$(1)_modes.txt
+# The top's last two stages time its modes against the routed head's
+# views, as sign-off does. The head's abstract from its tree stage put
+# capture hold at the fast corner 0.17 ns below sign-off's (run top-17).
+MODE_VIEWS_head = $(HEAD_ABSTRACT_DIR)
+MODE_VIEWS_top = build/head/views
+
 # Stage inputs, hashed into build/LEVEL/STAGE.inputs
 SYNTH_INPUTS_head = $(RTL_head) flow/synth.tcl flow/abc.script flow/head/settings.tcl
 SYNTH_INPUTS_top = $(RTL_top) flow/synth.tcl flow/abc.script flow/top/settings.tcl
@@ -39,14 +58,14 @@ PDN_INPUTS_head = flow/common.tcl flow/head/settings.tcl flow/head/pdn.tcl
 PDN_INPUTS_top = flow/common.tcl flow/top/settings.tcl flow/top/pdn.tcl $(HEAD_ABSTRACT)
 PLACE_INPUTS_head = $(SDC_head) flow/common.tcl flow/head/settings.tcl flow/place.tcl flow/head/scan.tcl
 PLACE_INPUTS_top = $(SDC_top) flow/common.tcl flow/top/settings.tcl flow/place.tcl flow/top/scan.tcl $(HEAD_ABSTRACT)
-CTS_INPUTS_head = $(SDC_head) flow/common.tcl flow/head/settings.tcl flow/cts.tcl
-CTS_INPUTS_top = $(SDC_top) flow/common.tcl flow/top/settings.tcl flow/cts.tcl $(HEAD_ABSTRACT)
-ROUTE_INPUTS_head = $(SDC_head) flow/common.tcl flow/head/settings.tcl flow/route.tcl
-ROUTE_INPUTS_top = $(SDC_top) flow/common.tcl flow/top/settings.tcl flow/route.tcl $(HEAD_ABSTRACT)
-ECO_INPUTS_head = $(SDC_head) flow/common.tcl flow/head/settings.tcl flow/eco.tcl
-ECO_INPUTS_top = $(SDC_top) flow/common.tcl flow/top/settings.tcl flow/eco.tcl $(HEAD_ABSTRACT)
-REPAIR_INPUTS_head = $(SDC_head) flow/common.tcl flow/head/settings.tcl flow/repair.tcl
-REPAIR_INPUTS_top = $(SDC_top) flow/common.tcl flow/top/settings.tcl flow/repair.tcl $(HEAD_ABSTRACT)
+CTS_INPUTS_head = $(CONSTRAINTS_head) flow/common.tcl flow/head/settings.tcl flow/cts.tcl flow/modes.tcl
+CTS_INPUTS_top = $(CONSTRAINTS_top) flow/common.tcl flow/top/settings.tcl flow/cts.tcl flow/modes.tcl $(HEAD_ABSTRACT)
+ROUTE_INPUTS_head = $(CONSTRAINTS_head) flow/common.tcl flow/head/settings.tcl flow/route.tcl flow/modes.tcl
+ROUTE_INPUTS_top = $(CONSTRAINTS_top) flow/common.tcl flow/top/settings.tcl flow/route.tcl flow/modes.tcl $(HEAD_ABSTRACT)
+ECO_INPUTS_head = $(CONSTRAINTS_head) flow/common.tcl flow/head/settings.tcl flow/eco.tcl flow/modes.tcl
+ECO_INPUTS_top = $(CONSTRAINTS_top) flow/common.tcl flow/top/settings.tcl flow/eco.tcl flow/modes.tcl $(HEAD_ABSTRACT) $(HEAD_VIEWS)
+REPAIR_INPUTS_head = $(CONSTRAINTS_head) flow/common.tcl flow/head/settings.tcl flow/repair.tcl flow/modes.tcl
+REPAIR_INPUTS_top = $(CONSTRAINTS_top) flow/common.tcl flow/top/settings.tcl flow/repair.tcl flow/modes.tcl $(HEAD_ABSTRACT) $(HEAD_VIEWS)
 VIEWS_INPUTS_head = $(SDC_head) flow/common.tcl flow/head/settings.tcl flow/head/views.tcl
 
 .PHONY: FORCE all head top views checks pictures test ci-head ci-top clean-head clean-top signoff \
@@ -98,9 +117,10 @@ build/%/repair.inputs: FORCE
 build/%/views.inputs: FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(VIEWS_INPUTS_$*)
 
-# The top reads the head's abstract
+# The top reads the head's abstract, and its last two stages the head's views
 build/top/floorplan.inputs build/top/pdn.inputs build/top/place.inputs build/top/cts.inputs \
 	build/top/route.inputs build/top/eco.inputs build/top/repair.inputs: $(HEAD_ABSTRACT)
+build/top/eco.inputs build/top/repair.inputs: $(HEAD_VIEWS)
 
 # Synthesis
 build/%/synth.v: build/%/synth.inputs
@@ -119,22 +139,28 @@ build/%/pdn.odb: build/%/pdn.inputs build/%/floorplan.odb
 build/%/place.odb: build/%/place.inputs build/%/pdn.odb
 	$(RUN_OPENROAD) flow/place.tcl 2>&1 | tee build/$*/place.log
 
-# Clock tree, then setup and hold repair
+# Clock tree, then setup and hold repair, and hold in every mode
 build/%/cts.odb: build/%/cts.inputs build/%/place.odb
 	$(RUN_OPENROAD) flow/cts.tcl 2>&1 | tee build/$*/cts.log
+	$(call repair_modes,cts,$(HEAD_ABSTRACT_DIR))
 
-# Routing, antennas and fill
+# Routing, antennas and fill, and the timing of every mode
 build/%/routed.odb: build/%/route.inputs build/%/cts.odb
 	$(RUN_OPENROAD) flow/route.tcl 2>&1 | tee build/$*/route.log
+	$(call report_modes,routed,$(HEAD_ABSTRACT_DIR))
 
-# Timing repair on the routed database, every net routed again
+# Timing repair on the routed database, every net routed again, and the
+# timing of every mode
 build/%/eco.odb: build/%/eco.inputs build/%/routed.odb
 	$(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee build/$*/eco.log
+	$(call report_modes,eco,$(MODE_VIEWS_$*))
 
 # Repair on the extracted parasitics, and the final database, DEF, netlist
-# and parasitics
+# and parasitics, with the worst setup and hold of every mode and corner in
+# build/LEVEL/final_modes.txt
 build/%/final.odb: build/%/repair.inputs build/%/eco.odb
 	$(RUN_OPENROAD) flow/repair.tcl 2>&1 | tee build/$*/repair.log
+	$(call report_modes,final,$(MODE_VIEWS_$*))
 
 # Layout: the routed DEF merged with the cells' and macros' GDS by the
 # platform's stream script

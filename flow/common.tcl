@@ -42,6 +42,31 @@ proc read_corners {} {
     }
 }
 
+# Extracted parasitics at a corner. The extraction is nominal, and the
+# slow and fast corners take its capacitance 12% up and down, as sign-off
+# does with the same rules. Read at nominal, the routed top's setup in func
+# came out 0.40 ns better than sign-off's (run top-17).
+set corner_cap_scale [dict create slow 1.12 fast 0.88]
+proc corner_spef {spef corner} {
+    set stream [open $spef]
+    set text [read $stream]
+    close $stream
+    set scale [dict get $::corner_cap_scale $corner]
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} {
+        error "$spef: no capacitance unit of 1 PF to scale"
+    }
+    set scaled "[file rootname $spef]_$corner.spef"
+    set stream [open $scaled w]
+    puts -nonewline $stream $text
+    close $stream
+    return $scaled
+}
+proc read_corner_parasitics {spef} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner [corner_spef $spef $corner]
+    }
+}
+
 # Every stage after the floorplan starts from the previous checkpoint
 proc load_stage {odb} {
     read_db $odb

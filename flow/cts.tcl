@@ -213,7 +213,28 @@ if {[info exists clock_region_port]} {
         incr moved
     }
     puts "Clock tree: $moved of [llength $order] region tree buffers moved off the far side of an SRAM"
-    detailed_placement
+
+    # The band channel is packed, and the legalizer put moved buffers up to
+    # 195 um away, across SRAM 0 again. Kept within 100 um vertically, they
+    # stay on their loads' side of the stack. Where that finds no site for
+    # some buffer (two tile-counter clock buffers on run head-24), the
+    # unbounded legalizer places the rest.
+    if {[catch {detailed_placement -max_displacement {300 100}}]} {
+        detailed_placement
+    }
+    set crossing 0
+    foreach inst $order {
+        set loads [lmap pin [[[$inst findITerm X] getNet] getITerms] {expr {[$pin isOutputSignal] ? [continue] : $pin}}]
+        lassign [$inst getLocation] x y
+        foreach pin $loads {
+            lassign [$pin getAvgXY] found load_x load_y
+            if {[crosses_macro $boxes $x $y $load_x $load_y]} {
+                incr crossing
+                break
+            }
+        }
+    }
+    puts "Clock tree: $crossing region tree buffers with a load across an SRAM after legalization"
 }
 
 # The registers on tck (the TAP and the lockup latches at the scan ports)
@@ -383,12 +404,14 @@ foreach inst [$block getInsts] {
 }
 
 # Head domains at the top. The head's clock pin and the top's registers on
-# the same domain clock (the head's reset synchronizer and the lockup
-# latches on its clock) share one tree, which balances them against each
-# other but not against the head's own insertion delay, so in shift those
-# registers launched about 1 ns ahead of the head's flops at the fast
-# corner and widened the domain's window. They are moved behind a chain of
-# delay cells that stands for the head's insertion delay.
+# the same domain clock (the head's reset synchronizer) share one tree,
+# which balances them against each other but not against the head's own
+# insertion delay, so in shift those registers launched about 1 ns ahead of
+# the head's flops at the fast corner and widened the domain's window. They
+# are moved behind a chain of delay cells that stands for the head's
+# insertion delay, and a buffered tree at the registers. The lockup latches
+# after the heads' chains, which ran 581 ps of clock slew here on run top-17,
+# are now inside the heads.
 proc delay_stage {block master name input x y} {
     set inst [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block "${name}_net"]
@@ -440,22 +463,14 @@ if {[info exists head_delay_cell]} {
         # chain in front of the sinks, driven from the head's own leaf net
         lassign [$clock_pin getAvgXY] found x y
         set previous $head_net
-        for {set cell 1} {$cell < $head_delay_cells} {incr cell} {
+        for {set cell 0} {$cell < $head_delay_cells} {incr cell} {
             set previous [delay_stage $block $delay_master "${name}_latency_$cell" $previous $x $y]
         }
-        # the last cell is repeated for each group of eight registers, the
-        # kit's fanout limit
-        set group 0
-        while {[llength $sinks]} {
-            set net [delay_stage $block $delay_master "${name}_latency_last_$group" $previous $x $y]
-            foreach pin [lrange $sinks 0 7] {
-                $pin disconnect
-                $pin connect $net
-            }
-            set sinks [lrange $sinks 8 end]
-            incr group
+        foreach pin $sinks {
+            $pin disconnect
         }
-        puts "Clock tree: registers of $name behind $head_delay_cells delay cells in $group groups"
+        bisected_tree $sinks $previous "${name}_registers"
+        puts "Clock tree: [llength $sinks] registers of $name behind $head_delay_cells delay cells and a buffered tree"
     }
     detailed_placement
 }
@@ -588,39 +603,50 @@ proc route_for_estimates {} {
     global_route -allow_congestion
     estimate_parasitics -global_routing
 }
+# The port's own net shrinks as delay cells take over its long wires, so the
+# other regions move too (the band region by -0.44 ns on run head-24), and a
+# single pass overshot. The regions are measured again after each pass, up
+# to three, until no region's median is half a delay cell behind the latest.
 if {[info exists clock_region_port]} {
-    route_for_estimates
-    set medians [region_arrivals]
-    set latest [tcl::mathfunc::max {*}[dict values $medians]]
     set block [ord::get_db_block]
     set delay_master [[ord::get_db] findMaster $region_delay_cell]
-    dict for {region median} $medians {
-        set cells [expr {int(round(($latest - $median) / $region_delay_step))}]
-        if {$cells < 1} {
-            continue
-        }
-        set root [$block findInst clkregion_$region]
-        set input [$root findITerm A]
-        set net [$input getNet]
-        lassign [$input getAvgXY] found x y
-        $input disconnect
-        for {set cell 0} {$cell < $cells} {incr cell} {
-            set inst [odb::dbInst_create $block $delay_master clkregion_${region}_delay_$cell]
-            set next [odb::dbNet_create $block clkregion_${region}_delay_${cell}_net]
-            $next setSigType CLOCK
-            [$inst findITerm A] connect $net
-            [$inst findITerm X] connect $next
-            $inst setLocation $x $y
-            $inst setPlacementStatus PLACED
-            set net $next
-        }
-        $input connect $net
-        puts "Clock tree: $cells delay cells ahead of the $region region's root"
-    }
-    detailed_placement
     route_for_estimates
-    puts "Clock tree: regions after the delay cells"
-    region_arrivals
+    set medians [region_arrivals]
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set latest [tcl::mathfunc::max {*}[dict values $medians]]
+        set added 0
+        dict for {region median} $medians {
+            set cells [expr {int(round(($latest - $median) / $region_delay_step))}]
+            if {$cells < 1} {
+                continue
+            }
+            set root [$block findInst clkregion_$region]
+            set input [$root findITerm A]
+            set net [$input getNet]
+            lassign [$input getAvgXY] found x y
+            $input disconnect
+            for {set cell 0} {$cell < $cells} {incr cell} {
+                set inst [odb::dbInst_create $block $delay_master clkregion_${region}_delay_${pass}_$cell]
+                set next [odb::dbNet_create $block clkregion_${region}_delay_${pass}_${cell}_net]
+                $next setSigType CLOCK
+                [$inst findITerm A] connect $net
+                [$inst findITerm X] connect $next
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+                set net $next
+            }
+            $input connect $net
+            incr added $cells
+            puts "Clock tree: pass $pass, $cells delay cells ahead of the $region region's root"
+        }
+        if {!$added} {
+            break
+        }
+        detailed_placement
+        route_for_estimates
+        puts "Clock tree: regions after pass $pass"
+        set medians [region_arrivals]
+    }
 }
 
 

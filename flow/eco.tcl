@@ -12,8 +12,7 @@ set block [ord::get_db_block]
 # Parasitics of the routes at both corners
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $out/routed.spef
-read_spef -corner slow $out/routed.spef
-read_spef -corner fast $out/routed.spef
+read_corner_parasitics $out/routed.spef
 puts "Timing of the routed database"
 report_tns
 report_wns

@@ -1,5 +1,6 @@
 # Placement, slow-corner timing and global route of either level
 source flow/common.tcl
+set ::flow_stage place
 load_stage $out/pdn.odb
 file delete {*}[glob -nocomplain $out/congestion*.rpt]
 set_dont_use $dont_use_cells

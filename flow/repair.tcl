@@ -14,8 +14,7 @@ set block [ord::get_db_block]
 # of the extraction on the long nets (1.3 times on nets of 100 to 200 fF in
 # run head-22), so SRAM inputs kept slews over their limit and SRAM outputs
 # too much load. This round sees the extracted nets.
-read_spef -corner slow $out/eco.spef
-read_spef -corner fast $out/eco.spef
+read_corner_parasitics $out/eco.spef
 puts "Timing on the extracted routes"
 report_tns
 report_wns
@@ -160,8 +159,7 @@ write_verilog -remove_cells $fill_cells $out/final.v
 # Final timing with parasitics extracted from the routes, at both corners
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $out/final.spef
-read_spef -corner slow $out/final.spef
-read_spef -corner fast $out/final.spef
+read_corner_parasitics $out/final.spef
 puts "Timing after the repair"
 report_tns
 report_wns

@@ -64,8 +64,7 @@ write_db $out/routed.odb
 # Timing with parasitics extracted from the routes, at both corners
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $out/routed.spef
-read_spef -corner slow $out/routed.spef
-read_spef -corner fast $out/routed.spef
+read_corner_parasitics $out/routed.spef
 puts "Timing after detailed route"
 report_tns
 report_wns

@@ -14,8 +14,13 @@ source $constraints/budgets.sdc
 # run head-20 the repairs had left long nets at 1.1 to 1.7 ns of slew on
 # small drivers, and with the capacitance of sign-off's extraction those
 # paths came out about 1.5 ns slower than the flow's estimates. Repair
-# buffers them earlier.
-set_max_transition 0.8 [current_design]
+# buffers them earlier. It starts at the clock tree, since at placement the
+# timing-driven placer's repairs under it added 545 buffers in its second
+# pass (30 without), 463 nets then crossed SRAM 0 (361 without) and the
+# global route of run head-24 overflowed.
+if {![info exists ::flow_stage] || $::flow_stage ne "place"} {
+    set_max_transition 0.8 [current_design]
+}
 
 # Hold from the test pins is left to sign-off, which holds both by case
 # analysis in every mode. With the clock's latency against the pins' budget,

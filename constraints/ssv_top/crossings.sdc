@@ -23,10 +23,15 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
 # The scan-port lockup latches run on tck and meet flops of the register
 # port, on reg_clk in these modes, only at their scan inputs, which scan_en
 # holds unselected. The crossing is bounded like the others, once the
-# chains are stitched and the latches exist.
+# chains are stitched and the latches exist. The bound starts at the
+# latches, which are the only registers on tck that reach reg_clk in func.
+# From the whole clock it also caught the register port's own flops in the
+# flow, which leaves test_mode free and so clocks them from tck as well, and
+# the flow read -12.05 ns at the reg_rdata outputs (run top-17).
 if {[llength [get_cells -quiet scan_in_lockup_*]]} {
-  set_max_delay -ignore_clock_latency 8.51 -from [get_clocks tck] -to [get_clocks reg_clk]
-  set_false_path -hold -from [get_clocks tck] -to [get_clocks reg_clk]
+  set scan_in_latches [get_cells scan_in_lockup_*]
+  set_max_delay -ignore_clock_latency 8.51 -from $scan_in_latches -to [get_clocks reg_clk]
+  set_false_path -hold -from $scan_in_latches -to [get_clocks reg_clk]
 }
 
 # Asynchronous resets

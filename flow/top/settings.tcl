@@ -55,6 +55,9 @@ set tck_register_delay_cells 4
 set setup_margin 0.05
 set hold_margin 0.1
 set hold_buffer_percent 15
+# endpoints this close to setup at the slow corner in one mode get no hold
+# buffers in the modes repaired after it, ns
+set mode_guard_slack 0.5
 set repair_margin 20
 
 # Routing

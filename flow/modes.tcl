@@ -1,0 +1,123 @@
+# Hold repair and timing of either level in one sign-off mode at one corner
+source flow/common.tcl
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set stage $::env(MODE_STAGE)
+set repair [expr {$::env(MODE_ACTION) eq "repair"}]
+
+# Repair runs on the placed tree stage only. On a routed stage the nets of
+# the new buffers have to be routed in a later session, and on the routed
+# top of run top-17 the incremental global route left 88 of them without
+# wires, whether their pins were connected again or their cells placed again.
+if {$repair && $stage ne "cts"} {
+    error "hold repair of the modes runs on the tree stage, not on $stage"
+}
+
+# One corner a session, because with both loaded the shift domains'
+# generated clocks took the latency of one corner at the other, and shift
+# hold read -6.7 ns on run top-17 against +0.04 ns one corner at a time. One
+# mode a session, because a mode's constraints cannot be unloaded, and with
+# two modes loaded the port budgets' mean-arrival procedure read the first
+# mode's clocks and stopped.
+read_db $out/$stage.odb
+foreach library [expr {$corner eq "fast" ? $fast_libraries : $libraries}] {
+    read_liberty $library
+}
+set ::clock_tree_built 1
+read_sdc constraints/$design/$mode.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $routing_layers
+set block [ord::get_db_block]
+
+# Parasitics as the stage had them, read after the constraints since a
+# load set there is timed wrongly until the parasitics are read again
+if {$stage eq "cts"} {
+    estimate_parasitics -placement
+} else {
+    read_spef [corner_spef $out/$stage.spef $corner]
+}
+
+proc mode_timing {label} {
+    puts [format "Mode timing: %s %s %s, setup %.3f ns (TNS %.2f), hold %.3f ns (TNS %.2f)" \
+              $::mode $::corner $label \
+              [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+              [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+}
+mode_timing before
+
+if {!$repair} {
+    file mkdir $out/modes
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout input_pin} \
+        > $out/modes/${stage}_${mode}_$corner.rpt
+    report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout input_pin} \
+        >> $out/modes/${stage}_${mode}_$corner.rpt
+    exit
+}
+
+# Guarded endpoints. Each session sees the setup of its own mode and corner
+# only, so endpoints that an earlier session found within mode_guard_slack
+# of setup at the slow corner get no hold buffers here. Their hold misses
+# stay in the reports instead of costing setup in the mode that is tight.
+set guard_file $out/${stage}_modes.guard
+set guarded {}
+if {[file exists $guard_file]} {
+    set stream [open $guard_file]
+    foreach name [lsort -unique [split [string trim [read $stream]] \n]] {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            set pin [get_ports -quiet $name]
+        }
+        lappend guarded {*}$pin
+    }
+    close $stream
+}
+if {[llength $guarded]} {
+    set_false_path -hold -to $guarded
+    puts "Mode repair: [llength $guarded] endpoints guarded for setup"
+}
+
+# Cells before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+    -max_buffer_percent $hold_buffer_percent
+
+# Only new cells move in legalization
+set held {}
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        incr added
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+if {$added} {
+    detailed_placement
+}
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
+connect_supplies
+puts "Mode repair: $mode $corner, $added cells added"
+
+estimate_parasitics -placement
+mode_timing after
+
+# Endpoints near setup at the slow corner, for the sessions that follow
+if {$corner eq "slow"} {
+    set stream [open $guard_file a]
+    foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+                     -slack_max $mode_guard_slack] {
+        puts $stream [get_full_name [$end pin]]
+    }
+    close $stream
+}
+
+write_db $out/$stage.odb
