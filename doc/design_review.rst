@@ -93,10 +93,10 @@ case failing case                     resolution                         covered
      list changed at a frame          in each head and applied with the
      boundary.                        first frame drawn from the next
                                       committed list.
-4    The top's IR budget counted      The top's TopMetal2 runs north to  IR run of the full pass
-     TopMetal1 that belongs to the    south over the partitions'         (planned)
-     partitions.                      TopMetal1 straps, joined by vias
-                                      along their length, and both
+4    The top's IR budget counted      The top's TopMetal2 runs north to  ``make power-checks``
+     TopMetal1 that belongs to the    south over the partitions'         (IR drop of both levels
+     partitions.                      TopMetal1 straps, joined by vias   at 1.25 times both
+                                      along their length, and both       workloads)
                                       shares come from one grid model.
 5    It was open whether the bounding It does. A pixel is covered only   ``span_clip``
      box clips coverage inside a      inside the inclusive box and on
@@ -108,8 +108,8 @@ case failing case                     resolution                         covered
 Faults found later
 ------------------
 
-The top-level testbench found three faults in the RTL after the review. Each
-was fixed at its cause and the run that found it now passes.
+Testbenches found three faults in the RTL after the review. Each was fixed
+at its cause and the run that found it now passes.
 
 ===== ================================== ============================== ======================
 found failing case                       fix                            covered by
@@ -129,3 +129,56 @@ unit  The head's ``prim_ready`` fell     The word count takes the word  head uni
       slot left, which livelocked the    flop.
       distributor's retry.
 ===== ================================== ============================== ======================
+
+Review of the changes after the first full pass
+-----------------------------------------------
+
+The first full pass called for three changes to the plan: 20 chains a head
+and 80 at the top, the distributor's registered broadcast, and the corrected
+size of the head. They were reviewed in the same way, with the run records
+of the built design at hand. The distributor's broadcast held in every case
+worked through it (a bank move or the end of BIST with a read in flight, a
+core reset in mid-read, backpressure), and so did the chain counts (at most
+421 flops a head chain, about 460 a top chain, 160 scan pins on the east
+edge). Three faults were found.
+
+==== ======== ============================== ============================== ==============================
+id   severity failing case                   fix                            covered by
+==== ======== ============================== ============================== ==============================
+R11  serious  The plan's 2.5 ns step between Each step is the earlier       ``make shift-stagger`` (gaps
+              selectors ignored the spread   domain's arrival spread at     at the flops at fast) and
+              of a head's flop clock         fast plus at least 2 ns. Each  sign-off ``slack`` in shift at
+              arrivals, 1.0 to 2.4 ns behind head's tree keeps its spread   slow and fast across every
+              its clock pin at fast on run   to about 0.5 ns (head-22's     crossing, with the margins
+              head-20, so head0's last flop  port registers lie within 0.44 reported; planned on the
+              and head1's first would launch ns), and the steps are derived layouts with 80 chains
+              1.1 ns apart. The built steps  again from the measured trees.
+              of 13 to 17 cells meet 2 ns at
+              fast, but top-16 met the slow
+              two-step crossings (top into
+              head0, head3 into top) by only
+              0.38 and 1.06 ns, and more
+              chains add latches and first
+              flops there.
+R12  moderate The latch after each head      The latch after a head chain   sign-off ``clocks`` (clock
+              chain sat at the top on the    is the chain's last cell       slew at typ) at both levels
+              head's clock, driven over the  inside the head, on the head's and ``make scan`` through all
+              head's north edge through four own tree. The top keeps no     20 chains of the head and all
+              delay cells. Run top-17 reads  leaves on a head's clock       80 of the top; planned on the
+              581 ps of clock slew at typ on beyond the head's reset        layouts with 80 chains
+              these latches against 150 ps,  synchronizer, which gets a
+              and 20 chains a head would put buffered tree.
+              20 latches on each net instead
+              of 12.
+R13  moderate The core is sized from the     56% is the utilization at      ``scripts/check_floorplan.py``
+              synthesized cells with scan,   placement, cells as scan twins in CI (utilization of the
+              and the routed head reaches    and macros included, over the  placed head within 4 points of
+              65% (run head-23) once the     core, and the routed figure is 56%), and the routed
+              clock tree, hold and repair    reported beside it. The die is utilization of every run in
+              buffers are in. A reader of    not grown, since the target    the runs table
+              "56%" cannot tell at which     holds utilization high for die
+              stage it holds, and the plan   cost and the routed head is
+              still gave 190 um for the side clean. The side channels are
+              channels.                      385 um together (1,604
+                                             tracks).
+==== ======== ============================== ============================== ==============================

@@ -85,15 +85,17 @@ which the functional state is undefined until a core reset.
 
 In shift the domains launch one step apart in the order head0, head1, top,
 head2, head3, to spread the shift current. The copies come from four chains
-of 13, 17, 10 and 16 ``sg13g2_dlygate4sd3_1`` cells in series behind
-``tck``, spread along the strip between the selectors. The top's registers
-on a head's clock sit four delay cells behind the head's clock pin, inside
-the head's window. On the routed layouts of runs head-20 and top-16 the
-steps at the selectors are 6.0 to 10.2 ns at the slow corner and 2.57 to
-4.31 ns at the fast one, neighbouring domains launch 2.37 to 3.00 ns apart
-at their flops at the fast corner and at least 6.26 ns apart at the slow
-one, and head3's flops launch up to 45.7 ns after ``tck`` at slow (``make
-timing-checks``, report ``build/checks/stagger.rpt``).
+of ``sg13g2_dlygate4sd3_1`` cells in series behind ``tck``, spread along the
+strip between the selectors. The specification derives their lengths from
+the measured clock trees (section Scan and shift stagger). The top's only
+registers on a head's clock are the head's reset synchronizer, on a short
+buffered tree from the head's clock pin. On the routed layouts of runs
+head-20 and top-16, with steps of 13, 17, 10 and 16 cells, the steps at the
+selectors are 6.0 to 10.2 ns at the slow corner and 2.57 to 4.31 ns at the
+fast one, neighbouring domains launch 2.37 to 3.00 ns apart at their flops
+at the fast corner and at least 6.26 ns apart at the slow one, and head3's
+flops launch up to 45.7 ns after ``tck`` at slow (``make timing-checks``,
+report ``build/checks/stagger.rpt``).
 
 Resets
 ------
@@ -135,21 +137,33 @@ change of either. While ``scan_en`` is high it holds the three resets high
 and leaves the TAP in Run-Test/Idle with ``tms`` low, so that no reset clears
 the chains and the TAP keeps its instruction.
 
-The macro has 48 scan chains from ``scan_in[k]`` to ``scan_out[k]``. Chain k
-passes a lockup latch on ``tck``, a segment of top flops, a latch on the
-top's clock, chain k mod 12 of head k / 12 (on a head's first chain
-followed by the two flops of the head's reset synchronizer in the top), a
-latch on that head's clock, a second segment of top flops, a latch on
-``tck`` and a ``sg13g2_buf_4``. So
-every scan port is timed against ``tck`` whichever domain it feeds. The
-latches are ``sg13g2_dllrq_1``, transparent while their clock is low, four a
-chain and 192 in all. The TAP's 88 flops and the other ``tck`` registers stay
-off the chains. A head chain holds 700 to 701 flops (run head-20), and a top
-chain adds 59 to 61 top flops to it (run top-16), so a load takes about 760
-``tck`` cycles (38 us). Both are over the 500 flops that the requirements
-allow, an open item of sign-off. The RTL ties ``scan_out`` low, but after
-stitching each ``scan_out`` follows the last stage of its chain in every
-mode, as the interface specification gives.
+The macro has 80 scan chains. Chain 20h+k runs from ``scan_in[20h+k]``
+through chain k of head h to ``scan_out[20h+k]``, and passes these cells, as
+planned:
+
+=========================================== ============== ====================
+cells of chain 20h+k                        clock          length
+=========================================== ============== ====================
+lockup latch after ``scan_in``              ``tck``        1 latch
+first segment of top flops                  top domain     about 18 flops
+lockup latch ahead of the head              top domain     1 latch
+head h's reset synchronizer, k = 0 only     head h         2 flops
+chain k of head h                           head h         at most 421 flops
+lockup latch inside the head                head h         1 latch
+second segment of top flops                 top domain     about 18 flops
+lockup latch ahead of ``scan_out``          ``tck``        1 latch
+port buffer ``sg13g2_buf_4``                               1 cell
+chain                                                      at most about 460
+                                                           flops, 4 latches
+=========================================== ============== ====================
+
+The latches at the ports time every scan port against ``tck``, whichever
+domain it feeds. The latches are ``sg13g2_dllrq_1``, transparent while their clock is low, 320 in
+all: 240 in the top and 20 inside each head. A load takes one ``tck`` cycle
+a flop, about 460 cycles (23 us). The TAP's 88 flops and the other ``tck``
+registers stay off the chains. The RTL ties ``scan_out`` low at both levels,
+but after stitching each ``scan_out`` follows the last stage of its chain in
+every mode, as the interface specification gives.
 
 The TAP is an IEEE 1149.1 controller with a 4-bit instruction register
 (Capture-IR loads 0001) and no boundary register. ``tdo`` changes on the
@@ -188,10 +202,14 @@ ports                            edge  layer  region                  run top-9 
 ``reg_*``, ``alarm*``,           north Metal2 from 10 um east of the  x = 2159 to 3937
 ``core_clk``, ``core_rst_n``                  display-list SRAMs to
 (143)                                         the core's east end
-``tck``, ``tms``, ``tdi``,       east  Metal3 whole edge              controls y = 1209 to 2043,
-``tdo``, ``trst_n``, ``scan_*``,                                      ``scan_in`` 1942 to 2041,
-``test_mode``, ``scan_en`` (103)                                      ``scan_out`` 21 to 119
+``tck``, ``tms``, ``tdi``,       east  Metal3 whole edge              with 48 scan chains:
+``tdo``, ``trst_n``, ``scan_*``,                                      controls y = 1209 to 2043,
+``test_mode``, ``scan_en`` (167)                                      ``scan_in`` 1942 to 2041,
+                                                                      ``scan_out`` 21 to 119
 ================================ ===== ====== ======================= =========================
+
+Run top-9 still had 48 scan chains. The 160 scan pins of the 80 chains need
+at least 320 um of the east edge's 2427 um at the placer's 2 um spacing.
 
 Power grid and supply taps
 --------------------------
@@ -246,14 +264,34 @@ only in the strip, the channels and the tap strip. TopMetal2 carries the
 grid over the whole die and TopMetal1 the heads' straps, so chip wires
 should go round the macro.
 
+What changed after the first full pass
+--------------------------------------
+
+The scan chains were split again, because the chain check on the placed
+layouts read 700 to 701 flops in a head chain and 760 to 762 in a top chain
+against the limit of 500. For the chip this changes the following:
+
+* the macro's scan ports, now ``scan_in[79:0]`` and ``scan_out[79:0]`` on
+  the east edge (160 pins instead of 96), and the head's, now 20 each way;
+* the lockup latch after each head chain, which now sits inside the head on
+  the head's own clock, so the head's ``scan_out`` pins change after the
+  falling edge of its ``clk`` (interface specification, section Partition
+  interface);
+* the test program, whose loads shrink from about 760 to about 460 ``tck``
+  cycles, on 80 chains instead of 48;
+* the lengths of the stagger steps, derived again from the measured trees.
+
+The head's size and the rules of both floorplans are unchanged.
+
 What is not final
 -----------------
 
-Both levels are routed, and the figures above come from runs head-20 and
-top-16. Neither level is signed off: at the head timing, electrical limits
+Both levels are routed, and the figures above come from runs head-20,
+top-9 and top-16, which still have the 12 and 48 chains of the first full
+pass. Neither level is signed off: at the head timing, electrical limits
 and the clocks' port skew and slew are missed, and at the top the
 distributor's functional setup, hold and removal in capture, three SRAM
 input slews and the 150 ps clock slew, each listed in ``signoff/pending``
-with its figure, as are the chain length and the head's size. The RTL is
-frozen (see the README), so the views may still change in timing through
-layout work, though not in outline, pins or supply taps.
+with its figure, as is the chain length until both levels are laid out
+again with the new chains. The views may still change in timing through
+layout work, and in the scan pins, though not in outline or supply taps.

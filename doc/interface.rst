@@ -133,8 +133,8 @@ port            dir   width  function
                              ``tck``; 0 outside Shift-IR and Shift-DR
 ``test_mode``   in    1      1 in scan shift and capture
 ``scan_en``     in    1      1 in scan shift
-``scan_in``     in    48     scan chain inputs
-``scan_out``    out   48     scan chain outputs, the last stage of each chain
+``scan_in``     in    80     scan chain inputs
+``scan_out``    out   80     scan chain outputs, the last stage of each chain
                              in every mode
 =============== ===== ====== ==================================================
 
@@ -144,6 +144,13 @@ of ``scan_en`` or ``test_mode``. While ``scan_en`` is high it holds
 ``core_rst_n``, ``reg_rst_n`` and ``trst_n`` high, and leaves the TAP in
 Run-Test/Idle with ``tms`` low, so that no reset clears the chains and the TAP
 keeps its state.
+
+Chain 20h+k, from ``scan_in[20h+k]`` to ``scan_out[20h+k]``, runs through
+chain k of head h (h = 0 to 3, k = 0 to 19), with flops of the top before and
+after the head's chain. A chain holds at most 500 flops, and a load takes one
+``tck`` cycle for each flop of the chain. The order of the flops within a
+chain is fixed when the chains are stitched and is read from the final
+netlist. The TAP's registers are on no chain.
 
 Resets
 ------
@@ -555,6 +562,11 @@ memory BIST wins over a ``CTRL`` write in the same cycle. A span event in the
 same cycle as a write to its counter is lost, because the write clears the
 counter.
 
+The line field of ``STATUS`` changes one cycle after the head's tap port
+samples the pixel that moves it. It counts up one cycle after the last pixel
+of a line, and it reads 0 from one cycle after a pixel that raises a sync
+alarm.
+
 Partition interface (``ssv_head``)
 ----------------------------------
 
@@ -605,8 +617,8 @@ port                dir   width function
 ``bist_fail``       out   3     sticky fail flag of band SRAMs 0 to 2
 ``test_mode``       in    1
 ``scan_en``         in    1
-``scan_in``         in    12
-``scan_out``        out   12
+``scan_in``         in    20
+``scan_out``        out   20
 =================== ===== ===== ===============================================
 
 A head has at most one band request outstanding, and every request gets
@@ -646,3 +658,9 @@ The top makes one ``cfg`` request at a time and waits for its acknowledge.
 ``cfg_ack`` comes 3 cycles after ``cfg_req`` for every write and for a read of
 a register, and 6 cycles after it for a read of a color table entry or a
 symbol counter.
+
+The head has 20 chains, chain k from ``scan_in[k]`` to ``scan_out[k]``. The
+last cell of each chain is a lockup latch on ``clk``, transparent while
+``clk`` is low. In shift, ``scan_out[k]`` therefore changes after the falling
+edge of ``clk``, half a cycle later than the head's other outputs, and holds
+until the next falling edge.

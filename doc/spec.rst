@@ -33,7 +33,9 @@ distributor for the records of its next band. The distributor keeps one scan
 position for each head, reads the headers of the head's current bank and
 sends every record whose head mask includes the head and whose bounding box
 meets the band. It serves the heads record by record in rotation, so a head
-that applies backpressure never holds up another.
+that applies backpressure never holds up another. The word read from a bank is
+selected and registered beside the display-list SRAMs and broadcast from
+there to the heads' buffers, as section Distributor describes.
 
 In the head, the span engine walks each record's bounding box inside the band
 in spans of ``SPAN_WIDTH`` pixels, aligned to multiples of the span width, and
@@ -42,7 +44,9 @@ is 8, 16 or 32, so that a span never crosses a 32-pixel word. The plan named
 16 and left the choice to the first synthesis, taking the value whose cell
 count came nearest to 18,000. That was 8, with 31,167 logic cells against
 33,904 at 16 and 38,902 at 32 (run record Span width at the first synthesis),
-so the head is built with ``SPAN_WIDTH`` = 8. The bounding box clips coverage
+so the head is built with ``SPAN_WIDTH`` = 8, and its planned size is
+corrected to about 32,300 cells at that width (section Size of the head).
+The bounding box clips coverage
 inside a span as well, so the result does not depend on the span width. The
 covered pixels of a span are merged into the band buffer by a
 read-modify-write that keeps the larger symbol ID, so record order does not
@@ -146,6 +150,109 @@ because the frame watchdog runs whenever a head is enabled, also while it
 waits and during blanking, and an enabled head whose display stops raises a
 sync alarm and then holds no bank. Words beyond 512 in one list are dropped,
 the overflow status is set, and the list is still committed.
+
+Distributor
+-----------
+
+The distributor holds a context for each head with the head's bank, its band,
+its scan position and a buffer of four words. The contexts share one read
+port into the two banks and take it in rotation, at most one read a cycle. A
+read passes four registered stages: the bank port, the SRAM access, the SRAM
+wrapper's read register and the broadcast register. The word of the bank that
+was read is selected and checked as a header beside the SRAMs, registered
+there, and broadcast along the strip to the four buffers. There is no logic
+between the broadcast register and the buffer entries, because head 3's
+buffer lies about 4 mm east of the SRAMs. With the select, the header check
+and the buffer write in one cycle, run top-17 missed setup by 0.57 ns on this
+path.
+
+A header is decided as it leaves the read register, a cycle ahead of its
+broadcast, so a context that finds no match reads its next header four cycles
+after the one before, as it did without the broadcast register. A matching
+header and its three edge words reach the buffer one cycle later. For one
+head that has the port to itself and starts with an empty buffer, the first
+two matching records go like this.
+
+===== ================== ========================= ==================
+cycle granted            in the read register      in the broadcast
+                                                   register
+===== ================== ========================= ==================
+0     header n
+3                        header n, decided
+4     edge word 1                                  header n
+5     edge word 2
+6     edge word 3
+7     header n+1         edge word 1
+8                        edge word 2               edge word 1
+9                        edge word 3               edge word 2
+10                       header n+1, decided       edge word 3
+11    edge word 1 of n+1                           header n+1
+===== ================== ========================= ==================
+
+Reservation
+~~~~~~~~~~~
+
+Every read holds an entry in its head's buffer from the cycle in which it is
+granted until its word is written, or until its header is found not to
+match. A context asks for a read only while its buffered words and its reads
+in flight number fewer than four together. A word therefore always finds a
+free entry, and the read pipeline never stalls. Since the entry is taken at
+the grant, the context reads ahead while the head is still taking earlier
+words, so the extra cycle of the broadcast register costs no throughput. A
+head takes at most one word every two cycles (interface specification,
+section Partition interface), so four entries hold eight cycles of its words,
+more than the five cycles from a grant to its word in the buffer. After the
+first records of the example above, a head alone on the port therefore gets
+a record every eight cycles, which is its own limit.
+
+Restarts, memory BIST and reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In each of the cases below a word reaches only the head that it was read
+for, at most once and in list order. Nothing read before a restart reaches
+the head after the end marker that closes the stream, and nothing read before
+a reset is sent after it.
+
+A head that stops taking words fills its buffer. Its reads in flight still
+land in the entries that they hold, and its context asks for no more reads
+until an entry is free again. The port meanwhile goes to the other heads.
+
+When a committed list moves a head whose context is in a stream, the context
+empties its buffer, stops reading and drives ``band_restart``. The reads of
+that head still in flight come from the old bank, so none of them is written
+to the buffer, including one that leaves the read register in the cycle of
+the move. Once the last of them has left the pipeline, the context writes the
+end marker with the new-list bit at 0. A word that was already in the output
+register goes out ahead of the marker, and the head drops it with the rest of
+the old stream. A context that has finished its stream keeps its buffered
+words and end marker, and the move only changes its bank.
+
+A sync restart in the head is not seen by the distributor. The stream in
+progress runs on to its end marker, reads in flight included, and the head
+drops its words. The head makes its next band request only after that
+marker, and a context writes an end marker only when none of its reads is in
+flight, so a new request never meets a read of an earlier one.
+
+Memory BIST stops new reads as soon as ``bist_hold`` rises. The reads in
+flight finish and are written to their buffers as usual, and
+``distributor_idle`` rises when the bank port, the SRAM access and the read
+register are empty. The march controller waits at least ten cycles before it
+switches the collars, so the broadcast register is empty by then as well. At
+the end of BIST every context in a stream is cut as for a move, with an empty
+buffer and an end marker with the new-list bit at 0. The read stages and the
+broadcast register are cleared, and every context points at bank 0. A
+context that had finished keeps its buffered words and end marker.
+
+The core reset clears every valid flag of the read pipeline and of the
+broadcast register, every context, the buffer pointers and the output
+registers at once. The read data and the buffer entries have no reset, but
+nothing uses them without a valid flag. The heads are reset with the
+distributor.
+
+Three assertions in the distributor check that a context never holds more
+than four entries, that an end marker is never written in the same cycle as
+a broadcast word, and that no word is written to a context that is not in a
+stream.
 
 Head operation
 --------------
@@ -267,116 +374,238 @@ drives the SRAMs through the collars.
 Scan and shift stagger
 ----------------------
 
-We use full scan with chains of at most 500 flops. Each partition has 12
-chains, and the top has 48 scan inputs and outputs. Every top-level chain
-starts with a segment of top flops, runs through one partition chain and
-ends with a second segment of top flops. A lockup latch sits at every
-crossing between shift domains, on the launching domain's clock and
-transparent while that clock is low. Each scan port meets its chain through a
-lockup latch on the undelayed ``tck``, so the scan ports are timed against
-the test pin.
+Chains
+~~~~~~
 
-The plan's 12 chains and the 500-flop limit cannot both hold. The plan had
-room for about 6,000 flops in a head, and a head now has about 8,400 in the
-current synthesis, so 12 chains come out at about 700 flops each, and chains
-of at most 500 would need 17. The run record Scan chains shows the same on a
-placed head of an earlier version, with 8,179 flops in chains of 677 to 682,
-and a top chain adds about 60 top flops to that. The partition interface fixes
-``scan_in`` and ``scan_out`` at 12 bits. The conflict stays open, to be
-decided when the chains are stitched for sign-off.
+We use full scan with chains of at most 500 flops. A head holds about 8,410
+scan flops (8,411 in the current synthesis), so it has 20 chains of at most
+421 flops, on ``scan_in[19:0]`` and ``scan_out[19:0]``. The top has 80
+chains on ``scan_in[79:0]`` and ``scan_out[79:0]`` at the east edge, one
+through each head chain. Top chain 20h+k starts with a segment of top flops,
+runs through chain k of head h and ends with a second segment of top flops.
+The top's own 2,928 scan flops give each chain about 37 in its two segments,
+and chain 20h also takes the two flops of head h's reset synchronizer, so a
+top chain holds at most about 460 flops. That leaves about 8% of the limit
+for flops that closure or a later change adds.
+
+The first full pass had 12 chains a head and 48 at the top, as the plan
+first had them. The chain check on the placed layouts of runs head-23 and
+top-17 read 700 to 701 flops in a head chain and 760 to 762 in a top chain,
+against the limit of 500, which is why the chains were split again.
+
+A lockup latch sits at every crossing between shift domains, on the
+launching domain's clock and transparent while that clock is low. A top
+chain therefore passes four latches, in this order:
+
+========================================= ======================= ============
+cell                                      clock                   placed in
+========================================= ======================= ============
+latch after ``scan_in[20h+k]``            ``tck``, undelayed      top
+first segment of top flops                top domain              top
+latch ahead of the head                   top domain              top
+head h's reset synchronizer (k = 0 only)  head h                  top
+chain k of head h                         head h                  head
+latch at the end of the head chain        head h                  head
+second segment of top flops               top domain              top
+latch ahead of ``scan_out[20h+k]``        ``tck``, undelayed      top
+========================================= ======================= ============
+
+The latches at the scan ports time every scan port against the test pin,
+whichever domain it feeds. The latch after a head chain is the chain's last
+cell inside the head, on the head's own clock tree, so it shares the clock
+arrival and slew of the head's flops. In the first full pass it sat at the
+top, driven over the head's north edge through four delay cells, and read
+581 ps of clock slew at the typical corner against 150 ps (run top-17). That
+makes 320 latches, 240 at the top and 20 in each head.
+
+Shift stagger
+~~~~~~~~~~~~~
 
 In shift the launch edges are staggered to spread the shift current. The
 offsets are head0 0, head1 one step, top two steps, head2 three steps and
 head3 four steps, and the top sits in the middle so that no crossing spans
-more than two steps. Each step is a chain of ``sg13g2_dlygate4sd3_1`` cells.
-The fastest arc of that cell in the fast Liberty is 0.240 ns, so eleven cells
-would give the 2.5 ns that the stagger needs between the selectors. The
-flops of a domain, however, are spread over its clock tree, and any two
-domains must launch at least 2 ns apart at their flops. On the routed head
-of run head-20 a head's flops were clocked from about 1.0 to 2.4 ns behind
-its clock pin at the fast corner, with the read registers of its SRAMs last.
+more than two steps. Each step is a chain of ``sg13g2_dlygate4sd3_1`` cells
+between the test selectors.
 
-Two limits then set the length of each step. At the fast corner a step
-must cover the window of the domain before it plus 2 ns. At the slow corner
-the two-step crossings (the top into head0, and head3 into the top) launch
-from a lockup latch that opens half a period (25 ns) after the launching
-edge, and the capturing head or top flop is clocked two steps earlier, so
-the two steps, the latch, the wire and the trees must fit in the other half
-period. On the routed top of run top-13 a cell took about 0.25 ns at the
-fast corner and 0.58 to 0.66 ns at the slow one, and with 16, 19, 12 and 18
-cells every fast-corner gap passed (2.4 to 3.3 ns) while both two-step
-crossings missed setup in shift by 1.2 ns at the slow corner. The steps
-are therefore:
+The launch edges of two domains must be at least 2 ns apart at their flops,
+not at the selectors. A domain's flops are clocked over a window that its
+tree sets, and on the routed head of run head-20 that window ran from about
+1.0 to 2.4 ns behind the head's clock pin at the fast corner. A step of 2.5
+ns at the selectors would then have left head0's last flop and head1's first
+only 1.1 ns apart. Two rules set the length of each step:
 
-========================= ======= =============================================
-step                      cells   binding limit
-========================= ======= =============================================
-head0 to head1            13      the crossing from the top into head0 at slow
-head1 to top              17      head1's window at the fast corner
-top to head2              10      the planned 2.5 ns at the fast corner
-head2 to head3            16      the crossing from head3 into the top at slow
-========================= ======= =============================================
+* at the fast corner, a step covers the spread of the earlier domain's flop
+  clock arrivals plus at least 2 ns;
+* at the slow corner, the two-step crossings (the top into head0, and head3
+  into the top) launch from a lockup latch that opens half a period (25 ns)
+  after the launching edge, and the capturing flop is clocked two steps
+  earlier, so the two steps, the latch, the wire and both trees must fit in
+  the other half period with margin.
 
-so that the two-step crossings span 30 cells (head0 and the top) and 26
-cells (the top and head3). Three adjustments of the top's clock trees keep
-the windows narrow. The top's own registers on a head's clock (its reset
-synchronizer and the lockup latches after the head's chains) are clocked
-through four delay cells behind the head's clock pin, so that they land
-inside the head's window rather than about 1 ns ahead of it. The register
-port's tree, which joins the top domain in the test modes, starts two delay
-cells after its selector, since it was about 0.6 ns shorter than the top's
-at the fast corner. The TAP's registers and the lockup latches at the scan
-ports hang on a short tree of their own from ``tck``, behind four delay
-cells, rather than on the tree that ``tck`` shares with the selectors.
+A wide window lengthens every step, and long steps eat into the half period
+at the slow corner, so each head's tree keeps its spread to about 0.5 ns.
+The port registers of run head-22 lie within 0.44 ns of the head's mean
+clock arrival. With the steps of the first full
+pass (13, 17, 10 and 16 cells) every fast-corner gap passed, but the routed
+top of run top-16 met the two slow two-step crossings by only 0.38 and 1.06
+ns, and more chains put more latches and first flops on those crossings. The
+steps are therefore derived again from the spread and cell delay measured on
+the routed trees, and the table below gives the cells of each step with the
+limit that binds it.
+
+The derivation uses one ``sg13g2_dlygate4sd3_1`` with its wire at 0.25 to
+0.31 ns at the fast corner and 0.60 to 0.76 ns at the slow one (run top-17),
+and the head's flop clock arrivals behind its clock pin at the fast corner,
+1.05 to 1.47 ns on run head-22 and about 1.22 to 1.99 ns estimated for the
+head built with 20 chains from its tree stage. Each step gets the fewest
+cells that leave at least 2.3 ns for either head.
+
+============== ========= ========= ====================== ==========================
+step           before    cells     fast gap (head-22 /    slow margin gained on the
+                                   new head estimate, ns) crossings over this step
+============== ========= ========= ====================== ==========================
+head0 to head1 13        12        2.89 / 2.54            +0.76 ns (top into head0)
+head1 to top   17        16        3.06 / 2.54            +0.67 ns (top into head0
+                                                          and head1)
+top to head2   10        9         2.31 / 2.48            +0.69 ns (head2 and head3
+                                                          into the top)
+head2 to head3 16        12        2.74 / 2.39            +2.88 ns (head3 into the
+                                                          top)
+============== ========= ========= ====================== ==========================
+
+With these steps the two-step crossings at the slow corner are expected to
+meet with about 1.7 ns (the top into head0) and 4.6 ns (head3 into the
+top), against 0.30 and 1.06 ns before. The stagger check and the shift-mode
+timing on the final layouts give the measured figures.
+
+Two adjustments keep the top's window narrow. The register port's
+tree, which joins the top domain in the test modes, starts two delay cells
+after its selector, since it was about 0.6 ns shorter than the top's at the
+fast corner. The TAP's registers and the lockup latches at the scan ports
+hang on a short tree of their own from ``tck``, behind four delay cells,
+rather than on the tree that ``tck`` shares with the selectors. The top's
+only registers on a head's clock are now the two flops of the head's reset
+synchronizer, on a short buffered tree from the head's clock pin that lands
+inside the head's window.
 
 Test protocol
 ~~~~~~~~~~~~~
 
-Since head3's copy lags about 35 ns at the slow corner (56 cells), more than
-half the ``tck`` period, the five copies of ``tck`` are never low together
-while ``tck`` runs. The tester therefore holds ``tck`` low for at least one full period before and after
-every change of ``scan_en`` or ``test_mode``, and the selectors switch only
-then. While ``scan_en`` is high it also holds the three resets high and
-leaves the TAP in Run-Test/Idle with ``tms`` low, so that no reset clears the
-chains and the TAP keeps its state. The interface specification states both
-rules in section Clocks, resets and test.
+At the slow corner head3's copy lags ``tck`` by 30 ns or more, more than half
+the ``tck`` period, so the five copies of ``tck`` are never low together
+while ``tck`` runs. The tester therefore holds ``tck`` low for at least one
+full period before and after every change of ``scan_en`` or ``test_mode``,
+and the selectors switch only then. While ``scan_en`` is high it also holds
+the three resets high and leaves the TAP in Run-Test/Idle with ``tms`` low,
+so that no reset clears the chains and the TAP keeps its state. The
+interface specification states both rules in section Clocks, resets and
+test.
 
 Floorplan
 ---------
 
+Size of the head
+~~~~~~~~~~~~~~~~
+
+The plan first sized the head from an estimate of 18,000 cells. The first
+synthesis gave 31,167 logic cells at ``SPAN_WIDTH`` 8, the width nearest that
+estimate (run record Span width at the first synthesis), and most of the
+difference sits in flops of the pixel path: the staged and live color tables,
+the line above in the adjacency filter and the counters. No function can go
+and none is padded, so the planned size is corrected to about 32,300 logic
+cells at ``SPAN_WIDTH`` 8. Logic cells are flops and logic gates, without
+buffers, ties and SRAMs, and each flop counts once although it is placed as
+its scan twin.
+
+The table derives that figure unit by unit. It comes from a Yosys run on
+the current RTL with the flow's synthesis steps and one change, which is not
+part of the flow: the generic netlist of the whole head, after flattening
+and optimization, was cut into the units below (``submod`` by each cell's
+source module) before the kit's cells were mapped, so ABC mapped each unit
+on its own. The flop counts are exact. Mapped apart, the units need 2,018
+cells more than the same netlist mapped whole, because ABC can no longer
+share logic across their edges. The largest such savings lie between the
+span engine and the band port and fetch (856 cells), between the pixel path
+and the counters (368) and between the pixel path and the registers (280).
+The flow's own synthesis, which elaborates the RTL flat from the start,
+comes out 295 cells lower still.
+
+=================================== ================================= ====== ======
+unit                                RTL modules                       flops  logic
+                                                                             cells
+=================================== ================================= ====== ======
+span engine                         ``ssv_span_engine``,               1,091  8,670
+                                    ``ssv_span_setup``,
+                                    ``ssv_span_walk``,
+                                    ``ssv_span_eval``
+band port and band sweep            ``ssv_band_port``,                   151  1,265
+                                    ``ssv_band_sweep``
+band fetch (comparator word buffer  ``ssv_band_fetch``                   404  1,405
+and unpack mux)
+SRAM collars (three)                ``ssv_sram_512x64``                  195    638
+pixel path with the color tables    ``ssv_pixel_path``,                3,400 12,396
+                                    ``ssv_color_table``,
+                                    ``ssv_pixel_compare``
+adjacency filter with the line      ``ssv_adjacency_filter``           1,083  1,169
+above
+symbol counters (63)                ``ssv_counter_bank``               1,259  5,426
+tile counters (32)                  ``ssv_counter_bank``                 319  1,080
+alarm lane                          ``ssv_alarm_lane``                    26     87
+frame control                       ``ssv_head_frame``                   153    908
+registers                           ``ssv_head_regs``                    274  1,492
+partition top level                 ``ssv_head``                          56     66
+units mapped apart                                                     8,411 34,602
+saved when mapped whole                                                       -2,018
+elaborated flat, as in the flow                                                 -295
+head, flow synthesis                                                   8,411 32,289
+=================================== ================================= ====== ======
+
+The head's 32,289 logic cells are the count of runs head-12 and head-23, and
+the flow's synthesis of the current RTL (``flow/synth.tcl`` counted by
+``scripts/cell_count.py``) gives the same figure. The corrected plan of about
+32,300 cells is therefore the measured size, rounded, with no margin in it.
+The color tables alone hold 3,276 flops (63 entries of 26 bits, staged and
+live), the line above 1,024 and the two counter banks 1,578. The sign-off
+limit of 36,000 cells lies about 11% above the plan.
+
 Partition
 ~~~~~~~~~
 
-The partition is portrait, about 1.6:1, at 56% utilization counting cells and
-macros over the core. The plan sized it from an estimate of 18,000 cells. The
-head came out at about 32,000 logic cells at ``SPAN_WIDTH`` 8 (31,883 in the
-first full synthesis, 31,167 to 33,656 over the versions of the RTL), and
-the floorplan script derives the core from the synthesized cell area, so the
-built partition is larger than planned.
+The partition is portrait, about 1.6:1, at 56% utilization at placement.
+That figure counts the cells with every flop as its scan twin, and the three
+SRAMs, over the core. The floorplan script derives the core from the
+synthesized area the same way. The clock tree, hold and timing repair
+then add about 190,000 um2 of cells, and the routed head of run head-23
+stands at 65%. Both figures are reported, the first as the target and the
+second beside it. The die is not grown to bring the routed figure down,
+because the requirements hold the utilization high for die cost and the
+routed head has no DRC error.
 
-============================== ================== ========================
-item                           plan estimate      built
-============================== ================== ========================
-logic cells                    18,000             about 32,000
-cell area with scan flops      0.40 mm2           0.74 mm2
+============================== ================== ==========================
+item                           first plan         corrected plan, built
+                                                  in run head-23
+============================== ================== ==========================
+logic cells                    18,000             about 32,300 (32,289)
+cells, flops as scan twins     0.40 mm2           0.77 mm2 (648,516 um2
+                                                  and 122,087 um2 for the
+                                                  scan flops)
 three SRAMs                    0.45 mm2           0.45 mm2
-together                       0.85 mm2           1.19 mm2
-core at 56%                    1.52 mm2           2.14 mm2
-core                           975 um x 1560 um   1169 um x 1833 um
+together                       0.85 mm2           1.22 mm2
+core at 56%                    1.52 mm2           2.18 mm2
+core                           975 um x 1560 um   1169.28 um x 1863.54 um
 side channels together         190 um             385 um
-============================== ================== ========================
+============================== ================== ==========================
 
-Each SRAM is 784.48 um x 191.34 um. The built cell area is that of the first
-full synthesis, 624,550 um2 of cells and 119,605 um2 more for the scan flops
-(run record First synthesis of the head). The built core is the head outline
-of runs top-3 to top-5 in the table of runs, at an aspect of 1.57. From north
-to south the core holds these regions.
+Each SRAM is 784.48 um x 191.34 um. The cell areas are those that the
+floorplan stage of run head-23 reads from the synthesized netlist, and its
+core is at an aspect of 1.59 and 56.0%. From north to south the core holds
+these regions.
 
 =========================== ========== =======================================
 region                      height     contents
 =========================== ========== =======================================
-north region                about 435  partition pins toward the top,
-                            um         primitive input and span engine
+north region                448 um     partition pins toward the top,
+                                       primitive input and span engine
 SRAM 0                      191 um     pins facing south
 band channel                150 um     band datapath of SRAMs 0 and 1, the
                                        comparator's word buffer and unpack mux
@@ -384,20 +613,21 @@ SRAM 1                      191 um     pins facing north
 gap                         about 20   two keep-outs
                             um
 SRAM 2                      191 um     pins facing south
-comparator region           about 655  color tables, filter, line buffer,
-                            um         counters, alarm lane, tap pins at the
+comparator region           672 um     color tables, filter, line buffer,
+                                       counters, alarm lane, tap pins at the
                                        south edge
 =========================== ========== =======================================
 
-The SRAM stack takes 3 x 191 + 150 + 20 = 744 um, and the remaining 1089 um
+The SRAM stack takes 3 x 191 + 150 + 20 = 744 um, and the remaining 1119 um
 is split 40 to 60 between the north region and the comparator region, which
 holds most of the flops. A north region of 25% was tried and routed worse
 (run record Head floorplan: height of the north region). The SRAMs are
-centred, so the side channels beside them are 1169 - 784.5 = 385 um together.
-On Metal2 and Metal4 at 0.48 um pitch that is 2 x 385 / 0.48 = 1604 vertical
-tracks, the only vertical routes past the SRAMs. The plan expected about 200
-wires to cross there, the span's bits of SRAM 2, its address and controls,
-the current pixel's ID, the configuration window and the test signals. The
+centred, so the side channels beside them are 1169.28 - 784.48 = 385 um
+together. On Metal2 and Metal4 at 0.48 um pitch that is 2 x 385 / 0.48 = 1604
+vertical tracks, the only vertical routes past the SRAMs. The first plan,
+with a core 975 um wide, had only 190 um and 794 tracks there. About 200
+wires must cross, the span's bits of SRAM 2, its address and controls, the
+current pixel's ID, the configuration window and the test signals. The
 placed head has 260 to 281 nets past each SRAM row (run record Head
 placement: nets that go round the SRAMs), under a fifth of the tracks. The
 floorplan script rounds the width so that the heads repeat at 16 strap
@@ -410,24 +640,26 @@ The four partitions stand in a row along the south edge, head0 at the west,
 with channels of at most 30 um. A strip along the north edge holds the top
 logic. The display-list SRAMs sit side by side at the west end of the strip,
 against the north edge with their pins facing south, next to the display-list
-pins, and the distributor lies between them and the heads.
+pins, and the distributor lies between them and the heads. The top's outline
+follows the head's, so the first plan's figures below grew with the head.
 
 =========================================== ================== ===============
-item                                        plan estimate      built
+item                                        first plan         run top-17
 =========================================== ================== ===============
-partition outline (core and margins)        995 um x 1580 um   1189 um x
-                                                               1856 um
-row of four with three channels             4040 um wide,      4818 um wide,
-                                            20 um channels     20.16 um
+partition outline (core and margins)        995 um x 1580 um   1189.44 um x
+                                                               1886.22 um
+row of four with three channels             4040 um wide,      4818.24 um
+                                            20 um channels     wide, 20.16 um
                                                                channels
-top logic cells                             12,000, 0.27 mm2   11,441
+top logic cells                             12,000, 0.27 mm2   11,452, 0.24
+                                                               mm2
 display-list SRAMs                          0.30 mm2           0.30 mm2
 north strip                                 about 300 um deep  351.5 um deep
 tap strip along the south edge              about 23 um        22.68 um
-core                                                           4818 um x
-                                                               2230 um
-die                                         about 4100 um x    about 4980 um
-                                            2000 um            x 2390 um
+core                                                           4818.24 um x
+                                                               2260.44 um
+die                                         about 4100 um x    4978.56 um x
+                                            2000 um            2426.76 um
 =========================================== ================== ===============
 
 The plan set the strip's depth from (0.27 + 0.30) / 0.5 = 1.13 mm2 over
@@ -435,11 +667,10 @@ The plan set the strip's depth from (0.27 + 0.30) / 0.5 = 1.13 mm2 over
 cell area alone leaves too little under the display-list SRAMs (48 um, with
 17,548 gcells of overflow), so the strip is now an SRAM, its keep-out and a
 150 um channel high, 351.5 um (run record Top floorplan: room under the
-display-list SRAMs). The logic cell count is from the top's first synthesis
-with the heads as black boxes (run record First synthesis of the top), and
-the die has 80 um margins for the ring of the power grid (run record Top
-power grid: taps and ring width). The tap strip holds the tap port buffers
-under the partitions.
+display-list SRAMs). The logic cell count is from the synthesis of run
+top-17, with the heads as black boxes, and the die has 80 um margins for the
+ring of the power grid (run record Top power grid: taps and ring width). The
+tap strip holds the tap port buffers under the partitions.
 
 Pins
 ~~~~
@@ -452,7 +683,7 @@ pins                          edge              place
 ``reg_*``, ``alarm*``         north             east of the display-list SRAMs
 ``core_clk``, ``core_rst_n``  north             near the middle of the strip
 test pins and ``scan_*``      east
-partition pins toward the top partition north   about 215 pins
+partition pins toward the top partition north   about 231 pins
 partition ``tap_*``           partition south   27 pins, over the top's tap
                                                 ports
 ============================= ================= ==============================
@@ -483,8 +714,9 @@ IR budget
 The limit is 2% static drop per rail at 1.25 times each workload's power, for
 both levels together. Since the drop scales with the current, that is 1.6% at
 the workload's own power. We give 1.1% (13.2 mV at 1.2 V) to the top and 0.5%
-(6.0 mV) to the partition. The power figures below are plan estimates at the
-typical corner, to be replaced by the power of the workload run.
+(6.0 mV) to the partition. The power figures below are the first plan's
+estimates at the typical corner, made for a head of 18,000 cells and 6,000
+flops before its size was corrected.
 
 ===================================== ===================== ==================
 load                                  functional peak       basis
@@ -530,15 +762,16 @@ The top's drop is about 5.5 mV, or 0.46%, under half its share. Scaled to
 1.25 times the power, the two levels together drop about 0.59% against the
 2% limit.
 
-These hand figures use the plan's sizes and power. A sheet model of the built
+These hand figures use the first plan's sizes and power. A sheet model of the built
 grid (``scripts/grid_budget.py``) puts the top's drop at 0.80% and the
 partition's at 0.006% for a die of 350 mW, four heads at 80 mW and the top's
 own logic and SRAMs at 30 mW (run record Top power grid: taps and ring
 width). The head's 80 mW allows for the clock tree on top of the 60 mW that
 ``report_power`` gives on the placed head at the typical corner with ideal
-clocks. The model and these powers are estimates too. The IR run of the full
-pass, which has not been made yet, gives the measured figures for both
-workloads.
+clocks. The model and these powers are estimates too. The IR check on the
+routed layouts of runs head-23 and top-17 (``make power-checks``) measured
+1.37% for the functional peak (on VSS) and 0.53% for shift, each at 1.25
+times the workload's power and for both levels together, against 2%.
 
 Timing budgets
 --------------
@@ -691,8 +924,9 @@ Hold buffers
 ~~~~~~~~~~~~
 
 Hold buffers must stay under 10% of the standard-cell area at each level.
-The plan estimated the cell area at about 0.40 mm2 for the partition and 0.27
-mm2 for the top, and the table below is its estimate of the repair.
+The table below estimates the repair for the corrected head, whose cells
+take 0.77 mm2 with their scan twins, and for the top as first planned, at
+0.27 mm2.
 
 ===================================== ================== =================
 hold repair                           partition          top
@@ -700,14 +934,14 @@ hold repair                           partition          top
 SRAM inputs                           420 pins,          280 pins,
                                       6,900 to 13,700    4,600 to 9,100
                                       um2                um2
-scan hops inside a domain             6,000 flops,       4,000 flops,
-                                      8,700 um2          5,800 um2
+scan hops inside a domain             8,400 flops,       4,000 flops,
+                                      12,300 um2         5,800 um2
 boundary inputs                       170 pins,          248 registers
                                       2,800 um2          that capture
                                                          partition pins,
                                                          4,000 um2
-total                                 18,400 to 25,200   14,400 to 18,900
-                                      um2, 4.6 to 6.3%   um2, 5.4 to 7.1%
+total                                 22,000 to 28,800   14,400 to 18,900
+                                      um2, 2.9 to 3.7%   um2, 5.4 to 7.1%
 ===================================== ================== =================
 
 Each SRAM has 140 inputs that take one or two delay cells of 16.3 um2, one
@@ -718,7 +952,9 @@ The lockup latches leave the staggered crossings about 10 ns of hold, so they
 need none. On the built head, whose cells take 0.62 mm2 before scan, the
 clock tree stage put in 305 to 695 hold buffers at the slow corner, 1.2% of
 the cell area (run record Head clock tree: dummy loads, buffer distance and
-skew). The top's hold repair has not been measured yet.
+skew). On the routed layouts of runs head-23 and top-17, hold buffers take
+3.63% of the head's cell area and 3.55% of the top's (``make
+timing-checks``).
 
 Constraints
 -----------
@@ -802,5 +1038,6 @@ that the span engine owns, and that no span crosses a word. The SRAM wrapper
 asserts that no access falls in the two cycles around a collar switch.
 Beyond the testbench, a gate-level scan simulation loads, captures and
 unloads every chain across the mode changes at slow and fast delays, and the
-shift-mode timing reports give hold and setup on every scan port. Both are
-planned with scan insertion.
+shift-mode timing reports give hold and setup on every scan port. The scan
+simulation (``make scan``) runs on the final netlists and parasitics of both
+levels, through the 20 chains of the head alone and the 80 of the top.
