@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
 # Repairs on the routed lengths. The global routes are kept for the nets
 # that do not change.
 remove_fillers
-set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal2 0.45
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
