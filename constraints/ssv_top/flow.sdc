@@ -26,7 +26,7 @@ source $constraints/crossings.sdc
 # sign-off times them at the test clock's period. At the core clock the flow
 # timed them as half-cycle paths into the top's chain flops (-0.89 ns after
 # the tree on run top-18, the top's worst path), so only their hold is kept.
-set_false_path -setup -from [get_pins u_head*/scan_out*]
+set_false_path -setup -through [get_pins u_head*/scan_out*]
 
 # The flow's own slew limit, under Liberty's 2.5 ns: with the routed
 # lengths sign-off's extraction gave long nets more capacitance than the
