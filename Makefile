@@ -192,20 +192,31 @@ $(HEAD_VIEWS) &: build/head/views.inputs build/head/final.odb
 	  2>&1 | tee build/head/views_$(corner).log;)
 
 # Hand-off views of both levels: layout, abstract, timing views by corner,
-# netlist, parasitics and the constraints of every mode
+# netlist, parasitics by corner and the constraints of every mode
 TOP_VIEWS = build/top/views/ssv_top.lef $(foreach corner,slow typ fast,build/top/views/ssv_top_$(corner).lib)
 $(TOP_VIEWS) &: build/top/final.odb $(HEAD_VIEWS) flow/top/views.tcl
 	mkdir -p build/top/views
 	$(foreach corner,slow typ fast,LEVEL=top DESIGN=ssv_top CORNER=$(corner) VIEW_DIR=build/top/views \
 	  $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/top/views.tcl 2>&1 | tee build/top/views_$(corner).log;)
-views: build/head/final.gds build/top/final.gds $(HEAD_VIEWS) $(TOP_VIEWS)
+
+# The typical SPEF is the nominal extraction, and the slow and fast ones are
+# the copies with scaled capacitance that the final stage wrote beside it.
+# Each mode's constraints go out as one file written by OpenSTA, because the
+# mode files source the sign-off installation's helper for the port budgets.
+# The source files go beside them for the reasons of the exceptions.
+STA ?= sta
+views: build/head/final.gds build/top/final.gds $(HEAD_VIEWS) $(TOP_VIEWS) scripts/mode_sdc.tcl
 	rm -rf build/views
 	mkdir -p build/views/ssv_head build/views/ssv_top
 	$(foreach level,head top,cp build/$(level)/final.gds build/views/ssv_$(level)/ssv_$(level).gds; \
 	  cp build/$(level)/final.v build/views/ssv_$(level)/ssv_$(level).v; \
-	  cp build/$(level)/final.spef build/views/ssv_$(level)/ssv_$(level).spef; \
+	  cp build/$(level)/final.spef build/views/ssv_$(level)/ssv_$(level)_typ.spef; \
+	  cp build/$(level)/final_slow.spef build/views/ssv_$(level)/ssv_$(level)_slow.spef; \
+	  cp build/$(level)/final_fast.spef build/views/ssv_$(level)/ssv_$(level)_fast.spef; \
 	  cp build/$(level)/views/* build/views/ssv_$(level)/; \
-	  cp -r constraints/ssv_$(level) build/views/ssv_$(level)/constraints;)
+	  cp -r constraints/ssv_$(level) build/views/ssv_$(level)/constraints; \
+	  $(foreach mode,$(MODES),LEVEL=$(level) MODE=$(mode) BUILD=build SDC_OUT=build/views/ssv_$(level)/ssv_$(level)_$(mode).sdc \
+	    $(STA) -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/mode_sdc.tcl 2>&1 | tee build/$(level)/sdc_$(mode).log;))
 	ls -l build/views/*
 
 # Pictures of the placed head and of both routed levels for the README
