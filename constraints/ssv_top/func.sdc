@@ -19,3 +19,12 @@ source $constraints/conditions.sdc
 source $constraints/ports.sdc
 source $constraints/budgets.sdc
 source $constraints/crossings.sdc
+
+# Scan data from the heads. Each head chain now ends in a lockup latch that
+# the head's timing view shows as launching on the falling edge, and the
+# heads' scan outputs drive only the scan data inputs of the top's chain
+# flops (the chain check traces every chain). With scan_en held low these
+# flops load their functional input, but the kit's scan flops keep the
+# setup check on the scan data input whatever the scan enable is, so the
+# half-cycle path showed as a miss of -0.85 ns on run top-18. Shift times it.
+set_false_path -setup -through [get_pins u_head*/scan_out*]
