@@ -989,6 +989,18 @@ into the core are dropped, because every flop on those paths takes its scan
 input and the stagger would show on them as false misses. Each exception
 carries its reason in the file.
 
+In ``func`` and ``bist`` the top drops the setup check through the heads'
+``scan_out`` pins. Each head chain ends in a lockup latch, which the head's
+timing view shows as launching on the falling edge of ``clk``, and each
+``scan_out`` pin drives only the scan data input of the first flop of the
+top's second segment, as the chain check on the placed top confirms for
+every chain. With ``scan_en`` held low that flop loads its functional input,
+so the scan data never reaches a register in these modes. The kit's scan
+flops keep the setup check on the scan data input whatever the scan enable
+is, so without the exception the half-cycle path showed as a miss of -0.85
+ns (run top-18). Its hold check stays, and shift times the path at the test
+clock's period.
+
 The top's flow SDC times the test side of every selector undelayed, as in
 capture, and declares ``tck`` exclusive with ``core_clk`` and ``reg_clk``,
 since behind a mode selector a domain runs on one of them at a time. The
