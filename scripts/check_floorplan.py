@@ -198,6 +198,36 @@ def chain_next(net):
     return found
 
 
+def head_scan_loads(design):
+    """Head scan outputs whose nets, through buffers, reach any pin but a scan data
+    input or a lockup latch's data input. The top's functional constraints drop the
+    setup check through these pins, which holds only while they feed nothing else."""
+    outputs, stray = 0, []
+    for inst in design.macros():
+        for pin in inst.getITerms():
+            if not pin.getMTerm().getName().startswith("scan_out"):
+                continue
+            outputs += 1
+            nets, seen, loads = [pin.getNet()], set(), []
+            while nets:
+                net = nets.pop()
+                if net is None or net.getName() in seen:
+                    continue
+                seen.add(net.getName())
+                loads += [f"port {bterm.getName()}" for bterm in net.getBTerms()]
+                for iterm in net.getITerms():
+                    if not iterm.isInputSignal():
+                        continue
+                    load, name = iterm.getInst(), iterm.getMTerm().getName()
+                    if PASS_THROUGH.match(load.getMaster().getName()):
+                        nets += [out.getNet() for out in load.getITerms() if out.isOutputSignal()]
+                    elif not (name == "SCD" or (LOCKUP.match(load.getMaster().getName()) and name == "D")):
+                        loads.append(f"{load.getName()}/{name}")
+            if loads or len(seen) == 0:
+                stray.append(f"{inst.getName()}/{pin.getMTerm().getName()} to {', '.join(loads[:2]) or 'nothing'}")
+    return outputs, stray
+
+
 def trace_chain(design, bterm, block_chains):
     """Elements of the chain that starts at a scan input, each as (kind, name, domain, cells),
     where a block's chain counts its flops and latches, and the port where the chain ends."""
@@ -290,6 +320,9 @@ def check_scan(design, level, build):
             uncovered += missing
         check(not uncovered, f"scan: {crossings - len(uncovered)} of {crossings} crossings between shift domains "
               f"pass a lockup latch" + (f" (not {', '.join(uncovered[:3])})" if uncovered else ""))
+        outputs, stray = head_scan_loads(design)
+        check(outputs and not stray, f"scan: {outputs - len(stray)} of {outputs} head scan outputs drive only scan "
+              f"data inputs" + (f" (not {', '.join(stray[:3])})" if stray else ""))
     longest = max(lengths, key=lengths.get)
     message = f"scan: longest chain {lengths[longest]} cells, {longest} (at most {CHAIN_LENGTH_MAX})"
     listed = PENDING_CHAIN_LENGTH in pending_keys()
