@@ -19,6 +19,33 @@ report_wns
 report_worst_slack -max
 report_worst_slack -min
 
+# Buffers without loads. The top's placement left two repair buffers whose
+# loads had gone, and its tree stage the former leaf buffers of the heads'
+# reset synchronizers, and with them in the database the resizer stopped in
+# the incremental global route (GRT-0703, run top-18).
+# A buffer whose only loads were such buffers goes in the next pass.
+set removed 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+        set net [$output getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]
+            || [llength [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]]} {
+            continue
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr found
+    }
+    incr removed $found
+}
+puts "ECO: $removed buffers without loads removed"
+
 # Cells before the repair
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -33,7 +60,17 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 close_sram_layers
-global_route -start_incremental
+
+# The top routes globally in full. On the routed top of run top-18 the
+# resizer stopped in the incremental global route (GRT-0703, a pin with no
+# segment of its net's route), with or without the buffers above. Every
+# signal wire is routed again below anyway.
+set full_route [expr {$level eq "top"}]
+if {$full_route} {
+    global_route -allow_congestion
+} else {
+    global_route -start_incremental
+}
 
 # The resizer estimates the nets that it changes, and with only the
 # extracted parasitics loaded it fell back on wire load models
@@ -72,7 +109,11 @@ foreach net [$block getNets] {
     }
 }
 puts "ECO: $rerouted wires removed"
-global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+if {$full_route} {
+    global_route -congestion_report_file $out/eco_congestion.rpt
+} else {
+    global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+}
 connect_supplies
 
 # Detailed route, then antennas and fill as in routing
