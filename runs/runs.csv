@@ -39,3 +39,5 @@ top-16,ssv_top,timing repair on the routed database,-0.01,-0.01,0.00,0.00,-0.46 
 head-22,ssv_head,repair on the extracted parasitics,,,-0.99,-6.54,+0.07 (flow),0,0,1429325,66%,head_band_tree.rst,separate build from the placement of head-20 with 3 to 4 threads; region tree buffers moved back off the far side of an SRAM (78 of 1989); 0.8 ns flow slew limit; no flow hold repair from scan_en and test_mode; repair stage on extracted parasitics run three times (the third with buffers at 50 SRAM pins); +0.59 setup after it (flow extraction)
 head-23,ssv_head,timing repair on the routed database,,,-1.24,-38.51,-0.19 fast,0,0,1413715,65%,clean_rebuild.rst,make signoff NUM_THREADS=8 in a fresh clone of commit f81ef9e; identical to head-20 in every flow and sign-off figure
 top-17,ssv_top,timing repair on the routed database,0.00,0.00,-12.08,-397.55,-0.15 fast,0,0,9679122,89%,clean_rebuild.rst,make signoff NUM_THREADS=8 in a fresh clone of commit f81ef9e; the flow's -12 ns is the tck to reg_clk bound on the register port's read data outputs (flow constraints only); distributor -0.17 behind it
+head-24,ssv_head,global route of the routing stage (stopped),,,,,not timed,1329,not routed,,,head_route_metal2.rst,20 chains with a lockup latch at each end; flow of commit 66a91af from synthesis; the 0.8 ns slew limit at placement gave 463 nets across SRAM 0; GRT-0116 with 1111 on Metal4 over SRAMs 1 and 2
+head-25,ssv_head,repair on the extracted parasitics,-0.18,-0.75,-0.80,-7.01,+0.09 fast (flow),0,0,1431578,66%,head_route_metal2.rst,flow of commit 3bc6c34 with NUM_THREADS=8; slew limit from the tree on; hold repair in every mode after the tree (1014 cells); Metal2 at 0.45 from the tree on; flow's last slack per mode: func slow setup +0.317 and hold +0.249; fast hold +0.090

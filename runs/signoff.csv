@@ -1,18 +1,18 @@
 name,figure,value
 ssv_head,bench_alarm_latency_cycles,8
 ssv_head,bench_span_rate,0.4793
-ssv_head,cell_area_um2,963408
+ssv_head,cell_area_um2,981271
 ssv_head,core_area_um2,2.179e+06
 ssv_head,die_area_um2,2.24355e+06
 ssv_head,excepted_endpoints,0
 ssv_head,exceptions,7
-ssv_head,hold_slack_ns,-0.137588
+ssv_head,hold_slack_ns,0.089667
 ssv_head,period_ns,8.51
-ssv_head,power_mw,49.5085
-ssv_head,setup_slack_ns,-2.5346
-ssv_head,synth_cells,32303
-ssv_head,timed_endpoints,89170
-ssv_head,wire_length_um,3.21205e+06
+ssv_head,power_mw,49.4078
+ssv_head,setup_slack_ns,0.183157
+ssv_head,synth_cells,32311
+ssv_head,timed_endpoints,89282
+ssv_head,wire_length_um,3.27462e+06
 ssv_top,bench_alarm_latency_cycles,8
 ssv_top,bench_span_rate,0.4793
 ssv_top,cell_area_um2,404735
