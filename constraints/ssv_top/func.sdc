@@ -27,4 +27,5 @@ source $constraints/crossings.sdc
 # flops load their functional input, but the kit's scan flops keep the
 # setup check on the scan data input whatever the scan enable is, so the
 # half-cycle path showed as a miss of -0.85 ns on run top-18. Shift times it.
-set_false_path -setup -through [get_pins u_head*/scan_out*]
+# Paths into the register port's flops keep the crossing's bound to reg_clk.
+set_false_path -setup -through [get_pins u_head*/scan_out*] -to [get_clocks core_clk]
