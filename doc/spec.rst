@@ -166,44 +166,55 @@ buffer lies about 4 mm east of the SRAMs. With the select, the header check
 and the buffer write in one cycle, run top-17 missed setup by 0.57 ns on this
 path.
 
-A header is decided as it leaves the read register, a cycle ahead of its
-broadcast, so a context that finds no match reads its next header four cycles
-after the one before, as it did without the broadcast register. A matching
-header and its three edge words reach the buffer one cycle later. For one
-head that has the port to itself and starts with an empty buffer, the first
-two matching records go like this.
+A header is checked as it leaves the read register, and the check is
+registered beside the broadcast word, so the context decides on it one cycle
+later, from flops. A context that finds no match therefore reads its next
+header five cycles after the one before. For one head that has the port to
+itself and starts with an empty buffer, the first two matching records go
+like this.
 
 ===== ================== ========================= ==================
 cycle granted            in the read register      in the broadcast
                                                    register
 ===== ================== ========================= ==================
 0     header n
-3                        header n, decided
-4     edge word 1                                  header n
-5     edge word 2
-6     edge word 3
-7     header n+1         edge word 1
-8                        edge word 2               edge word 1
-9                        edge word 3               edge word 2
-10                       header n+1, decided       edge word 3
-11    edge word 1 of n+1                           header n+1
+3                        header n, checked
+4                                                  header n, decided
+5     edge word 1
+6     edge word 2
+7     edge word 3
+8     header n+1         edge word 1
+9                        edge word 2               edge word 1
+10                       edge word 3               edge word 2
+11                       header n+1, checked       edge word 3
+12                                                 header n+1, decided
+13    edge word 1 of n+1
 ===== ================== ========================= ==================
+
+Each context also keeps in registers whether the record at its position is
+complete and how many buffer entries it holds, so its read request comes
+from flops. The rotation then settles a few gates after the requests, and
+the grant selects the context's next state last, so the path through the
+rotation into a context stays short.
 
 Reservation
 ~~~~~~~~~~~
 
 Every read holds an entry in its head's buffer from the cycle in which it is
-granted until its word is written, or until its header is found not to
-match. A context asks for a read only while its buffered words and its reads
-in flight number fewer than four together. A word therefore always finds a
-free entry, and the read pipeline never stalls. Since the entry is taken at
-the grant, the context reads ahead while the head is still taking earlier
-words, so the extra cycle of the broadcast register costs no throughput. A
-head takes at most one word every two cycles (interface specification,
-section Partition interface), so four entries hold eight cycles of its words,
-more than the five cycles from a grant to its word in the buffer. After the
-first records of the example above, a head alone on the port therefore gets
-a record every eight cycles, which is its own limit.
+granted until its word is written, or until its header has left the
+broadcast register without a match. A context asks for a read only while its
+buffered words and its reads in flight number fewer than four together. A
+word therefore always finds a free entry, and the read pipeline never stalls.
+Since the entry is taken at the grant, the context reads ahead while the head
+is still taking earlier words. The entries are counted in a register, in
+which the end marker is seen one cycle late. That cycle follows the end of
+the stream, and the context asks for no read in it. A head takes at most one
+word every two cycles (interface specification, section Partition
+interface), so four entries hold eight cycles of its words, more than the
+five cycles from a grant to its word in the buffer. A header without a match
+frees its entry only as it leaves the broadcast register, and the next
+header waits for the decision, so a head alone on the port gets a little
+less than its own limit of a record every eight cycles.
 
 Restarts, memory BIST and reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -249,10 +260,12 @@ registers at once. The read data and the buffer entries have no reset, but
 nothing uses them without a valid flag. The heads are reset with the
 distributor.
 
-Three assertions in the distributor check that a context never holds more
+Five assertions in the distributor check that a context never holds more
 than four entries, that an end marker is never written in the same cycle as
-a broadcast word, and that no word is written to a context that is not in a
-stream.
+a broadcast word, that no word is written to a context that is not in a
+stream, that the entry count register agrees with the buffered words and
+reads in flight, and that the registered record-complete flag of a scanning
+context agrees with its position and its bank's word count.
 
 Head operation
 --------------

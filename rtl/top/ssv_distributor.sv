@@ -2,11 +2,12 @@
 // context with its bank, its scan position and at most one band request, and
 // the contexts share one read pipeline into the banks in rotation: a header
 // read, then the three edge reads of a record whose head mask and bounding box
-// meet the band. The word read is selected and checked beside the banks, then
-// registered and broadcast to a four-word buffer for each head, in which every
-// read in flight holds an entry, so a head that holds off its words never
-// stops another. A committed list moves a head at once while it holds no
-// bank, or at its next band 0 request while it does.
+// meet the band. The word read is checked beside the banks and broadcast from
+// a register to a four-word buffer for each head, in which every read in
+// flight holds an entry, so a head that holds off its words never stops
+// another. The header decision, the record-complete flag and the entry count
+// sit in registers, so every read request comes from flops and the rotation
+// and a context's next state fit in one cycle.
 module ssv_distributor (
   input  logic              clk,
   input  logic              rst_n,
@@ -71,6 +72,7 @@ module ssv_distributor (
   // Stage 1 drives the bank port, stage 2 is the SRAM access, stage 3 holds
   // the wrapper's read register and stage 4 is the broadcast register.
   logic        launch;
+  logic [3:0]  grants;
   logic [1:0]  grant;
   logic        launch_bank;
   logic        launch_header;
@@ -88,23 +90,36 @@ module ssv_distributor (
   logic [1:0]  stage3_head;
   logic        stage3_bank;
   logic        stage3_header;
+  logic [6:0]  stage3_band;
+  logic        stage4_valid;
+  logic [1:0]  stage4_head;
+  logic        stage4_match;
+  logic        stage4_last;
+  logic [3:0][6:0] band;
+  logic        header_match;
+  logic        header_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
+      stage4_valid <= 1'b0;
     end else if (bist_done) begin
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
+      stage4_valid <= 1'b0;
     end else begin
       stage1_valid <= launch;
       stage2_valid <= stage1_valid;
       stage3_valid <= stage2_valid;
+      stage4_valid <= stage3_valid;
     end
   end
 
+  // A head's band holds while any read of it is in flight, so the band of
+  // the read register's word is taken a stage early.
   always_ff @(posedge clk) begin
     stage1_head <= grant;
     stage1_bank <= launch_bank;
@@ -116,6 +131,10 @@ module ssv_distributor (
     stage3_head <= stage2_head;
     stage3_bank <= stage2_bank;
     stage3_header <= stage2_header;
+    stage3_band <= band[stage2_head];
+    stage4_head <= stage3_head;
+    stage4_match <= header_match;
+    stage4_last <= header_last;
   end
 
   assign read_req = stage1_valid;
@@ -123,35 +142,35 @@ module ssv_distributor (
   assign distributor_idle = !stage1_valid && !stage2_valid && !stage3_valid;
 
   // Word select and header check
+  // Both banks' words are checked and the result selected after, to keep
+  // the bank select and its fanout out of the compares. A band covers eight
+  // lines, so the bounding box is compared with it in whole bands.
   logic [63:0] word;
-  logic [6:0]  word_band;
-  logic [3:0]  head_mask;
-  logic [9:0]  band_first;
-  logic [9:0]  band_last;
-  logic [9:0]  x_min;
-  logic [9:0]  x_max;
-  logic [9:0]  y_min;
-  logic [9:0]  y_max;
-  logic        header_match;
-  logic        header_last;
-  logic [3:0][6:0] band;
+  logic [1:0]  bank_match;
+
+  for (genvar b = 0; b < 2; b++) begin : g_check
+    logic [3:0] head_mask;
+    logic [9:0] x_min;
+    logic [9:0] x_max;
+    logic [9:0] y_min;
+    logic [9:0] y_max;
+
+    assign head_mask = read_data[b][3:0];
+    assign x_min = read_data[b][19:10];
+    assign x_max = read_data[b][29:20];
+    assign y_min = read_data[b][39:30];
+    assign y_max = read_data[b][49:40];
+
+    assign bank_match[b] = head_mask[stage3_head]
+                        && (x_min <= x_max)
+                        && (y_min <= y_max)
+                        && (y_min[9:3] <= stage3_band)
+                        && (y_max[9:3] >= stage3_band);
+  end
 
   assign word = read_data[stage3_bank];
-  assign word_band = band[stage3_head];
-  assign band_first = {word_band, 3'b000};
-  assign band_last = {word_band, 3'b111};
-  assign head_mask = word[3:0];
-  assign x_min = word[19:10];
-  assign x_max = word[29:20];
-  assign y_min = word[39:30];
-  assign y_max = word[49:40];
+  assign header_match = bank_match[stage3_bank];
   assign header_last = word[63];
-
-  assign header_match = head_mask[stage3_head]
-                     && (x_min <= x_max)
-                     && (y_min <= y_max)
-                     && (y_min <= band_last)
-                     && (y_max >= band_first);
 
   // Broadcast register
   // It is placed beside the banks and drives the head buffers along the strip
@@ -189,14 +208,32 @@ module ssv_distributor (
   logic [3:0][6:0]     record_address;
   logic [3:0]          in_flight;
   logic [3:0]          wants_read;
+  logic [3:0]          scanning;
+  logic [3:0]          sending_edges;
 
   for (genvar h = 0; h < 4; h++) begin : g_head
     logic        start;
     logic        granted;
+    logic        stage1_mine;
+    logic        stage2_mine;
+    logic        stage3_mine;
+    logic        stage4_mine;
+    logic        dropped;
+    logic        marker_counted;
     logic [2:0]  reads_pending;
     logic [3:0]  entries_claimed;
+    logic [2:0]  claimed;
+    logic [2:0]  claimed_next;
+    logic [2:0]  claimed_granted;
+    logic [1:0]  freed;
     logic        room;
+    logic        header_arrived;
     logic [9:0]  words_here;
+    logic        start_bank;
+    logic        first_complete;
+    logic        next_complete;
+    logic        advance;
+    logic        matched;
     logic        record_complete;
     logic        final_record;
     logic        aborted;
@@ -213,35 +250,124 @@ module ssv_distributor (
     logic [1:0]  write_pointer;
     logic [1:0]  read_pointer;
     logic [2:0]  count;
+    logic [2:0]  count_next;
     logic        checking;
 
+    // A committed list moves a head at once while it holds no bank, or at
+    // its next band 0 request while it does.
     assign move_now[h] = (context_bank[h] != current_bank) && !hold_seen[h];
     assign start = request_seen[h] && (state[h] == STREAM_IDLE);
-    assign granted = launch && (grant == 2'(h));
-    assign arriving[h] = stage3_valid && (stage3_head == 2'(h)) && (stage3_bank == context_bank[h]) && !move_now[h];
-    assign words_here = bank_words[context_bank[h]];
-    assign record_complete = {position[h], 2'b11} < words_here;
+    assign granted = grants[h];
+    assign stage1_mine = stage1_valid && (stage1_head == 2'(h));
+    assign stage2_mine = stage2_valid && (stage2_head == 2'(h));
+    assign stage3_mine = stage3_valid && (stage3_head == 2'(h));
+    assign stage4_mine = stage4_valid && (stage4_head == 2'(h));
+    assign arriving[h] = stage3_mine && (stage3_bank == context_bank[h]) && !move_now[h];
     assign record_address[h] = position[h][6:0];
+    assign scanning[h] = state[h] == STREAM_SCAN;
+    assign sending_edges[h] = state[h] == STREAM_EDGES;
+
+    // Record complete
+    // The flag is registered with every change of the position or bank. The
+    // link writes only a bank that no context points at, so the word count
+    // of the context's bank holds in between. A record at position p is
+    // complete when 4p + 3 < words, that is when p < words / 4.
+    assign words_here = bank_words[context_bank[h]];
+    assign start_bank = (move_now[h] || (index_seen[h] == 7'd0)) ? current_bank : context_bank[h];
+    assign first_complete = bank_words[start_bank][9:2] != 8'd0;
+    assign next_complete = (position[h] + 8'd1) < words_here[9:2];
+
+    // Matching header and next record
+    assign matched = !bist_done && (state[h] == STREAM_DECIDE) && header_arrived && !move_now[h] && stage4_match;
+    assign advance = !bist_done
+                  && ((granted && sending_edges[h] && (edge_index[h] == 2'd3) && !final_record)
+                   || ((state[h] == STREAM_DECIDE) && header_arrived && !move_now[h] && !stage4_match && !stage4_last));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        record_complete <= 1'b0;
+      end else if (start) begin
+        record_complete <= first_complete;
+      end else if (advance) begin
+        record_complete <= next_complete;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        final_record <= 1'b0;
+      end else if (matched) begin
+        final_record <= stage4_last;
+      end
+    end
+
     assign new_list = (band[h] == 7'd0) && !aborted && (bank_sequence[context_bank[h]] != last_sequence);
 
     assign finish_now = (state[h] == STREAM_FINISH) && !in_flight[h] && (count != 3'd4) && !move_now[h] && !bist_done;
 
     // Reservation
     // Every read in flight holds a buffer entry until its word is written or
-    // its header is dropped, so a word never arrives at a full buffer and
-    // the pipeline never stalls.
-    assign reads_pending = 3'(stage1_valid && (stage1_head == 2'(h)))
-                         + 3'(stage2_valid && (stage2_head == 2'(h)))
-                         + 3'(stage3_valid && (stage3_head == 2'(h)))
-                         + 3'(broadcast_write[h]);
+    // its header leaves the broadcast register without a match, so a word
+    // never arrives at a full buffer and the pipeline never stalls. The
+    // entries are counted in a register, so that the room comes from a flop.
+    // The end marker reaches the count a cycle late, in the first idle
+    // cycle, in which the context asks for no read.
+    assign reads_pending = 3'(stage1_mine)
+                         + 3'(stage2_mine)
+                         + 3'(stage3_mine)
+                         + 3'(stage4_mine);
     assign entries_claimed = {1'b0, count} + {1'b0, reads_pending};
-    assign room = entries_claimed < 4'd4;
-    assign in_flight[h] = reads_pending != 3'd0;
+    assign in_flight[h] = stage1_mine || stage2_mine || stage3_mine || broadcast_write[h];
+    assign dropped = stage4_mine && !broadcast_write[h];
+    assign room = claimed < 3'd4;
+
+    // Both outcomes of the grant are summed ahead of it. A move takes no
+    // grant, and the end of memory BIST clears the read that a grant starts.
+    assign freed = 2'(pop) + 2'(dropped);
+
+    always_comb begin
+      if (bist_done) begin
+        claimed_next = count_next;
+        claimed_granted = claimed_next;
+      end else if (flush) begin
+        claimed_next = 3'(stage1_mine) + 3'(stage2_mine) + 3'(stage3_mine);
+        claimed_granted = claimed_next;
+      end else begin
+        claimed_next = claimed + 3'(marker_counted) - 3'(freed);
+        claimed_granted = claimed + 3'(marker_counted) + 3'd1 - 3'(freed);
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        claimed <= '0;
+        marker_counted <= 1'b0;
+      end else begin
+        marker_counted <= finish_now;
+
+        if (granted) begin
+          claimed <= claimed_granted;
+        end else begin
+          claimed <= claimed_next;
+        end
+      end
+    end
+
+    // Header arrival
+    // The check of a header is registered beside the broadcast word, and
+    // the context decides on it a cycle later from flops.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        header_arrived <= 1'b0;
+      end else begin
+        header_arrived <= arriving[h] && stage3_header && !bist_done;
+      end
+    end
 
     assign wants_read[h] = !bist_hold
                         && !move_now[h]
                         && room
-                        && (((state[h] == STREAM_SCAN) && record_complete) || (state[h] == STREAM_EDGES));
+                        && ((scanning[h] && record_complete) || sending_edges[h]);
 
     // Stream
     always_ff @(posedge clk or negedge rst_n) begin
@@ -252,7 +378,6 @@ module ssv_distributor (
         band[h] <= '0;
         position[h] <= '0;
         edge_index[h] <= '0;
-        final_record <= 1'b0;
         aborted <= 1'b0;
         band_restart[h] <= 1'b0;
       end else if (bist_done) begin
@@ -274,9 +399,26 @@ module ssv_distributor (
           context_bank[h] <= current_bank;
         end
 
+        // A granted context is scanning or sending edges with no start or
+        // move, so the grant, which settles late, picks the next state first.
         // A request that meets a move was made before the head saw the
         // restart, so it still gets its records and end marker.
-        if (start) begin
+        if (granted) begin
+          if (state[h] == STREAM_SCAN) begin
+            state[h] <= STREAM_DECIDE;
+          end else begin
+            edge_index[h] <= edge_index[h] + 1'b1;
+
+            if (edge_index[h] == 2'd3) begin
+              if (final_record) begin
+                state[h] <= STREAM_FINISH;
+              end else begin
+                position[h] <= position[h] + 1'b1;
+                state[h] <= STREAM_SCAN;
+              end
+            end
+          end
+        end else if (start) begin
           state[h] <= STREAM_SCAN;
           band[h] <= index_seen[h];
           position[h] <= '0;
@@ -289,39 +431,19 @@ module ssv_distributor (
             STREAM_SCAN: begin
               if (!record_complete) begin
                 state[h] <= STREAM_FINISH;
-              end else if (granted) begin
-                state[h] <= STREAM_DECIDE;
               end
             end
 
-            // The header is decided as it leaves the read register, a cycle
-            // ahead of its broadcast, so that the edge reads start early.
             STREAM_DECIDE: begin
-              if (arriving[h] && stage3_header) begin
-                if (header_match) begin
+              if (header_arrived) begin
+                if (stage4_match) begin
                   state[h] <= STREAM_EDGES;
                   edge_index[h] <= 2'd1;
-                  final_record <= header_last;
-                end else if (header_last) begin
+                end else if (stage4_last) begin
                   state[h] <= STREAM_FINISH;
                 end else begin
                   position[h] <= position[h] + 1'b1;
                   state[h] <= STREAM_SCAN;
-                end
-              end
-            end
-
-            STREAM_EDGES: begin
-              if (granted) begin
-                edge_index[h] <= edge_index[h] + 1'b1;
-
-                if (edge_index[h] == 2'd3) begin
-                  if (final_record) begin
-                    state[h] <= STREAM_FINISH;
-                  end else begin
-                    position[h] <= position[h] + 1'b1;
-                    state[h] <= STREAM_SCAN;
-                  end
                 end
               end
             end
@@ -350,6 +472,7 @@ module ssv_distributor (
     // broadcast word, since it waits until no read of its head is in flight.
     assign push = broadcast_write[h] || finish_now;
     assign flush = (move_now[h] || bist_done) && (state[h] != STREAM_IDLE);
+    assign count_next = flush ? 3'd0 : count + {2'd0, push} - {2'd0, pop};
 
     // Pointers and buffer rules
     always_ff @(posedge clk or negedge rst_n) begin
@@ -361,11 +484,14 @@ module ssv_distributor (
         a_entry_reserved : assert (entries_claimed <= 4'd4);
         a_marker_alone : assert (!(finish_now && broadcast_write[h]));
         a_word_in_stream : assert (!(broadcast_write[h] && (state[h] == STREAM_IDLE)));
+        a_claim_count : assert ({1'b0, claimed} + 4'(marker_counted) == entries_claimed);
+        a_complete_current : assert ((state[h] != STREAM_SCAN) || (record_complete == ({position[h], 2'b11} < words_here)));
+
+        count <= count_next;
 
         if (flush) begin
           write_pointer <= '0;
           read_pointer <= '0;
-          count <= '0;
         end else begin
           if (push) begin
             write_pointer <= write_pointer + 1'b1;
@@ -374,8 +500,6 @@ module ssv_distributor (
           if (pop) begin
             read_pointer <= read_pointer + 1'b1;
           end
-
-          count <= count + {2'd0, push} - {2'd0, pop};
         end
       end
     end
@@ -449,36 +573,53 @@ module ssv_distributor (
   // Rotation
   // A head that is sending the edges of a record keeps the port until the
   // record is read, and otherwise the port passes to the next head that
-  // wants it.
-  logic [1:0] pointer;
+  // wants it. The pointer marks the last head served, one-hot. The heads
+  // that each head gives way to are decoded from flops, so that the grant
+  // is only a few gates behind the requests.
+  logic [3:0]      pointer;
+  logic [3:0]      keeps_port;
+  logic [3:0][3:0] pointer_passed;
+  logic [3:0][3:0] gives_way;
+  logic [3:0]      blocked;
+
+  assign keeps_port = pointer & sending_edges;
 
   always_comb begin
-    launch = 1'b0;
-    grant = pointer;
+    for (int h = 0; h < 4; h++) begin
+      pointer_passed[h][0] = 1'b0;
+      gives_way[h][h] = 1'b0;
 
-    if (wants_read[pointer] && (state[pointer] == STREAM_EDGES)) begin
-      launch = 1'b1;
-    end else begin
-      for (int step = 4; step >= 1; step--) begin
-        if (wants_read[2'(pointer + step)]) begin
-          launch = 1'b1;
-          grant = 2'(pointer + step);
-        end
+      for (int step = 1; step < 4; step++) begin
+        pointer_passed[h][step] = pointer_passed[h][step - 1] || pointer[(h + 4 - step) % 4];
+        gives_way[h][(h + 4 - step) % 4] = !keeps_port[h] && (!pointer_passed[h][step] || keeps_port[(h + 4 - step) % 4]);
       end
+
+      blocked[h] = |(gives_way[h] & wants_read);
     end
   end
+
+  assign grants = wants_read & ~blocked;
+  assign launch = |wants_read;
+  assign grant = {grants[3] || grants[2], grants[3] || grants[1]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pointer <= '0;
+      pointer <= 4'b0001;
     end else if (launch) begin
-      pointer <= grant;
+      pointer <= grants;
     end
   end
 
-  assign launch_bank = context_bank[grant];
-  assign launch_header = state[grant] == STREAM_SCAN;
-  assign launch_addr = {record_address[grant], launch_header ? 2'b00 : edge_index[grant]};
+  assign launch_bank = |(grants & context_bank);
+  assign launch_header = |(grants & scanning);
+
+  always_comb begin
+    launch_addr = '0;
+
+    for (int h = 0; h < 4; h++) begin
+      launch_addr = launch_addr | ({9{grants[h]}} & {record_address[h], scanning[h] ? 2'b00 : edge_index[h]});
+    end
+  end
 
   // Bank use
   // A bank is in use while a head context points at it or a read of it is
