@@ -145,27 +145,27 @@ edge). Three faults were found.
 ==== ======== ============================== ============================== ==============================
 id   severity failing case                   fix                            covered by
 ==== ======== ============================== ============================== ==============================
-R11  serious  The plan's 2.5 ns step between Each step is the earlier       ``make shift-stagger`` (gaps
-              selectors ignored the spread   domain's arrival spread at     at the flops at fast) and
-              of a head's flop clock         fast plus at least 2 ns. Each  sign-off ``slack`` in shift at
-              arrivals, 1.0 to 2.4 ns behind head's tree keeps its spread   slow and fast across every
-              its clock pin at fast on run   to about 0.5 ns (head-22's     crossing, with the margins
-              head-20, so head0's last flop  port registers lie within 0.44 reported; planned on the
-              and head1's first would launch ns), and the steps are derived layouts with 80 chains
-              1.1 ns apart. The built steps  again from the measured trees.
-              of 13 to 17 cells meet 2 ns at
+R11  serious  The plan's 2.5 ns step between Each step is the earlier       ``make shift-stagger`` and
+              selectors ignored the spread   domain's arrival spread at     shift-mode slack in sign-off
+              of a head's flop clock         fast plus at least 2 ns. Each  and flat timing. Runs head-25
+              arrivals, 1.0 to 2.4 ns behind head's tree keeps its spread   and top-18: fast gaps 2.09 to
+              its clock pin at fast on run   to about 0.5 ns (head-22's     2.97 ns, at least 5.44 ns at
+              head-20, so head0's last flop  port registers lie within 0.44 slow; the top into head0
+              and head1's first would launch ns), and the steps are derived keeps 1.98 ns at slow, and
+              1.1 ns apart. The built steps  again from the measured trees. shift meets timing at every
+              of 13 to 17 cells meet 2 ns at                                corner
               fast, but top-16 met the slow
               two-step crossings (top into
               head0, head3 into top) by only
               0.38 and 1.06 ns, and more
               chains add latches and first
               flops there.
-R12  moderate The latch after each head      The latch after a head chain   sign-off ``clocks`` (clock
-              chain sat at the top on the    is the chain's last cell       slew at typ) at both levels
-              head's clock, driven over the  inside the head, on the head's and ``make scan`` through all
-              head's north edge through four own tree. The top keeps no     20 chains of the head and all
-              delay cells. Run top-17 reads  leaves on a head's clock       80 of the top; planned on the
-              581 ps of clock slew at typ on beyond the head's reset        layouts with 80 chains
+R12  moderate The latch after each head      The latch after a head chain   sign-off ``clocks`` at both
+              chain sat at the top on the    is the chain's last cell       levels and ``make scan``.
+              head's clock, driven over the  inside the head, on the head's Runs head-25 and top-18:
+              head's north edge through four own tree. The top keeps no     clock slew at typ 95 ps in the
+              delay cells. Run top-17 reads  leaves on a head's clock       head and 48 ps at the top;
+              581 ps of clock slew at typ on beyond the head's reset        scan simulation SCANRESULT
               these latches against 150 ps,  synchronizer, which gets a
               and 20 chains a head would put buffered tree.
               20 latches on each net instead

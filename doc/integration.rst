@@ -90,11 +90,11 @@ strip between the selectors. The specification derives their lengths from
 the measured clock trees (section Scan and shift stagger). The top's only
 registers on a head's clock are the head's reset synchronizer, on a short
 buffered tree from the head's clock pin. On the routed layouts of runs
-head-20 and top-16, with steps of 13, 17, 10 and 16 cells, the steps at the
-selectors are 6.0 to 10.2 ns at the slow corner and 2.57 to 4.31 ns at the
-fast one, neighbouring domains launch 2.37 to 3.00 ns apart at their flops
-at the fast corner and at least 6.26 ns apart at the slow one, and head3's
-flops launch up to 45.7 ns after ``tck`` at slow (``make timing-checks``,
+head-25 and top-18, with steps of 12, 16, 9 and 12 cells, the steps at the
+selectors are 5.6 to 9.9 ns at the slow corner and 2.30 to 4.10 ns at the
+fast one, neighbouring domains launch 2.09 to 2.97 ns apart at their flops
+at the fast corner and at least 5.44 ns apart at the slow one, and head3's
+flops launch up to 42.6 ns after ``tck`` at slow (``make timing-checks``,
 report ``build/checks/stagger.rpt``).
 
 Resets
@@ -138,23 +138,23 @@ and leaves the TAP in Run-Test/Idle with ``tms`` low, so that no reset clears
 the chains and the TAP keeps its instruction.
 
 The macro has 80 scan chains. Chain 20h+k runs from ``scan_in[20h+k]``
-through chain k of head h to ``scan_out[20h+k]``, and passes these cells, as
-planned:
+through chain k of head h to ``scan_out[20h+k]``, and passes these cells,
+as stitched on run top-18:
 
 =========================================== ============== ====================
 cells of chain 20h+k                        clock          length
 =========================================== ============== ====================
 lockup latch after ``scan_in``              ``tck``        1 latch
-first segment of top flops                  top domain     about 18 flops
+first segment of top flops                  top domain     17 to 19 flops
 lockup latch ahead of the head              top domain     1 latch
 head h's reset synchronizer, k = 0 only     head h         2 flops
 chain k of head h                           head h         at most 421 flops
 lockup latch inside the head                head h         1 latch
-second segment of top flops                 top domain     about 18 flops
+second segment of top flops                 top domain     17 or 18 flops
 lockup latch ahead of ``scan_out``          ``tck``        1 latch
 port buffer ``sg13g2_buf_4``                               1 cell
-chain                                                      at most about 460
-                                                           flops, 4 latches
+chain                                                      453 to 462 cells
+                                                           with 4 latches
 =========================================== ============== ====================
 
 The latches at the ports time every scan port against ``tck``, whichever
@@ -202,14 +202,16 @@ ports                            edge  layer  region                  run top-9 
 ``reg_*``, ``alarm*``,           north Metal2 from 10 um east of the  x = 2159 to 3937
 ``core_clk``, ``core_rst_n``                  display-list SRAMs to
 (143)                                         the core's east end
-``tck``, ``tms``, ``tdi``,       east  Metal3 whole edge              with 48 scan chains:
-``tdo``, ``trst_n``, ``scan_*``,                                      controls y = 1209 to 2043,
-``test_mode``, ``scan_en`` (167)                                      ``scan_in`` 1942 to 2041,
-                                                                      ``scan_out`` 21 to 119
+``tck``, ``tms``, ``tdi``,       east  Metal3 whole edge, the scan    run top-18: controls
+``tdo``, ``trst_n``, ``scan_*``,              pins on the north      y = 1209 to 1992,
+``test_mode``, ``scan_en`` (167)              strip's part           ``scan_in`` 2005 to 2337,
+                                                                      ``scan_out`` 2003 to 2333
 ================================ ===== ====== ======================= =========================
 
-Run top-9 still had 48 scan chains. The 160 scan pins of the 80 chains need
-at least 320 um of the east edge's 2427 um at the placer's 2 um spacing.
+The 160 scan pins of the 80 chains stay on the north strip's part of the
+east edge, beside the chains' top segments. Spread over the whole edge, the
+scan outputs landed at the south-east corner, 1.9 mm from the chains' ends,
+and the placed top overflowed in global route beside head3.
 
 Power grid and supply taps
 --------------------------
@@ -286,12 +288,12 @@ The head's size and the rules of both floorplans are unchanged.
 What is not final
 -----------------
 
-Both levels are routed, and the figures above come from runs head-20,
-top-9 and top-16, which still have the 12 and 48 chains of the first full
-pass. Neither level is signed off: at the head timing, electrical limits
-and the clocks' port skew and slew are missed, and at the top the
-distributor's functional setup, hold and removal in capture, three SRAM
-input slews and the 150 ps clock slew, each listed in ``signoff/pending``
-with its figure, as is the chain length until both levels are laid out
-again with the new chains. The views may still change in timing through
-layout work, and in the scan pins, though not in outline or supply taps.
+Both levels are routed with the 20 and 80 chains, and the figures above
+come from runs head-25 and top-18 unless they name another run. Neither
+level is signed off: the head has one pin over its capacitance limit, and
+the top misses setup in the distributor (-0.481 ns) and two capture-mode
+checks at the register port's reset synchronizer and head 3's tap port,
+each listed in ``signoff/pending`` with its figure. A later commit shortens
+the distributor's path and has not been laid out. The views may still
+change in timing through that work, though not in outline, pins or supply
+taps.

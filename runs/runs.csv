@@ -41,3 +41,4 @@ head-23,ssv_head,timing repair on the routed database,,,-1.24,-38.51,-0.19 fast,
 top-17,ssv_top,timing repair on the routed database,0.00,0.00,-12.08,-397.55,-0.15 fast,0,0,9679122,89%,clean_rebuild.rst,make signoff NUM_THREADS=8 in a fresh clone of commit f81ef9e; the flow's -12 ns is the tck to reg_clk bound on the register port's read data outputs (flow constraints only); distributor -0.17 behind it
 head-24,ssv_head,global route of the routing stage (stopped),,,,,not timed,1329,not routed,,,head_route_metal2.rst,20 chains with a lockup latch at each end; flow of commit 66a91af from synthesis; the 0.8 ns slew limit at placement gave 463 nets across SRAM 0; GRT-0116 with 1111 on Metal4 over SRAMs 1 and 2
 head-25,ssv_head,repair on the extracted parasitics,-0.18,-0.75,-0.80,-7.01,+0.09 fast (flow),0,0,1431578,66%,head_route_metal2.rst,flow of commit 3bc6c34 with NUM_THREADS=8; slew limit from the tree on; hold repair in every mode after the tree (1014 cells); Metal2 at 0.45 from the tree on; flow's last slack per mode: func slow setup +0.317 and hold +0.249; fast hold +0.090
+top-18,ssv_top,repair on the extracted parasitics,-0.08,-0.35,-0.18,-1.58,+0.047 fast (flow),0,0,9700298,89%,top_chains_broadcast.rst,80 chains; registered distributor broadcast; steps of 12/16/9/12 cells; top built against head-25; flow constraints with the tck to reg_clk bound from the scan-in latches and no setup through the heads' scan outputs; ECO stage with full global route; flow's last slack: func slow setup -0.481 (distributor context update) and every mode's hold positive

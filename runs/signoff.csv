@@ -15,16 +15,16 @@ ssv_head,timed_endpoints,89282
 ssv_head,wire_length_um,3.27462e+06
 ssv_top,bench_alarm_latency_cycles,8
 ssv_top,bench_span_rate,0.4793
-ssv_top,cell_area_um2,404735
+ssv_top,cell_area_um2,425910
 ssv_top,core_area_um2,1.08913e+07
 ssv_top,die_area_um2,1.20818e+07
-ssv_top,excepted_endpoints,1685
-ssv_top,exceptions,23
-ssv_top,hold_slack_ns,-0.199495
+ssv_top,excepted_endpoints,2145
+ssv_top,exceptions,24
+ssv_top,hold_slack_ns,-0.150634
 ssv_top,max_delays_ns,8.51
 ssv_top,period_ns,8.51
-ssv_top,power_mw,230.9
-ssv_top,setup_slack_ns,-0.569958
-ssv_top,synth_cells,11558
-ssv_top,timed_endpoints,32465
-ssv_top,wire_length_um,2.58478e+06
+ssv_top,power_mw,229.281
+ssv_top,setup_slack_ns,-0.481083
+ssv_top,synth_cells,12924
+ssv_top,timed_endpoints,33437
+ssv_top,wire_length_um,2.97273e+06
