@@ -165,10 +165,10 @@ R12  moderate The latch after each head      The latch after a head chain   sign
               head's clock, driven over the  inside the head, on the head's Runs head-25 and top-18:
               head's north edge through four own tree. The top keeps no     clock slew at typ 95 ps in the
               delay cells. Run top-17 reads  leaves on a head's clock       head and 48 ps at the top;
-              581 ps of clock slew at typ on beyond the head's reset        scan simulation SCANRESULT
-              these latches against 150 ps,  synchronizer, which gets a
-              and 20 chains a head would put buffered tree.
-              20 latches on each net instead
+              581 ps of clock slew at typ on beyond the head's reset        scan simulation passes the
+              these latches against 150 ps,  synchronizer, which gets a     head's 20 chains at slow and
+              and 20 chains a head would put buffered tree.                 fast; the top's fast run did
+              20 latches on each net instead                                not finish
               of 12.
 R13  moderate The core is sized from the     56% is the utilization at      ``scripts/check_floorplan.py``
               synthesized cells with scan,   placement, cells as scan twins in CI (utilization of the

@@ -202,9 +202,9 @@ ports                            edge  layer  region                  run top-9 
 ``reg_*``, ``alarm*``,           north Metal2 from 10 um east of the  x = 2159 to 3937
 ``core_clk``, ``core_rst_n``                  display-list SRAMs to
 (143)                                         the core's east end
-``tck``, ``tms``, ``tdi``,       east  Metal3 whole edge, the scan    run top-18: controls
-``tdo``, ``trst_n``, ``scan_*``,              pins on the north      y = 1209 to 1992,
-``test_mode``, ``scan_en`` (167)              strip's part           ``scan_in`` 2005 to 2337,
+``tck``, ``tms``, ``tdi``,       east  Metal3 whole edge, the         run top-18: controls
+``tdo``, ``trst_n``, ``scan_*``,              scan pins beside the    y = 1209 to 1992,
+``test_mode``, ``scan_en`` (167)              north strip             ``scan_in`` 2005 to 2337,
                                                                       ``scan_out`` 2003 to 2333
 ================================ ===== ====== ======================= =========================
 

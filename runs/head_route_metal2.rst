@@ -85,3 +85,34 @@ global route overflow, routing stage        0            1,329        0
 Not yet checked: whether the bounded legalization helps on another
 placement, and whether detailed routing takes longer with the extra Metal2
 in the global route.
+
+Run head-25: routed head and its sign-off
+------------------------------------------
+
+After detailed routing the flow read -1.78 ns at slow in func on the
+extracted routes, from the band port's slot register into SRAM 0's
+write-mask registers. The ECO stage's slew and capacitance repair (812
+buffers in 631 nets) and setup repair brought it to -0.47 ns on two
+endpoints, and the last repair stage on the extracted parasitics (37
+buffers beside SRAM pins, 339 cells in all, 1,069 nets routed again) to
++0.317 ns. The flow's last figures per mode and sign-off's agree within
+0.14 ns:
+
+=========================== ============== ==============
+figure                      flow, last     sign-off
+                            stage
+=========================== ============== ==============
+setup, func, slow           +0.317 ns      +0.183 ns
+hold, worst mode and corner +0.090 ns      +0.090 ns
+port registers from mean    not read       0.383 ns (0.5)
+clock slew at typ           not read       95 ps (150)
+=========================== ============== ==============
+
+The whole sign-off run (``signoff run signoff/ssv_head.toml -j 8 --record``)
+passed 26 checks, DRC, LVS, IR, gate simulation and mutants (26 of 30)
+among them. It failed on the rows for slack and clocks that the list of
+open items still held, which the landing removes, and one pin stays open in
+electrical: ``wire28019/X`` at 354.9 fF against 300 fF, a buffer that the
+last repair stage added on a long net and did not bring under the limit
+after routing it again. The region trees came out within 0.26 ns of each
+other at the tree stage, and the head's clock skew in sign-off is 0.68 ns.
