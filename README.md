@@ -66,6 +66,7 @@ laid out. Sign-off timing is per mode and corner with its own extraction and
 | memory BIST on the final netlists | all 14 SRAMs pass | pass, all 14 SRAMs, done 10,379 core cycles after the TAP instruction | `make gatesim` |
 | no control output unknown after reset (four-state) | none | none at the top (689 samples) or the head | `make gatesim` |
 | scan shift simulation through every chain | every bit | head: all 8,420 bits of its 20 chains through a flush and a load, capture and unload at slow and fast delays; top: the zero-delay and slow runs of all 80 chains unloaded the same samples byte for byte, but the fast run did not finish in the session, so the script's own comparison did not run; open | `make scan` |
+| hand-off views against each other and against flat timing | LEF pins on the GDS, GDS vias as in the DEF, the top with the head's views within 0.1 ns of flat timing | pins, outlines and vias pass at both levels; through a head pin the head's views read up to 0.33 ns better than flat timing at slow and 0.10 ns at fast; miss | `make views-check`, recipe run by hand on head-25 and top-18 |
 | mutants | 85% of 30, 70% of 20 in control logic | head 26 of 30 (86.7%), top 26 of 30 (86.7%), control 19 of 20 at both | sign-off `mutants` |
 | coverage | 90% of lines and branches | head 99.77% of lines and 99.72% of branches, top 99.24% and 98.93% | sign-off `coverage` |
 
@@ -105,8 +106,7 @@ Closed:
   sign-off mode after the tree, routing, antenna repair, fill, a timing
   repair stage on the routed database and a last repair on the extracted
   parasitics; the hand-off views (`make views`) and their integration
-  check (`make views-check`, written and tried on the build of commit
-  f81ef9e, not yet run on these layouts);
+  check (`make views-check`);
 * at the head: setup, hold, clocks, DRC, LVS, equivalence, the comparison
   with the RTL, IR, gate simulation, coverage and mutants in sign-off;
 * at the top: clocks (the 581 ps clock slew of run top-17 is gone with the
@@ -129,8 +129,10 @@ Open (each listed in `signoff/pending`):
 * the top's equivalence and RTL comparison of the heads' 80 scan inputs,
   which the command cannot be told about (`tool:` rows; tried again on run
   top-18), and the levels check, which needs the head's own run to pass;
-* flat timing, which finds the top's three paths above, and the top's scan
-  simulation, whose fast run did not finish;
+* flat timing, which finds the top's three paths above, the top's scan
+  simulation, whose fast run did not finish, and the views check, where
+  the head's views read up to 0.33 ns better than flat timing through a
+  head pin;
 * `make signoff` from a clean checkout on the flow and RTL of this round.
 
 `make signoff` rebuilds both levels from a clean checkout, writes the views,
