@@ -110,5 +110,14 @@ SRAM input slew over limit     1 pin              none
 checks passed                  22                 23
 ============================== ================== ==================
 
-Not run on this layout: the views check (``make views-check``) and the
-hand-off views themselves (``make views``).
+The hand-off views and their check were made by running the recipes of
+``make views`` and ``make views-check`` by hand, since make would have
+rebuilt the top for the constraint change of commit 80f9b65. The first try
+ran without the platform's path set, so the top's views were not written,
+and the check failed on the old LEF's scan pins, as it should. With the
+views written, the LEF pins, outlines and GDS vias of both levels pass, and
+the timing comparison fails: through a head pin the head's views read up to
+0.33 ns better than flat timing at slow (capture hold into head 3, 0.400
+against 0.070 ns) and about 0.10 ns better at fast, against a margin of 0.1
+ns. Paths that stay in the top agree within 0.004 ns. The cause is not yet
+found.
