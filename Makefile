@@ -202,7 +202,7 @@ $(TOP_VIEWS) &: build/top/final.odb $(HEAD_VIEWS) flow/top/views.tcl
 # The typical SPEF is the nominal extraction, and the slow and fast ones are
 # the copies with scaled capacitance that the final stage wrote beside it.
 # Each mode's constraints go out as one file written by OpenSTA, because the
-# mode files source the sign-off installation's helper for the port budgets.
+# mode files source the sign-off installation's procedures for the port budgets.
 # The source files go beside them for the reasons of the exceptions.
 STA ?= sta
 views: build/head/final.gds build/top/final.gds $(HEAD_VIEWS) $(TOP_VIEWS) scripts/mode_sdc.tcl

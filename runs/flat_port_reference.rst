@@ -18,7 +18,7 @@ register that the port budgets counted from:
      +0.969 ns from the mean of the top's own registers
 
 The top's constraints set each port budget against the register nearest
-the mean clock arrival of the clock, through the helper that the sign-off
+the mean clock arrival of the clock, through the procedure that the sign-off
 command supplies for constraints. In the top's own sign-off the heads are
 macros, so the mean is taken over the top's registers. In the flat session
 the heads' 33,644 registers are ordinary registers too, and since a head's
@@ -26,7 +26,7 @@ flops are clocked about 1 ns after the top's, the mean and the chosen
 register moved 1.0 ns late. Every output's hold budget then started 1.0 ns
 late, which no real path has.
 
-The flat script now keeps the helper's list of registers to the top's own,
+The flat script now keeps that procedure's list of registers to the top's own,
 and fails as unable to run if a budget still counts from a register inside a
 head. The mean of the top's own registers is printed beside the chosen
 register as a check:

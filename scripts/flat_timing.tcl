@@ -199,9 +199,9 @@ note unannotated $unannotated
 
 # The top's port budgets count from the mean clock arrival at the top's own
 # registers, since in the top's sign-off the heads are macros. Flat, the
-# helper that the constraints source would also average the heads' registers,
+# procedure that the constraints source would also average the heads' registers,
 # which moved the reference 1.0 ns late on run top-17 and showed hold misses
-# at the top's outputs that no real path has. The helper's list of registers
+# at the top's outputs that no real path has. The procedure's list of registers
 # is cut to the top's own after each time it is sourced.
 proc top_registers_only {} {
   if {[info commands ::clock_arrival::every_latency] ne ""} {

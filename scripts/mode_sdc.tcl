@@ -5,7 +5,7 @@ set build $::env(BUILD)
 set design ssv_$level
 set output $::env(SDC_OUT)
 
-# Typical corner with the nominal extraction. The helper that the port
+# Typical corner with the nominal extraction. The procedure that the port
 # budgets source picks the register nearest the mean clock arrival, and one
 # corner a session keeps the shift domains' generated clocks at that
 # corner's latency.
@@ -21,7 +21,7 @@ read_spef $build/$level/final.spef
 set ::clock_tree_built 1
 read_sdc constraints/$design/$mode.sdc
 
-# The helper's picks are written out as reference pins, so the file reads
+# The procedure's picks are written out as reference pins, so the file reads
 # without the sign-off installation that the mode files source.
 write_sdc -no_timestamp -digits 4 $output.body
 set body [open $output.body]
