@@ -64,13 +64,13 @@ ROUTE_INPUTS_head = $(CONSTRAINTS_head) flow/common.tcl flow/head/settings.tcl f
 ROUTE_INPUTS_top = $(CONSTRAINTS_top) flow/common.tcl flow/top/settings.tcl flow/route.tcl flow/modes.tcl $(HEAD_ABSTRACT)
 ECO_INPUTS_head = $(CONSTRAINTS_head) flow/common.tcl flow/head/settings.tcl flow/eco.tcl flow/modes.tcl
 ECO_INPUTS_top = $(CONSTRAINTS_top) flow/common.tcl flow/top/settings.tcl flow/eco.tcl flow/modes.tcl $(HEAD_ABSTRACT) $(HEAD_VIEWS)
-REPAIR_INPUTS_head = $(CONSTRAINTS_head) flow/common.tcl flow/head/settings.tcl flow/repair.tcl flow/modes.tcl
-REPAIR_INPUTS_top = $(CONSTRAINTS_top) flow/common.tcl flow/top/settings.tcl flow/repair.tcl flow/modes.tcl $(HEAD_ABSTRACT) $(HEAD_VIEWS)
+REPAIR_INPUTS_head = $(CONSTRAINTS_head) flow/common.tcl flow/head/settings.tcl flow/repair.tcl flow/electrical.tcl flow/modes.tcl
+REPAIR_INPUTS_top = $(CONSTRAINTS_top) flow/common.tcl flow/top/settings.tcl flow/repair.tcl flow/electrical.tcl flow/modes.tcl $(HEAD_ABSTRACT) $(HEAD_VIEWS)
 VIEWS_INPUTS_head = $(SDC_head) flow/common.tcl flow/head/settings.tcl flow/head/views.tcl
 
 .PHONY: FORCE all head top views checks pictures test ci-head ci-top clean-head clean-top signoff \
 	head-synth head-floorplan head-pdn head-place head-views head-check head-picture \
-	head-cts head-route head-eco head-repair head-gds head-abstract top-synth top-floorplan top-pdn top-place top-check \
+	head-cts head-route head-eco head-repair head-gds head-abstract signoff-head top-synth top-floorplan top-pdn top-place top-check \
 	top-cts top-route top-eco top-repair top-gds
 
 all: head top
@@ -160,6 +160,7 @@ build/%/eco.odb: build/%/eco.inputs build/%/routed.odb
 # build/LEVEL/final_modes.txt
 build/%/final.odb: build/%/repair.inputs build/%/eco.odb
 	$(RUN_OPENROAD) flow/repair.tcl 2>&1 | tee build/$*/repair.log
+	$(RUN_OPENROAD) flow/electrical.tcl 2>&1 | tee build/$*/electrical.log
 	$(call report_modes,final,$(MODE_VIEWS_$*))
 
 # Layout: the routed DEF merged with the cells' and macros' GDS by the
@@ -244,16 +245,23 @@ top-check: build/top/place.odb
 ci-head: head-place head-check
 ci-top: top-place top-check
 
-# Sign-off of both levels on their final layouts, the head first because
-# the top's run needs its verdict, then the project's own checks. Every step
-# runs, and the target fails if any of them failed.
+# Sign-off of both levels on their final layouts, then the project's own
+# checks. The head's run goes beside the top's flow, two jobs at a time of
+# NUM_THREADS each, and comes first because the top's run needs its verdict.
+# Every step runs, and the target fails if any of them failed.
 signoff:
-	$(MAKE) all views NUM_THREADS=$(NUM_THREADS)
+	rm -f build/signoff_head.status
+	$(MAKE) -j2 signoff-head top views NUM_THREADS=$(NUM_THREADS)
 	status=0; \
-	signoff run signoff/ssv_head.toml -j $(NUM_THREADS) --record || status=1; \
+	[ "$$(cat build/signoff_head.status)" = 0 ] || status=1; \
 	signoff run signoff/ssv_top.toml -j $(NUM_THREADS) --record || status=1; \
-	$(MAKE) -k checks NUM_THREADS=$(NUM_THREADS) || status=1; \
+	$(MAKE) -j2 -k checks NUM_THREADS=$(NUM_THREADS) || status=1; \
 	exit $$status
+
+# The head's run, its exit status kept for the target above
+signoff-head: head
+	code=0; signoff run signoff/ssv_head.toml -j $(NUM_THREADS) --record || code=$$?; \
+	echo $$code > build/signoff_head.status
 
 # Project checks that the sign-off command does not make, one fragment each,
 # which adds its targets to CHECKS

@@ -67,6 +67,22 @@ proc read_corner_parasitics {spef} {
     }
 }
 
+# Constraints once the tree is built. The port budgets count from the
+# register nearest the mean clock arrival, which the constraints pick from
+# the timing as they are read, and sign-off reads the parasitics first and
+# again after the constraints. Read ahead of the parasitics, the flow took
+# as capture's reference at slow a lockup latch whose clock came 0.57 ns
+# after sign-off's register, and read +0.42 ns of removal at the register
+# port's reset synchronizer where sign-off read -0.151 ns (run top-18). So
+# the parasitics are loaded before the constraints, and again after them,
+# since a load set in the constraints is timed wrongly until they are read
+# again. parasitics is the command that loads them.
+proc read_sdc_on_parasitics {sdc parasitics} {
+    uplevel #0 $parasitics
+    read_sdc $sdc
+    uplevel #0 $parasitics
+}
+
 # Every stage after the floorplan starts from the previous checkpoint
 proc load_stage {odb} {
     read_db $odb

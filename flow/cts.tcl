@@ -541,7 +541,7 @@ detailed_placement
 # The port budgets count from the mean arrival at the registers, which the
 # constraints read from the built tree, so they are read again now.
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_sdc_on_parasitics $::env(SDC) {estimate_parasitics -placement}
 
 # Region trees on routed lengths. The tree builder balances the regions on
 # straight-line estimates, but the band region's nets reach it round SRAM 0

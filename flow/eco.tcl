@@ -3,16 +3,15 @@ source flow/common.tcl
 read_db $out/routed.odb
 read_corners
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers
 set block [ord::get_db_block]
 
-# Parasitics of the routes at both corners
+# Parasitics of the routes at both corners, around the constraints
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $out/routed.spef
-read_corner_parasitics $out/routed.spef
+read_sdc_on_parasitics $::env(SDC) {read_corner_parasitics $out/routed.spef}
 puts "Timing of the routed database"
 report_tns
 report_wns

@@ -24,19 +24,19 @@ foreach library [expr {$corner eq "fast" ? $fast_libraries : $libraries}] {
     read_liberty $library
 }
 set ::clock_tree_built 1
-read_sdc constraints/$design/$mode.sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers
 set block [ord::get_db_block]
 
-# Parasitics as the stage had them, read after the constraints since a
-# load set there is timed wrongly until the parasitics are read again
+# Parasitics as the stage had them, around the constraints as sign-off
+# reads them
 if {$stage eq "cts"} {
-    estimate_parasitics -placement
+    set parasitics {estimate_parasitics -placement}
 } else {
-    read_spef [corner_spef $out/$stage.spef $corner]
+    set parasitics [list read_spef [corner_spef $out/$stage.spef $corner]]
 }
+read_sdc_on_parasitics constraints/$design/$mode.sdc $parasitics
 
 proc mode_timing {label} {
     puts [format "Mode timing: %s %s %s, setup %.3f ns (TNS %.2f), hold %.3f ns (TNS %.2f)" \

@@ -4,7 +4,6 @@ source flow/common.tcl
 read_db $out/eco.odb
 read_corners
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers
@@ -14,7 +13,7 @@ set block [ord::get_db_block]
 # of the extraction on the long nets (1.3 times on nets of 100 to 200 fF in
 # run head-22), so SRAM inputs kept slews over their limit and SRAM outputs
 # too much load. This round sees the extracted nets.
-read_corner_parasitics $out/eco.spef
+read_sdc_on_parasitics $::env(SDC) {read_corner_parasitics $out/eco.spef}
 puts "Timing on the extracted routes"
 report_tns
 report_wns

@@ -3,8 +3,8 @@ source flow/common.tcl
 read_db $out/cts.odb
 read_corners
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
 source $platform/setRC.tcl
+read_sdc_on_parasitics $::env(SDC) {estimate_parasitics -placement}
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers
 

@@ -806,8 +806,8 @@ def check(args, out, lines):
         plusargs = [f"+{key}={value}" for key, value in entry["sdf"].items()] + [f"+sram_access_ns={entry['access']}"]
         return simulate(out, run, build(run), chains, shifts, plusargs, args.timeout)
 
-    # Two simulations at a time
-    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+    # Every run at once: the timed runs are the longest, the fast one most
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(runs)) as pool:
         results = dict(zip(runs, pool.map(simulate_run, runs)))
 
     # Flush against the loaded bits, capture against the zero-delay run

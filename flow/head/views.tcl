@@ -11,13 +11,18 @@ read_db $out/$stage.odb
 read_liberty $platform/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
 read_liberty $sram_libraries/${sram_master}_[dict get $sram_corners $corner].lib
 set ::clock_tree_built [expr {$stage ne "place"}]
-read_sdc $::env(SDC)
+# The parasitics around the constraints, as sign-off reads them. At the final
+# stage they are the corner's own, scaled from the extraction as sign-off
+# and the routed stages scale them: with the nominal extraction at every
+# corner, the top timed with these views read up to 0.33 ns better than
+# flat timing through a head pin at slow (record Hand-off views).
 if {$stage eq "final"} {
-    read_spef $out/final.spef
+    set parasitics [list read_spef [expr {$corner eq "typ" ? "$out/final.spef" : [corner_spef $out/final.spef $corner]}]]
 } else {
     source $platform/setRC.tcl
-    estimate_parasitics -placement
+    set parasitics {estimate_parasitics -placement}
 }
+read_sdc_on_parasitics $::env(SDC) $parasitics
 
 # The model carries the partition's own latency but no source latency, and
 # no driving cell at its ports: write_timing_model counts the driving cell

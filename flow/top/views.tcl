@@ -10,8 +10,10 @@ read_liberty $platform/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
 read_liberty $sram_libraries/${sram_master}_[dict get $sram_corners $corner].lib
 read_liberty build/head/views/ssv_head_$corner.lib
 set ::clock_tree_built 1
-read_sdc constraints/ssv_top/func.sdc
-read_spef $out/final.spef
+# The corner's own parasitics, scaled from the extraction as sign-off scales
+# them, around the constraints as sign-off reads them
+set parasitics [list read_spef [expr {$corner eq "typ" ? "$out/final.spef" : [corner_spef $out/final.spef $corner]}]]
+read_sdc_on_parasitics constraints/ssv_top/func.sdc $parasitics
 
 set views $::env(VIEW_DIR)
 set_clock_latency -source 0 [all_clocks]

@@ -1,0 +1,148 @@
+# Drivers still over their slew or capacitance limit on the extracted
+# routes of the repair stage, sized up or buffered, and their nets routed
+# again. On run head-25 the repair stage's own buffer wire28019
+# (sg13g2_buf_1) drove a long net to a register of cfg_rdata at 2.24 ns of
+# slew and 0.35 pF after routing, since the repair had sized it on an
+# estimate, and sign-off found the pin at 354.9 fF against its 300 fF.
+# Nothing changes when no pin is over a limit.
+source flow/common.tcl
+read_db $out/final.odb
+read_corners
+set ::clock_tree_built 1
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $routing_layers
+set block [ord::get_db_block]
+read_sdc_on_parasitics $::env(SDC) {read_corner_parasitics $out/final.spef}
+
+# Pins over a limit at either corner, and the buffers and inverters that
+# drive them. Other drivers are reported and left: a clock gate or a tree
+# buffer belongs to the tree stage, whose checks sign-off makes, and a
+# register or logic cell is the timing repair's.
+proc violating_drivers {} {
+    tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
+    set drivers [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {[llength $pin] != 1} {
+            puts "Electrical: $name is not an instance pin, left as it is"
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set found 0
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} {
+                continue
+            }
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[$net getSigType] eq "SIGNAL" && ![string match clk* [$inst getName]]
+                && [regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size] && $size < 8} {
+                dict set drivers [$inst getName] [list $inst $kind]
+                set found 1
+            }
+        }
+        if {!$found} {
+            puts "Electrical: $name on net [$net getName] has no small buffer or inverter as driver, left as it is"
+        }
+    }
+    return $drivers
+}
+
+set drivers [violating_drivers]
+puts "Electrical: [dict size $drivers] small buffers and inverters drive pins over their limits"
+if {![dict size $drivers]} {
+    exit
+}
+
+# Cells and their places before the change
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+remove_fillers
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+close_sram_layers
+global_route -start_incremental
+
+# Each takes size 8
+set db [ord::get_db]
+dict for {name entry} $drivers {
+    lassign $entry inst kind
+    set master [[$inst getMaster] getName]
+    $inst swapMaster [$db findMaster sg13g2_${kind}_8]
+    puts "Electrical: $name from $master to sg13g2_${kind}_8"
+}
+
+# Only new and resized cells move in legalization
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
+# Only the nets on changed or moved cells are routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "Electrical: [dict size $drivers] cells sized up, [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $out/electrical_congestion.rpt
+connect_supplies
+detailed_route -output_drc $out/electrical_drc.rpt -verbose 1
+set rounds 0
+while {[check_antennas] && $rounds < 2} {
+    repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+    detailed_route -output_drc $out/electrical_drc.rpt -verbose 1
+    incr rounds
+}
+check_antennas -report_file $out/electrical_antennas.rpt
+filler_placement $fill_cells
+connect_supplies
+
+# Written ahead of extraction, which drops the router's patches
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog -remove_cells $fill_cells $out/final.v
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $out/final.spef
+read_corner_parasitics $out/final.spef
+puts "Timing after the electrical round"
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout input_pin} \
+    > $out/final_timing.rpt
+report_checks -path_delay min -group_path_count 5 -scenes fast -fields {slew cap fanout input_pin} \
+    >> $out/final_timing.rpt
