@@ -151,7 +151,17 @@ build/%/routed.odb: build/%/route.inputs build/%/cts.odb
 
 # Timing repair on the routed database, every net routed again, and the
 # timing of every mode
+# The top's starts with hold repair in every mode on the routed database,
+# against the routed head's views: its flow constraints hold no capture or
+# shift paths, and run top-18 missed capture hold and removal at sign-off
+# after a repair at the tree stage alone. Its ECO stage routes every net
+# again in full, so the new cells' nets get wires; the head's routes only
+# the nets that change, and starts from the routed database as it is.
+eco_start_head = cp build/head/routed.odb build/head/eco_start.odb
+eco_start_top = cp build/top/routed.odb build/top/eco_start.odb; cp build/top/routed.spef build/top/eco_start.spef; \
+	$(call repair_modes,eco_start,$(MODE_VIEWS_top))
 build/%/eco.odb: build/%/eco.inputs build/%/routed.odb
+	$(eco_start_$*)
 	$(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee build/$*/eco.log
 	$(call report_modes,eco,$(MODE_VIEWS_$*))
 

@@ -1,6 +1,8 @@
 # Timing repair on the routed database of either level
 source flow/common.tcl
-read_db $out/routed.odb
+# The routed database, with the top's hold repairs of every mode placed
+# (Makefile, eco_start)
+read_db $out/eco_start.odb
 read_corners
 set ::clock_tree_built 1
 source $platform/setRC.tcl
@@ -66,6 +68,14 @@ close_sram_layers
 # signal wire is routed again below anyway.
 set full_route [expr {$level eq "top"}]
 if {$full_route} {
+    # The wires go first. The hold repairs at eco_start split routed nets,
+    # and with their wires left in place the global route reached one pin
+    # of six on such a net and the resizer stopped (RSZ-0074).
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
     global_route -allow_congestion
 } else {
     global_route -start_incremental

@@ -5,12 +5,13 @@ set corner $::env(CORNER)
 set stage $::env(MODE_STAGE)
 set repair [expr {$::env(MODE_ACTION) eq "repair"}]
 
-# Repair runs on the placed tree stage only. On a routed stage the nets of
-# the new buffers have to be routed in a later session, and on the routed
-# top of run top-17 the incremental global route left 88 of them without
-# wires, whether their pins were connected again or their cells placed again.
-if {$repair && $stage ne "cts"} {
-    error "hold repair of the modes runs on the tree stage, not on $stage"
+# Repair runs on the placed tree stage, and on the top's routed database at
+# the start of its ECO stage (eco_start), which routes every net again in
+# full. On a stage routed incrementally after it, the nets of the new
+# buffers are left out: on the routed top of run top-17 the incremental
+# global route left 88 of them without wires.
+if {$repair && !($stage eq "cts" || ($stage eq "eco_start" && $level eq "top"))} {
+    error "hold repair of the modes runs on the tree stage and the top's eco_start, not on $level $stage"
 }
 
 # One corner a session, because with both loaded the shift domains'
@@ -83,6 +84,10 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
 
+# The routed database's fill goes; the ECO stage places it again
+if {$stage ne "cts"} {
+    remove_fillers
+}
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
     -max_buffer_percent $hold_buffer_percent
 
@@ -102,6 +107,26 @@ if {$added} {
 }
 foreach inst $held {
     $inst setPlacementStatus PLACED
+}
+
+# On a routed database the wires of the new cells' nets go, since they no
+# longer meet their pins: left in place, the ECO stage's global route
+# reached one pin of six on such a net and the resizer stopped (RSZ-0074).
+if {$stage ne "cts"} {
+    set cut 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]]} {
+            continue
+        }
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cut
+            }
+        }
+    }
+    puts "Mode repair: wires of $cut nets removed"
 }
 
 connect_supplies
