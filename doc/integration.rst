@@ -24,21 +24,28 @@ LEF       ``ssv_top.lef``                              ``ssv_head.lef``
 Liberty   ``ssv_top_slow.lib``, ``ssv_top_typ.lib``,   ``ssv_head_slow.lib``, ``ssv_head_typ.lib``,
           ``ssv_top_fast.lib``                         ``ssv_head_fast.lib``
 netlist   ``ssv_top.v``                                ``ssv_head.v``
-SPEF      ``ssv_top.spef``                             ``ssv_head.spef``
-SDC       ``constraints/MODE.sdc``                     ``constraints/MODE.sdc``
+SPEF      ``ssv_top_slow.spef``, ``ssv_top_typ.spef``, ``ssv_head_slow.spef``, ``ssv_head_typ.spef``,
+          ``ssv_top_fast.spef``                        ``ssv_head_fast.spef``
+SDC       ``ssv_top_MODE.sdc``, sources in             ``ssv_head_MODE.sdc``, sources in
+          ``constraints/``                             ``constraints/``
 ========= ============================================ ============================================
 
 The netlists leave out the fill cells and carry no supply pins. Each SPEF
 comes from OpenROAD's extraction with the platform's rules and covers its
-own level, so a flat timing run reads the head's file once for each
+own level; the typical one is the nominal extraction, and the slow and fast
+ones carry its capacitance scaled by 1.12 and 0.88, as sign-off scales it.
+A flat timing run reads the head's file once for each
 instance (``read_spef -path u_head0`` and so on). After a full run the
 sign-off command leaves the netlist that it timed and its own parasitics
 for each corner in ``build/signoff/ssv_top/layout/final.v`` and
 ``build/signoff/ssv_top/parasitics/CORNER.spef``, and likewise for the head.
 
 The Liberty files are timing models at 1.08 V and 125 C, 1.2 V and 25 C,
-and 1.32 V and -40 C, each written in a session with that corner alone, with
-the level's own clock latency and no source latency. The top's models are
+and 1.32 V and -40 C, each written in a session with that corner alone and
+that corner's SPEF, with the level's own clock latency and no source
+latency. (Until commit c5c66f6 every corner's model read the nominal
+extraction, and the top timed with the head's slow model read up to 0.33 ns
+better than flat timing through a head pin.) The top's models are
 written with its functional constraints, the head's with the flow's own
 constraints, which leave hold from ``scan_en`` and ``test_mode`` to the
 modes that hold both by case analysis, so the head's models carry no hold

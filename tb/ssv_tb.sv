@@ -402,10 +402,7 @@ module ssv_tb;
 
   // reset tracking
   bit          core_reset_seen = 1'b0;
-  bit          reg_reset_seen = 1'b0;
-  bit          trst_seen = 1'b0;
   int          core_age = 0;
-  int          core_low = 0;
   int          core_epoch = 0;
   int          reg_epoch = 0;
   int          tap_epoch = 0;
@@ -1197,6 +1194,118 @@ module ssv_tb;
   endfunction
 
   //--------------------------------------------------------------------------
+  // Ports in reset
+  //--------------------------------------------------------------------------
+
+  // Each domain's reset as its logic sees it: from the fall of the pin until
+  // the second rising edge of the domain's clock after the pin rises, since
+  // every reset is released through a two-stage synchronizer. The register
+  // port's reg_clk side also follows the core reset through a synchronizer
+  // of its own. A pin that changed in the current time step is not judged,
+  // so that the checks never race the reset.
+  localparam int SYNC_EDGES = 2;
+  localparam int STARTUP_CYCLES = 532;
+  localparam int SETTLED = 1000000;
+
+  realtime core_fell = 0.0;
+  realtime core_rose = 0.0;
+  realtime reg_fell = 0.0;
+  realtime reg_rose = 0.0;
+  realtime trst_fell = 0.0;
+  realtime trst_rose = 0.0;
+  int      core_release = SETTLED;
+  int      reg_release = SETTLED;
+  int      reg_core_release = SETTLED;
+  int      tap_release = SETTLED;
+  int      core_edges = 0;
+  int      reg_edges = 0;
+  int      tck_edges = 0;
+
+  // A head's lane stays quiet from the core reset until the head is enabled,
+  // so no pixel taken in the reset or in the sweep after it reaches the
+  // head's counters or frame logic.
+  bit      lane_quiet [4] = '{1'b1, 1'b1, 1'b1, 1'b1};
+
+  always @(negedge core_rst_n) begin
+    core_fell = $realtime;
+    for (int h = 0; h < 4; h++)
+      lane_quiet[h] = 1'b1;
+  end
+
+  always @(posedge core_rst_n) begin
+    core_rose = $realtime;
+    core_release = 0;
+  end
+
+  always @(negedge reg_rst_n)
+    reg_fell = $realtime;
+
+  always @(posedge reg_rst_n) begin
+    reg_rose = $realtime;
+    reg_release = 0;
+  end
+
+  always @(negedge trst_n)
+    trst_fell = $realtime;
+
+  always @(posedge trst_n) begin
+    trst_rose = $realtime;
+    tap_release = 0;
+  end
+
+  function automatic bit core_in_reset(input int edges);
+    if (!core_rst_n)
+      return $realtime > core_fell;
+    return core_release < edges;
+  endfunction
+
+  function automatic bit reg_in_reset();
+    if (core_in_reset(SYNC_EDGES) || reg_core_release < SYNC_EDGES)
+      return 1'b1;
+    if (!reg_rst_n)
+      return $realtime > reg_fell;
+    return reg_release < SYNC_EDGES;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (core_edges < SETTLED)
+      core_edges++;
+    if (core_rst_n && $realtime > core_rose && core_release < SETTLED)
+      core_release++;
+  end
+
+  always @(posedge reg_clk) begin
+    if (reg_edges < SETTLED)
+      reg_edges++;
+    if (reg_rst_n && $realtime > reg_rose && reg_release < SETTLED)
+      reg_release++;
+    if (core_in_reset(SYNC_EDGES))
+      reg_core_release = 0;
+    else if (reg_core_release < SETTLED)
+      reg_core_release++;
+  end
+
+  // Link and alarms, sampled in the middle of each core cycle. The link
+  // stays closed for the band sweep after the reset as well.
+  function automatic void check_core_ports();
+    if (core_edges < 2 || (!core_rst_n && !($realtime > core_fell)))
+      return;
+    if (core_in_reset(SYNC_EDGES) && dl_ready)
+      fail("reset check: dl_ready high while the link is in reset");
+    else if (core_in_reset(SYNC_EDGES + STARTUP_CYCLES) && dl_ready)
+      fail($sformatf("reset check: dl_ready high %0d core cycles after the core reset", core_release));
+    if (core_in_reset(SYNC_EDGES) && (alarm_valid != 4'd0 || alarm_irq))
+      fail("reset check: alarm_valid or alarm_irq high while the alarm collection is in reset");
+    for (int h = 0; h < 4; h++)
+      if (lane_quiet[h] && alarm_valid[h])
+        fail($sformatf("reset check: head %0d raised an alarm between the core reset and its enable", h));
+  endfunction
+
+  always @(negedge reg_clk)
+    if (reg_edges >= 2 && reg_in_reset() && reg_ack)
+      fail("reset check: reg_ack high while the register port is in reset");
+
+  //--------------------------------------------------------------------------
   // Core clock: sample, check, drive
   //--------------------------------------------------------------------------
 
@@ -1208,17 +1317,12 @@ module ssv_tb;
       if (!core_rst_n) begin
         core_reset_seen = 1'b1;
         core_age = 0;
-        core_low++;
       end else begin
-        core_low = 0;
         if (core_age < 1000000)
           core_age++;
       end
       if (core_reset_seen) begin
-        if (core_age <= 3 && dl_ready)
-          fail("dl_ready high in the core reset or in the first 4 cycles after it");
-        if (core_low >= 2 && (alarm_valid != 4'd0 || alarm_irq))
-          fail("alarm_valid or alarm_irq high in the core reset");
+        check_core_ports();
         if (cycle < bist_check_until && dl_ready)
           fail("dl_ready high during memory BIST");
         if (core_age > 0)
@@ -1245,22 +1349,6 @@ module ssv_tb;
   //--------------------------------------------------------------------------
 
   bit reg_abort = 1'b0;
-  int reg_low = 0;
-  bit reg_ack_before = 1'b0;
-
-  always @(negedge reg_clk) begin
-    if (!reg_rst_n) begin
-      reg_reset_seen = 1'b1;
-      reg_low++;
-    end else begin
-      reg_low = 0;
-    end
-    if (reg_low >= 2 && reg_ack)
-      fail("reg_ack high in the register port reset");
-    if (reg_reset_seen && reg_rst_n && core_low >= 2 && reg_ack && !reg_ack_before)
-      fail("reg_ack rose while the core reset was asserted");
-    reg_ack_before = reg_ack;
-  end
 
   // One server process owns the port, so that a call site only posts its
   // request; Verilator would otherwise inline the whole handshake at each.
@@ -1428,6 +1516,8 @@ module ssv_tb;
     head = int'(address[9:8]);
     offset = int'(address[7:0]);
     if (offset == int'(CTRL)) begin
+      if (data[0])
+        lane_quiet[head] = 1'b0;
       if (data[0] && !enabled[head]) begin
         enabled[head] = 1'b1;
         hstate[head] = 0;
@@ -1468,7 +1558,6 @@ module ssv_tb;
   //--------------------------------------------------------------------------
 
   int tap_state = TAP_RESET;
-  int trst_low = 0;
 
   function automatic int tap_next(input int state, input bit mode);
     case (state)
@@ -1491,18 +1580,74 @@ module ssv_tb;
     endcase
   endfunction
 
-  // tdo is 0 outside Shift-IR and Shift-DR and in the TAP reset
+  // The TAP as the bench expects it. It stays in Test-Logic-Reset while
+  // trst_n is low and for the two tck cycles after it rises, in which its
+  // synchronizer still holds it, and every tdo bit is compared while IDCODE
+  // or BYPASS is selected, so an instruction that the TAP took in its reset
+  // shows at the next data register scan. The MBIST register carries the
+  // march status and is not compared here.
+  logic [3:0]  tap_instruction_model = IR_IDCODE;
+  logic [3:0]  tap_instruction_shift = '0;
+  logic [31:0] tap_data_model = '0;
+  bit          tap_data_known = 1'b1;
+
   always @(posedge tck) begin
-    if (!trst_n) begin
-      trst_seen = 1'b1;
-      trst_low++;
+    bit in_reset;
+    bit expected;
+    bit known;
+    if (tck_edges < SETTLED)
+      tck_edges++;
+    if (trst_n && $realtime > trst_rose && tap_release < SETTLED)
+      tap_release++;
+    in_reset = !trst_n || tap_release <= SYNC_EDGES;
+
+    // tdo as loaded at the last falling edge, or cleared by trst_n since
+    expected = 1'b0;
+    known = 1'b1;
+    if (tap_state == TAP_SHIFT_IR) begin
+      expected = tap_instruction_shift[0];
+    end else if (tap_state == TAP_SHIFT_DR) begin
+      expected = tap_data_model[0];
+      known = tap_data_known;
+    end
+    if (!trst_n && $realtime > trst_fell) begin
+      expected = 1'b0;
+      known = 1'b1;
+    end else if (!trst_n) begin
+      known = 1'b0;
+    end
+    if (tck_edges > 2 && known && tdo !== expected) begin
+      if (in_reset)
+        fail($sformatf("reset check: tdo is %b while the TAP is in reset", tdo));
+      else
+        fail($sformatf("reset check: tdo is %b in TAP state %0d with instruction %04b, expected %b", tdo, tap_state,
+                       tap_instruction_model, expected));
+    end
+
+    if (in_reset) begin
       tap_state = TAP_RESET;
-      if (trst_low >= 2 && tdo)
-        fail("tdo high in the TAP reset");
+      tap_instruction_model = IR_IDCODE;
+      tap_instruction_shift = '0;
+      tap_data_model = '0;
+      tap_data_known = 1'b1;
     end else begin
-      trst_low = 0;
-      if (trst_seen && tap_state != TAP_SHIFT_DR && tap_state != TAP_SHIFT_IR && tdo)
-        fail($sformatf("tdo high outside Shift-IR and Shift-DR (state %0d)", tap_state));
+      case (tap_state)
+        TAP_RESET: tap_instruction_model = IR_IDCODE;
+        TAP_CAPTURE_IR: tap_instruction_shift = 4'b0001;
+        TAP_SHIFT_IR: tap_instruction_shift = {tdi, tap_instruction_shift[3:1]};
+        TAP_UPDATE_IR: tap_instruction_model = tap_instruction_shift;
+        TAP_CAPTURE_DR: begin
+          tap_data_known = tap_instruction_model != IR_MBIST;
+          tap_data_model = tap_instruction_model == IR_IDCODE ? IDCODE_VALUE : 32'd0;
+        end
+        TAP_SHIFT_DR: begin
+          if (tap_instruction_model == IR_IDCODE)
+            tap_data_model = {tdi, tap_data_model[31:1]};
+          else
+            tap_data_model[0] = tdi;
+        end
+        default: ;
+      endcase
       tap_state = tap_next(tap_state, tms);
     end
   end
@@ -2935,6 +3080,75 @@ module ssv_tb;
       fail({"no commit ", when});
   endtask
 
+  // One access whose host keeps reg_req up until it sees reg_ack, with a
+  // register port reset of the minimum length the given number of reg_clk
+  // cycles after the request. The request is still up when the reset ends,
+  // so the port must take the access again.
+  task automatic held_access(input bit write, input logic [10:0] address, input logic [31:0] data, input int delay,
+                             output logic [31:0] result);
+    bit seen;
+    int waited;
+    result = '0;
+    @(negedge reg_clk);
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = write ? data : random32();
+    reg_req = 1'b1;
+    fork
+      begin
+        repeat (delay) @(negedge reg_clk);
+        #(real'(random_range(0, 38)));
+        reg_rst_n = 1'b0;
+        reg_epoch++;
+        #(reg_period * 4.0);
+        reg_rst_n = 1'b1;
+      end
+      begin
+        seen = 1'b0;
+        waited = 0;
+        while (!seen && waited <= REG_TIMEOUT) begin
+          @(negedge reg_clk);
+          waited++;
+          if (reg_ack) begin
+            seen = 1'b1;
+            result = reg_rdata;
+          end
+        end
+        reg_req = 1'b0;
+        if (!seen)
+          fail($sformatf("no reg_ack for a held access to 0x%03h that met reg_rst_n at reg_clk cycle %0d", address,
+                         delay));
+        waited = 0;
+        while (reg_ack && waited <= REG_TIMEOUT) begin
+          @(negedge reg_clk);
+          waited++;
+        end
+        if (reg_ack)
+          fail("reg_ack did not fall after a held access");
+      end
+    join
+  endtask
+
+  // tms from Run-Test/Idle through Shift-IR, four bits, Update-IR and back
+  // to Run-Test/Idle, then four more cycles low, first bit on the left
+  localparam logic [14:0] SCAN_AFTER_RESET = 15'b011000001100000;
+
+  // From Run-Test/Idle to Update-IR with MBIST shifted in, so that the next
+  // rising edge of tck loads it.
+  task automatic tap_mbist_to_update();
+    logic [3:0] captured;
+    bit unused;
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    for (int i = 0; i < 4; i++)
+      tap_clock(i == 3, IR_MBIST[i], captured[i]);
+    if (captured != 4'b0001)
+      fail($sformatf("Capture-IR gives %04b", captured));
+    tap_clock(1'b1, 1'b0, unused);
+  endtask
+
   task automatic test_reset_min();
     logic [31:0] data;
     logic [31:0] value;
@@ -2946,6 +3160,11 @@ module ssv_tb;
     longint start;
     bit done;
     bit write;
+    bit started;
+    int first_march;
+    logic [31:0] code;
+    logic [15:0] status;
+    logic [3:0] captured;
 
     // from a random start, all three at their minimum lengths
     list_clear(4);
@@ -3077,41 +3296,138 @@ module ssv_tb;
       end
     end
 
-    // TAP reset at each tck cycle of the march request crossing
-    for (int d = 0; d < 4; d++) begin
-      logic [3:0] captured;
-      bit unused;
+    // register port reset while the host holds its request, at every
+    // reg_clk cycle of the transfer, so that the request waits in the first
+    // cycle after the reset
+    for (int target = 0; target < 2; target++) begin
+      for (int d = 0; d <= length_reg; d++) begin
+        if (target == 0) begin
+          written = random32() & 32'h0000_FFFF;
+          held_access(1'b1, REG_ALARM_MASK, written, d, data);
+          reg_expect(REG_ALARM_MASK, written, '1,
+                     $sformatf("ALARM_MASK after a held write met reg_rst_n at reg_clk cycle %0d", d));
+        end else begin
+          held_access(1'b0, REG_ID, '0, d, data);
+          if (data != ID_VALUE)
+            fail($sformatf("ID reads 0x%08h in a held read that met reg_rst_n at reg_clk cycle %0d", data, d));
+          reg_expect(REG_ID, ID_VALUE, '1, $sformatf("ID after a held read met reg_rst_n at reg_clk cycle %0d", d));
+        end
+      end
+    end
+    reg_write32(REG_ALARM_MASK, 32'd0);
+
+    // trst_n in each tck cycle of a march start: the seven cycles in which
+    // the TAP holds the request low after Update-IR, the request's crossing
+    // to the core and the running status on its way back. A march that
+    // started shows afterwards as a cleared commit count, because its exit
+    // empties both lists.
+    wait_link_ready(SWEEP_CYCLES + 400);
+    send_list(4);
+    first_march = -1;
+    for (int d = 0; d < 12; d++) begin
       tap_start();
-      tap_clock(1'b1, 1'b0, unused);
-      tap_clock(1'b1, 1'b0, unused);
-      tap_clock(1'b0, 1'b0, unused);
-      tap_clock(1'b0, 1'b0, unused);
-      for (int i = 0; i < 4; i++)
-        tap_clock(i == 3, IR_MBIST[i], captured[i]);
-      if (captured != 4'b0001)
-        fail($sformatf("Capture-IR gives %04b", captured));
-      tap_clock(1'b1, 1'b0, unused);
+      tap_mbist_to_update();
       fork
-        tap_idle(12);
+        tap_idle(16);
         begin
           repeat (d) @(posedge tck);
           #(real'(random_range(1, 45)));
           trst_pulse(4);
         end
       join
-      bist_model();
-      start = cycle;
-      done = 1'b0;
-      while (!done && cycle - start < 4000) begin
-        reg_read32(REG_BIST_STATUS, data);
-        done = !data[15];
-      end
-      if (!done)
-        fail($sformatf("march still running after trst_n at tck cycle %0d of its start", d));
-      wait_link_ready(SWEEP_CYCLES + 2000);
       tap_start();
-      check_ports($sformatf("after trst_n at tck cycle %0d of a march start", d));
+      tap_read_idcode(code);
+      if (code != IDCODE_VALUE)
+        fail($sformatf("IDCODE 0x%08h after trst_n at tck cycle %0d of a march start", code, d));
+      reg_read32(REG_BIST_STATUS, data);
+      if (data != 32'd0)
+        fail($sformatf("BIST_STATUS 0x%08h after trst_n at tck cycle %0d of a march start", data, d));
+      reg_read32(REG_LIST_STATUS, data);
+      started = data[19:12] == 8'd0;
+      if (started && first_march < 0)
+        first_march = d;
+      if ((started && d < 7) || (!started && d > 9))
+        fail($sformatf("trst_n at tck cycle %0d after Update-IR: march %s", d, started ? "started" : "never started"));
+      if (started) begin
+        bist_model();
+        wait_link_ready(SWEEP_CYCLES + 400);
+        send_list(4);
+      end
     end
+    note($sformatf("trst_n in a march start: the march had started from tck cycle %0d after Update-IR", first_march));
+
+    // An instruction scan of MBIST that starts in the first tck cycle after
+    // trst_n. The TAP ignores the first two tms bits, so the rest of the
+    // scan only reaches Shift-IR, where the TAP check compares the captured
+    // bits at tdo. No march may start, and a march would have cleared the
+    // commit count on its exit.
+    reg_read32(REG_LIST_STATUS, value);
+    tap_idle(2);
+    @(posedge tck);
+    #(real'(random_range(1, 20)));
+    trst_n = 1'b0;
+    tap_epoch++;
+    repeat (4) @(posedge tck);
+    #(real'(random_range(1, 20)));
+    trst_n = 1'b1;
+    for (int i = 0; i < 15; i++) begin
+      bit unused;
+      tap_clock(SCAN_AFTER_RESET[14 - i], i >= 5 && i <= 8 ? IR_MBIST[i - 5] : 1'b0, unused);
+    end
+    tap_start();
+    wait_cycles(60);
+    reg_read32(REG_BIST_STATUS, data);
+    if (data != 32'd0)
+      fail($sformatf("BIST_STATUS 0x%08h after an instruction scan in the two tck cycles after trst_n", data));
+    reg_read32(REG_LIST_STATUS, data);
+    if (data[19:12] != value[19:12])
+      fail("a march ran after an instruction scan in the two tck cycles after trst_n");
+    tap_read_idcode(code);
+    if (code != IDCODE_VALUE)
+      fail($sformatf("IDCODE 0x%08h after an instruction scan in the two tck cycles after trst_n", code));
+
+    // core reset in each core cycle of the request's crossing and in each tck
+    // cycle of the running status on its way back. The request stays up
+    // through the reset and must start nothing, the TAP must then read the
+    // cleared status, and a new load of MBIST must start a march that the
+    // TAP sees running.
+    for (int k = 0; k < 10; k++) begin
+      tap_start();
+      tap_mbist_to_update();
+      fork
+        tap_idle(16);
+        begin
+          repeat (8) @(posedge tck);
+          if (k < 7) begin
+            repeat (k) @(posedge core_clk);
+            #(real'(random_range(1, 7)));
+          end else begin
+            repeat (k - 6) @(posedge tck);
+            #(real'(random_range(1, 45)));
+          end
+          core_reset_pulse(4);
+        end
+      join
+      tap_mbist_status(status);
+      reg_read32(REG_BIST_STATUS, data);
+      if (status != 16'd0 || data != 32'd0)
+        fail($sformatf("MBIST register 0x%04h and BIST_STATUS 0x%08h after a core reset in step %0d of a march start",
+                       status, data, k));
+      tap_start();
+      tap_mbist_to_update();
+      tap_idle(12);
+      tap_mbist_status(status);
+      if (!status[15])
+        fail($sformatf("MBIST register 0x%04h: no march after a core reset in step %0d of a march start", status, k));
+      tap_instruction(IR_IDCODE, captured);
+      bist_model();
+      wait_cycles(60);
+      reg_read32(REG_BIST_STATUS, data);
+      if (data != 32'd0)
+        fail($sformatf("BIST_STATUS 0x%08h after a march stopped by IDCODE", data));
+    end
+    wait_link_ready(SWEEP_CYCLES + 400);
+    check_ports("after core resets in a march start");
 
     // a head still checks after all of that
     clear_errors();
