@@ -4,7 +4,9 @@
 # (sg13g2_buf_1) drove a long net to a register of cfg_rdata at 2.24 ns of
 # slew and 0.35 pF after routing, since the repair had sized it on an
 # estimate, and sign-off found the pin at 354.9 fF against its 300 fF.
-# Nothing changes when no pin is over a limit.
+# Small buffers on the paths still short of setup at slow are sized up in
+# the same round. Nothing changes when no pin is over a limit and no path
+# is short.
 source flow/common.tcl
 read_db $out/final.odb
 read_corners
@@ -54,7 +56,38 @@ proc violating_drivers {} {
 
 set drivers [violating_drivers]
 puts "Electrical: [dict size $drivers] small buffers and inverters drive pins over their limits"
-if {![dict size $drivers]} {
+
+# Buffers and inverters of size 1 and 2 on the paths still short of the
+# setup margin at slow take size 4. On run head-26 the last setup miss
+# (-0.15 ns in the flow) ran through a fanout tree of ten sg13g2_buf_1 in
+# a row that placement had built for the fanout limit of 8, and the
+# repair's sizing, which works from estimates, had left them.
+proc slow_path_buffers {margin} {
+    set found [dict create]
+    foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                     -slack_max $margin -sort_by_slack] {
+        foreach point [get_property $end points] {
+            set iterm [sta::sta_to_db_pin [get_property $point pin]]
+            if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$iterm getNet] getSigType] ne "SIGNAL" || [string match clk* [$inst getName]]} {
+                continue
+            }
+            if {[regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind size] && $size < 4} {
+                dict set found [$inst getName] [list $inst $kind 4]
+            }
+        }
+    }
+    return $found
+}
+set sized [slow_path_buffers $setup_margin]
+puts "Electrical: [dict size $sized] small buffers and inverters on paths within $setup_margin ns of setup at slow"
+dict for {name entry} $drivers {
+    dict set sized $name [list {*}$entry 8]
+}
+if {![dict size $sized]} {
     exit
 }
 
@@ -71,13 +104,13 @@ set_global_routing_layer_adjustment Metal5 0.15
 close_sram_layers
 global_route -start_incremental
 
-# Each takes size 8
+# Each takes its new size
 set db [ord::get_db]
-dict for {name entry} $drivers {
-    lassign $entry inst kind
+dict for {name entry} $sized {
+    lassign $entry inst kind size
     set master [[$inst getMaster] getName]
-    $inst swapMaster [$db findMaster sg13g2_${kind}_8]
-    puts "Electrical: $name from $master to sg13g2_${kind}_8"
+    $inst swapMaster [$db findMaster sg13g2_${kind}_$size]
+    puts "Electrical: $name from $master to sg13g2_${kind}_$size"
 }
 
 # Only new and resized cells move in legalization
@@ -114,7 +147,7 @@ foreach net [dict values $touched] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "Electrical: [dict size $drivers] cells sized up, [dict size $touched] nets routed again"
+puts "Electrical: [dict size $sized] cells sized up, [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $out/electrical_congestion.rpt
 connect_supplies
 detailed_route -output_drc $out/electrical_drc.rpt -verbose 1
