@@ -56,18 +56,41 @@ if {!$repair} {
     exit
 }
 
+# Endpoints near setup at the slow corner, for the sessions that follow,
+# taken on the stage's own parasitics before the repair. Taken after it, on
+# the placement estimate that follows the repair, the list came out empty
+# on the routed top of run top-19, and the fast sessions put hold cells on
+# the pixel-tap inputs that left them 0.40 ns short of setup at slow.
+set guard_file $out/${stage}_modes.guard
+if {$corner eq "slow"} {
+    set stream [open $guard_file a]
+    foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+                     -slack_max $mode_guard_slack] {
+        puts $stream [get_full_name [$end pin]]
+    }
+    close $stream
+}
+
 # Guarded endpoints. Each session sees the setup of its own mode and corner
 # only, so endpoints that an earlier session found within mode_guard_slack
 # of setup at the slow corner get no hold buffers here. Their hold misses
 # stay in the reports instead of costing setup in the mode that is tight.
-set guard_file $out/${stage}_modes.guard
 set guarded {}
 if {[file exists $guard_file]} {
     set stream [open $guard_file]
     foreach name [lsort -unique [split [string trim [read $stream]] \n]] {
         set pin [get_pins -quiet $name]
         if {![llength $pin]} {
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        }
+        if {![llength $pin]} {
             set pin [get_ports -quiet $name]
+        }
+        if {![llength $pin]} {
+            set pin [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
+        }
+        if {![llength $pin]} {
+            error "guarded endpoint $name matches no pin or port"
         }
         lappend guarded {*}$pin
     }
@@ -135,14 +158,5 @@ puts "Mode repair: $mode $corner, $added cells added"
 estimate_parasitics -placement
 mode_timing after
 
-# Endpoints near setup at the slow corner, for the sessions that follow
-if {$corner eq "slow"} {
-    set stream [open $guard_file a]
-    foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
-                     -slack_max $mode_guard_slack] {
-        puts $stream [get_full_name [$end pin]]
-    }
-    close $stream
-}
 
 write_db $out/$stage.odb
