@@ -258,6 +258,8 @@ ci-top: top-place top-check
 # Sign-off of both levels on their final layouts, then the project's own
 # checks. The head's run goes beside the top's flow, two jobs at a time of
 # NUM_THREADS each, and comes first because the top's run needs its verdict.
+# The checks run two at a time, and the views check last, since it reads the
+# flat timing sessions.
 # Every step runs, and the target fails if any of them failed.
 signoff:
 	rm -f build/signoff_head.status
@@ -265,7 +267,8 @@ signoff:
 	status=0; \
 	[ "$$(cat build/signoff_head.status)" = 0 ] || status=1; \
 	signoff run signoff/ssv_top.toml -j $(NUM_THREADS) --record || status=1; \
-	$(MAKE) -j2 -k checks NUM_THREADS=$(NUM_THREADS) || status=1; \
+	$(MAKE) -j2 -k $(filter-out views-check,$(CHECKS)) NUM_THREADS=$(NUM_THREADS) || status=1; \
+	$(MAKE) views-check NUM_THREADS=$(NUM_THREADS) || status=1; \
 	exit $$status
 
 # The head's run, its exit status kept for the target above

@@ -60,7 +60,7 @@ if {!$repair} {
 # taken on the stage's own parasitics before the repair. Taken after it, on
 # the placement estimate that follows the repair, the list came out empty
 # on the routed top of run top-19, and the fast sessions put hold cells on
-# the pixel-tap inputs that left them 0.40 ns short of setup at slow.
+# head 0's inputs, which sign-off then found 0.353 ns short of setup at slow.
 set guard_file $out/${stage}_modes.guard
 if {$corner eq "slow"} {
     set stream [open $guard_file a]
