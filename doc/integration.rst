@@ -97,11 +97,11 @@ strip between the selectors. The specification derives their lengths from
 the measured clock trees (section Scan and shift stagger). The top's only
 registers on a head's clock are the head's reset synchronizer, on a short
 buffered tree from the head's clock pin. On the routed layouts of runs
-head-25 and top-18, with steps of 12, 16, 9 and 12 cells, the steps at the
-selectors are 5.6 to 9.9 ns at the slow corner and 2.30 to 4.10 ns at the
-fast one, neighbouring domains launch 2.09 to 2.97 ns apart at their flops
-at the fast corner and at least 5.44 ns apart at the slow one, and head3's
-flops launch up to 42.6 ns after ``tck`` at slow (``make timing-checks``,
+head-26 and top-19, with steps of 12, 16, 9 and 12 cells, the steps at the
+selectors are 5.7 to 9.7 ns at the slow corner and 2.34 to 4.03 ns at the
+fast one, neighbouring domains launch 2.23 to 2.97 ns apart at their flops
+at the fast corner and at least 5.73 ns apart at the slow one, and head3's
+flops launch up to 43.1 ns after ``tck`` at slow (``make timing-checks``,
 report ``build/checks/stagger.rpt``).
 
 Resets
@@ -296,11 +296,15 @@ What is not final
 -----------------
 
 Both levels are routed with the 20 and 80 chains, and the figures above
-come from runs head-25 and top-18 unless they name another run. Neither
-level is signed off: the head has one pin over its capacitance limit, and
-the top misses setup in the distributor (-0.481 ns) and two capture-mode
-checks at the register port's reset synchronizer and head 3's tap port,
-each listed in ``signoff/pending`` with its figure. A later commit shortens
-the distributor's path and has not been laid out. The views may still
-change in timing through that work, though not in outline, pins or supply
+come from runs head-26 and top-19 (``make signoff`` of commit dab99db) unless
+they name another run. Neither level is signed off: the head misses setup
+by 0.154 ns on one internal path, and the top misses setup by 0.353 ns into
+head 0 and the tck port-register distance at head 0's reset synchronizer
+(1.658 ns against 1.5), both from a late head-0 clock; each is listed in
+``signoff/pending`` with its figure. The views carry no OCV on the head's
+internal paths, since OpenROAD's ``write_timing_model`` leaves the 5%
+derates out: through a head pin the top timed with them reads up to 0.36 ns
+better than flat timing at slow, so flat timing
+(``build/checks/flat_timing.rpt``) is the reference for those paths. The
+views may still change in timing, though not in outline, pins or supply
 taps.

@@ -3,7 +3,7 @@ Closure rebuild: the flow reads timing as sign-off does (runs head-26 and top-19
 
 Runs head-26 and top-19 are one ``make signoff NUM_THREADS=7`` in a fresh
 clone of commit dab99db, with ``build/`` linked to an empty folder; the
-flow of both levels took 2 h 50 min there, the head's sign-off running
+flow of both levels took 2 h 32 min to the views there, the head's sign-off running
 beside the top's flow. The run
 of record before them was head-25 and top-18 (record Top with 80 chains and
 the registered broadcast), which left four misses whose causes this round
@@ -136,7 +136,11 @@ TM2.bR                          PASS
 memory BIST, final netlists     PASS: done 10,379 core cycles after the TAP
                                 instruction
 four-state run                  PASS: 689 samples, no control output unknown
-head scan simulation            PASS: 8,420 bits at slow and fast
+scan simulation                 PASS: head 8,420 bits of 20 chains, top
+                                36,720 bits of 80 chains, each through a
+                                flush and a load, capture and unload at
+                                slow and fast (top: 42 min, the three
+                                simulations at once)
 views check                     pins, outlines and vias PASS; timing FAIL,
                                 views up to 0.36 ns more optimistic than
                                 flat timing through a head pin at slow
@@ -191,3 +195,31 @@ repair at eco_start and the empty guard.
 sessions it reads had been written, and could not run; its figures above
 come from running its script once flat timing had ended. The Makefile now
 runs it after the other checks.
+
+7. The head after the electrical round (run head-26e)
+-----------------------------------------------------
+
+Run head-26e is run head-26's final database after ``flow/electrical.tcl``
+of commit 646a61d, run by hand in a scratch folder with 4 threads (the
+database, DEF, netlist and extraction that it writes), streamed to GDS with
+the Makefile's recipe, and judged by a whole sign-off run on commit 93b66b1
+(testbench of commit c6099a7) with 8 threads and without ``--record``. The
+round sized 13 buffers on the paths within the setup margin and routed 16
+nets again; no pin was over a limit.
+
+================================== =============== ===============
+figure                             head-26         head-26e
+================================== =============== ===============
+verdict                            FAIL: slack     PASS (29 checks)
+setup WNS, slow                    -0.154 ns       +0.156 ns
+hold WNS, fast                     +0.037 ns       +0.037 ns
+port registers                     0.433 ns        0.433 ns
+clock slew at typ                  104 ps          104 ps
+mutants (control)                  26/30 (19/20)   26/30 (19/20)
+bench runs in sign-off             51 s            43 s
+================================== =============== ===============
+
+The top of run top-19 was signed off against run head-26, not head-26e,
+and ``make signoff`` has not yet built head-26e's result: at the current
+commit it would build the head again from the tree stage, since the mode
+sessions' guard changed.
