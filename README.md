@@ -124,11 +124,14 @@ Open (the first two listed in `signoff/pending` with their figures):
   stand in;
 * the bench's runs take 61 to 63 s together in sign-off, over its 40 s
   note;
-* with random start states the RTL's SRAM wrapper assertion
-  `a_idle_after_switch` fired at the first clock edge in 20 of 40 starts of
-  the bench of commit c6099a7, before any reset has acted; sign-off's gate
-  simulation from its own random starts passes, and the cause has not been
-  analysed;
+* with random start states the SRAM wrapper's assertions
+  `a_idle_after_switch` and `a_idle_before_switch` fail at the first clock
+  edge of some runs of the RTL bench (17 of 40 starts of the workload run).
+  Record SRAM wrapper assertions from a random start state traces every
+  one of 306 firings in 120 starts to history flops that no reset had yet
+  cleared, and none to a switch after reset. A guard that starts the
+  checks at the wrapper's first reset would remove them, and is not made
+  while the RTL is frozen;
 * nine mutants survive (three at the head, six at the top), and
   `runs/mutant_survivors.rst` gives for each why the bench does not
   reach it. The bench never draws frames taller than 24 lines, so band bits 2
