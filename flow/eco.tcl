@@ -168,8 +168,11 @@ foreach net [$block getNets] {
     }
 }
 puts "ECO: $rerouted wires removed, [llength $held_nets] clock nets held"
+# The routing stage's 100 congestion iterations. With the default 50, one
+# gcell of the strip kept an overflow of one track after the head's views
+# changed (commit 9550c9c), and the stage stopped with GRT-0116.
 if {$full_route} {
-    global_route -congestion_report_file $out/eco_congestion.rpt
+    global_route -congestion_iterations 100 -congestion_report_file $out/eco_congestion.rpt
 } else {
     global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 }
