@@ -236,24 +236,51 @@ module ssv_tb;
     end
   endtask
 
+  // Runs that use the register port only to set up and read back park
+  // reg_clk low once no access or reset has needed it for a few cycles, and
+  // restart it at a random phase for the next one. Each clock edge costs
+  // about as much simulation time as a core_clk edge, whatever it clocks.
+  localparam int PARK_CYCLES = 4;
+
+  bit reg_clock_parks = 1'b0;
+  int reg_clock_users = 0;
+
   task automatic run_reg_clock(input real phase);
+    int idle;
     #(phase);
+    idle = 0;
     forever begin
       reg_clk = 1'b1;
       #(reg_period / 2.0);
       reg_clk = 1'b0;
       #(reg_period / 2.0);
+      if (reg_clock_parks && reg_clock_users == 0 && !reg_ack && reg_rst_n && core_rst_n)
+        idle++;
+      else
+        idle = 0;
+      if (idle >= PARK_CYCLES) begin
+        wait (reg_clock_users != 0 || !reg_clock_parks || !reg_rst_n || !core_rst_n);
+        #(reg_period * real'(random_range(5, 95)) / 100.0);
+        idle = 0;
+      end
     end
   endtask
 
   // Runs that leave the TAP alone stop tck low once their resets are over,
-  // as IEEE 1149.1 allows. Every tck edge passes the clock selectors of all
-  // five domains and costs simulation time.
+  // as IEEE 1149.1 allows, and runs that use it now and then park it
+  // between operations. The MBIST request rises seven tck cycles after
+  // Update-IR, so tck runs on for 16 cycles after each operation.
+  localparam int TAP_PARK_CYCLES = 16;
+
   bit tap_in_use = 1'b1;
   bit tck_hold = 1'b0;
+  bit tap_clock_parks = 1'b0;
+  int tap_clock_users = 0;
 
   task automatic run_tck(input real phase);
+    int idle;
     #(phase);
+    idle = 0;
     forever begin
       tck = 1'b1;
       #(tck_period / 2.0);
@@ -261,6 +288,15 @@ module ssv_tb;
       #(tck_period / 2.0);
       if (tck_hold)
         wait (!tck_hold);
+      if (tap_clock_parks && tap_clock_users == 0 && trst_n)
+        idle++;
+      else
+        idle = 0;
+      if (idle >= TAP_PARK_CYCLES) begin
+        wait (tap_clock_users != 0 || !tap_clock_parks || !trst_n);
+        #(tck_period * real'(random_range(5, 95)) / 100.0);
+        idle = 0;
+      end
     end
   endtask
 
@@ -1454,6 +1490,7 @@ module ssv_tb;
   initial begin : register_server
     forever begin
       wait (reg_go);
+      reg_clock_users++;
       if (reg_op_shadow)
         shadow_write(reg_op_address, reg_op_data);
       port_access(reg_op == REG_WRITE, reg_op_address, reg_op_data, reg_op_result, reg_op_done);
@@ -1462,6 +1499,7 @@ module ssv_tb;
       if (reg_op == REG_EXPECT && (reg_op_result & reg_op_mask) != (reg_op_data & reg_op_mask))
         fail($sformatf("%s (0x%03h) reads 0x%08h, expected 0x%08h under mask 0x%08h", reg_op_name, reg_op_address,
                        reg_op_result, reg_op_data, reg_op_mask));
+      reg_clock_users--;
       reg_go = 1'b0;
     end
   end
@@ -1739,6 +1777,7 @@ module ssv_tb;
     logic [3:0] captured;
     forever begin
       wait (tap_go);
+      tap_clock_users++;
       tap_op_result = '0;
       case (tap_op)
         TAP_CLOCK: begin
@@ -1754,6 +1793,7 @@ module ssv_tb;
         TAP_DATA: tap_data_raw(tap_op_count, tap_op_data, tap_op_result);
         default: ;
       endcase
+      tap_clock_users--;
       tap_go = 1'b0;
     end
   end
@@ -1868,6 +1908,8 @@ module ssv_tb;
     int reg_length;
     int tck_length;
     tck_hold = 1'b0;
+    reg_clock_users++;
+    tap_clock_users++;
     rounds = powering_up && !minimum ? 2 : 1;
     powering_up = 1'b0;
     for (int round = 0; round < rounds; round++) begin
@@ -1883,6 +1925,8 @@ module ssv_tb;
       join
     end
     wait_link_ready(SWEEP_CYCLES + 400);
+    reg_clock_users--;
+    tap_clock_users--;
     tck_hold = !tap_in_use;
   endtask
 
@@ -2468,6 +2512,8 @@ module ssv_tb;
         fail($sformatf("ID reads 0x%08h", data));
       reg_access(1'b1, REG_ALARM_MASK, 32'd0, data, done);
       traffic_reads++;
+      if (reg_clock_parks)
+        wait_cycles(random_range(100, 400));
     end
   endtask
 
@@ -2480,7 +2526,10 @@ module ssv_tb;
       if (epoch == tap_epoch && trst_n && code != IDCODE_VALUE)
         fail($sformatf("IDCODE reads 0x%08h", code));
       tap_reads++;
-      tap_idle(random_range(1, 6));
+      if (tap_clock_parks)
+        wait_cycles(random_range(200, 800));
+      else
+        tap_idle(random_range(1, 6));
     end
   endtask
 
@@ -4481,6 +4530,7 @@ module ssv_tb;
     wait (tests_start);
     if (is_case_run()) begin
       tap_in_use = 1'b0;
+      reg_clock_parks = 1'b1;
       // The taps may pause anywhere, so the random case also has gaps inside its lines.
       if (test_name == "random_errors")
         pixel_gaps = 5;
@@ -4494,6 +4544,7 @@ module ssv_tb;
   initial begin : regs_run
     wait (tests_start);
     if (test_name == "regs") begin
+      tap_clock_parks = 1'b1;
       test_regs();
       finish_run();
     end
@@ -4518,6 +4569,8 @@ module ssv_tb;
   initial begin : bist_run
     wait (tests_start);
     if (test_name == "bist") begin
+      tap_clock_parks = 1'b1;
+      reg_clock_parks = 1'b1;
       test_bist();
       finish_run();
     end
@@ -4527,6 +4580,7 @@ module ssv_tb;
     wait (tests_start);
     if (test_name == "sync_restart") begin
       tap_in_use = 1'b0;
+      reg_clock_parks = 1'b1;
       test_sync_restart();
       finish_run();
     end
@@ -4536,6 +4590,7 @@ module ssv_tb;
     wait (tests_start);
     if (test_name == "silent_head") begin
       tap_in_use = 1'b0;
+      reg_clock_parks = 1'b1;
       test_silent_head();
       finish_run();
     end
@@ -4545,6 +4600,7 @@ module ssv_tb;
     wait (tests_start);
     if (test_name == "color_staging") begin
       tap_in_use = 1'b0;
+      reg_clock_parks = 1'b1;
       test_color_staging();
       finish_run();
     end
