@@ -2321,20 +2321,24 @@ module ssv_tb;
     end
   endtask
 
-  // Start estimate from the list: sweep, bands 0 and 1 at the stated rate and
-  // record overheads, leaving out a band 1 that cannot fill within a band.
-  function automatic int case_start_delay(input int slot);
+  // Start estimate from the list: the sweep, then band 0 at two cycles a
+  // span of the narrowest width with an overhead for each record. Band 1
+  // can fill while band 0 is scanned out, since the case generator keeps
+  // every band that must not overrun under 80% of what fits in a band. The
+  // workload waits for band 1 as well, so that its span rate is measured
+  // under the same conditions in every release.
+  function automatic int case_start_delay(input int slot, input bit band_one);
     int start_delay;
-    int spans0;
-    int spans1;
+    int spans;
+    int spans_one;
     int records;
     logic [63:0] header;
     int x_min, x_max, y_min, y_max;
-    int low, high;
+    int last;
     start_delay = 0;
     for (int h = 0; h < 4; h++) begin
-      spans0 = 0;
-      spans1 = 0;
+      spans = 0;
+      spans_one = 0;
       records = 0;
       for (int start = 0; start + 4 <= list_length[slot] && start + 4 <= BANK_WORDS; start += 4) begin
         header = list_word[slot][start];
@@ -2342,27 +2346,44 @@ module ssv_tb;
         x_max = int'(header[29:20]);
         y_min = int'(header[39:30]);
         y_max = int'(header[49:40]);
-        if (header[h] && x_min <= x_max && y_min <= y_max) begin
-          low = y_min;
-          high = y_max < 7 ? y_max : 7;
-          if (low <= high)
-            spans0 += (high - low + 1) * (x_max / 16 - x_min / 16 + 1);
-          low = y_min > 8 ? y_min : 8;
-          high = y_max < 15 ? y_max : 15;
-          if (low <= high)
-            spans1 += (high - low + 1) * (x_max / 16 - x_min / 16 + 1);
-          if (y_min < 16)
-            records++;
+        if (header[h] && x_min <= x_max && y_min <= y_max && y_min < (band_one ? 16 : 8)) begin
+          last = y_max < 7 ? y_max : 7;
+          if (y_min <= last)
+            spans += (last - y_min + 1) * (x_max / 8 - x_min / 8 + 1);
+          last = y_max < 15 ? y_max : 15;
+          if (y_max >= 8)
+            spans_one += (last - (y_min > 8 ? y_min : 8) + 1) * (x_max / 8 - x_min / 8 + 1);
+          records++;
         end
         if (header[63])
           break;
       end
-      if (spans1 > 3000)
-        spans1 = 0;
-      if (SWEEP_CYCLES + (5 * (spans0 + spans1)) / 2 + 24 * records + 1500 > start_delay)
-        start_delay = SWEEP_CYCLES + (5 * (spans0 + spans1)) / 2 + 24 * records + 1500;
+      if (band_one && spans_one <= 6000)
+        spans += spans_one;
+      if (SWEEP_CYCLES + 2 * spans + 24 * records + 800 > start_delay)
+        start_delay = SWEEP_CYCLES + 2 * spans + 24 * records + 800;
     end
     return start_delay;
+  endfunction
+
+  // Symbols that a case draws on each head. The colors of the others are
+  // never looked up, so their writes are left out to save register traffic.
+  bit case_drawn [4][64];
+
+  function automatic void case_symbols(input int slot, input int lines);
+    for (int h = 0; h < 4; h++) begin
+      for (int s = 0; s < 64; s++)
+        case_drawn[h][s] = 1'b0;
+      for (int y = 0; y < lines && y < MAX_LINES; y++)
+        for (int x = 0; x < LINE; x++)
+          case_drawn[h][id_map[slot][h][y][x]] = 1'b1;
+    end
+  endfunction
+
+  function automatic bit unused_color(input logic [10:0] address);
+    if (!address[10] || address[7:0] <= COLOR || address[7:0] >= COUNT)
+      return 1'b0;
+    return !case_drawn[address[9:8]][address[5:0]];
   endfunction
 
   task automatic run_case(input string name, input bit workload);
@@ -2386,16 +2407,17 @@ module ssv_tb;
     // registers, list, enable
     for (int h = 0; h < 4; h++)
       display_lines[h] = int'(case_meta[0]);
-    for (int i = 0; i < int'(case_meta[5]); i++) begin
-      shadowed_write(case_regs[i][42:32], case_regs[i][31:0]);
-    end
+    case_symbols(slot, int'(case_meta[0]));
+    for (int i = 0; i < int'(case_meta[5]); i++)
+      if (!unused_color(case_regs[i][42:32]))
+        shadowed_write(case_regs[i][42:32], case_regs[i][31:0]);
     if (workload)
       for (int h = 0; h < 4; h++) begin
         head_write(h, SPAN_COUNT, 32'd0);
         head_write(h, SPAN_CYCLES, 32'd0);
       end
     send_list(slot);
-    start_delay = case_start_delay(slot);
+    start_delay = case_start_delay(slot, workload);
     note($sformatf("first start of frame at most %0d cycles after enable", start_delay));
     for (int h = 0; h < 4; h++)
       fill_cycles[slot][h] = start_delay;
