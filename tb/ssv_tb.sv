@@ -4261,6 +4261,45 @@ module ssv_tb;
       head_write(h, CTRL, 32'd0);
   endtask
 
+  // The other runs draw at most 24 lines, so the band field of their tile
+  // and overrun events never reaches bit 2. Heads 1 to 3 draw one frame of
+  // 40 lines in the time that head 0 waits for its watchdog. Head 1 gets
+  // eight full-width records in band 4, twice what a band's scanout leaves
+  // the span engine, so band 4 overruns there and its lit pair is not
+  // counted. On heads 2 and 3 the lit pair of band 4 raises a tile alarm.
+  task automatic band_four_frame();
+    note("a frame of 40 lines");
+    list_clear(1);
+    list_box(1, 4'b1110, 6, 200, 260, 2, 5);
+    list_box(1, 4'b1100, 7, 500, 540, 33, 37);
+    for (int i = 0; i < 8; i++)
+      list_box(1, 4'b0010, 20 + i, 0, LINE - 1, 32, 39);
+    list_close(1);
+    list_draw(1);
+    for (int h = 1; h < 4; h++) begin
+      configure_head(h, 40, 2, 24'h000000, 2, 2, 0, 3, 1, 0);
+      write_colors(h, 1, 0);
+    end
+    send_list(1);
+    clear_errors();
+    clear_hooks();
+    for (int h = 1; h < 4; h++) begin
+      symbol_pair(h, 0, 4, 220);
+      lit_pair(h, 0, 9, 100 + 40 * h);
+      lit_pair(h, 0, 35, 700 + 8 * h);
+    end
+    symbol_pair(2, 0, 34, 510);
+    symbol_pair(3, 0, 36, 530);
+    push_control(1, OVERRUN, 12'd4, 0, 0);
+    enable_heads(4'b1110);
+    wait_heads_ready(4'b1110, 20000);
+    start_display(4'b1110, 1, 0, 100);
+    wait_display_done(40 * LINE + 20000);
+    drain_and_check_heads("a frame of 40 lines", 4'b1110);
+    for (int h = 1; h < 4; h++)
+      head_write(h, CTRL, 32'd0);
+  endtask
+
   task automatic test_silent_head();
     int back;
     int period;
@@ -4352,6 +4391,7 @@ module ssv_tb;
       allow_watchdog[h] = 1'b1;
     wait_cycles(watchdog + 100);
     distributor_streams();
+    band_four_frame();
 
     // head 0 still silent until its watchdog expires
     note("heads 1 to 3 done, head 0 waits for its watchdog");
