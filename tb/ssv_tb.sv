@@ -300,8 +300,25 @@ module ssv_tb;
     end
   endtask
 
+  // The bench's step at each falling edge of core_clk ends with core_tick,
+  // which is raised only while some process waits for it, since a raised
+  // event costs the simulator one more evaluation pass, about a tenth of a
+  // cycle's time. Polling loops therefore wait on the rising edge, at which
+  // the bench's state is that of the last step, and take core_tick once on
+  // the way out so that their callers go on in the usual phase.
+  int tick_waiters = 0;
+
+  task automatic next_tick();
+    tick_waiters++;
+    @(core_tick);
+    tick_waiters--;
+  endtask
+
   task automatic wait_cycles(input int count);
-    repeat (count) @(core_tick);
+    if (count <= 0)
+      return;
+    repeat (core_clk ? count - 1 : count) @(posedge core_clk);
+    next_tick();
   endtask
 
   //--------------------------------------------------------------------------
@@ -1376,7 +1393,8 @@ module ssv_tb;
         reference_step(h, 1'b0);
       end
       compare_events();
-      ->core_tick;
+      if (tick_waiters != 0)
+        ->core_tick;
     end
   end
 
@@ -1933,15 +1951,16 @@ module ssv_tb;
   task automatic wait_link_ready(input int limit);
     int waited;
     waited = 0;
-    @(core_tick);
+    @(posedge core_clk);
     while (!dl_ready) begin
-      @(core_tick);
+      @(posedge core_clk);
       waited++;
       if (waited > limit) begin
         fail($sformatf("dl_ready still low after %0d cycles", limit));
         return;
       end
     end
+    next_tick();
   endtask
 
   //--------------------------------------------------------------------------
@@ -1959,13 +1978,14 @@ module ssv_tb;
     link_active = 1'b1;
     waited = 0;
     while (link_active) begin
-      @(core_tick);
+      @(posedge core_clk);
       waited++;
       if (waited > limit) begin
         fail($sformatf("%0d list words not taken within %0d cycles", count, limit));
         link_active = 1'b0;
       end
     end
+    next_tick();
   endtask
 
   task automatic send_list(input int slot);
@@ -2011,13 +2031,14 @@ module ssv_tb;
           ready = 1'b0;
       if (ready)
         break;
-      @(core_tick);
+      @(posedge core_clk);
       waited++;
       if (waited > limit) begin
         fail("heads not ready");
         break;
       end
     end
+    next_tick();
   endtask
 
   function automatic void clear_errors();
@@ -2158,7 +2179,7 @@ module ssv_tb;
     int waited;
     waited = 0;
     while (drive_on[0] || drive_on[1] || drive_on[2] || drive_on[3]) begin
-      @(core_tick);
+      @(posedge core_clk);
       waited++;
       if (waited > limit) begin
         fail("display program did not finish");
@@ -2166,6 +2187,7 @@ module ssv_tb;
           drive_on[h] = 1'b0;
       end
     end
+    next_tick();
   endtask
 
   // Let the reference catch up and every pending event arrive, then compare counts.
@@ -2585,13 +2607,14 @@ module ssv_tb;
       end
       if (safe && dl_ready)
         break;
-      @(core_tick);
+      @(posedge core_clk);
       waited++;
       if (waited > limit) begin
         fail("no window for a commit");
         break;
       end
     end
+    next_tick();
   endtask
 
   // A commit in the vertical blanking of the heads in mask is used from the
@@ -2607,27 +2630,29 @@ module ssv_tb;
           blanking = 1'b0;
       if (blanking)
         break;
-      @(core_tick);
+      @(posedge core_clk);
       waited++;
       if (waited > limit) begin
         fail("no vertical blanking for a commit");
         break;
       end
     end
+    next_tick();
   endtask
 
   // Cycles until dl_ready is high again after a commit.
   task automatic wait_link_back(input int limit, output int waited);
     waited = 0;
-    @(core_tick);
+    @(posedge core_clk);
     while (!dl_ready) begin
-      @(core_tick);
+      @(posedge core_clk);
       waited++;
       if (waited > limit) begin
         fail($sformatf("dl_ready still low %0d cycles after the commit", limit));
         break;
       end
     end
+    next_tick();
   endtask
 
   // Wait until every head in mask has been checked through the given number
@@ -2646,13 +2671,14 @@ module ssv_tb;
           done = 1'b0;
       if (done)
         break;
-      @(core_tick);
+      @(posedge core_clk);
       waited++;
       if (waited > limit) begin
         fail($sformatf("heads %04b not checked through %0d more frames", mask, count));
         break;
       end
     end
+    next_tick();
   endtask
 
   task automatic wait_frame_line(input int head, input int frame, input int line, input int limit);
@@ -2660,13 +2686,14 @@ module ssv_tb;
     waited = 0;
     while (!(frame_index[head] > frame || (frame_index[head] == frame && drive_in_frame[head] &&
              drive_y[head] >= line))) begin
-      @(core_tick);
+      @(posedge core_clk);
       waited++;
       if (waited > limit) begin
         fail($sformatf("head %0d did not reach frame %0d line %0d", head, frame, line));
         break;
       end
     end
+    next_tick();
   endtask
 
   //--------------------------------------------------------------------------
@@ -2854,9 +2881,10 @@ module ssv_tb;
     wait_display_done(20000);
     waited = 0;
     while (watchdog_seen[1] == 0 && waited < 5000) begin
-      @(core_tick);
+      @(posedge core_clk);
       waited++;
     end
+    next_tick();
     if (watchdog_seen[1] == 0)
       fail("head 1 raised no watchdog alarm with WATCHDOG 700");
     head_write(1, CTRL, 32'd0);
@@ -3824,9 +3852,10 @@ module ssv_tb;
     hold_reached[head] = 1'b0;
     waited = 0;
     while (!hold_reached[head] && waited < 40000) begin
-      @(core_tick);
+      @(posedge core_clk);
       waited++;
     end
+    next_tick();
     valid = hold_reached[head];
     if (!valid) begin
       fail($sformatf("bench: tap of head %0d never reached line %0d pixel %0d of frame %0d", head, y, x, frame));
@@ -3955,9 +3984,10 @@ module ssv_tb;
     // counters keep the partial frame until the next start of frame.
     waited = 0;
     while (hook_kind[0] != HOOK_NONE && waited < 4 * 16 * (LINE + 8)) begin
-      @(core_tick);
+      @(posedge core_clk);
       waited++;
     end
+    next_tick();
     head_read(0, COUNT + 8'd5, data);
     if (hook_kind[0] != HOOK_NONE || frame_index[0] != 1 || drive_in_frame[0])
       fail("bench: head 0 counter read not between the early start of frame and the next frame");
@@ -4250,7 +4280,8 @@ module ssv_tb;
       committed = cycle;
       send_words(second, 0, list_length[second] - 1, 1'b0, 0, 4000);
       while (cycle < committed + longint'(SWEEP_CYCLES + delays[i]))
-        @(core_tick);
+        @(posedge core_clk);
+      next_tick();
       send_words(second, list_length[second] - 1, 1, 1'b1, 0, 4000);
       for (int h = 1; h < 4; h++)
         head_write(h, SPAN_COUNT, 32'd0);
@@ -4396,7 +4427,8 @@ module ssv_tb;
     // head 0 still silent until its watchdog expires
     note("heads 1 to 3 done, head 0 waits for its watchdog");
     while (watchdog_seen[0] < ended && cycle < ended + 64'h4_0000 + 200)
-      @(core_tick);
+      @(posedge core_clk);
+    next_tick();
     if (watchdog_seen[0] < ended)
       fail("head 0 raised no watchdog alarm with WATCHDOG at its reset value");
     for (int h = 0; h < 4; h++)
