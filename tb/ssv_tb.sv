@@ -330,7 +330,7 @@ module ssv_tb;
   int          list_length [SLOTS];
   logic [5:0]  id_map [SLOTS][4][MAX_LINES][LINE];
   int          fill_cycles [SLOTS][4];
-  bit          symbol_used [SLOTS][64];
+  logic [3:0]  symbol_used [SLOTS][64];
 
   // head configuration shadows
   int          cfg_tolerance [4];
@@ -511,7 +511,7 @@ module ssv_tb;
   function automatic void list_clear(input int slot);
     list_length[slot] = 0;
     for (int s = 0; s < 64; s++)
-      symbol_used[slot][s] = 1'b0;
+      symbol_used[slot][s] = '0;
   endfunction
 
   function automatic void list_record(input int slot, input logic [3:0] mask, input int symbol,
@@ -531,7 +531,7 @@ module ssv_tb;
     list_word[slot][list_length[slot] + 2] = edge1;
     list_word[slot][list_length[slot] + 3] = edge2;
     list_length[slot] += 4;
-    symbol_used[slot][symbol] = 1'b1;
+    symbol_used[slot][symbol] |= mask;
   endfunction
 
   function automatic void list_box(input int slot, input logic [3:0] mask, input int symbol,
@@ -551,7 +551,7 @@ module ssv_tb;
                                           input int words);
     list_box(slot, mask, symbol, x_min, x_max, y_min, y_max);
     list_length[slot] -= 4 - words;
-    symbol_used[slot][symbol] = 1'b0;
+    symbol_used[slot][symbol] = '0;
   endfunction
 
   // Records that keep the distributor busy, in every band of a frame. Each
@@ -2007,10 +2007,11 @@ module ssv_tb;
     display_lines[head] = lines;
   endtask
 
-  // Staged colors of the symbols that a list uses, with the given class.
+  // Staged colors of the symbols that a list draws on the head, with the
+  // given class.
   task automatic write_colors(input int head, input int slot, input int class_of_all);
     for (int s = 1; s < 64; s++)
-      if (symbol_used[slot][s])
+      if (symbol_used[slot][s][head])
         head_write(head, COLOR + 8'(s), {6'd0, 2'(class_of_all), plain_color(head, s)});
   endtask
 
