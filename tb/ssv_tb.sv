@@ -236,10 +236,10 @@ module ssv_tb;
     end
   endtask
 
-  // Runs that use the register port only to set up and read back park
-  // reg_clk low once no access or reset has needed it for a few cycles, and
-  // restart it at a random phase for the next one. Each clock edge costs
-  // about as much simulation time as a core_clk edge, whatever it clocks.
+  // Runs that use the register port now and then park reg_clk low once no
+  // access or reset has needed it for a few cycles, and restart it at a
+  // random phase for the next one. Each clock edge costs about as much
+  // simulation time as a core_clk edge, whatever it clocks.
   localparam int PARK_CYCLES = 4;
 
   bit reg_clock_parks = 1'b0;
