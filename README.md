@@ -122,8 +122,15 @@ Open (the first two listed in `signoff/pending` with their figures):
   which the command cannot be told about (`tool:` rows, tried again on
   runs top-18, top-19 and top-21); the chain check and the scan simulation
   stand in;
-* the bench's runs take 61 to 63 s together in sign-off, over its 40 s
-  note;
+* the bench's twelve runs took 43, 45 and 48 s together in three runs of
+  `signoff run signoff/ssv_top.toml --only bench -j 4` on commit 472dd7c
+  (the 48 s with `--only bench,coverage`), over its 40 s note. In the same hour the bench of commit 9550c9c took 46
+  and 47 s, and 61 to 64 s earlier, so the machine's load moves the figure
+  by more than the bench changes do. Under callgrind the twelve runs take
+  205 G instructions against 257 G before, 20% fewer. The `silent_head` run
+  alone needs 262,144 core cycles for head 0's watchdog at its reset value,
+  and every clock edge costs the model about the same time whatever it
+  clocks (record Bench time of the top-level testbench);
 * with random start states the SRAM wrapper's assertions
   `a_idle_after_switch` and `a_idle_before_switch` fail at the first clock
   edge of some runs of the RTL bench (17 of 40 starts of the workload run).
