@@ -43,6 +43,14 @@ At a release only the top-level bench counts, and there the head stays at 26
 of 30. The other nine survivors change nothing that a test of the ports can
 see, for these reasons.
 
+The bench of commit 472dd7c parks its idle clocks and draws a frame of 40
+lines (record Bench time of the top-level testbench). Its mutant check at
+both levels (``signoff run signoff/ssv_top.toml --only mutants -j 4`` and the
+same with ``signoff/ssv_head.toml``) gave the counts of the table above, the
+head 26 of 30 by the top-level bench alone, and the same nine survivors.
+They are numbered 3, 24 and 105 at the head and 5, 16, 17, 26, 108 and 109
+at the top.
+
 Lost resets in the head
 -----------------------
 
@@ -106,14 +114,26 @@ Band bits of a tile event
 -------------------------
 
 ``lane_info[35]`` stuck at 0 in the alarm collection (``ssv_alarm_collect``,
-line 30) clears bit 11 of head 2's ``alarm_info``, which is bit 6 of the band
-of a tile event. Only a tile alarm in band 64 or later shows it. A line is
-1024 pixels at one pixel a cycle, so that needs a frame of at least 520 lines,
-532,480 cycles. The bench runs about 21,000 cycles a second, so that run would
-take about 25 s alone, more than the 20 s of CPU time at which the mutant
-check stops a run and over half of the 40 s for all runs. The bench's frames
-have at most 24 lines, so no event carries a band above 2, and bits 2 to 6 of
-the band in tile and overrun events are exercised on no head.
+line 30, top mutant 26) clears bit 11 of head 2's ``alarm_info``, which is
+bit 6 of the band of a tile event. Only a tile alarm of head 2 in band 64 or
+later shows it. Line 512, the first of band 64, comes 524,288 pixels after the
+start of frame and the tap takes at most one pixel a cycle, so the frame
+alone needs about half as many core cycles as the twelve runs take together
+(1,066,849 after the changes in the record Bench time of the top-level
+testbench). Every clock edge costs the model about the same time whatever
+the design does in it, so that frame would add about half again to the bench
+time, which is already over the 40 s note of the sign-off command, and the
+run that holds it would need about 20 s of the 35 s of CPU time that the
+mutant check gives each run.
+
+The bench now draws one frame of 40 lines on heads 1 to 3 in
+``silent_head``, in the time that head 0 waits for its watchdog, so the run
+is no longer. Band 4 sets bit 2 of the band in the tile alarms of heads 2
+and 3 and in an overrun alarm of head 1, whose band 4 holds eight full-width
+records, and the bench's reference checks every event of the frame. Bits 3
+to 6 of the band (band 8 and later) are still exercised on no head. Band 8
+alone would need 32 more lines, about 33,000 cycles beyond that wait, and
+this survivor needs band 64.
 
 Head 0's reads in the distributor
 ---------------------------------

@@ -81,7 +81,7 @@ mode and corner with its own extraction and 5% OCV. The slow corner is
 | no control output unknown after reset (four-state) | none | none at the top (689 samples) or the head | `make gatesim` |
 | scan shift simulation through every chain | every bit | head: all 8,420 bits of its 20 chains through a flush and a load, capture and unload at slow and fast delays, against the zero-delay run; pass. top: all 36,720 bits of its 80 chains (with the heads' chains inside them) through the same sequence at slow and fast delays; pass | `make scan` |
 | hand-off views against each other and against flat timing | LEF pins on the GDS, GDS vias as in the DEF, the top with the head's views within 0.1 ns of flat timing | pins, outlines and vias pass at both levels; the top timed with the head's views is within 0.049 ns of flat timing in every mode and corner, 0.036 ns for hold; pass | `make views-check` |
-| mutants | 85% of 30, 70% of 20 in control logic | head 26 of 30 (86.7%), control 19 of 20, and 28 of 30 with the head partition's bench of commit 84532ad (not in the release); top 26 of 30 (86.7%), control 18 of 20; the survivors in `runs/mutant_survivors.rst` | sign-off `mutants` |
+| mutants | 85% of 30, 70% of 20 in control logic | head 26 of 30 (86.7%), control 19 of 20, and 28 of 30 with the head partition's bench of commit 84532ad (not in the release); top 26 of 30 (86.7%), control 18 of 20; the survivors in `runs/mutant_survivors.rst`; the same counts and survivors on the bench of commit 472dd7c | sign-off `mutants` |
 | coverage | 90% of lines and branches | head 99.77% of lines and 99.72% of branches, top 99.45% and 99.25% | sign-off `coverage` |
 
 What is closed and what is open
@@ -141,8 +141,10 @@ Open (the first two listed in `signoff/pending` with their figures):
   while the RTL is frozen;
 * nine mutants survive (three at the head, six at the top), and
   `runs/mutant_survivors.rst` gives for each why the bench does not
-  reach it. The bench never draws frames taller than 24 lines, so band bits 2
-  to 6 of the tile and overrun alarms are never exercised.
+  reach it. The bench's tallest frame has 40 lines (`silent_head`, since
+  commit ab34564), so bit 2 of the band in tile and overrun alarms is
+  exercised and bits 3 to 6 are not. The survivor on bit 6 of head 2's band
+  needs a frame of at least 520 lines.
 
 `make signoff` rebuilds both levels from a clean checkout, writes the views,
 runs the command at both levels and then `make checks`, on one pinned thread
