@@ -14,9 +14,9 @@ A profile of the Verilator model (``perf`` and ``callgrind``) shows that the
 design, not the bench, sets the cost. The per-entry clock gates of the symbol
 counters, the staged color table and the tile counters give the model 632
 gated-clock triggers, and it evaluates all of them, with the clock gates'
-latches, in about 4.5 passes at every clock edge of any clock. A scratch
-copy of the bench that only let the clocks tick, run under callgrind,
-measured these costs per core cycle:
+latches, in about 4.5 passes at every edge of ``core_clk`` and in several at
+every edge of the other clocks. A scratch copy of the bench that only let
+the clocks tick, run under callgrind, measured these costs per core cycle:
 
 =================================================== ==================
 what ticks                                          instructions
@@ -29,8 +29,8 @@ four heads drawing frames instead of idling         about +4,000
 =================================================== ==================
 
 So a run costs about the same for every clock edge whatever the design does
-in it, and only fewer edges make it faster. Each ``reg_clk`` and ``tck``
-edge costs about as much as a ``core_clk`` edge.
+in it, and only fewer edges make it faster. A ``reg_clk`` or ``tck`` edge
+costs about 67,000 instructions against 83,000 for a ``core_clk`` edge.
 
 Changes
 -------
