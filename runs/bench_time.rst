@@ -58,7 +58,7 @@ Results
 -------
 
 The tables compare the bench of commit 9550c9c (before) with that of commit
-472dd7c (after), both built by ``signoff run signoff/ssv_top.toml --only
+07b7c2e (after), both built by ``signoff run signoff/ssv_top.toml --only
 bench -j 4``. Cycles are core cycles to the end of each run, ``reg_clk`` and
 ``tck`` are counted in their own cycles as the sign-off logs give them, and
 instructions are callgrind's count for the whole run of the sign-off build.

@@ -43,7 +43,7 @@ At a release only the top-level bench counts, and there the head stays at 26
 of 30. The other nine survivors change nothing that a test of the ports can
 see, for these reasons.
 
-The bench of commit 472dd7c parks its idle clocks and draws a frame of 40
+The bench of commit 07b7c2e parks its idle clocks and draws a frame of 40
 lines (record Bench time of the top-level testbench). Its mutant check at
 both levels (``signoff run signoff/ssv_top.toml --only mutants -j 4`` and the
 same with ``signoff/ssv_head.toml``) gave the counts of the table above, the
