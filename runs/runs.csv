@@ -50,4 +50,7 @@ head-27,ssv_head,sign-off,,,,,+0.037 fast (sign-off),0,0,,,release_run.rst,first
 top-20,ssv_top,final stage (views and GDS not finished),,,,,+0.102 fast (flow),0,0,,,release_run.rst,same make signoff; routed database byte-identical to top-19's; eco_start 140 hold cells; the ECO held 803 of 803 clock nets; flow's last timing met every mode (func slow setup +0.719 ns; hold +0.317 slow and +0.102 fast); the machine stopped during the views and nothing of the run after that is known
 head-28,ssv_head,sign-off,-0.18,-0.75,-0.65,-6.73,+0.037 fast (sign-off),0,0,1430000,66%,release_run.rst,release 1.0: make signoff NUM_THREADS=7 of commit 7b057da in a fresh clone with an empty build folder; identical to head-27 in every sign-off figure; whole sign-off SIGNOFF PASS (28 checks) with setup +0.156 ns and hold +0.037 ns; signoff run --release SIGNOFF PASS (29 checks)
 top-21,ssv_top,sign-off,0.00,0.00,-0.25,-3.60,+0.102 fast (sign-off),0,0,9704946,89%,release_run.rst,release 1.0: same make signoff; routed stage as top-19 and flow timing as top-20; whole sign-off SIGNOFF FAIL on electrical alone (head 0's reset synchronizer 633.6 fF against 600 fF at slow on a 5.9 mm route) with equiv and rtl open on their tool rows; setup +0.719 ns and hold +0.102 ns; signoff run --release SIGNOFF FAIL (electrical and the two tool rows)
-top-21e,ssv_top,electrical round of commit 54c9ce9 on the final database of top-21 (by hand),,,,,,,0,,89%,release_run.rst,the synchronizer's output buffered by one sg13g2_buf_8 and its two nets routed again with 4 threads (467 um of wire where there were 5.9 mm); whole sign-off on the same checkout: 27 checks pass with electrical, setup +1.179 ns and hold +0.102 ns, equiv and rtl open on their tool rows, record failing against the checkout's older figures; not built by make
+top-21e,ssv_top,electrical round of commit 54c9ce9 on the final database of top-21 (by hand),,,,,,,0,,89%,release_run.rst,"the synchronizer's output buffered by one sg13g2_buf_8 and its two nets routed again with 4 threads (467 um of wire where there were 5.9 mm); whole sign-off on the same checkout: 27 checks pass with electrical, setup +1.179 ns and hold +0.102 ns, equiv and rtl open on their tool rows, record failing against the checkout's older figures; not built by make"
+top-22a,ssv_top,ECO stage (stopped),,,,,,1,,,,electrical_rebuild.rst,make signoff NUM_THREADS=7 of commit 9550c9c in the release's build folder; the head's electrical round buffered one register output so the head's views changed; the top's ECO stage added 58 buffers and 227 hold cells and its full global route stopped with GRT-0116 (one overflow in the strip at 50 congestion iterations)
+head-29,ssv_head,sign-off,,,,,+0.037 fast (sign-off),0,0,1430023,66%,electrical_rebuild.rst,same build folder; repair stage and electrical round of commit 54c9ce9 on the release's ECO database (33 cells sized and g_band[0].u_sram.rdata[49] buffered); earlier stages are head-28's; whole sign-off SIGNOFF PASS (28 checks) with setup +0.156 ns and hold +0.037 ns as head-28
+top-22,ssv_top,sign-off,,,,,+0.105 fast (sign-off),0,0,9705871,89%,electrical_rebuild.rst,make signoff NUM_THREADS=7 of commit 7ec91fc on head-29 with the ECO's full global route at 100 congestion iterations; ECO 79 buffers and 215 hold cells with 803 of 803 clock nets held; the electrical round buffered three register outputs (head 0's reset synchronizer at 1.21 pF before); whole sign-off SIGNOFF OPEN (27 checks pass; equiv and rtl open on their tool rows) with setup +1.287 ns and hold +0.105 ns
