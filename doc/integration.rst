@@ -359,10 +359,13 @@ The figures above come from the release run (runs head-28 and top-21,
 ``make signoff`` of commit 7b057da) unless they name another run. The head
 is signed off. The top is not, because of one pin over its capacitance
 limit (633.6 fF against 600 fF at the output of head 0's reset
-synchronizer), which the flow fixes from commit 54c9ce9 on and which a
-later build will change by one buffer beside that synchronizer. The views
-may then change in timing by that buffer's delay on head 0's reset and
-first scan input, though not in outline, pins or supply taps.
+synchronizer), which the flow fixes from commit 54c9ce9 on. The build of
+commit 7ec91fc (runs head-29 and top-22, from the head's repair stage and
+the top's ECO stage on) puts a buffer beside that synchronizer, beside two
+other register outputs of the top and beside one band SRAM output register
+in the head. Its views differ from the release's in timing, not in
+outline, pins or supply taps, and the top timed with them agrees with flat
+timing within 0.025 ns.
 
 The top timed with the head's views agrees with flat timing within
 0.049 ns in every mode and corner on the release run, and within 0.036 ns

@@ -95,3 +95,11 @@ Each open item is listed in ``signoff/pending`` with its figure.
 After the release, a bench of the head partition alone was added to the
 head's sign-off. It catches two more of the head's mutants (28 of 30), but a
 release run does not count it.
+
+A later ``make signoff`` of commit 7ec91fc, run in the release's build
+folder from the head's repair stage and the top's ECO stage on (runs
+head-29 and top-22), buffers the synchronizer's output and two other
+register outputs at the top and one band SRAM output register in the head.
+The top then passes the electrical check, and only the two ``tool:`` rows
+stay open. That build is not a release, and the views of release 1.0 are
+the ones described here.
