@@ -10,20 +10,35 @@ passed=0
 failed=0
 failures=()
 
-step() {
+# A step writes its exit code and time to its own status file, so that two
+# steps can run side by side and be reported one after the other
+run_step() {
     local name="$1"
     shift
     local start=$SECONDS
-    echo "=== $name"
-    if "$@" >"$out/$name.log" 2>&1; then
+    "$@" >"$out/$name.log" 2>&1
+    echo "$? $((SECONDS - start))" >"$out/$name.status"
+}
+
+report_step() {
+    local name="$1" code=1 seconds=0
+    [ -f "$out/$name.status" ] && read -r code seconds <"$out/$name.status"
+    if [ "$code" = 0 ]; then
         passed=$((passed + 1))
-        echo "--- $name passed ($((SECONDS - start)) s)"
+        echo "--- $name passed ($seconds s)"
     else
         failed=$((failed + 1))
         failures+=("$name")
-        echo "--- $name FAILED ($((SECONDS - start)) s)"
+        echo "--- $name FAILED ($seconds s)"
     fi
     tail -n 25 "$out/$name.log"
+}
+
+step() {
+    echo "=== $1"
+    rm -f "$out/$1.status"
+    run_step "$@"
+    report_step "$1"
 }
 
 # signoff prints its verdict last; OPEN and PARTIAL exit 0, FAIL and ERROR do not
@@ -32,8 +47,16 @@ verdict() {
 }
 
 step model python3 -m pytest -q model/test_model.py
-step function-head verdict signoff/ssv_head.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/signoff-head"
-step function-top verdict signoff/ssv_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/signoff-top"
+# The two levels' function checks run side by side, since their mutants take
+# most of the time, each with one thread fewer than the whole
+side=$((threads > 1 ? threads - 1 : 1))
+echo "=== function-head and function-top"
+rm -f "$out/function-head.status" "$out/function-top.status"
+run_step function-head verdict signoff/ssv_head.toml --only lock,design,bench,coverage,mutants -j "$side" --out "$out/signoff-head" &
+run_step function-top verdict signoff/ssv_top.toml --only lock,design,bench,coverage,mutants -j "$side" --out "$out/signoff-top" &
+wait
+report_step function-head
+report_step function-top
 step flow-head make ci-head NUM_THREADS="$threads"
 step early-head verdict signoff/ssv_head.toml --early build/head/place.odb --out "$out/early-head"
 step flow-top-synth make top-synth NUM_THREADS="$threads"
