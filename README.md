@@ -213,10 +213,9 @@ through global placement with its checks, and `signoff run --early` on the
 placed head and on the top's synthesized netlist. Build output goes to
 `build/`.
 
-A dry run of `.ci/run` in a fresh clone of commit a992d65 (the last
-commit that changes code or the testbench) with an empty `HOME` passed its
-7 steps in 30 min, beside the top's sign-off run of the build of commit
-7ec91fc. In it the head's function step took 551 s and the top's 760 s,
-and the top bench's runs took 47 s together. Dry runs of commits 54c9ce9
-and 7b057da took 36.5 and 27 min on a loaded machine. All are over the aim
-of about 20 min.
+The two levels' function checks run side by side. A dry run of `.ci/run`
+in a fresh clone of commit 3fe5ead with an empty `HOME` passed its 7 steps
+in 21 min 49 s on an otherwise idle machine, with the function checks of
+the head and the top taking 620 and 824 s side by side. The dry run of
+commit 8710a6b, with the two one after the other, took 31 min 39 s (552
+and 787 s). Both are over the aim of about 20 min.
