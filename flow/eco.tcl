@@ -10,10 +10,16 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers
 set block [ord::get_db_block]
 
-# Parasitics of the routes at both corners, around the constraints
+# Parasitics of the routes at both corners, around the constraints. The
+# extraction is that of eco_start.odb and goes under its name. Written as
+# routed.spef, it took the place of the routing stage's, which the top's
+# eco_start copies for its mode sessions, so that an ECO stage run again in
+# a used build folder started from the last ECO's parasitics: on the same
+# routed database the top's ECO stage added 58, 79 and 41 buffers in three
+# runs, the last from a clean checkout (runs top-22 and top-23).
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $out/routed.spef
-read_sdc_on_parasitics $::env(SDC) {read_corner_parasitics $out/routed.spef}
+write_spef $out/eco_start.spef
+read_sdc_on_parasitics $::env(SDC) {read_corner_parasitics $out/eco_start.spef}
 puts "Timing of the routed database"
 report_tns
 report_wns
