@@ -222,23 +222,25 @@ Pins
 
 ``flow/top/floorplan.tcl`` puts every port on an edge by its name. Within
 the region the pin placer chooses the positions, at least 2 um apart and
-20 um from a corner, so they will move with the final placement.
+20 um from a corner, so they follow the placement.
 
-================================ ===== ====== ======================= =========================
-ports                            edge  layer  region                  run top-9 (um)
-================================ ===== ====== ======================= =========================
-``dl_*`` (67)                    west  Metal3 beside the strip above  y = 2003 to 2142
+================================ ===== ====== =======================
+ports                            edge  layer  region
+================================ ===== ====== =======================
+``dl_*`` (67)                    west  Metal3 beside the strip above
                                               the heads
-``tapN_*`` (27 for each head)    south Metal2 under head N            x = 642 to 705 for head 0,
-                                                                      1209.6 further a head
-``reg_*``, ``alarm*``,           north Metal2 from 10 um east of the  x = 2159 to 3937
+``tapN_*`` (27 for each head)    south Metal2 under head N
+``reg_*``, ``alarm*``,           north Metal2 from 10 um east of the
 ``core_clk``, ``core_rst_n``                  display-list SRAMs to
 (143)                                         the core's east end
-``tck``, ``tms``, ``tdi``,       east  Metal3 whole edge, the         run top-18: controls
-``tdo``, ``trst_n``, ``scan_*``,              scan pins beside the    y = 1209 to 1992,
-``test_mode``, ``scan_en`` (167)              north strip             ``scan_in`` 2005 to 2337,
-                                                                      ``scan_out`` 2003 to 2333
-================================ ===== ====== ======================= =========================
+``tck``, ``tms``, ``tdi``,       east  Metal3 whole edge, the
+``tdo``, ``trst_n``, ``scan_*``,              scan pins beside the
+``test_mode``, ``scan_en`` (167)              north strip
+================================ ===== ====== =======================
+
+The positions that the final layout gives each group are in the generated
+note Pin positions of the top macro (``scripts/pin_table.py``, which reads
+the final DEF and stops on a pin outside the groups or off the edge).
 
 The 160 scan pins of the 80 chains stay on the north strip's part of the
 east edge, beside the chains' top segments. Spread over the whole edge, the
@@ -253,9 +255,9 @@ rail has six taps on TopMetal2, three on the north edge of the die and three
 on the south, and nothing else feeds the macro. ``flow/top/pdn.tcl`` puts
 the taps at the ends of the TopMetal2 lines nearest a quarter, a half and
 three quarters of the die width, at the same x on both edges. Each tap is
-as wide as its line (7.5 um) and reaches 10 um into the die. In run top-9
-the VDD taps start at x = 1277.19, 2486.79 and 3696.39 um and the VSS taps
-at x = 1239.39, 2448.99 and 3734.19 um.
+as wide as its line (7.5 um) and reaches 10 um into the die. In run top-23,
+as in run top-9, the VDD taps start at x = 1277.19, 2486.79 and 3696.39 um
+and the VSS taps at x = 1239.39, 2448.99 and 3734.19 um.
 
 The TopMetal2 lines run north to south over the whole die, 7.5 um wide at a
 pitch of 75.6 um for each rail, with VDD and VSS alternating 30.3 um apart.
@@ -317,7 +319,7 @@ wins now (351.34 um). The die adds 80 um margins for the ring, rounded up to
 the track and row grids (80.16 um west and east, 83.16 um north and south).
 
 =========================== ==============================
-figure                      run top-9
+figure                      run top-23 (as run top-9)
 =========================== ==============================
 head outline                1189.44 x 1886.22 um
 head pitch, channel         1209.60 um, 20.16 um
