@@ -47,20 +47,34 @@ verdict() {
 }
 
 step model python3 -m pytest -q model/test_model.py
-# The two levels' function checks run side by side, since their mutants take
-# most of the time, each with one thread fewer than the whole
+# Two lanes side by side, each with one thread fewer than NUM_THREADS. The
+# top's function checks, whose mutants take longest, have a lane of their
+# own. The other lane runs the head's function checks and then the flow
+# steps, one make at a time, so that no two makes share the checkout. In the
+# dry run of commit 3fe5ead the head's function checks took 620 s and the
+# top's 824 s side by side, and the flow steps 480 s after them.
 side=$((threads > 1 ? threads - 1 : 1))
-echo "=== function-head and function-top"
-rm -f "$out/function-head.status" "$out/function-top.status"
-run_step function-head verdict signoff/ssv_head.toml --only lock,design,bench,coverage,mutants -j "$side" --out "$out/signoff-head" &
+lane_steps=(function-head flow-head early-head flow-top-synth early-top)
+echo "=== function-top beside function-head and the flow steps"
+rm -f "$out/function-top.status"
+for name in "${lane_steps[@]}"; do
+    rm -f "$out/$name.status"
+done
 run_step function-top verdict signoff/ssv_top.toml --only lock,design,bench,coverage,mutants -j "$side" --out "$out/signoff-top" &
-wait
-report_step function-head
-report_step function-top
-step flow-head make ci-head NUM_THREADS="$threads"
-step early-head verdict signoff/ssv_head.toml --early build/head/place.odb --out "$out/early-head"
-step flow-top-synth make top-synth NUM_THREADS="$threads"
-step early-top verdict signoff/ssv_top.toml --early build/top/synth.v --out "$out/early-top"
+top_lane=$!
+(
+    run_step function-head verdict signoff/ssv_head.toml --only lock,design,bench,coverage,mutants -j "$side" --out "$out/signoff-head"
+    run_step flow-head make ci-head NUM_THREADS="$side"
+    run_step early-head verdict signoff/ssv_head.toml --early build/head/place.odb --out "$out/early-head"
+    run_step flow-top-synth make top-synth NUM_THREADS="$side"
+    run_step early-top verdict signoff/ssv_top.toml --early build/top/synth.v --out "$out/early-top"
+) &
+head_lane=$!
+wait "$top_lane" "$head_lane"
+for name in function-head function-top flow-head early-head flow-top-synth early-top; do
+    echo "=== $name"
+    report_step "$name"
+done
 
 echo
 if [ "$failed" -gt 0 ]; then
