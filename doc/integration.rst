@@ -367,7 +367,10 @@ the top's ECO stage on) puts a buffer beside that synchronizer, beside two
 other register outputs of the top and beside one band SRAM output register
 in the head. Its views differ from the release's in timing, not in
 outline, pins or supply taps, and the top timed with them agrees with flat
-timing within 0.025 ns.
+timing within 0.025 ns. The clean build of commit 58ba67f (runs head-30 and
+top-23) gives the same head views and the same top LEF as that build; its
+top timed with the head's views agrees with flat timing within 0.049 ns
+(0.036 ns for hold).
 
 The top timed with the head's views agrees with flat timing within
 0.049 ns in every mode and corner on the release run, and within 0.036 ns

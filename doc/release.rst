@@ -103,3 +103,12 @@ register outputs at the top and one band SRAM output register in the head.
 The top then passes the electrical check, and only the two ``tool:`` rows
 stay open. That build is not a release, and the views of release 1.0 are
 the ones described here.
+
+A ``make signoff`` of commit 58ba67f from a clean checkout (runs head-30
+and top-23, record Clean make signoff of commit 58ba67f) rebuilt both
+levels from synthesis. The head's databases and views came out byte for
+byte as run head-29's, and the head signs off in the whole run and at the
+release bars. The top ends SIGNOFF OPEN on the two ``tool:`` rows alone,
+with setup +1.349 ns and hold +0.099 ns, and every own check passes. Its
+LEF view is byte for byte the one of run top-22. That build is not a
+release either.

@@ -54,3 +54,5 @@ top-21e,ssv_top,electrical round of commit 54c9ce9 on the final database of top-
 top-22a,ssv_top,ECO stage (stopped),,,,,,1,,,,electrical_rebuild.rst,make signoff NUM_THREADS=7 of commit 9550c9c in the release's build folder; the head's electrical round buffered one register output so the head's views changed; the top's ECO stage added 58 buffers and 227 hold cells and its full global route stopped with GRT-0116 (one overflow in the strip at 50 congestion iterations)
 head-29,ssv_head,sign-off,,,,,+0.037 fast (sign-off),0,0,1430023,66%,electrical_rebuild.rst,same build folder; repair stage and electrical round of commit 54c9ce9 on the release's ECO database (33 cells sized and g_band[0].u_sram.rdata[49] buffered); earlier stages are head-28's; whole sign-off SIGNOFF PASS (28 checks) with setup +0.156 ns and hold +0.037 ns as head-28
 top-22,ssv_top,sign-off,,,,,+0.105 fast (sign-off),0,0,9705871,89%,electrical_rebuild.rst,make signoff NUM_THREADS=7 of commit 7ec91fc on head-29 with the ECO's full global route at 100 congestion iterations; ECO 79 buffers and 215 hold cells with 803 of 803 clock nets held; the electrical round buffered three register outputs (head 0's reset synchronizer at 1.21 pF before); whole sign-off SIGNOFF OPEN (27 checks pass; equiv and rtl open on their tool rows) with setup +1.287 ns and hold +0.105 ns
+head-30,ssv_head,sign-off,,,,,+0.037 fast (sign-off),0,0,1430023,66%,clean_signoff.rst,"make signoff NUM_THREADS=7 of commit 58ba67f from a clean checkout; routed, ECO and final databases byte for byte as head-28's and head-29's; whole sign-off SIGNOFF PASS (28 checks), --release SIGNOFF PASS (29 checks), setup +0.156 ns and hold +0.037 ns"
+top-23,ssv_top,sign-off,,,,,+0.099 fast (sign-off),0,0,9704960,89%,clean_signoff.rst,"make signoff NUM_THREADS=7 of commit 58ba67f from a clean checkout on head-30; routed database byte for byte as top-21's; ECO 41 buffers and 226 hold cells with 801 clock nets held, from the routing stage's own parasitics (run top-22 had started from an earlier ECO's); the electrical round sized 36 buffers up and buffered one register output; whole sign-off SIGNOFF OPEN (27 checks pass; equiv and rtl open on their tool rows) with setup +1.349 ns and hold +0.099 ns"

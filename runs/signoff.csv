@@ -8,23 +8,23 @@ ssv_head,excepted_endpoints,0
 ssv_head,exceptions,7
 ssv_head,hold_slack_ns,0.037238
 ssv_head,period_ns,8.51
-ssv_head,power_mw,49.3536
+ssv_head,power_mw,48.9891
 ssv_head,setup_slack_ns,0.156161
 ssv_head,synth_cells,32311
 ssv_head,timed_endpoints,89282
 ssv_head,wire_length_um,3.27056e+06
 ssv_top,bench_alarm_latency_cycles,8
 ssv_top,bench_span_rate,0.4793
-ssv_top,cell_area_um2,431484
+ssv_top,cell_area_um2,430573
 ssv_top,core_area_um2,1.08913e+07
 ssv_top,die_area_um2,1.20818e+07
 ssv_top,excepted_endpoints,2165
 ssv_top,exceptions,24
-ssv_top,hold_slack_ns,0.104692
+ssv_top,hold_slack_ns,0.098542
 ssv_top,max_delays_ns,8.51
 ssv_top,period_ns,8.51
-ssv_top,power_mw,229.441
-ssv_top,setup_slack_ns,1.28666
+ssv_top,power_mw,227.789
+ssv_top,setup_slack_ns,1.34932
 ssv_top,synth_cells,13317
 ssv_top,timed_endpoints,33814
-ssv_top,wire_length_um,2.88047e+06
+ssv_top,wire_length_um,2.84457e+06
