@@ -12,19 +12,19 @@ IHP SG13G2 at 117.5 MHz (8.51 ns).
 
 ![Routed ssv_top: the strip of top logic with the two display-list SRAMs along the north edge, and the four heads below it](runs/ssv_top_layout.png)
 
-*The routed top of the build of commit 7ec91fc, 4979 x 2427 um (run top-22
-in `runs/runs.csv`), with each head's cells drawn in place and coloured by
-unit. In each head the pixel path fills most of the comparator region to
+*The routed top of the clean build of commit 58ba67f, 4979 x 2427 um (run
+top-23 in `runs/runs.csv`), with each head's cells drawn in place and
+coloured by unit. In each head the pixel path fills most of the comparator region to
 the south and the west half of the north region, the span engine the east
 half of the north region, and the band datapath the channel between SRAM 0
-and SRAMs 1 and 2. The routed head alone (run head-29) is
+and SRAMs 1 and 2. The routed head alone (run head-30) is
 `runs/ssv_head_layout.png`. Both pictures are drawn by `make pictures`.*
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the design review table is `doc/design_review.rst`,
 the reset tests are in `doc/reset_tests.rst`, the notes for chip
-integration are `doc/integration.rst` and the release notes are
-`doc/release.rst`.
+integration are `doc/integration.rst`, with the macro's pin positions in
+`doc/pins.rst`, and the release notes are `doc/release.rst`.
 
 Release 1.0
 -----------
@@ -40,47 +40,47 @@ on one pin, the output of head 0's reset synchronizer at 633.6 fF against
 the release bars count as failures too. Every other check of the top
 passes, setup, hold, clocks, DRC, LVS and levels among them.
 
-Build of commit 7ec91fc
------------------------
+Clean build of commit 58ba67f
+-----------------------------
 
-Commits after the release change no RTL and no constraints. Commit 54c9ce9
-buffers a register or logic output over its own limit in the flow's
-electrical round, and commit 7ec91fc gives the top's ECO stage the routing
-stage's 100 congestion iterations. `make signoff NUM_THREADS=7` of commit
-7ec91fc ran in the release's build folder, so only the stages whose inputs
-changed ran again: the head from its repair stage and the top from its ECO
-stage (runs head-29 and top-22, record Rebuild with the flow's electrical
-buffers). The head's stages were marked current by hand after the edit of
-commit 7ec91fc, which only the top's branch of the ECO script reads.
+`make signoff NUM_THREADS=7` of commit 58ba67f ran in a fresh clone with an
+empty build folder, from synthesis at full size to the own checks, in
+4 h 13 min (runs head-30 and top-23, record Clean make signoff of commit
+58ba67f). Commits after the release change no RTL and no constraints.
+Commit 54c9ce9 buffers a register or logic output over its own limit in the
+flow's electrical round, and commit 7ec91fc gives the top's ECO stage the
+routing stage's 100 congestion iterations.
 
-**The head ends SIGNOFF PASS (28 checks) and the top SIGNOFF OPEN**, with
-27 checks passing, `electrical` among them, and only `equiv` and `rtl`
-open on their `tool:` rows. Every own check passes, and make exits without
-an error. At the release bars the head passes again (29 checks). This is
-not a build from a clean checkout.
+**The head ends SIGNOFF PASS (28 checks, and 29 at the release bars) and
+the top SIGNOFF OPEN**, with 27 checks passing and only `equiv` and `rtl`
+open on their `tool:` rows. The top is therefore not signed off. Every own
+check passes, and make exits without an error. The head's databases and
+views are byte for byte those of run head-29, and the top's routed
+database is the release run's.
 
-The build's sign-off ran the head partition's bench (commits 2f5ec26 to
-eab6809, not counted at a release). Commits e723970 to 07b7c2e came after
-it. They shorten the top bench's runs and draw a frame of 40 lines, and
-their bench has passed `signoff run --only lock,design,bench,coverage,mutants`
-at both levels in CI and `signoff run --only bench,gatesim` at both levels
-on this build's netlists (commit d46a666).
+Commit 35f06d0, after this build, changes one flow file in a way that a
+clean build does not see: the ECO stage's own
+extraction no longer takes the name of the routing stage's, which had made
+an ECO stage run again in a used build folder start from the last ECO's
+parasitics. Run by hand on this build's routed databases, the changed stage
+gave the same ECO database at both levels byte for byte. No `make signoff`
+has built commit 35f06d0.
 
 Targets and results
 -------------------
 
-Figures come from the build of commit 7ec91fc (runs head-29 and top-22)
-unless a row names another run (all runs are in `runs/runs.csv`, with
+Figures come from the clean build of commit 58ba67f (runs head-30 and
+top-23) unless a row names another run (all runs are in `runs/runs.csv`, with
 records in `runs/`). Sign-off timing is per
 mode and corner with its own extraction and 5% OCV. The slow corner is
 1.08 V and 125 C, the fast one 1.32 V and -40 C.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| setup at 117.5 MHz, slow corner | slack at least 0 | head +0.156 ns, top +1.287 ns (func and bist), shift +1.412 ns at the top (release: top +0.719 ns) | sign-off `slack` |
-| hold and removal at slow and fast | slack at least 0 | head +0.037 ns, top +0.105 ns, every mode | sign-off `slack` |
+| setup at 117.5 MHz, slow corner | slack at least 0 | head +0.156 ns, top +1.349 ns (func and bist), shift +1.397 ns at the top (release: top +0.719 ns) | sign-off `slack` |
+| hold and removal at slow and fast | slack at least 0 | head +0.037 ns, top +0.099 ns, every mode | sign-off `slack` |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over at either level. The release's top had one pin over, head 0's reset synchronizer at 633.6 fF against 600 fF at slow | sign-off `electrical` |
-| flat timing, top with four heads | slack at least 0 | every mode met at both corners: setup +0.177 ns at slow (func and bist, inside the heads), hold +0.037 ns at fast; on paths across a head pin setup +1.479 ns and hold +0.143 ns; pass | `make timing-checks` |
+| flat timing, top with four heads | slack at least 0 | every mode met at both corners: setup +0.177 ns at slow (func and bist, inside the heads), hold +0.037 ns at fast; on paths across a head pin setup +1.485 ns and hold +0.115 ns; pass | `make timing-checks` |
 | spans per cycle while the span engine holds a record | at least 0.45 | 0.4793 | bench `+test=workload` |
 | alarm latency, tap port to alarm port | at most 12 core cycles | 8 | bench `+test=workload` |
 | head size | about 18,000 cells in the customer's estimate; the specification corrects the plan to about 32,300 at `SPAN_WIDTH` 8 | 32,289 logic cells (8,411 flops) at `SPAN_WIDTH` 8 | sign-off `size` |
@@ -90,18 +90,18 @@ mode and corner with its own extraction and 5% OCV. The slow corner is
 | channels between partitions | at most 30 um | 20.16 um | floorplan |
 | scan chains | at most 500 flops | 20 chains a head of at most 422 cells (421 flops and the latch), 80 at the top of 449 to 459 flops with the heads' chains | CI chain check, `make scan` |
 | lockup latch at every domain crossing | every crossing | 320 of 320 crossings | CI chain check, sign-off `structure` |
-| shift stagger at the flops | at least 2 ns apart | fast: 2.24 to 2.95 ns between neighbouring domains; slow: at least 5.71 ns; pass | `make timing-checks` |
+| shift stagger at the flops | at least 2 ns apart | fast: 2.23 to 2.91 ns between neighbouring domains; slow: at least 5.68 ns; pass | `make timing-checks` |
 | static IR drop at 1.25 times each workload, both levels | at most 2% a rail | functional 1.291% (VSS), shift 0.528%, for both levels together | `make power-checks` |
-| hold buffers | under 10% of cell area | head 3.07%, top 6.78% | `make timing-checks` |
+| hold buffers | under 10% of cell area | head 3.07%, top 6.77% | `make timing-checks` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no violation at either level | `make power-checks` |
-| clock-tree slew | 150 ps at typ at every clock pin | head 104 ps, top 70 ps; the own check of the Liberty limits passes at both levels in every mode and corner | sign-off `clocks`, `make timing-checks` |
-| port registers near the mean clock arrival | 0.5 ns (1.5 ns for tck) | head 0.431 ns, top 0.995 ns | sign-off `clocks` |
+| clock-tree slew | 150 ps at typ at every clock pin | head 104 ps, top 74 ps; the own check of the Liberty limits passes at both levels in every mode and corner | sign-off `clocks`, `make timing-checks` |
+| port registers near the mean clock arrival | 0.5 ns (1.5 ns for tck) | head 0.431 ns, top 0.997 ns | sign-off `clocks` |
 | DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
 | memory BIST on the final netlists | all 14 SRAMs pass | pass, all 14 SRAMs, done 10,379 core cycles after the TAP instruction | `make gatesim` |
 | no control output unknown after reset (four-state) | none | none at the top (689 samples) or the head | `make gatesim` |
 | scan shift simulation through every chain | every bit | head: all 8,420 bits of its 20 chains through a flush and a load, capture and unload at slow and fast delays, against the zero-delay run; pass. top: all 36,720 bits of its 80 chains (with the heads' chains inside them) through the same sequence at slow and fast delays; pass | `make scan` |
-| hand-off views against each other and against flat timing | LEF pins on the GDS, GDS vias as in the DEF, the top with the head's views within 0.1 ns of flat timing | pins, outlines and vias pass at both levels; the top timed with the head's views is within 0.025 ns of flat timing in every mode and corner, 0.018 ns for hold; pass | `make views-check` |
-| mutants | 85% of 30, 70% of 20 in control logic | head 26 of 30 (86.7%) by the top-level bench, control 19 of 20, and 28 of 30 with the head partition's bench (not counted at a release); top 26 of 30 (86.7%), control 18 of 20; the survivors in `runs/mutant_survivors.rst`; the same counts and survivors on the bench of commit 07b7c2e | sign-off `mutants` |
+| hand-off views against each other and against flat timing | LEF pins on the GDS, GDS vias as in the DEF, the top with the head's views within 0.1 ns of flat timing | pins, outlines and vias pass at both levels; the top timed with the head's views is within 0.049 ns of flat timing in every mode and corner, 0.036 ns for hold; pass | `make views-check` |
+| mutants | 85% of 30, 70% of 20 in control logic | head 28 of 30 (93.3%), control 19 of 20, with the head partition's bench (not counted at a release), and 26 of 30 (86.7%) by the top-level bench alone (bench of commit 07b7c2e); top 26 of 30 (86.7%), control 18 of 20; the survivors in `runs/mutant_survivors.rst` | sign-off `mutants` |
 | coverage | 90% of lines and branches | head 100% of lines and branches with the head partition's bench, 99.8% and 99.7% by the top-level bench; top 99.45% and 99.25% | sign-off `coverage` |
 
 What is closed and what is open
@@ -125,10 +125,15 @@ Closed:
   electrical round; the hand-off views (`make views`) and their integration
   check (`make views-check`);
 * the head partition, signed off in the release run and at the release
-  bars, and again in the build of commit 7ec91fc;
-* at the top, in the build of commit 7ec91fc: setup, hold and removal in
-  every mode, electrical limits, clocks, DRC, LVS, crossings, structure,
-  levels, IR, gate simulation, coverage and mutants in sign-off;
+  bars, and again in the clean build of commit 58ba67f, whole run and
+  release bars;
+* at the top, in the clean build of commit 58ba67f: setup, hold and
+  removal in every mode, electrical limits, clocks, DRC, LVS, crossings,
+  structure, levels, IR, gate simulation, coverage and mutants in
+  sign-off;
+* one `make signoff` from a clean checkout (commit 58ba67f) that builds
+  both levels, runs sign-off and every own check, and exits without an
+  error;
 * among the own checks: flat timing in every mode and corner, the views check, the chain length and the lockup latches, the shift stagger, the hold-buffer share, TopMetal2 spacing, the clock-tree slew check, IR drop at 1.25 times both workloads, and memory BIST, the four-state run and the scan simulation of both levels at slow and fast on the final netlists;
 * the head's planned size, which the specification derives by unit.
 
@@ -136,20 +141,21 @@ Open (the first listed in `signoff/pending` with its figures):
 
 * the top's equivalence and RTL comparison of the heads' 80 scan inputs,
   which the command cannot be told about (`tool:` rows, tried again on
-  runs top-18, top-19, top-21 and top-22); the chain check and the scan
-  simulation stand in. The top is therefore not signed off;
-* a `make signoff` of the current commits from a clean checkout. The build
-  of commit 7ec91fc reran only the stages whose inputs changed, and the
-  release's top keeps its electrical miss (633.6 fF against 600 fF);
-* the bench's twelve runs took 43, 45 and 48 s together in three runs of
-  `signoff run signoff/ssv_top.toml --only bench -j 4` on commit 07b7c2e
-  (the 48 s with `--only bench,coverage`), over its 40 s note. In the same hour the bench of commit 9550c9c took 46
-  and 47 s, and 61 to 64 s earlier, so the machine's load moves the figure
-  by more than the bench changes do. Under callgrind the twelve runs take
-  205 G instructions against 257 G before, 20% fewer. The `silent_head` run
-  alone needs 262,144 core cycles for head 0's watchdog at its reset value,
-  and every clock edge costs the model about the same time whatever it
-  clocks (record Bench time of the top-level testbench);
+  runs top-18, top-19, top-21, top-22 and top-23); the chain check and the
+  scan simulation stand in. The top is therefore not signed off;
+* release 1.0's top keeps its electrical miss (633.6 fF against 600 fF at
+  slow). Runs top-22 and top-23 pass `electrical`, but neither is a
+  release;
+* no `make signoff` has built commit 35f06d0 (the ECO stage's extraction
+  under its own name); its one change was run by hand on the clean build's
+  routed databases and gave the same ECO databases;
+* the bench's twelve runs took 36.6 s together in the clean build's
+  sign-off, under its 40 s note, but 43 to 52 s in earlier runs on a
+  loaded machine, so the figure stays near the note. Under callgrind the
+  twelve runs take 205 G instructions against 257 G before, 20% fewer. The
+  `silent_head` run alone needs 262,144 core cycles for head 0's watchdog
+  at its reset value, and every clock edge costs the model about the same
+  time whatever it clocks (record Bench time of the top-level testbench);
 * with random start states the SRAM wrapper's assertions
   `a_idle_after_switch` and `a_idle_before_switch` fail at the first clock
   edge of some runs of the RTL bench (17 of 40 starts of the workload run).
@@ -167,13 +173,12 @@ Open (the first listed in `signoff/pending` with its figures):
 
 `make signoff` rebuilds both levels from a clean checkout, writes the views,
 runs the command at both levels and then `make checks`, on one pinned thread
-count (`NUM_THREADS`). For the release with 7 threads the flow of both
-levels took 3 h 18 min to the top's GDS, the head's sign-off running beside
-the top's flow, and the whole target 5 h 44 min. It ended with an error
-because the top's sign-off failed, while every own check passed. The build
-of commit 7ec91fc, from the head's repair stage and the top's ECO stage,
-took 2 h 59 min, 52 min of it to the top's GDS and 58 min in the top's
-scan simulation.
+count (`NUM_THREADS`). For the clean build of commit 58ba67f with 7
+threads the flow of both levels took 2 h 41 min to the top's GDS, the
+head's sign-off running beside the top's flow, and the whole target 4 h
+13 min, 35 min of it in the top's scan simulation. The release run on the
+same thread count took 3 h 18 min and 5 h 44 min, and ended with an error
+because the top's sign-off failed.
 
 Layout of the repository
 ------------------------
@@ -213,9 +218,13 @@ through global placement with its checks, and `signoff run --early` on the
 placed head and on the top's synthesized netlist. Build output goes to
 `build/`.
 
-The two levels' function checks run side by side. A dry run of `.ci/run`
-in a fresh clone of commit 3fe5ead with an empty `HOME` passed its 7 steps
-in 21 min 49 s on an otherwise idle machine, with the function checks of
-the head and the top taking 620 and 824 s side by side. The dry run of
-commit 8710a6b, with the two one after the other, took 31 min 39 s (552
-and 787 s). Both are over the aim of about 20 min.
+The suite runs in two lanes: the top's function checks in one, and the
+head's function checks and then the flow steps in the other. A dry run of
+`.ci/run` in a fresh clone of commit 1df0daa with an empty `HOME` passed
+its 7 steps in 13 min 53 s, with the head's function checks taking 480 s,
+the top's 692 s and the flow steps 349 s after the head's. The clean
+build's last own checks, the top's scan simulation on two cores and the
+views check, ran beside its first 9 min. The dry
+run of commit 3fe5ead, with the flow steps after both function checks, took
+21 min 49 s on an otherwise idle machine, and that of commit 8710a6b, with
+everything one after the other, 31 min 39 s.
