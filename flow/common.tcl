@@ -170,3 +170,19 @@ proc close_sram_layers {} {
         }
     }
 }
+
+# Derating of the global route from the tree on, in every stage that routes.
+# Metal2 keeps 55% of its tracks, against 35% at placement. With the tree
+# and the hold buffers of every mode, the head's side channels beside SRAMs
+# 1 and 2 ran out of Metal2 and about 30 nets between the comparator region
+# and the band channel were left over the SRAMs (overflow 1,329 and 1,629 on
+# runs head-24 and head-25); with 0.45 the same database routed without
+# overflow in 17 s. Metal3 keeps the share that the level's settings give
+# (route_metal3_adjustment).
+proc route_adjustments {} {
+    set_global_routing_layer_adjustment Metal2 0.45
+    set_global_routing_layer_adjustment Metal3 $::route_metal3_adjustment
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.15
+    close_sram_layers
+}

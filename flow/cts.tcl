@@ -595,11 +595,7 @@ proc region_arrivals {} {
     return $medians
 }
 proc route_for_estimates {} {
-    set_global_routing_layer_adjustment Metal2 0.45
-    set_global_routing_layer_adjustment Metal3 0.5
-    set_global_routing_layer_adjustment Metal4 0.15
-    set_global_routing_layer_adjustment Metal5 0.15
-    close_sram_layers
+    route_adjustments
     global_route -allow_congestion
     estimate_parasitics -global_routing
 }

@@ -62,11 +62,7 @@ foreach inst [$block getInsts] {
 # Repairs on the routed lengths. The global routes are kept for the nets
 # that do not change.
 remove_fillers
-set_global_routing_layer_adjustment Metal2 0.45
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-close_sram_layers
+route_adjustments
 
 # The top routes globally in full. On the routed top of run top-18 the
 # resizer stopped in the incremental global route (GRT-0703, a pin with no

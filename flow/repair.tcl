@@ -28,11 +28,7 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-set_global_routing_layer_adjustment Metal2 0.45
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-close_sram_layers
+route_adjustments
 global_route -start_incremental
 
 # SRAM pins. All of an SRAM's pins lie on one edge, and nets from the far

@@ -8,17 +8,8 @@ read_sdc_on_parasitics $::env(SDC) {estimate_parasitics -placement}
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers
 
-# Global route. From the tree on, Metal2 keeps 55% of its tracks, against
-# 35% at placement. With the tree and the hold buffers of every mode, the
-# side channels beside SRAMs 1 and 2 ran out of Metal2 and about 30 nets
-# between the comparator region and the band channel were left over the
-# SRAMs (overflow 1,329 and 1,629 on runs head-24 and head-25); with 0.45
-# the same database routed without overflow in 17 s.
-set_global_routing_layer_adjustment Metal2 0.45
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-close_sram_layers
+# Global route, with the derating of flow/common.tcl (route_adjustments)
+route_adjustments
 global_route -congestion_iterations 100 -congestion_report_file $out/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts "Timing at global route"

@@ -55,5 +55,7 @@ set mode_guard_slack 0.5
 set repair_margin 20
 
 # Routing
+# Global-route derating of Metal3 from the tree on
+set route_metal3_adjustment 0.5
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

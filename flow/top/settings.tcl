@@ -61,5 +61,16 @@ set mode_guard_slack 0.5
 set repair_margin 20
 
 # Routing
+# Global-route derating of Metal3 from the tree on. At 0.5, as in the head,
+# the strip's west end under the display-list SRAMs ran short of horizontal
+# tracks: the routing stage's global route needed 50 extra iterations and
+# settled clock nets of the core clock into detours around head 0 through
+# the channels and the south margin (clknet_3_0_1_top_clk 6,195 um for 298
+# um between its pins, run top-24), which made the top miss setup, port skew
+# and slew at sign-off. On that run's tree-stage database with 0.3 it needed
+# 6 extra iterations and 3.19 m of wire against 3.40 m, and every clock
+# net's guides stayed within 2.8 times the half-perimeter of its pins plus
+# 50 um (record Top routing detours).
+set route_metal3_adjustment 0.3
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
