@@ -105,6 +105,10 @@ module sg13g2_dlygate4sd3_1 (output logic X, input logic A);
   assign X = A;
 endmodule
 
+module sg13g2_and2_1 (output logic X, input logic A, input logic B);
+  assign X = A & B;
+endmodule
+
 module sg13g2_mux2_2 (output logic X, input logic A0, input logic A1, input logic S);
   assign X = S ? A1 : A0;
 endmodule

@@ -40,6 +40,23 @@ on one pin, the output of head 0's reset synchronizer at 633.6 fF against
 the release bars count as failures too. Every other check of the top
 passes, setup, hold, clocks, DRC, LVS and levels among them.
 
+Build of commit 83fa4b3
+-----------------------
+
+Commit 83fa4b3 derates Metal3 to 0.3 in the top's global routes, which
+removes the clock-net detours of run top-24 (record Top routing detours).
+Its clean `make signoff NUM_THREADS=7` (runs head-32 and top-25, record
+Build of commit 83fa4b3) signs the head off again (28 checks, 29 at the
+release bars). **The top ends SIGNOFF FAIL only on the three rows of
+`signoff/pending` that the build made stale**: under them `slack`
+(setup +0.763 ns at slow, hold +0.098 ns at fast), `clocks` and
+`electrical` pass, and every other check passes. The rows are removed
+since; a whole run and a release-bar run of the top with them removed are
+still to be made, so **no release 1.1 yet**. Every own check passed on
+that build, the IR check after its activity bench got the scan gate's
+cell model (it did not build as committed in 83fa4b3). The table below
+still gives the figures of the builds named in it.
+
 Build of commit 2d6fa30
 -----------------------
 
