@@ -77,7 +77,7 @@ Three attempts
 global route                        extra      overflow    wire        longest clock net for its span
                                     iterations left        length
 =================================== ========== =========== =========== ====================================
-as the stage (session before)       50         0           3.40 m      ``clknet_3_0_1_top_clk`` 6,840 um
+as the stage (by hand, top-24)      50         0           3.40 m      ``clknet_3_0_1_top_clk`` 6,840 um
                                                                        for 298 um
 channels and west margin closed     100        4           3.38 m      ``clknet_1_0_2_tck`` 7,042 um for
 on every layer                                                         240 um; the leaf net 7,178 um
@@ -90,7 +90,7 @@ Closing the paths of the detours does not help: the nets move to other
 detours and 4 tracks of overflow stay. The channel is short of tracks, and
 with Metal3 derated to 0.3 it has them: 596,234 Metal3 resources against
 435,582, of which the route uses 29.8%. Metal2, which was not short, stays
-at 0.45. An earlier session held the clock nets to Metal4 and Metal5
+at 0.45. A trial by hand held the clock nets to Metal4 and Metal5
 (record Build of commit 2d6fa30 for release 1.1); that moved the detour to
 another clock net.
 
