@@ -68,7 +68,7 @@ REPAIR_INPUTS_head = $(CONSTRAINTS_head) flow/common.tcl flow/head/settings.tcl 
 REPAIR_INPUTS_top = $(CONSTRAINTS_top) flow/common.tcl flow/top/settings.tcl flow/repair.tcl flow/electrical.tcl flow/modes.tcl $(HEAD_ABSTRACT) $(HEAD_VIEWS)
 VIEWS_INPUTS_head = $(SDC_head) flow/common.tcl flow/head/settings.tcl flow/head/views.tcl flow/view_ocv.tcl flow/pin_antennas.py
 
-.PHONY: FORCE all head top views checks pictures test ci-head ci-top clean-head clean-top signoff \
+.PHONY: FORCE all head top views checks pictures test ci-head ci-top clean-head clean-top signoff signoff-top \
 	head-synth head-floorplan head-pdn head-place head-views head-check head-picture \
 	head-cts head-route head-eco head-repair head-gds head-abstract signoff-head top-synth top-floorplan top-pdn top-place top-check \
 	top-cts top-route top-eco top-repair top-gds
@@ -264,16 +264,19 @@ ci-top: top-place top-check
 # Sign-off of both levels on their final layouts, then the project's own
 # checks. The head's run goes beside the top's flow, two jobs at a time of
 # NUM_THREADS each, and comes first because the top's run needs its verdict.
-# The checks run two at a time, and the views check last, since it reads the
-# flat timing sessions.
+# The top's run then goes beside the own checks, four jobs at a time: the
+# top's scan simulation, the longest check, starts with it, and the head's
+# scan simulation, gate-level runs, flat timing and power checks share the
+# other slots. The views check comes last, since it reads the top's run and
+# the flat timing sessions.
 # Every step runs, and the target fails if any of them failed.
 signoff:
-	rm -f build/signoff_head.status
+	rm -f build/signoff_head.status build/signoff_top.status
 	$(MAKE) -j2 signoff-head top views NUM_THREADS=$(NUM_THREADS)
 	status=0; \
 	[ "$$(cat build/signoff_head.status)" = 0 ] || status=1; \
-	signoff run signoff/ssv_top.toml -j $(NUM_THREADS) --record || status=1; \
-	$(MAKE) -j2 -k $(filter-out views-check,$(CHECKS)) NUM_THREADS=$(NUM_THREADS) || status=1; \
+	$(MAKE) -j4 -k signoff-top scan-top $(filter-out views-check,$(CHECKS)) NUM_THREADS=$(NUM_THREADS) || status=1; \
+	[ "$$(cat build/signoff_top.status)" = 0 ] || status=1; \
 	$(MAKE) views-check NUM_THREADS=$(NUM_THREADS) || status=1; \
 	exit $$status
 
@@ -281,6 +284,11 @@ signoff:
 signoff-head: head
 	code=0; signoff run signoff/ssv_head.toml -j $(NUM_THREADS) --record || code=$$?; \
 	echo $$code > build/signoff_head.status
+
+# The top's run on the built layouts and views, its exit status kept
+signoff-top:
+	code=0; signoff run signoff/ssv_top.toml -j $(NUM_THREADS) --record || code=$$?; \
+	echo $$code > build/signoff_top.status
 
 # Project checks that the sign-off command does not make, one fragment each,
 # which adds its targets to CHECKS

@@ -208,8 +208,10 @@ Open:
   mutant time at both levels, against the aim of about 20 minutes.
 
 `make signoff` rebuilds both levels from a clean checkout, writes the views,
-runs the command at both levels and then `make checks`, on one pinned thread
-count (`NUM_THREADS`). For the clean build of commit 58ba67f with 7
+runs the command at both levels, the top's run beside the own checks of
+`make checks` (four jobs at a time, the views check last), on one pinned
+thread count (`NUM_THREADS`). The builds named below ran the own checks
+after the top's run. For the clean build of commit 58ba67f with 7
 threads the flow of both levels took 2 h 41 min to the top's GDS, the
 head's sign-off running beside the top's flow, and the whole target 4 h
 13 min, 35 min of it in the top's scan simulation. The release run on the
