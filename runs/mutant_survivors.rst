@@ -73,6 +73,14 @@ top, control                       18/20   18/20
 At a release only the design's own bench counts, so the full frame does not,
 and top mutant 26 is then a survivor again.
 
+Release 1.1 (runs head-33 and top-26, record Release 1.1 run) drew the same
+mutants. In the whole runs the head caught 28 of 30 and the top 28 of 30,
+with the seven survivors above. At the release bars each caught 27 of 30
+(control 19 and 18 of 20): the head's survivors are 3, 24, 105 and head
+mutant 17, ``bist_check_q`` that is never reset, which only the head
+partition's bench catches (first section); the top's are 5, 17, 26, 108 and
+109.
+
 Lost resets in the head
 -----------------------
 

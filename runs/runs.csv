@@ -60,3 +60,5 @@ head-31,ssv_head,sign-off,,,,,+0.037 fast (sign-off),0,0,1430023,66%,release_1_1
 top-24,ssv_top,sign-off,,,,,-0.041 fast (sign-off); capture removal -0.478 fast,0,0,9745969,89%,release_1_1_build.rst,"make signoff NUM_THREADS=7 of commit 2d6fa30 from a clean checkout on head-31; 80 scan input gates; routing stage needed 50 extra global-route iterations and gave clknet_3_0_1_top_clk 6,195 um for 298 um between its pins, held by the ECO; ECO 156 antenna violations with the head's figures and 230 diodes; whole sign-off SIGNOFF FAIL (26 pass; slack -1.163 ns setup, clocks 1.970 ns port skew, electrical 14 slew pins over); equiv and rtl pass"
 head-32,ssv_head,sign-off,,,,,+0.037 fast (sign-off),0,0,1430023,66%,build_83fa4b3.rst,make signoff NUM_THREADS=7 of commit 83fa4b3 from a clean checkout; final database byte for byte run head-31's; SIGNOFF PASS (28) and --release PASS (29)
 top-25,ssv_top,sign-off,,,,,+0.098 fast (sign-off),0,0,9705448,89%,build_83fa4b3.rst,"make signoff NUM_THREADS=7 of commit 83fa4b3 from a clean checkout on head-32; Metal3 derated 0.3 at the top; routing stage 4 extra iterations, no clock-net detour; SIGNOFF FAIL only on the three stale pending rows (slack, clocks, electrical pass underneath), setup +0.763 ns slow"
+head-33,ssv_head,sign-off,,,,,+0.037 fast (sign-off),0,0,1430023,66%,release_1_1.rst,"release 1.1: make signoff NUM_THREADS=7 of commit 2d1e3ec from a clean checkout on an empty build folder; final database byte for byte run head-32's; whole sign-off SIGNOFF PASS (28 checks), --release SIGNOFF PASS (29 checks)"
+top-26,ssv_top,sign-off,,,,,+0.098 fast (sign-off),0,0,9705448,89%,release_1_1.rst,"release 1.1: make signoff NUM_THREADS=7 of commit 2d1e3ec from a clean checkout on head-33; final database byte for byte run top-25's; whole sign-off SIGNOFF PASS (29 checks), --release SIGNOFF PASS (30 checks); setup +0.763 ns slow; every own check passes"
