@@ -9,12 +9,13 @@ case, its severity, the fix, and the test or run that covers it. Testbench
 runs are named by their ``+test=`` value. The gate-level and layout checks
 are named by their make target or sign-off check.
 
-On the final design, the release run (``make signoff`` of commit 7b057da,
-runs head-28 and top-21), every testbench run and RTL assertion named here
+On the final design, release 1.1 (``make signoff`` of commit 2d1e3ec, runs
+head-33 and top-26), every testbench run and RTL assertion named here
 passed in the sign-off bench at both levels, and in sign-off's gate
-simulation on both levels' final netlists from three random starts and
-from all ones. The gate-level and layout checks named here are those of the
-same run, and the README gives their results.
+simulation on both levels' synthesized and final netlists from three random
+starts and from all ones. The gate-level and layout checks named here are
+those of the same run, and the README gives their results. Rows that name
+an earlier run give the run that first covered them.
 
 First review
 ------------
@@ -214,12 +215,13 @@ R14  serious  At global placement the gate   Stitching places each gate     The 
               so the crossing into head0                                    +1.145 ns with 0.18 ns in the
               would gain 2.4 to 3.2 mm of                                   gate, out of head3 +4.293 ns
               wire and 1.2 to 1.6 ns at                                     (OpenSTA by hand with the
-              slow, against +1.40 ns of                                     head's views)
-              shift setup on run top-23. On
-              chain 0 the detour would also
-              load head0's reset
-              synchronizer, whose net once
-              missed its capacitance limit.
+              slow, against +1.40 ns of                                     head's views). Release 1.1
+              shift setup on run top-23. On                                 (run top-26): gates 18.6 to
+              chain 0 the detour would also                                 35.2 um from their pins; flat
+              load head0's reset                                            timing's worst shift setup
+              synchronizer, whose net once                                  across a head pin at slow is
+              missed its capacitance limit.                                 +1.625 ns, into head0 through
+                                                                            a gate (make timing-checks).
 R15  moderate The floorplan check's chain    Both tracers step through the  The floorplan check and the
               tracer and the scan simulation gate from its data input to    scan simulation, each seen to
               follow a chain only through    its output, and the floorplan  fail on a netlist with one
@@ -230,6 +232,8 @@ R15  moderate The floorplan check's chain    Both tracers step through the  The 
               new gate. The chain check                                     final layout with all 80
               would fail and the scan                                       inputs gated; its scan
               simulation would stop at its                                  simulation on the final
-              first break.                                                  netlists did not finish before
-                                                                            the stop.
+              first break.                                                  netlists did not finish. In
+                                                                            release 1.1 (run top-26) both
+                                                                            pass, the scan simulation
+                                                                            through all 80 gates.
 ==== ======== ============================== ============================== ==============================

@@ -46,8 +46,9 @@ that corner's SPEF, with the level's own clock latency and no source
 latency. OpenROAD's ``write_timing_model`` leaves the 5% derates out of
 the arcs, so ``flow/view_ocv.tcl`` adds to each input's setup, recovery,
 hold and removal arcs the difference that the derates make to that input's
-slack (on the release run up to 0.381 ns at slow and 0.163 ns at fast in
-the head's 335 arcs, and up to 0.400 ns at slow in the top's 605). The clock-to-output arcs carry no variation, and
+slack (in release 1.1, runs head-33 and top-26, up to 0.381 ns at slow and
+0.163 ns at fast in the head's 335 arcs, and up to 0.388 ns at slow in the
+top's 605). The clock-to-output arcs carry no variation, and
 the abstract of the head's tree stage, which serves only the top's layout,
 carries none. The top's models are
 written with its functional constraints, the head's with the flow's own
@@ -65,12 +66,13 @@ behind it, taken from the kit's cell LEF as the final database holds it. An
 input carries ``ANTENNAGATEAREA``, the sum of the gate areas of the cell
 inputs that its net reaches, and an output carries ``ANTENNADIFFAREA``, the
 diffusion area of its port buffer. Every pin reaches exactly one cell, so
-the figures are those of single cells. On the routed head of run head-31,
-166 inputs end on a hold delay cell and 20 of the 82 outputs leave through
-a ``sg13g2_buf_4``, for example:
+the figures are those of single cells. On the routed head of release 1.1
+(run head-33, whose LEF view is run head-31's), 166 inputs end on a hold
+delay cell and 20 of the 82 outputs leave through a ``sg13g2_buf_4``, for
+example:
 
 ================= =============================================== ================
-pin               cell behind it on run head-31                   figure (um2)
+pin               cell behind it on run head-33                   figure (um2)
 ================= =============================================== ================
 ``clk``           clock root, ``sg13g2_buf_16`` input             gate 1.4508
 ``scan_in[0]``    hold delay cell, ``sg13g2_dlygate4sd3_1`` input gate 0.1092
@@ -109,20 +111,20 @@ them only behind two-flop synchronizers, so they need no phase relation.
 The port budgets (the specification, section Top-level ports) count from
 the mean clock arrival at the registers that a port meets, so the chip's
 boundary timing depends on the top's insertion delay, which is known only
-once the top's clock tree is built. On the release run (top-21) the mean
+once the top's clock tree is built. In release 1.1 (run top-26) the mean
 arrivals from the clock port, which the budgets count from, are:
 
 =============================== ========= ========= =========
 clock, mode                     slow      typical   fast
 =============================== ========= ========= =========
-``core_clk``, func and bist     3.12 ns   2.00 ns   1.37 ns
-``reg_clk``, func and bist      2.40 ns   1.49 ns   0.97 ns
-``tck``, func, bist and shift   4.73 ns   2.92 ns   1.95 ns
-``tck``, capture                4.63 ns   2.98 ns   2.06 ns
+``core_clk``, func and bist     3.17 ns   2.03 ns   1.39 ns
+``reg_clk``, func and bist      2.48 ns   1.53 ns   0.99 ns
+``tck``, func, bist and shift   4.43 ns   2.75 ns   1.83 ns
+``tck``, capture                4.59 ns   2.96 ns   2.04 ns
 =============================== ========= ========= =========
 
 The head's own clock latency is 3.61 ns at slow, 2.30 ns at typical and
-1.58 ns at fast (run head-28), and its timing views carry it.
+1.58 ns at fast (run head-33), and its timing views carry it.
 
 Each of the five scan domains (the top and each head) has a test selector,
 which picks ``tck`` or the domain's delayed copy by ``scan_en``, and then a
@@ -140,13 +142,15 @@ of ``sg13g2_dlygate4sd3_1`` cells in series behind ``tck``, spread along the
 strip between the selectors. The specification derives their lengths from
 the measured clock trees (section Scan and shift stagger). The top's only
 registers on a head's clock are the head's reset synchronizer, on a short
-buffered tree from the head's clock pin. On the release run (runs head-28
-and top-21), with steps of 12, 16, 9 and 12 cells, the steps at the
-selectors are 5.61 to 9.62 ns at the slow corner and 2.31 to 4.02 ns at the
-fast one, neighbouring domains launch 2.23 to 2.92 ns apart at their flops
-at the fast corner and at least 5.69 ns apart at the slow one, and head3's
-flops launch up to 42.5 ns after ``tck`` at slow (``make timing-checks``,
-report ``build/checks/stagger.rpt``).
+buffered tree from the head's clock pin. In release 1.1 (runs head-33 and
+top-26), with steps of 12, 16, 9 and 12 cells, the steps at the selectors
+are 5.64 to 9.88 ns at the slow corner and 2.32 to 4.09 ns at the fast
+one, neighbouring domains launch 2.19 to 3.02 ns apart at their flops at
+the fast corner and at least 5.60 ns apart at the slow one, and head3's
+flops launch up to 42.6 ns after ``tck`` at slow (``make timing-checks``,
+report ``build/checks/stagger.rpt``). The gate on each head scan input adds
+about 0.18 ns at slow to every shift crossing from the top into a head
+(specification, section Scan and shift stagger).
 
 Resets
 ------
@@ -190,7 +194,7 @@ the chains and the TAP keeps its instruction.
 
 The macro has 80 scan chains. Chain 20h+k runs from ``scan_in[20h+k]``
 through chain k of head h to ``scan_out[20h+k]``, and passes these cells,
-as stitched on the release run (top-21, counted by ``make scan``):
+as stitched in release 1.1 (run top-26, counted by ``make scan``):
 
 =========================================== ============== ====================
 cells of chain 20h+k                        clock          length
@@ -243,8 +247,10 @@ instruction or ``trst_n`` stops a march. Every exit leaves the lists empty,
 the heads disabled and ``dl_ready`` low for 532 cycles. The SRAMs' own BIST
 port is not used (``A_BIST_EN`` is tied low).
 
-On the final netlists of the release run the march passes all 14 SRAMs and
-reports done 10,379 core cycles after Update-IR (``make gatesim``), no
+On the final netlists of release 1.1 the march passes all 14 SRAMs and
+reports done 10,379 core cycles after Update-IR (``make gatesim``), a
+march with bit 41 of SRAM 6 stuck at one fails SRAM 6 alone and one with
+bit 17 of SRAM 0 stuck at zero SRAM 0 alone, no
 control output is unknown after reset in the four-state run, and the head's
 scan simulation passes all 8,420 bits of its 20 chains and the top's all
 36,720 bits of its 80 chains, the heads' chains inside them, through a
@@ -289,8 +295,8 @@ rail has six taps on TopMetal2, three on the north edge of the die and three
 on the south, and nothing else feeds the macro. ``flow/top/pdn.tcl`` puts
 the taps at the ends of the TopMetal2 lines nearest a quarter, a half and
 three quarters of the die width, at the same x on both edges. Each tap is
-as wide as its line (7.5 um) and reaches 10 um into the die. In run top-23,
-as in run top-9, the VDD taps start at x = 1277.19, 2486.79 and 3696.39 um
+as wide as its line (7.5 um) and reaches 10 um into the die. In release
+1.1 (run top-26), as since run top-9, the VDD taps start at x = 1277.19, 2486.79 and 3696.39 um
 and the VSS taps at x = 1239.39, 2448.99 and 3734.19 um.
 
 The TopMetal2 lines run north to south over the whole die, 7.5 um wide at a
@@ -306,9 +312,9 @@ the display-list SRAMs' Metal4 supply pins.
 Power and IR drop
 -----------------
 
-The figures are those of the release run (runs head-28 and top-21) at the
+The figures are those of release 1.1 (runs head-33 and top-26) at the
 typical corner. Sign-off's power check averages the workload run of the
-testbench over its whole 746 us, and the IR check of ``make power-checks``
+testbench over its whole 760 us, and the IR check of ``make power-checks``
 (report ``build/checks/ir_drop.rpt``) takes the functional peak from the
 first pixel to 2048 idle cycles after the last (446.5 us) and the shift
 workload from the scan simulation's activity, each at 1.25 times its power.
@@ -316,27 +322,31 @@ workload from the scan simulation's activity, each at 1.25 times its power.
 =================== ============= ============= ==============
 power               one head      top's own     macro
 =================== ============= ============= ==============
-workload average    49.35 mW      32.0 mW       229.40 mW
-functional peak     57.87 mW      36.14 mW      267.64 mW
-shift               24.47 mW      9.00 mW       106.89 mW
+workload average    48.99 mW      32.47 mW      228.43 mW
+functional peak     57.88 mW      36.83 mW      268.33 mW
+shift               24.47 mW      8.95 mW       106.83 mW
 =================== ============= ============= ==============
 
 The top's own share in the first row is the macro's figure less four heads.
-The drop adds the worst point of the top's grid, fed only at its twelve
-TopMetal2 taps, to the worst point inside a head, fed at its TopMetal1 pins.
+The functional peak of a head is that of head 3, the highest of the four
+(57.87 mW for the others). The drop adds the worst point of the top's
+grid, fed only at its twelve TopMetal2 taps, to the worst point inside a
+head, fed at its TopMetal1 pins.
 
 ========== ====== ========= ========== ======== ===============
 workload   rail   top       head       sum      of 1.2 V
 ========== ====== ========= ========== ======== ===============
-functional VDD    13.29 mV  0.83 mV    14.13 mV 1.177%
-functional VSS    14.47 mV  1.02 mV    15.49 mV 1.291%
-shift      VDD    5.80 mV   0.21 mV    6.02 mV  0.502%
-shift      VSS    6.12 mV   0.21 mV    6.34 mV  0.528%
+functional VDD    13.30 mV  0.83 mV    14.13 mV 1.178%
+functional VSS    14.52 mV  1.02 mV    15.53 mV 1.295%
+shift      VDD    5.80 mV   0.21 mV    6.01 mV  0.501%
+shift      VSS    6.12 mV   0.21 mV    6.33 mV  0.528%
 ========== ====== ========= ========== ======== ===============
 
-The limit is 2% a rail. The top's worst point lies over head 3, about
-600 um east of the nearest pair of taps and half the die height from either edge, so feeds that the
-chip adds along the macro's edges can only lower it.
+The limit is 2% a rail. The top's worst points lie over head 0 (VSS) and
+head 3 (VDD), each about 600 um from the nearest pair of taps and half the
+die height from either edge, so feeds that the chip adds along the macro's
+edges can only lower them. At the functional peak at 1x power the top
+alone drops 0.968% and the head alone 0.068%.
 
 Die size and keep-outs
 ----------------------
@@ -353,7 +363,7 @@ wins now (351.34 um). The die adds 80 um margins for the ring, rounded up to
 the track and row grids (80.16 um west and east, 83.16 um north and south).
 
 =========================== ==============================
-figure                      run top-23 (as run top-9)
+figure                      run top-26 (as since run top-9)
 =========================== ==============================
 head outline                1189.44 x 1886.22 um
 head pitch, channel         1209.60 um, 20.16 um
@@ -388,27 +398,19 @@ against the limit of 500. For the chip this changes the following:
 
 The head's size and the rules of both floorplans are unchanged.
 
-What is not final
------------------
+Which run the figures come from
+-------------------------------
 
-The figures above come from the release run (runs head-28 and top-21,
-``make signoff`` of commit 7b057da) unless they name another run. The head
-is signed off. The top is not, because of one pin over its capacitance
-limit (633.6 fF against 600 fF at the output of head 0's reset
-synchronizer), which the flow fixes from commit 54c9ce9 on. The build of
-commit 7ec91fc (runs head-29 and top-22, from the head's repair stage and
-the top's ECO stage on) puts a buffer beside that synchronizer, beside two
-other register outputs of the top and beside one band SRAM output register
-in the head. Its views differ from the release's in timing, not in
-outline, pins or supply taps, and the top timed with them agrees with flat
-timing within 0.025 ns. The clean build of commit 58ba67f (runs head-30 and
-top-23) gives the same head views and the same top LEF as that build; its
-top timed with the head's views agrees with flat timing within 0.049 ns
-(0.036 ns for hold).
+The figures above come from release 1.1 (runs head-33 and top-26, one
+``make signoff`` of commit 2d1e3ec) unless they name another run. Both
+levels are signed off, and the hand-off views are that build's. Release
+1.1's views replace release 1.0's (runs head-28 and top-21), whose top
+failed sign-off; the LEF, the timing views, the netlists and the SPEF
+should all be taken from the same release.
 
 The top timed with the head's views agrees with flat timing within
-0.049 ns in every mode and corner on the release run, and within 0.036 ns
-for hold, against a margin of 0.1 ns (``make views-check``, report
+0.022 ns for setup and 0.031 ns for hold in every mode and corner in release
+1.1, against a margin of 0.1 ns (``make views-check``, report
 ``build/checks/views.rpt``). Before the views carried the on-chip
-variation of their check arcs (run top-19) the top read up to 0.36 ns better
-through a head pin than flat timing did.
+variation of their check arcs (run top-19) the top read up to 0.36 ns
+better through a head pin than flat timing did.

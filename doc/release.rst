@@ -1,5 +1,110 @@
-Okra-SSV release 1.0
-====================
+Okra-SSV releases
+=================
+
+Release 1.1
+-----------
+
+Release 1.1 is the ``ssv_top`` hard macro with its four placed copies of the
+``ssv_head`` partition, as built by one ``make signoff NUM_THREADS=7`` from a
+clean checkout of commit 2d1e3ec on an empty build folder (runs head-33 and
+top-26 in ``runs/runs.csv``, record Release 1.1 run), and then judged by
+``signoff run --release`` at each level on that build. The hand-off views
+are those of that run, written by ``make views`` into ``build/views/``.
+
+Both levels are signed off. The head ends SIGNOFF PASS in its whole run (28
+checks) and at the release bars (29 checks), the top in its whole run
+(29 checks) and at the release bars (30 checks). Every own check of
+``make signoff`` passed on the same build: flat timing in every mode and
+corner, the shift stagger, IR at 1.25 times both workloads, TM2.bR, hold
+buffers, clock-tree slew, the memory BIST with its two faulty marches, the
+four-state run, the scan simulation of both levels on the final netlists,
+the views check, and the floorplan checks, which ``make signoff`` does not
+run and which ran by hand on the same build. ``signoff/pending`` is empty.
+
+What changed since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========================================= ========================================== ==============================================
+change                                    reason                                     effect in release 1.1
+========================================= ========================================== ==============================================
+a gate on each of the heads' 80 scan      the top's ``equiv`` and ``rtl`` found 80   ``equiv`` and ``rtl`` pass and both ``tool:``
+inputs at the top (``ssv_scan_gate``, a   of 1,280 head inputs different: the RTL    rows are gone; the gates stand 18.6 to
+kit AND cell), holding the input low      joined them to the scan ports, the final   35.2 um from their head pins; the top's
+while ``test_mode`` is low                netlist to the chains' last cells          logic grows by the 80 gates
+                                          (runs top-18 to top-23)
+antenna figures in the head's LEF view,   the top's router and antenna check did     the top's ECO stage found 159
+written from its final layout by          not see the gate area behind the head's    violations and placed 218 diodes in its
+``flow/pin_antennas.py`` and put on the   pins                                       first round, 4 and 4 in its second;
+top's copy of the head master by its ECO                                             sign-off's antenna check passes
+stage
+the electrical round buffers a register   release 1.0's one electrical miss: head    no pin over a slew, capacitance or fanout
+or logic output over its limit            0's reset synchronizer at 633.6 fF         limit at either level
+                                          against 600 fF
+Metal3 derated to 0.3 in the top's        at 0.5 the routing stage's global route    the routing stage needed 4 extra
+global routes from the clock tree on      detoured two core-clock nets by over       iterations and detoured no clock net;
+(0.5 in the head, as before)              6 mm around head 0 (run top-24, record     top setup +0.763 ns, hold +0.098 ns
+                                          Top routing detours)
+the ECO stage's extraction under its own  run again in a used build folder, the      the top's ECO starts from the routing
+name                                      ECO started from the last ECO's            stage's parasitics in every build folder
+                                          parasitics (runs top-22 and top-23)
+SRAM wrapper assertions from the first    they fired at the first edge of runs from  no firing of them in 40 random starts; the
+reset                                     random start states                        head's synthesized netlist is unchanged
+two marches on a faulty SRAM in run       the top's march had never met a failing    top mutant 16 and head mutant 15 are caught
+``bist`` and in ``make gatesim``          SRAM                                       by the top-level bench; on the final
+                                                                                     netlists a stuck bit fails its own SRAM
+                                                                                     alone
+a full frame of 768 lines on every head   bands 8 to 95 and the end of a frame were  top mutant 26 is caught in the whole run; at
+(an extra bench)                          never drawn                                the release bars it stays a survivor
+the IR check's activity bench models      the bench did not build on the netlist     IR DROP PASS
+the kit's AND cell of the scan gates      with the gates
+``make signoff`` runs the top's sign-off  the own checks waited for the top's run    the own checks end with the top's run
+beside the own checks
+========================================= ========================================== ==============================================
+
+Figures that moved
+~~~~~~~~~~~~~~~~~~
+
+Release 1.0 figures are those of runs head-28 and top-21 (record Release
+run), release 1.1's those of runs head-33 and top-26.
+
+================================= ======================== ========================
+figure                            release 1.0              release 1.1
+================================= ======================== ========================
+top verdict, whole run            SIGNOFF FAIL             SIGNOFF PASS
+top setup, slow                   +0.719 ns                +0.763 ns
+top hold, fast                    +0.102 ns                +0.098 ns
+top pins over a limit             1 (633.6 fF, 600 fF)     none
+top ``equiv`` and ``rtl``         open on ``tool:`` rows   pass
+top logic cells                   13,186                   13,266
+top cell area                     430,559 um2              431,062 um2
+top wire length                   2.850e6 um               2.788e6 um
+macro power, workload average     229.4 mW                 228.4 mW
+head setup and hold               +0.156 ns, +0.037 ns     +0.156 ns, +0.037 ns
+flat timing across a head pin     setup +0.730 ns          setup +1.440 ns
+                                  hold +0.117 ns           hold +0.146 ns
+top port registers, core clock    0.988 ns                 0.264 ns
+top clock-tree slew, typ          69 ps                    99 ps
+hold buffers, top                 6.77%                    6.57%
+IR drop, functional, both levels  1.291%                   1.295%
+mutants at the release bars       head 26, top 26 of 30    head 27, top 27 of 30
+================================= ======================== ========================
+
+What is open
+~~~~~~~~~~~~
+
+Nothing is listed in ``signoff/pending``. The README lists what the
+project knows to be open outside sign-off: the delay cell that the top's
+hold repair put on ``test_mode``, which is static in every mode; the bench
+time over the command's 40 s note; seven mutant survivors with every bench
+(record Mutant survivors); three assertions of the span walk and band port
+that fire at the first edge from some random start states; metal
+density, which the sign-off command's DRC does not check; and the order of
+``make signoff``'s own checks, whose longest, the top's scan simulation,
+started after the head's and not beside the top's sign-off as the target's
+comment says.
+
+Release 1.0
+-----------
 
 Release 1.0 is the ``ssv_top`` hard macro with its four placed copies of the
 ``ssv_head`` partition, as built by one ``make signoff`` from a clean
@@ -18,7 +123,7 @@ passes at both levels, timing in every mode and corner among them (setup
 +0.156 ns in the head and +0.719 ns at the top, hold +0.037 ns and +0.102 ns).
 
 Changes since the RTL freeze
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL was frozen at commit de9caee. The first full pass on the frozen RTL
 (runs head-23 and top-17) called for three changes to it, each made for a
@@ -71,8 +176,8 @@ length swept over each transfer between clocks, directed cases for the
 distributor's restarts, and a watchdog case for a silent head. The reset
 cases are tabled in the reset test notes.
 
-What is open
-------------
+What was open at release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each open item is listed in ``signoff/pending`` with its figure.
 
@@ -91,6 +196,9 @@ Each open item is listed in ``signoff/pending`` with its figure.
   and the bench's frames are never taller than 24 lines.
 * The bench's runs take 61 to 63 s together, over the sign-off command's
   note of 40 s.
+
+Builds between the releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After the release, a bench of the head partition alone was added to the
 head's sign-off. It catches two more of the head's mutants (28 of 30), but a
@@ -113,13 +221,11 @@ with setup +1.349 ns and hold +0.099 ns, and every own check passes. Its
 LEF view is byte for byte the one of run top-22. That build is not a
 release either.
 
-Changes since release 1.0
--------------------------
 
-Commit 2d6fa30 was built for release 1.1 (runs head-31 and top-24, record
+Commit 2d6fa30 was built as release 1.1 (runs head-31 and top-24, record
 Build of commit 2d6fa30 for release 1.1). The head signed off again, in the
 whole run and at the release bars, and the top did not, so no release 1.1
-was made. It changes the following since release 1.0.
+was made. It made the following changes since release 1.0, all of them in release 1.1.
 
 ========================================= ==========================================================
 change                                    effect on run head-31 and top-24
@@ -149,3 +255,11 @@ slow), on long detours that the routing stage's global route gave two clock
 nets of the core clock's tree and that the ECO stage's global route gave
 one data net. These need a change of the flow and a new build.
 
+Commit 83fa4b3 derates Metal3 to 0.3 in the top's global routes from the
+clock tree on. Its clean ``make signoff NUM_THREADS=7`` (runs head-32 and
+top-25, record Build of commit 83fa4b3) signed the head off again and the
+top passed every design check, func setup +0.763 ns at slow and hold
++0.098 ns at fast, but its whole run ended SIGNOFF FAIL on three rows of
+``signoff/pending`` that the fix had made stale, and the IR check's
+activity bench lacked the model of the scan gates' AND cell. Both were
+put right for release 1.1, whose build gave the same databases.

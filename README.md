@@ -12,12 +12,12 @@ IHP SG13G2 at 117.5 MHz (8.51 ns).
 
 ![Routed ssv_top: the strip of top logic with the two display-list SRAMs along the north edge, and the four heads below it](runs/ssv_top_layout.png)
 
-*The routed top of the clean build of commit 58ba67f, 4979 x 2427 um (run
-top-23 in `runs/runs.csv`), with each head's cells drawn in place and
-coloured by unit. In each head the pixel path fills most of the comparator region to
-the south and the west half of the north region, the span engine the east
-half of the north region, and the band datapath the channel between SRAM 0
-and SRAMs 1 and 2. The routed head alone (run head-30) is
+*The routed top of release 1.1, 4979 x 2427 um (run top-26 in
+`runs/runs.csv`, commit 2d1e3ec), with each head's cells drawn in place and
+coloured by unit. In each head the pixel path fills most of the comparator
+region to the south and the west half of the north region, the span engine
+the east half of the north region, and the band datapath the channel
+between SRAM 0 and SRAMs 1 and 2. The routed head alone (run head-33) is
 `runs/ssv_head_layout.png`. Both pictures are drawn by `make pictures`.*
 
 The specification is `doc/spec.rst`, the ports and registers are in
@@ -26,83 +26,63 @@ the reset tests are in `doc/reset_tests.rst`, the notes for chip
 integration are `doc/integration.rst`, with the macro's pin positions in
 `doc/pins.rst`, and the release notes are `doc/release.rst`.
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 2d1e3ec, built by one `make signoff NUM_THREADS=7` in
+a fresh clone with an empty build folder, followed by `signoff run
+--release` at each level on that build (runs head-33 and top-26, record
+Release 1.1 run). **Both levels are signed off.** The head ends SIGNOFF
+PASS in its whole run (28 checks) and at the release bars (29 checks), and
+the top ends SIGNOFF PASS in its whole run (29 checks) and at the
+release bars (30 checks). Every own check passed on the same build (the
+floorplan checks by hand, since the target does not run them), and
+`signoff/pending` is empty. The commits after 2d1e3ec
+change documents and records only.
+
+What changed since release 1.0, with the figures that moved, is in
+`doc/release.rst`:
+
+* each of the heads' 80 scan inputs is driven at the top by a gate that
+  holds it low while `test_mode` is low, so the top's `equiv` and `rtl`
+  pass and no `tool:` row is left;
+* the head's LEF view carries antenna figures on its pins, which the top's
+  ECO stage and sign-off's antenna check count;
+* the electrical round buffers a register or logic output over its limit,
+  which cleared release 1.0's one electrical miss at the top;
+* the top's global routes from the clock tree on derate Metal3 to 0.3 (0.5
+  in the head), which removed the core-clock detours of run top-24;
+* the ECO stage extracts under its own name, the SRAM wrapper's assertions
+  start at its first reset, and the testbench has two marches on a faulty
+  SRAM and a full frame of 768 lines on every head.
+
+Release 1.0's notes stay in `doc/release.rst`, with the builds made
+between the two releases.
+
 Release 1.0
 -----------
 
-Release 1.0 is commit 7b057da, built by one `make signoff NUM_THREADS=7` in
-a fresh clone with an empty build folder, followed by `signoff run
---release` at each level on that build (runs head-28 and top-21, record
-Release run). **The head partition is signed off and the top is not.** The
-head ends SIGNOFF PASS in its whole run (28 checks) and at the release
-bars (29 checks). The top ends SIGNOFF FAIL. Its `electrical` check fails
-on one pin, the output of head 0's reset synchronizer at 633.6 fF against
-600 fF at slow, and `equiv` and `rtl` are open on their `tool:` rows, which
-the release bars count as failures too. Every other check of the top
-passes, setup, hold, clocks, DRC, LVS and levels among them.
-
-Build of commit 83fa4b3
------------------------
-
-Commit 83fa4b3 derates Metal3 to 0.3 in the top's global routes, which
-removes the clock-net detours of run top-24 (record Top routing detours).
-Its clean `make signoff NUM_THREADS=7` (runs head-32 and top-25, record
-Build of commit 83fa4b3) signs the head off again (28 checks, 29 at the
-release bars). **The top ends SIGNOFF FAIL only on the three rows of
-`signoff/pending` that the build made stale**: under them `slack`
-(setup +0.763 ns at slow, hold +0.098 ns at fast), `clocks` and
-`electrical` pass, and every other check passes. The rows are removed
-since; a whole run and a release-bar run of the top with them removed are
-still to be made, so **no release 1.1 yet**. Every own check passed on
-that build, the IR check after its activity bench got the scan gate's
-cell model (it did not build as committed in 83fa4b3). The table below
-still gives the figures of the builds named in it.
-
-Build of commit 2d6fa30
------------------------
-
-Commit 2d6fa30 was built for release 1.1 by one `make signoff
-NUM_THREADS=7` in a fresh clone with an empty build folder (runs head-31
-and top-24, record Build of commit 2d6fa30 for release 1.1). It gates the
-heads' 80 scan inputs at the top, writes antenna figures into the head's
-LEF view for the top's ECO stage and sign-off, starts the SRAM wrapper's
-assertions at its first reset, and adds the faulty marches and a full
-frame to the testbench.
-
-**The head ends SIGNOFF PASS (28 checks, and 29 at the release bars) and
-the top SIGNOFF FAIL**, so no release 1.1 was made. The top's `equiv` and
-`rtl` now pass, and `signoff/pending` has no `tool:` row left. The top's
-`slack`, `clocks` and `electrical` fail, and `signoff/pending` lists each
-with its figures. The routing stage's global route gave two clock nets of
-the core clock's tree detours of over 6 mm, which put the display-list
-SRAMs' clock 2.2 ns late (func setup -1.163 ns at slow) and their port
-registers 1.970 ns from the mean clock arrival (against 0.5 ns). The ECO
-stage's global route left one data net at 1.78 pF (slew 6.1 ns against
-2.5 ns). 26 checks of the top pass, DRC, LVS, antenna, IR, crossings,
-structure, gate simulation, coverage and mutants among them. The commits
-after 2d6fa30 change records, documents, `signoff/pending` and the
-floorplan check, none of which the build reads before sign-off.
-
-The clean build of commit 58ba67f before it (runs head-30 and top-23,
-record Clean make signoff of commit 58ba67f) ended with the head signed off
-and the top SIGNOFF OPEN on the two `tool:` rows alone, every other check
-and every own check passing.
+Release 1.0 is commit 7b057da (runs head-28 and top-21, record Release
+run). It signed off the head partition, in its whole run and at the
+release bars, and not the top, which failed `electrical` on one pin (633.6
+fF against 600 fF at the output of head 0's reset synchronizer) and whose
+`equiv` and `rtl` were open on two `tool:` rows. Release 1.1 replaces it.
 
 Targets and results
 -------------------
 
-Sign-off figures come from the build of commit 2d6fa30 (runs head-31 and
-top-24), and the own checks' from the clean build of commit 58ba67f (runs
-head-30 and top-23), unless a row names another run (all runs are in
-`runs/runs.csv`, with records in `runs/`). Misses are in bold. Sign-off timing is per
-mode and corner with its own extraction and 5% OCV. The slow corner is
-1.08 V and 125 C, the fast one 1.32 V and -40 C.
+Every figure comes from the release 1.1 build of commit 2d1e3ec (runs
+head-33 and top-26, record Release 1.1 run) unless a row names another
+run; all runs are in `runs/runs.csv`, with records in `runs/`. Sign-off
+timing is per mode and corner with its own extraction and 5% OCV. The slow
+corner is 1.08 V and 125 C, the fast one 1.32 V and -40 C.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| setup at 117.5 MHz, slow corner | slack at least 0 | head +0.156 ns; **top -1.163 ns (func and bist, 115 endpoints)**; shift into head 0 +1.145 ns at the top. Run top-23: top +1.349 ns | sign-off `slack` |
-| hold and removal at slow and fast | slack at least 0 | head +0.037 ns; **top func hold -0.041 ns and capture removal -0.478 ns at fast**. Run top-23: top +0.099 ns, every mode | sign-off `slack` |
-| slew, capacitance, fanout | Liberty and SDC limits | head: no pin over; **top: 14 pins over their slew limit at slow, worst 6.115 ns against 2.507 ns**. Run top-23: no pin over | sign-off `electrical` |
-| flat timing, top with four heads | slack at least 0 | run top-23: every mode met at both corners: setup +0.177 ns at slow (func and bist, inside the heads), hold +0.037 ns at fast; on paths across a head pin setup +1.485 ns and hold +0.115 ns; pass | `make timing-checks` |
+| setup at 117.5 MHz, slow corner | slack at least 0 | head +0.156 ns (recovery; setup +0.177 ns); top +0.763 ns (func); shift at the top +1.254 ns | sign-off `slack` |
+| hold and removal at slow and fast | slack at least 0 | head +0.037 ns; top +0.098 ns (shift, output hold at fast), func hold +0.100 ns | sign-off `slack` |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over at either level; the top's worst slew 0.493 ns against 0.595 ns at a display-list SRAM input, at slow | sign-off `electrical` |
+| flat timing, top with four heads | slack at least 0 | every mode met at both corners: setup +0.177 ns at slow (func and bist, inside the heads), hold +0.037 ns at fast; on paths across a head pin setup +1.440 ns and hold +0.146 ns; pass | `make timing-checks` |
 | spans per cycle while the span engine holds a record | at least 0.45 | 0.4793 | bench `+test=workload` |
 | alarm latency, tap port to alarm port | at most 12 core cycles | 8 | bench `+test=workload` |
 | head size | about 18,000 cells in the customer's estimate; the specification corrects the plan to about 32,300 at `SPAN_WIDTH` 8 | 32,289 logic cells (8,411 flops) at `SPAN_WIDTH` 8 | sign-off `size` |
@@ -110,21 +90,21 @@ mode and corner with its own extraction and 5% OCV. The slow corner is
 | partition shape | about 1.6:1, 56% at placement | 1.59:1 (core 1169 x 1864 um), 65.6% routed | floorplan, sign-off `placement` |
 | die area | head at most 2,270,000 um2, top at most 12,300,000 um2 | head 2,243,546 um2, top 12,081,770 um2 | sign-off `goals` |
 | channels between partitions | at most 30 um | 20.16 um | floorplan |
-| scan chains | at most 500 flops | 20 chains a head of at most 422 cells (421 flops and the latch), 80 at the top of 449 to 459 flops with the heads' chains | CI chain check, `make scan` |
-| lockup latch at every domain crossing | every crossing | 320 of 320 crossings | CI chain check, sign-off `structure` |
-| shift stagger at the flops | at least 2 ns apart | fast: 2.23 to 2.91 ns between neighbouring domains; slow: at least 5.68 ns; pass | `make timing-checks` |
-| static IR drop at 1.25 times each workload, both levels | at most 2% a rail | functional 1.291% (VSS), shift 0.528%, for both levels together | `make power-checks` |
-| hold buffers | under 10% of cell area | head 3.07%, top 6.77% | `make timing-checks` |
+| scan chains | at most 500 flops | 20 chains a head of at most 422 cells (421 flops and the latch), 80 at the top of 453 to 463 cells with the heads' chains and latches | floorplan check, `make scan` |
+| lockup latch at every domain crossing | every crossing | 320 of 320 crossings | floorplan check, sign-off `structure` |
+| shift stagger at the flops | at least 2 ns apart | fast: 2.19 to 3.02 ns between neighbouring domains; slow: at least 5.60 ns; pass | `make timing-checks` |
+| static IR drop at 1.25 times each workload, both levels | at most 2% a rail | functional 1.295% (VSS), shift 0.528%, for both levels together | `make power-checks` |
+| hold buffers | under 10% of cell area | head 3.07%, top 6.57% | `make timing-checks` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no violation at either level | `make power-checks` |
-| clock-tree slew | 150 ps at typ at every clock pin | head 104 ps, top 74 ps; the own check of the Liberty limits passes at both levels in every mode and corner | sign-off `clocks`, `make timing-checks` |
-| port registers near the mean clock arrival | 0.5 ns (1.5 ns for tck) | head 0.431 ns; **top 1.970 ns for core_clk at slow, 67 of 128 port registers over**, on the late subtree of the core clock. Run top-23: 0.997 ns, pass | sign-off `clocks` |
-| DRC and LVS | clean | clean at both levels (runs head-31 and top-24) | sign-off `drc`, `lvs` |
-| memory BIST on the final netlists | all 14 SRAMs pass, and a stuck bit fails its own SRAM alone | run top-24: all 14 SRAMs pass, done 10,379 core cycles after the TAP instruction (MBIST register 0x4000); bit 41 of SRAM 6 stuck at one reads 0x4040 and bit 17 of SRAM 0 stuck at zero 0x4001, each its own SRAM alone; pass (`scripts/gate_sim.py bist` by hand, as `make gatesim-bist` runs it) | `make gatesim` |
+| clock-tree slew | 150 ps at typ at every clock pin | head 104 ps, top 99 ps; the own check of the Liberty limits passes at both levels in every mode and corner | sign-off `clocks`, `make timing-checks` |
+| port registers near the mean clock arrival | 0.5 ns (1.5 ns for tck) | head 0.431 ns; top 0.264 ns for core_clk and 0.005 ns for reg_clk in func, 0.885 ns for tck in capture, at slow | sign-off `clocks` |
+| DRC and LVS | clean | clean at both levels; the command's DRC did not check density | sign-off `drc`, `lvs` |
+| memory BIST on the final netlists | all 14 SRAMs pass, and a stuck bit fails its own SRAM alone | all 14 SRAMs pass, done 10,379 core cycles after the TAP instruction (MBIST register 0x4000); bit 41 of SRAM 6 stuck at one reads 0x4040 and bit 17 of SRAM 0 stuck at zero 0x4001, each its own SRAM alone; pass | `make gatesim` |
 | no control output unknown after reset (four-state) | none | none at the top (689 samples) or the head | `make gatesim` |
 | scan shift simulation through every chain | every bit | head: all 8,420 bits of its 20 chains through a flush and a load, capture and unload at slow and fast delays, against the zero-delay run; pass. top: all 36,720 bits of its 80 chains (with the heads' chains inside them) through the same sequence at slow and fast delays; pass | `make scan` |
-| hand-off views against each other and against flat timing | LEF pins on the GDS, GDS vias as in the DEF, the top with the head's views within 0.1 ns of flat timing | pins, outlines and vias pass at both levels; the top timed with the head's views is within 0.049 ns of flat timing in every mode and corner, 0.036 ns for hold; pass | `make views-check` |
-| mutants | 85% of 30, 70% of 20 in control logic | head 28 of 30 (93.3%) with every bench, 27 of 30 (90.0%) by the design's own bench, which binds at a release, control 19 of 20; top 28 of 30 (93.3%) with the full frame, 27 of 30 (90.0%) by the design's bench, control 18 of 20; the survivors in `runs/mutant_survivors.rst` | sign-off `mutants` |
-| coverage | 90% of lines and branches | head 100% of lines and 99.7% of branches by the design's own bench; top 99.6% and 99.3% by the design's bench | sign-off `coverage` |
+| hand-off views against each other and against flat timing | LEF pins on the GDS, GDS vias as in the DEF, the top with the head's views within 0.1 ns of flat timing | pins, outlines and vias pass at both levels; the top timed with the head's views is within 0.022 ns for setup and 0.031 ns for hold of flat timing in every mode and corner; pass | `make views-check` |
+| mutants | 85% of 30, 70% of 20 in control logic | at the release bars, by the design's own bench: head 27 of 30 (90.0%), control 19 of 20; top 27 of 30 (90.0%), control 18 of 20. In the whole runs, with the head's own bench and the full frame: head 28 of 30, top 28 of 30. The survivors are in `runs/mutant_survivors.rst` | sign-off `mutants` |
+| coverage | 90% of lines and branches | head 100% of lines and 99.7% of branches by the design's own bench; top 99.6% and 99.3% | sign-off `coverage` |
 
 What is closed and what is open
 -------------------------------
@@ -146,79 +126,59 @@ Closed:
   the top's clock nets held, a repair on the extracted parasitics and an
   electrical round; the hand-off views (`make views`) and their integration
   check (`make views-check`);
-* the head partition, signed off in the release run, in the clean build of
-  commit 58ba67f and in the build of commit 2d6fa30, each time in the whole
-  run and at the release bars;
+* **both levels signed off in release 1.1**, in the whole run and at the
+  release bars, with every own check passing on the same build;
 * the heads' scan inputs at the top: each is driven by a gate that holds
-  it low while `test_mode` is low, so the top's `equiv` and `rtl` pass in
-  the build of commit 2d6fa30 and `signoff/pending` has no `tool:` row left. The
-  floorplan check requires the gates and both chain tracers step through
-  them, each seen to fail on a netlist with one gate removed;
+  it low while `test_mode` is low, so the top's `equiv` and `rtl` pass and
+  `signoff/pending` has no `tool:` row. The floorplan check requires the
+  gates and both chain tracers step through them, each seen to fail on a
+  netlist with one gate removed;
 * antenna figures on every loaded pin of the head's LEF view, which the
   top's ECO stage puts on its copy of the head's master, so the top's
   antenna rounds and sign-off's antenna check count the gates behind the
-  heads' pins (230 diodes in the first ECO round of run top-24, where the
-  routing stage without the figures found no violation);
+  heads' pins;
 * the SRAM wrapper's collar assertions start at the wrapper's first reset,
   with the head's synthesized netlist unchanged;
 * the head's planned size, which the specification derives by unit.
 
 Open:
 
-* **the top is not signed off.** In the build of commit 2d6fa30 it fails
-  `slack` (func setup -1.163 ns at slow, 115 endpoints; func hold -0.041
-  ns at fast; capture removal -0.478 ns at fast), `clocks` (port registers
-  1.970 ns from the mean arrival against 0.5 ns) and `electrical` (14 pins
-  over their slew limit at slow, worst 6.115 ns against 2.507 ns). The
-  routing stage's global route sent `clknet_3_0_1_top_clk` (298 um between
-  its pins) and a leaf net of the core clock through detours of over 6 mm,
-  and the ECO stage keeps the wires of clock nets whose pins did not move.
-  Held to Metal4 and Metal5, the same route moved the detour to another
-  clock net, so the cause is not yet found. The clean build of commit
-  58ba67f before the gates met every slack and electrical limit;
-* release 1.0's top keeps its electrical miss and its two `tool:` rows;
-  no release 1.1 was made;
-* the top's flow treats `test_mode` as timed, so its hold repair put two
-  delay cells on the path from `test_mode` to the gates, which is static in
-  every mode;
-* the bench's twelve runs took 50.4 s in the head's sign-off of this build
-  on a loaded machine, over the command's 40 s note (37.9 s on a quiet
-  one);
-* with every bench seven mutants survive in the draws of runs head-31 and
-  top-24 (head 3, 24 and control 105, top 5, 17 and control 108 and 109).
-  At a release only the design's own bench counts, and there the head and
-  the top each catch 27 of 30, since the full frame that catches top
-  mutant 26 runs as an extra bench.
-  `runs/mutant_survivors.rst` gives for each survivor why the bench does
-  not reach it;
+* the top's flow treats `test_mode` as timed, so its hold repair put a
+  delay cell at the `test_mode` port, ahead of the scan input gates and the
+  clock mode selectors, on a signal that is static in every mode;
+* the bench's runs took 53 s in the top's release-bar run and 44 s in the
+  head's, over the command's 40 s note;
+* with every bench seven mutants survive in the draws (head 3, 24 and
+  control 105, top 5, 17 and control 108 and 109). At a release only the
+  design's own bench counts, and there the head and the top each catch 27
+  of 30, since the full frame that catches top mutant 26 runs as an extra
+  bench. `runs/mutant_survivors.rst` gives for each survivor why the bench
+  does not reach it;
 * with random start states the span walk's `a_span_in_word` and the band
   port's `a_span_owns_half` and `a_comparator_owns_half` still fire at the
   first clock edge in 17 of 40 starts of the workload run, for the same
   reason as the wrapper's did (record SRAM wrapper assertions from a random
   start state);
-* the own checks of the build of commit 2d6fa30 did not finish: make
-  started them after the top's sign-off, and the end of this session's
-  work stopped them. The three memory BIST marches on its final netlists
-  ran by hand and pass. The flat timing, stagger, IR, hold-buffer, TM2,
-  four-state, scan simulation and views figures in the table are run
-  top-23's, before the gates;
-* a CI dry run of commit de32143 in a fresh clone with an empty `HOME`
-  passed 7 steps in 26 min 43 s, run at low priority beside that build, so
-  there is no figure for an idle machine. The full frame adds to the
-  mutant time at both levels, against the aim of about 20 minutes.
+* the sign-off command's DRC does not check metal density at either level,
+  and says so in its notes; no density check of the project's own stands
+  in;
+* `make signoff` is meant to start the top's scan simulation, the longest
+  own check, beside the top's sign-off run, as its comment says; in the
+  release build make started it only after the head's, 21 min later, and
+  it set the end of the target;
+* CI passed in 1123 s (18 min 43 s) for commit 5b82b19, against the aim of
+  about 20 minutes.
 
 `make signoff` rebuilds both levels from a clean checkout, writes the views,
 runs the command at both levels, the top's run beside the own checks of
 `make checks` (four jobs at a time, the views check last), on one pinned
-thread count (`NUM_THREADS`). The builds named below ran the own checks
-after the top's run. For the clean build of commit 58ba67f with 7
-threads the flow of both levels took 2 h 41 min to the top's GDS, the
-head's sign-off running beside the top's flow, and the whole target 4 h
-13 min, 35 min of it in the top's scan simulation. The release run on the
-same thread count took 3 h 18 min and 5 h 44 min, and ended with an error
-because the top's sign-off failed. The build of commit 2d6fa30 took 3 h 43
-min to the top's GDS and 4 h 35 min to the end of the top's sign-off, on a
-machine that also ran a CI dry run and testbench work.
+thread count (`NUM_THREADS`). It does not run the floorplan checks, which
+CI runs on the placed head and which were run by hand on the release build.
+For release 1.1 with 7 threads the flow of both levels took 2 h 43 min to
+the top's GDS, the head's sign-off running beside the top's ECO stage, the
+top's sign-off 47 min, and the whole target 3 h 59 min, its end set by the
+top's scan simulation, which make started only after the head's (record
+Release 1.1 run). Both `--release` runs ran beside it on the same build.
 
 Layout of the repository
 ------------------------
