@@ -166,8 +166,10 @@ Open:
   own check, beside the top's sign-off run, as its comment says; in the
   release build make started it only after the head's, 21 min later, and
   it set the end of the target;
-* CI passed in 1123 s (18 min 43 s) for commit 5b82b19, against the aim of
-  about 20 minutes.
+* CI passed in 1123 s (18 min 43 s) for commit 5b82b19, and a dry run of
+  `.ci/run` for commit faaf32a in a fresh clone with an empty `HOME` passed
+  its 7 steps in 1091 s (18 min 11 s) on an otherwise idle machine, against
+  the aim of about 20 minutes.
 
 `make signoff` rebuilds both levels from a clean checkout, writes the views,
 runs the command at both levels, the top's run beside the own checks of
