@@ -459,6 +459,9 @@ the exit.
 for each SRAM. Running is set from the start of the drain to the end of the
 exit. Done is set only after a complete march and cleared at the next start.
 A stopped march leaves done at 0, with the fail bits that it had seen so far.
+Done and the fail bits are final two ``core_clk`` cycles before running
+falls, since each bit crosses to ``tck`` through a synchronizer of its own,
+so a Capture-DR that reads running 0 after a march reads its final result.
 
 SRAM numbering: 0 and 1 are the display-list banks, 2 + 3N to 4 + 3N are head
 N's band SRAMs 0 to 2.

@@ -240,7 +240,8 @@ words and end marker, and the move only changes its bank.
 
 A sync restart in the head is not seen by the distributor. The stream in
 progress runs on to its end marker, reads in flight included, and the head
-drops its words. The head makes its next band request only after that
+drops its words. The marker's new-list bit still asks for the table copy,
+which the head makes at once, since it holds no bank. The head makes its next band request only after that
 marker, and a context writes an end marker only when none of its reads is in
 flight, so a new request never meets a read of an earlier one.
 

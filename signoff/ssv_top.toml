@@ -82,7 +82,7 @@ reason = "the TAP's BIST request reaches the march controller through two flops"
 [[crossing]]
 scheme = "synchroniser"
 from = ["bist_finished", "bist_running", "bist_result"]
-reason = "BIST status read by the TAP through two flops; the result bits are steady once the march has finished"
+reason = "BIST status read by the TAP through two flops for each bit; done and the fail bits change only while running is high and are final two core cycles before running falls, so a capture that reads running low after a march reads its final result"
 
 [[crossing]]
 scheme = "reset"

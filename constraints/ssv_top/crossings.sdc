@@ -12,8 +12,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # TAP and memory BIST
 # The MBIST request enters the core through a synchronizer, and the status
-# returns to tck through synchronizers with the fail bits held, so these
-# paths are bounded like the register port.
+# returns to tck through a synchronizer for each bit, with done and the fail
+# bits final two core cycles before running falls, so these paths are
+# bounded like the register port.
 set_max_delay -ignore_clock_latency 8.51 -from [get_clocks tck] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 8.51 -from [get_clocks core_clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]

@@ -91,7 +91,6 @@ module ssv_span_engine #(
     logic       outstanding_next;
     logic       dropping;
     logic       dropping_next;
-    logic       drop_quiet;
     logic       end_seen;
     logic       end_seen_next;
     logic       stop_band;
@@ -189,7 +188,6 @@ module ssv_span_engine #(
             fill_band <= 7'd0;
             outstanding <= 1'b0;
             dropping <= 1'b0;
-            drop_quiet <= 1'b0;
             end_seen <= 1'b0;
             request_pending <= 1'b0;
             band_req <= 1'b0;
@@ -202,16 +200,12 @@ module ssv_span_engine #(
             end_seen <= end_seen_next;
             request_pending <= request;
             band_req <= request_sent;
-            new_list <= in_marker && prim_data_q[0] && !(dropping && drop_quiet);
+            // The new-list bit of an end marker is passed on also in a
+            // stream that the head drops, since no later marker carries it.
+            new_list <= in_marker && prim_data_q[0];
 
             if (request_sent) begin
                 band_index <= fill_band;
-            end
-
-            if (restart) begin
-                drop_quiet <= 1'b1;
-            end else if (stop_band) begin
-                drop_quiet <= 1'b0;
             end
 
             if (restart) begin

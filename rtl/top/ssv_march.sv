@@ -240,9 +240,14 @@ module ssv_march #(
         end
 
         // Ports quiet before switching back
+        // The TAP takes running, done and fail through a synchronizer for
+        // each bit, so done and fail are final here, two cycles before
+        // running falls, and a capture that reads running low reads them.
         FINISH: begin
           if (count == DRAIN_LAST) begin
             bist_mode <= 1'b0;
+            switched <= 1'b0;
+            done <= completed;
             count <= '0;
             state <= LEAVE;
           end else begin
@@ -255,9 +260,7 @@ module ssv_march #(
           if (count == GUARD_LAST) begin
             bist_hold <= 1'b0;
             bist_done <= 1'b1;
-            switched <= 1'b0;
             running <= 1'b0;
-            done <= completed;
             count <= '0;
             state <= IDLE;
           end else begin
