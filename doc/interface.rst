@@ -7,7 +7,8 @@ from it alone. Where two requests can meet on one address or resource, the
 outcome is stated, or it is stated that the order is free.
 
 All times are in cycles of the clock named. ``core_clk`` runs at 117.5 MHz
-(8.51 ns), ``reg_clk`` at 25 MHz (40 ns) and ``tck`` at 20 MHz (50 ns). The
+(8.51 ns), ``reg_clk`` at 25 MHz (40 ns) or slower and ``tck`` at 20 MHz
+(50 ns). The
 three are asynchronous to each other. Every input is sampled on the rising
 edge of its clock and every output changes just after it.
 
@@ -26,15 +27,16 @@ port            dir   width  function
 ``dl_ready``    out   1      the link takes the word in this cycle
 =============== ===== ====== ==================================================
 
-A word is transferred in every cycle in which ``dl_valid`` and ``dl_ready`` are
-both high. Both sides are registered at the port, and a two-entry skid buffer
-lets ``dl_ready`` fall one cycle late without losing a word. ``dl_ready`` is
-low while the core reset is asserted and for 532 cycles after the top's reset
-synchronizer releases it. The 532 cycles are counted at the top and cover 4
-cycles, the heads' 512-cycle band sweep and 16 cycles for the heads' later
-reset release and port registers. ``dl_ready`` is also low while the back
-bank is still in use by some head (see Display-list banks), during memory
-BIST and for 532 cycles after it.
+A word is transferred in every cycle in which ``dl_valid`` and ``dl_ready``
+are both high. Both sides are registered at the port, and a two-entry skid
+buffer lets ``dl_ready`` fall one cycle late without losing a word.
+``dl_ready`` is low while the core reset is asserted and for 532 cycles after
+the top's reset synchronizer releases it, so it first rises at the 535th
+rising edge of ``core_clk`` after ``core_rst_n`` rises. The 532 cycles are
+counted at the top and cover 4 cycles, the heads' 512-cycle band sweep and 16
+cycles for the heads' later reset release and port registers. ``dl_ready`` is
+also low while the back bank is still in use by some head (see Display-list
+banks), during memory BIST and for 532 cycles after it.
 
 Pixel taps (south edge, ``core_clk``), one set for each head ``N`` = 0 to 3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -96,17 +98,17 @@ port            dir   width  function
 ``reg_rdata``   out   32     read data, valid while ``reg_ack`` is high
 =============== ===== ====== ==================================================
 
-The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
-``reg_wdata`` stable, and holds all four until it sees ``reg_ack`` high. It
-then lowers ``reg_req``, and the port lowers ``reg_ack``. The host raises the
-next request only after it has seen ``reg_ack`` low. Address and data are held
-in ``reg_clk`` registers and crossed to ``core_clk`` by a synchronized
-handshake. An access to a top register takes about 4 ``reg_clk`` cycles plus
-6 ``core_clk`` cycles from ``reg_req`` to ``reg_ack``. A head register and
+The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
+stable, and holds all four until it sees ``reg_ack`` high. It then lowers
+``reg_req``, and the port lowers ``reg_ack``. The host raises the next request
+only after it has seen ``reg_ack`` low. Address and data are held in
+``reg_clk`` registers and crossed to ``core_clk`` by a synchronized handshake.
+An access to a top register takes about 4 ``reg_clk`` cycles plus 6
+``core_clk`` cycles from ``reg_req`` to ``reg_ack``. A head register and
 ``HEAD_STATUS`` add 5 ``core_clk`` cycles, and a read of a color table entry
-or a symbol counter adds 8 (see the ``cfg`` port in the partition interface).
-``reg_ack`` falls only after the host has lowered ``reg_req`` and the core
-side's acknowledge has been seen low.
+or a symbol counter of symbols 1 to 63 adds 8 (see the ``cfg`` port in the
+partition interface). ``reg_ack`` falls only after the host has lowered
+``reg_req`` and the core side's acknowledge has been seen low.
 
 The core reset also clears the ``reg_clk`` side of the port, through a reset
 synchronizer on ``reg_clk``, so the port does not acknowledge while either
@@ -257,17 +259,20 @@ overflow bit is set, and the list is still committed by its ``dl_last``.
 Each head reads the bank that it took at its request for band 0 of a frame,
 which it makes while it scans the last band of the previous frame or the
 blanking after it. A head that holds a bank (``band_hold`` in the partition
-interface) moves to a newly committed list only at its next band 0 request,
-so a list committed during vertical blanking, after that request, is first
-used one frame later. A head that holds no bank (disabled, in the sweep,
-waiting for its first start of frame) moves at once. An enabled head then
-drops what it has filled, runs the band sweep and fills band 0 again from the
-new bank before it accepts a start of frame. A disabled head only copies its
+interface) moves to a newly committed list only at its next band 0 request, so
+a list committed during vertical blanking, after that request, is first used
+one frame later. A head that holds no bank (disabled, in the sweep, waiting
+for its first start of frame) moves at once. An enabled head then drops what
+it has filled, runs the band sweep and fills band 0 again from the new bank. A
+start of frame that comes after the sweep but before band 0 is ready is taken,
+and band 0 overruns, as in the waiting state. A disabled head only copies its
 staged color table (see Color and class writes).
 
 The link writes the old bank only after every head has moved to the new one,
-and holds ``dl_ready`` low until then. Every head moves within one frame,
-because an enabled head whose tap stops is caught by the frame watchdog.
+and holds ``dl_ready`` low until then. While its ``WATCHDOG`` is not 0, every
+head moves within one frame, because an enabled head whose tap stops is
+caught by the frame watchdog. With ``WATCHDOG`` at 0, a head whose tap stops
+keeps its bank, and the link waits, until the head is disabled.
 
 Head operation
 --------------
@@ -303,7 +308,10 @@ in frame     the comparator checks pixels. The head holds its bank from its
 Clearing ``CTRL.enable`` takes the head to the disabled state at once,
 whatever it was doing, and cancels a sweep in progress. The clear that the
 head makes itself at the end of memory BIST does not cancel the sweep that
-follows BIST. Setting ``CTRL.enable`` starts the band sweep. While memory BIST
+follows BIST. Setting ``CTRL.enable`` starts the band sweep. A write of the
+value that ``CTRL.enable`` already holds changes nothing. A 1 does not
+restart an enabled head, and a 0 does not cancel the sweep after the core
+reset or after memory BIST. While memory BIST
 holds the head (``bist_hold`` in the partition interface) the head is in the
 sweep state, drops what it has filled, ignores the tap and waits. The sweep
 runs when the hold ends.
@@ -335,7 +343,10 @@ every accepted pixel (a pixel of a frame or an accepted start of frame), while
 the head is disabled and after each expiry. The watchdog expires in the cycle
 in which the count since the last accepted pixel equals ``WATCHDOG``, raises
 a sync alarm (cause 2) and restarts the head. ``WATCHDOG`` must be set longer
-than the vertical blanking. A value of 0 stops the watchdog. Note that it
+than the vertical blanking. A value of 0 stops the expiry but not the count,
+and a value written below the count already reached expires only when the
+24-bit count wraps (2^24 cycles, about 143 ms). A pixel accepted in the cycle
+in which the watchdog expires does not stop the expiry. Note that it
 also counts while the head waits for a start of frame, so a head that is
 enabled in the middle of a frame raises a sync alarm when the next start of
 frame is more than ``WATCHDOG`` cycles away.
@@ -399,8 +410,12 @@ come from different pixels, so they never meet, and they are sent in pixel
 order with a fixed latency. An overrun or sync event that meets a symbol or
 tile event in one cycle waits until the lane is free. If both an overrun and a
 sync event wait, the sync event goes first. One event of each of these two
-kinds can wait, and a newer event of the same kind replaces the waiting one.
-A waiting event still goes out after the head is disabled. The latency from a
+kinds can wait, and a newer event of the same kind replaces the waiting one. A
+waiting event still goes out after the head is disabled, and so do the symbol
+and tile events of pixels decided before a disable or the memory BIST hold. An
+overrun or sync event that finds its lane free has the latency of a symbol
+event, 8 cycles at the top ports and 6 at the partition's pins, counted from
+the pixel that raises it or from the watchdog's expiry. The latency from a
 pixel at a top tap port to the symbol or tile event that it completes at
 ``alarm_*`` is at most 12 ``core_clk`` cycles. A pixel is decided when its
 right neighbor arrives (pixel x 1023 one cycle after itself), so the latency
@@ -415,7 +430,9 @@ starts the first frame drawn from a list newer than its previous one. The
 band 0 end marker with the new-list bit (see the partition interface) asks
 for the copy. If it arrives while the head scans a frame, the copy goes out
 with the frame's last pixel. The live table loads at the end of that cycle,
-so that pixel is still checked against the old colors. In the blanking, or
+so that pixel is still checked against the old colors. If the frame is cut
+before its last pixel, by a sync alarm or a disable, the waiting copy is made
+then. In the blanking, or
 when the head holds no bank, the copy is made at once. If band 0 overruns and
 its end marker arrives after the start of frame, the copy waits for the
 blanking after that frame. Every ``band_restart`` also copies the table,
@@ -424,7 +441,10 @@ whether or not the head is enabled.
 A write goes live with the first copy after it. The host therefore writes the
 changed colors and classes and then commits the list that uses them. A write
 and a copy in the same cycle: the copy takes the table as it was before the
-write, and the written value waits for the next copy. The other head
+write, and the written value waits for the next copy. At the partition's
+pins, a staged write whose ``cfg_req`` comes no later than the cycle in which
+the frame's last pixel is on the tap pins is copied with that pixel, and a
+later one waits for the next copy. The other head
 registers take effect at once. They are meant to be written while the head
 is disabled.
 
@@ -503,8 +523,8 @@ address name           type   reset      fields
 0x001   LIST_STATUS    RO/W1C 0          0: current bank; 1: overflow (write 1
                                          to clear); 11:2: words written to the
                                          back bank so far; 19:12: commit count
-                                         (modulo 256); 20: link waiting for
-                                         heads to move
+                                         (modulo 256); 20: a head still
+                                         holds the back bank
 0x002   ALARM_STATUS   W1C    0          bit 4N+k: head N has raised an alarm
                                          of kind k (sticky)
 0x003   ALARM_MASK     RW     0          bit 4N+k: ``alarm_irq`` enable
@@ -518,7 +538,10 @@ address name           type   reset      fields
 ``HEAD_STATUS`` is built by reading ``STATUS`` of all four heads over their
 ``cfg`` ports, so it always agrees with them and takes as long as a head
 register read. Right after the core reset every head reads sweep, and it
-reads disabled once its band sweep has ended. An alarm event and a
+reads disabled once its band sweep has ended. Bit 20 of ``LIST_STATUS`` is
+set while a head holds the back bank, whether or not a word is offered, and
+the link takes no word then. A word dropped beyond 512 in the same cycle as a
+write of one to the overflow bit leaves the bit set. An alarm event and a
 write-one-to-clear that meet on one ``ALARM_STATUS`` bit in the same cycle
 leave the bit set.
 
@@ -561,14 +584,16 @@ keeps bits 25:0 and drops bits 31:26. Every write is acknowledged with read
 data 0. ``FRAME_LINES`` stores bits 9:0 as written, without a range check,
 and a value that is not a multiple of 8 from 8 to 768 gives undefined
 behaviour. The clear of ``CTRL.enable`` that the head makes at the end of
-memory BIST wins over a ``CTRL`` write in the same cycle. A span event in the
+memory BIST wins over a ``CTRL`` write in the same cycle. At the partition's
+pins, it wins over a ``CTRL`` write whose ``cfg_req`` comes no later than one
+cycle after ``bist_hold`` falls, and a later write is kept. A span event in the
 same cycle as a write to its counter is lost, because the write clears the
 counter.
 
 The line field of ``STATUS`` changes one cycle after the head's tap port
 samples the pixel that moves it. It counts up one cycle after the last pixel
-of a line, and it reads 0 from one cycle after a pixel that raises a sync
-alarm.
+of a line. It reads 0 outside a frame, from one cycle after the frame's last
+pixel and from one cycle after a pixel that raises a sync alarm.
 
 Partition interface (``ssv_head``)
 ----------------------------------
@@ -598,7 +623,8 @@ port                dir   width function
 ``cfg_addr``        in    8     head register offset
 ``cfg_wdata``       in    32    write data
 ``cfg_ack``         out   1     one-cycle acknowledge, 3 cycles after
-                                ``cfg_req``, or 6 for a table or counter read
+                                ``cfg_req``, or 6 for a read of a color or
+                                counter of symbols 1 to 63
 ``cfg_rdata``       out   32    read data, valid with ``cfg_ack``
 ``tap_valid``       in    1     pixel tap
 ``tap_rgb``         in    24
@@ -646,21 +672,25 @@ The head asks for the bands of a frame in order and may ask for band k+1
 before the comparator has freed the half of the band buffer that it will
 fill. The spans of that band then wait inside the head. Band 0 of the next
 frame is asked for once a frame, and only while the comparator scans the
-frame's last band or the blanking after it. The first band 0 after a restart
-is asked for as soon as the sweep has ended.
+frame's last band or the blanking after it. Band 1 of the next frame follows
+band 0 and is drawn in the blanking, once the half of the last band is free,
+so ``SPAN_COUNT`` read in the blanking includes it. The first band 0 after a
+restart is asked for as soon as the sweep has ended.
 
 ``band_restart`` restarts an enabled head in any state, without an alarm.
 Since ``band_hold`` reaches the distributor a few cycles late, the pulse can
 arrive just after the head has accepted a start of frame, and that frame is
 then not checked. After ``band_restart`` the head accepts and drops the rest
 of any stream in progress, up to its end marker, before it makes a new
-request. Every pulse copies the staged color table, whether or not the head
-is enabled.
+request. A ``band_req`` can still come in the two cycles after the pulse,
+and the head drops that stream like the rest of the old one. Every pulse
+copies the staged color table, whether or not the head is enabled.
 
 The top makes one ``cfg`` request at a time and waits for its acknowledge.
 ``cfg_ack`` comes 3 cycles after ``cfg_req`` for every write and for a read of
 a register, and 6 cycles after it for a read of a color table entry or a
-symbol counter.
+symbol counter of symbols 1 to 63. Reads of unused offsets and of the symbol
+0 offsets 0x40, 0x80 and 0xC0 answer in 3.
 
 The head has 20 chains, chain k from ``scan_in[k]`` to ``scan_out[k]``. The
 last cell of each chain is a lockup latch on ``clk``, transparent while

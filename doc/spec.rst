@@ -141,14 +141,17 @@ request, so a list committed during vertical blanking, after that request, is
 first used one frame later and a frame is never drawn from two lists. A head
 that holds no bank (disabled, waiting for its first start of frame, or after
 a sync alarm) moves at once. An enabled head drops the bands it has filled,
-runs the band sweep and fills band 0 again from the new bank before it
-accepts a start of frame.
+runs the band sweep and fills band 0 again from the new bank. A start of
+frame that comes after the sweep but before band 0 is ready is taken, and
+band 0 overruns, as in the waiting state.
 
 The link writes the old bank only after every head has moved to the new one,
-and holds ``dl_ready`` low until then. Every head moves within one frame,
-because the frame watchdog runs whenever a head is enabled, also while it
-waits and during blanking, and an enabled head whose display stops raises a
-sync alarm and then holds no bank. Words beyond 512 in one list are dropped,
+and holds ``dl_ready`` low until then. While its ``WATCHDOG`` is not 0, every
+head moves within one frame, because the frame watchdog runs whenever a head
+is enabled, also while it waits and during blanking, and an enabled head
+whose display stops raises a sync alarm and then holds no bank. With
+``WATCHDOG`` at 0, a head whose display stops keeps its bank, and the link
+waits, until the head is disabled. Words beyond 512 in one list are dropped,
 the overflow status is set, and the list is still committed.
 
 Distributor
@@ -241,9 +244,10 @@ words and end marker, and the move only changes its bank.
 A sync restart in the head is not seen by the distributor. The stream in
 progress runs on to its end marker, reads in flight included, and the head
 drops its words. The marker's new-list bit still asks for the table copy,
-which the head makes at once, since it holds no bank. The head makes its next band request only after that
-marker, and a context writes an end marker only when none of its reads is in
-flight, so a new request never meets a read of an earlier one.
+which the head makes at once, since it holds no bank. The head makes its next
+band request only after that marker, and a context writes an end marker only
+when none of its reads is in flight, so a new request never meets a read of an
+earlier one.
 
 Memory BIST stops new reads as soon as ``bist_hold`` rises. The reads in
 flight finish and are written to their buffers as usual, and
