@@ -112,6 +112,35 @@ module ssv_march #(
 
   assign all_idle = link_idle && distributor_idle && (&head_idle);
 
+`ifndef SYNTHESIS
+  // Result before running falls
+  // The TAP takes running, done and fail through a synchronizer for each
+  // bit, so done and fail must be steady for the two cycles before running
+  // falls. The checks start at the first reset, since the history flops
+  // hold whatever the simulator started them with until then.
+  logic        checking = 1'b0;
+  logic        running_previous;
+  logic [14:0] result_previous;
+  logic        result_held;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+      running_previous <= 1'b0;
+      result_previous <= '0;
+      result_held <= 1'b0;
+    end else begin
+      running_previous <= running;
+      result_previous <= {done, fail};
+      result_held <= {done, fail} == result_previous;
+
+      if (checking && running_previous && !running) begin
+        a_result_before_running : assert ({done, fail} == result_previous && result_held);
+      end
+    end
+  end
+`endif
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
