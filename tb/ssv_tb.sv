@@ -4479,6 +4479,204 @@ module ssv_tb;
     list_draw(slot);
   endtask
 
+  // ways to lose a frame
+  localparam int LOSS_DISABLE = 0;
+  localparam int LOSS_TOGGLE = 1;
+  localparam int LOSS_SOF = 2;
+  localparam int LOSS_EOL = 3;
+  localparam int LOSS_WATCHDOG = 4;
+  localparam int SHORT_WATCHDOG = 240;
+
+  // One 16-pixel column a symbol over both bands. The extra records of the
+  // second list stay inside their columns and only lengthen its band 0 stream.
+  task automatic column_list(input int slot, input int extra);
+    list_clear(slot);
+    for (int s = 1; s < symbols; s++)
+      list_box(slot, 4'b0001, s, 16 * (s - 1), 16 * (s - 1) + 15, 0, 15);
+    for (int s = 1; s <= extra; s++)
+      list_box(slot, 4'b0001, s, 16 * (s - 1), 16 * (s - 1) + 7, 2, 2);
+    list_close(slot);
+    list_draw(slot);
+  endtask
+
+  // Color set 0 is the plain one. The others flip bits of every channel,
+  // which keeps the red of any two sets at least 32 apart, and move the class.
+  function automatic logic [31:0] color_entry(input int head, input int symbol, input int set);
+    if (set == 0)
+      return {6'd0, 2'd0, plain_color(head, symbol)};
+    return {6'd0, 2'(symbol + set), plain_color(head, symbol) ^ {8'(set << 5), 8'(set << 4), 8'(set << 3)}};
+  endfunction
+
+  task automatic stage_color_set(input int head, input int set);
+    for (int s = 1; s < symbols; s++)
+      head_write(head, COLOR + 8'(s), color_entry(head, s, set));
+  endtask
+
+  task automatic expect_live_set(input int head, input int set, input string phase);
+    logic [31:0] data;
+    logic [31:0] first_data;
+    int first;
+    int wrong;
+    wrong = 0;
+    first = 0;
+    first_data = '0;
+    for (int s = 1; s < symbols; s++) begin
+      head_read(head, LIVE_COLOR + 8'(s), data);
+      if (data != color_entry(head, s, set)) begin
+        if (wrong == 0) begin
+          first = s;
+          first_data = data;
+        end
+        wrong++;
+      end
+    end
+    if (wrong != 0)
+      fail($sformatf("%s: %0d of 63 live colors of head %0d are not the staged set, COLOR[%0d] reads 0x%08h, %s",
+                     phase, wrong, head, first, first_data,
+                     $sformatf("expected 0x%08h", color_entry(head, first, set))));
+  endtask
+
+  task automatic wait_tap_pixel(input int head, input int frame, input int line, input int x, input int limit);
+    int waited;
+    waited = 0;
+    while (!(frame_index[head] > frame || (frame_index[head] == frame && drive_in_frame[head] &&
+             (drive_y[head] > line || (drive_y[head] == line && drive_x[head] >= x))))) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("head %0d did not reach frame %0d line %0d pixel %0d", head, frame, line, x));
+        break;
+      end
+    end
+    next_tick();
+  endtask
+
+  // The head loses its frame after its band 0 request from a new list and
+  // before the end marker of that stream. It then holds no bank, so the
+  // marker's new-list bit must still copy the staging table. The stream of
+  // 123 records takes at least 984 cycles, since a head receives at most one
+  // word every two cycles, and the loss comes about 250 cycles after the
+  // request.
+  task automatic lose_frame(input int way, input int set, input string phase);
+    logic [31:0] old_entry;
+    logic [31:0] loss_entry;
+    int frame;
+    int loss_x;
+    int waited;
+    longint expired;
+
+    // new set staged in the blanking, list committed in band 0
+    if (drive_in_frame[0])
+      fail($sformatf("bench: %s starts inside a frame", phase));
+    frame = frame_index[0] + 1;
+    stage_color_set(0, set);
+    wait_frame_line(0, frame, 0, 40000);
+    wait_commit_window(list_length[2], 40000);
+    send_list(2);
+    if (frame_index[0] != frame || !drive_in_frame[0] || drive_y[0] >= 7)
+      fail($sformatf("bench: %s: list not committed in band 0 of frame %0d", phase, frame));
+    if (way == LOSS_WATCHDOG)
+      head_write(0, WATCHDOG, 32'(SHORT_WATCHDOG));
+
+    // still on the old list in band 0
+    wait_frame_line(0, frame, 7, 20000);
+    if (dl_ready)
+      fail($sformatf("%s: dl_ready high at line 7, before head 0 asked for band 0", phase));
+    head_read(0, LIVE_COLOR + 8'd1, old_entry);
+
+    loss_x = way == LOSS_WATCHDOG ? 50 : 250;
+    hook_frame[0] = frame;
+    hook_y[0] = 8;
+    hook_x[0] = loss_x;
+    hook_watchdog[0] = 1'b0;
+    if (way == LOSS_SOF)
+      hook_kind[0] = HOOK_EARLY_SOF;
+    else if (way == LOSS_EOL)
+      hook_kind[0] = HOOK_EOL_EARLY;
+    else if (way == LOSS_WATCHDOG) begin
+      hook_kind[0] = HOOK_STOP;
+      hook_watchdog[0] = 1'b1;
+    end
+
+    // band 0 request from the new list, then the loss
+    wait_tap_pixel(0, frame, 8, loss_x - 10, 20000);
+    if (!dl_ready)
+      fail($sformatf("%s: head 0 has not moved to the new list at line 8 pixel %0d", phase, loss_x - 10));
+    expired = watchdog_seen[0];
+    if (way == LOSS_DISABLE || way == LOSS_TOGGLE) begin
+      head_write(0, CTRL, 32'd0);
+      drop_frames(4'b0001);
+
+      // The disabled head takes the new colors with the marker.
+      head_take_current(0, cycle);
+      if (way == LOSS_TOGGLE)
+        head_write(0, CTRL, 32'd1);
+    end else begin
+      waited = 0;
+      while ((hook_kind[0] != HOOK_NONE || (way == LOSS_WATCHDOG && watchdog_seen[0] == expired)) &&
+             waited < 4 * SHORT_WATCHDOG) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      next_tick();
+      if (hook_kind[0] != HOOK_NONE)
+        fail($sformatf("bench: %s: display fault not made", phase));
+
+      // The short watchdog would expire again in the sweep, so the reset
+      // value goes back at once.
+      if (way == LOSS_WATCHDOG) begin
+        if (watchdog_seen[0] == expired)
+          fail($sformatf("%s: no watchdog expiry within %0d cycles of the stop", phase, 4 * SHORT_WATCHDOG));
+        expired = watchdog_seen[0];
+        head_write(0, WATCHDOG, 32'h40000);
+      end
+    end
+
+    // The copy must still be ahead here, or the case tests nothing.
+    head_read(0, LIVE_COLOR + 8'd1, loss_entry);
+    if (loss_entry != old_entry)
+      fail($sformatf("%s: live COLOR[1] changed from 0x%08h to 0x%08h before the end marker was due", phase,
+                     old_entry, loss_entry));
+
+    // A dropping head takes a word every two cycles, so the marker is in by
+    // now. The disabled head is then enabled again, as a user would.
+    wait_cycles(4 * list_length[2]);
+    if (way == LOSS_DISABLE)
+      head_write(0, CTRL, 32'd1);
+    expect_live_set(0, set, phase);
+    if (way == LOSS_WATCHDOG) begin
+      if (watchdog_seen[0] != expired)
+        fail($sformatf("%s: the watchdog expired again after WATCHDOG was restored", phase));
+      allow_watchdog[0] = 1'b0;
+      start_display(4'b0001, 1, 0, 2000);
+    end
+
+    // the next frame in the new set
+    wait_checked_frames(4'b0001, 1, 60000);
+    drain_and_check(phase);
+  endtask
+
+  task automatic test_lost_frames();
+    reset_all(1'b0);
+    column_list(1, 0);
+    column_list(2, 60);
+    configure_head(0, 16, 2, 24'h000000, 0, 1, 1, 1, 1, 32'h40000);
+    stage_color_set(0, 0);
+    send_list(1);
+    enable_heads(4'b0001);
+    wait_heads_ready(4'b0001, 30000);
+    clear_errors();
+    clear_hooks();
+    start_display(4'b0001, 64, 0, 2000);
+
+    lose_frame(LOSS_DISABLE, 1, "frame lost to a disable");
+    lose_frame(LOSS_TOGGLE, 2, "frame lost to a disable and enable");
+    lose_frame(LOSS_SOF, 3, "frame lost to a start of frame");
+    lose_frame(LOSS_EOL, 4, "frame lost to a misplaced end of line");
+    lose_frame(LOSS_WATCHDOG, 5, "frame lost to the watchdog");
+    wait_display_done(40000);
+  endtask
+
   task automatic test_color_staging();
     reset_all(1'b0);
     same_list(1, 0);
@@ -4559,6 +4757,7 @@ module ssv_tb;
                "live COLOR[3] in the first frame from the third list");
     wait_display_done(40000);
     drain_and_check("color staging");
+    test_lost_frames();
   endtask
 
   //--------------------------------------------------------------------------
