@@ -34,6 +34,39 @@ proc driver_of {net} {
     return ""
 }
 
+# Timing-driven placement can buffer a scan gate's output on its way to the
+# head's pin. The gate goes beside that pin, so a plain chain of buffers
+# there is taken out and the pin joins the gate's output again.
+proc unbuffer_head_input {gate iterm} {
+    set target [[$gate findITerm X] getNet]
+    set net [$iterm getNet]
+    set buffers {}
+    while {$net ne "NULL" && $net ne $target} {
+        set driver [driver_of $net]
+        if {$driver eq "" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+            return
+        }
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            return
+        }
+        lappend buffers $inst
+        set net [[$inst findITerm A] getNet]
+    }
+    if {$net eq "NULL" || [llength [$target getITerms]] != 2} {
+        return
+    }
+    foreach inst $buffers {
+        set out [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+    }
+    $iterm connect $target
+    if {[llength $buffers]} {
+        puts "Scan: buffers removed between [$gate getName] and its head pin: [llength $buffers]"
+    }
+}
+
 proc by_name {insts} {
     return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts]
 }
@@ -196,6 +229,9 @@ foreach head $heads {
         # The gate that holds the head's scan input low outside test mode
         # takes the chain instead of the port, and goes beside the head's pin
         set gate [$block findInst "g_scan_gate\\\[$chain\\\].u_scan_gate.u_gate"]
+        if {$gate ne "NULL"} {
+            unbuffer_head_input $gate $head_in
+        }
         if {$gate eq "NULL" || [[$gate findITerm X] getNet] ne [$head_in getNet]} {
             error "scan input $local of [$head getName] is not driven by the gate of chain $chain"
         }
