@@ -1,6 +1,33 @@
 Okra-SSV releases
 =================
 
+After release 1.1
+-----------------
+
+The RTL in the repository differs from release 1.1 by two repairs, which
+have not yet been laid out:
+
+* a head that loses its frame (a disable, a sync alarm or a watchdog
+  expiry) between its band 0 request of a new list and the end marker of
+  that stream now keeps the marker's new-list bit and copies its staged
+  color table at once, since it holds no bank (commit 466e458);
+* the march controller makes done and the fail bits final two
+  ``core_clk`` cycles before running falls, so a Capture-DR of the MBIST
+  register that reads running 0 reads the final result (commit 466e458,
+  with the assertion ``a_result_before_running`` in commit 25437d7).
+
+The testbench's ``color_staging`` run loses head 0's frame in each of the
+five ways after such a request, and the march assertion checks every fall
+of running in the ``bist`` run. Both fail on the RTL of release 1.1 and
+pass on the repaired RTL at both levels.
+
+The first build of the repaired RTL (runs head-34 and top-27, record Build
+of the repaired RTL) did not reach a layout. The head's routing stage
+stopped in global route with an overflow of 6,738, and the top's placement
+stopped in scan stitching, where the placer had buffered the nets from
+19 scan-input gates to their head pins. The stitching now removes such
+buffers. Release 1.1 therefore stays the signed-off macro.
+
 Release 1.1
 -----------
 
@@ -88,6 +115,26 @@ hold buffers, top                 6.77%                    6.57%
 IR drop, functional, both levels  1.291%                   1.295%
 mutants at the release bars       head 26, top 26 of 30    head 27, top 27 of 30
 ================================= ======================== ========================
+
+Known defects
+~~~~~~~~~~~~~
+
+Two defects of release 1.1 were found after it was signed off. Both are
+repaired in the RTL (see After release 1.1), but not in a released layout.
+
+* A head that loses its frame by a disable, a sync alarm or a watchdog
+  expiry after it has asked for band 0 of a newly committed list, and
+  before the end marker of that band arrives, drops the marker's new-list
+  bit. Its live color table then keeps the old colors, and every frame of
+  the new list raises symbol alarms for the symbols whose colors changed,
+  until another list is committed. Software that sees such a loss after a
+  commit can commit the list again.
+* The TAP takes running, done and the fail bits through one synchronizer
+  each, and running falls in the same ``core_clk`` cycle in which done
+  takes its value. One Capture-DR of the MBIST register can therefore read
+  running 0 with done 0 after a complete march. A tester should capture
+  the register once more after it first reads running 0 and take done and
+  the fail bits from that second capture.
 
 What is open
 ~~~~~~~~~~~~

@@ -81,6 +81,16 @@ mutant 17, ``bist_check_q`` that is never reset, which only the head
 partition's bench catches (first section); the top's are 5, 17, 26, 108 and
 109.
 
+The function checks of commit f344d57, the repaired RTL with its new
+testbench cases, ran in a dry run of ``.ci/run`` (``signoff run --only
+lock,design,bench,coverage,mutants``, whole runs). The head caught 27 of 30
+by the design's own bench (control 19 of 20), with survivors 3, 24 and 105.
+The top caught 26 of 30 by the design's own bench (control 18 of 20), with
+survivors 5, 17, 22, 108 and 109 across every bench. Top mutant 22, the
+reset of ``read_count`` in head 3's pixel path (``ssv_pixel_path``, line
+229) left out, is new in this draw and has no better test yet. It was not
+analysed further.
+
 Lost resets in the head
 -----------------------
 

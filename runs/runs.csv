@@ -62,3 +62,6 @@ head-32,ssv_head,sign-off,,,,,+0.037 fast (sign-off),0,0,1430023,66%,build_83fa4
 top-25,ssv_top,sign-off,,,,,+0.098 fast (sign-off),0,0,9705448,89%,build_83fa4b3.rst,"make signoff NUM_THREADS=7 of commit 83fa4b3 from a clean checkout on head-32; Metal3 derated 0.3 at the top; routing stage 4 extra iterations, no clock-net detour; SIGNOFF FAIL only on the three stale pending rows (slack, clocks, electrical pass underneath), setup +0.763 ns slow"
 head-33,ssv_head,sign-off,,,,,+0.037 fast (sign-off),0,0,1430023,66%,release_1_1.rst,"release 1.1: make signoff NUM_THREADS=7 of commit 2d1e3ec from a clean checkout on an empty build folder; final database byte for byte run head-32's; whole sign-off SIGNOFF PASS (28 checks), --release SIGNOFF PASS (29 checks)"
 top-26,ssv_top,sign-off,,,,,+0.098 fast (sign-off),0,0,9705448,89%,release_1_1.rst,"release 1.1: make signoff NUM_THREADS=7 of commit 2d1e3ec from a clean checkout on head-33; final database byte for byte run top-25's; whole sign-off SIGNOFF PASS (29 checks), --release SIGNOFF PASS (30 checks); setup +0.763 ns slow; every own check passes"
+head-34,ssv_head,global route of the routing stage (stopped),0.00,0.00,-3.69,-453.64,not timed,6738,not routed,1284840,59%,repaired_rtl_build.rst,"first build of the repaired RTL (commits 466e458 and 25437d7) from a clean checkout, NUM_THREADS=7; placement-stage global route overflowed by 2,487 (release 1.1 head on this machine: 0); routing stage stopped with GRT-0116, 5,869 of the overflow on gcells over the SRAMs"
+top-27,ssv_top,placement (stopped in scan stitching),0.00,0.00,0.00,0.00,not timed,0,not routed,9637632,88%,repaired_rtl_build.rst,"first build of the repaired RTL; placement stopped at the scan-input gate check (19 gates buffered to their head pins); the figures are of the same stage run again by hand with the stitching of commit 7634f38, which removed the 19 buffers and passed scripts/check_floorplan.py"
+head-35,ssv_head,global route of the routing stage (by hand),0.00,0.00,-2.95,-96.49,not timed,0,not routed,,,repaired_rtl_build.rst,"release 1.1 head (commit 2d1e3ec) built again on this machine to its tree stage with NUM_THREADS=7, then the routing stage's global route with the flow's layer adjustments by hand: no overflow, against 6,738 for head-34; the placement-stage global route also had none (demand 413,431 against 491,075)"

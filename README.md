@@ -26,6 +26,33 @@ the reset tests are in `doc/reset_tests.rst`, the notes for chip
 integration are `doc/integration.rst`, with the macro's pin positions in
 `doc/pins.rst`, and the release notes are `doc/release.rst`.
 
+After release 1.1
+-----------------
+
+The RTL in the repository carries two repairs that release 1.1 lacks, each
+with a testbench case or assertion that fails on release 1.1's RTL and
+passes on the repaired RTL at both levels:
+
+* a head that loses its frame between its band 0 request of a new list and
+  that stream's end marker keeps the marker's new-list bit and copies its
+  color table at once (commit 466e458, cases in the `color_staging` run,
+  commit f344d57);
+* the march controller makes done and the fail bits final two core cycles
+  before running falls, so that a Capture-DR that reads running 0 reads
+  the final result (commit 466e458, assertion `a_result_before_running`,
+  commit 25437d7).
+
+**The repaired RTL is not laid out yet.** Its first build (runs head-34
+and top-27, record Build of the repaired RTL) stopped in the head's routing
+stage, whose global route ended with an overflow of 6,738, and in the top's
+placement, whose scan stitching found 19 scan-input gates buffered toward
+their head pins. The stitching now removes those buffers (commit
+7634f38); the head's overflow is open. Release 1.1 below is therefore
+still the signed-off macro, and its two defects are listed with their
+workarounds in `doc/release.rst` (Known defects). The interface
+specification also gained the outcomes that it had left unstated, and one
+false statement about the frame watchdog was corrected (commit 51a8c81).
+
 Release 1.1
 -----------
 
@@ -37,8 +64,8 @@ PASS in its whole run (28 checks) and at the release bars (29 checks), and
 the top ends SIGNOFF PASS in its whole run (29 checks) and at the
 release bars (30 checks). Every own check passed on the same build (the
 floorplan checks by hand, since the target does not run them), and
-`signoff/pending` is empty. The commits after 2d1e3ec
-change documents and records only.
+`signoff/pending` is empty. The commits after 2d1e3ec up to 6f2dec7
+change documents and records only; the later ones are described above.
 
 What changed since release 1.0, with the figures that moved, is in
 `doc/release.rst`:
@@ -139,9 +166,27 @@ Closed:
   heads' pins;
 * the SRAM wrapper's collar assertions start at the wrapper's first reset,
   with the head's synthesized netlist unchanged;
-* the head's planned size, which the specification derives by unit.
+* the head's planned size, which the specification derives by unit;
+* after release 1.1, in the RTL and the testbench only: the new-list bit of
+  an end marker that a head drops after losing its frame, and the order of
+  the march status bits, each with a test that fails on release 1.1's RTL
+  (see After release 1.1);
+* the interface specification's unstated outcomes and its false statement
+  on the frame watchdog (commit 51a8c81);
+* the top's scan stitching, which now removes buffers that placement puts
+  between a scan-input gate and its head pin (commit 7634f38).
 
 Open:
+
+* **no layout of the repaired RTL**: the head's routing stage stopped in
+  global route with an overflow of 6,738 (run head-34), after a placement
+  whose global route already overflowed by 2,487 and whose read-data
+  registers of band SRAMs 0 and 1 were spread across the SRAM rows. The
+  release 1.1 head, built again on this machine from commit 2d1e3ec to
+  its tree stage, had no overflow in either global route (run head-35).
+  Both levels of the repaired RTL are therefore
+  neither laid out nor signed off, and release 1.1 keeps its two known
+  defects (`doc/release.rst`, Known defects);
 
 * the top's flow treats `test_mode` as timed, so its hold repair put a
   delay cell at the `test_mode` port, ahead of the scan input gates and the
@@ -153,7 +198,9 @@ Open:
   design's own bench counts, and there the head and the top each catch 27
   of 30, since the full frame that catches top mutant 26 runs as an extra
   bench. `runs/mutant_survivors.rst` gives for each survivor why the bench
-  does not reach it;
+  does not reach it. On the repaired RTL (commit f344d57) the top's draw
+  also leaves mutant 22 alive, a lost reset in head 3's pixel path, so the
+  top catches 26 of 30 by its own bench; it has no better test yet;
 * with random start states the span walk's `a_span_in_word` and the band
   port's `a_span_owns_half` and `a_comparator_owns_half` still fire at the
   first clock edge in 17 of 40 starts of the workload run, for the same
