@@ -10,7 +10,17 @@ set_routing_layers -signal $routing_layers
 buffer_ports
 
 # Global placement
+if {[file exists flow/$level/read_data.tcl]} {
+    source flow/$level/read_data.tcl
+}
 global_placement -density $place_density -timing_driven -routability_driven
+
+# The head's read-data registers may move again from here on
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+    }
+}
 
 # Scan chains by location, ahead of the repairs that buffer them
 source flow/$level/scan.tcl
