@@ -23,10 +23,16 @@ pass on the repaired RTL at both levels.
 
 The first build of the repaired RTL (runs head-34 and top-27, record Build
 of the repaired RTL) did not reach a layout. The head's routing stage
-stopped in global route with an overflow of 6,738, and the top's placement
-stopped in scan stitching, where the placer had buffered the nets from
-19 scan-input gates to their head pins. The stitching now removes such
-buffers. Release 1.1 therefore stays the signed-off macro.
+stopped in global route with an overflow of 6,738, because the placement
+had spread band SRAM 1's read-data registers across the SRAM rows, and the
+top's placement stopped in scan stitching, where the placer had buffered
+the nets from 19 scan-input gates to their head pins. The head's placement
+stage now holds the read-data registers beside their SRAM pins through
+global placement, and the stitching removes such buffers. Run by hand on the repaired RTL (runs head-36 and top-27),
+the head's routing stage then routes globally with no overflow and the
+top's placement passes stitching and its floorplan check. Release
+1.1 stays the signed-off macro until a full build of the repaired RTL is
+signed off.
 
 Release 1.1
 -----------

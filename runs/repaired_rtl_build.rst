@@ -79,11 +79,45 @@ Metal2 / Metal3 adjustment      overflow
 The routing stage's global route of head-35's tree-stage database, with
 the flow's adjustments, ended with no overflow, so the flow and the tools on
 this machine still route release 1.1's placement, and the fix lies in the
-placement. A fence that keeps each band SRAM's
-read-data registers beside its pins (SRAMs 0 and 1 in the band channel,
-SRAM 2 in a strip 80 um deep below it) was written into the head's
-floorplan script and started as run head-36, from head-34's synthesized
-netlist; its result is not in yet.
+placement.
+
+Two ways of keeping each band SRAM's read-data registers beside its pins
+were tried on head-34's synthesized netlist (run head-36):
+
+* A fence (an OpenROAD region and group) in the band channel for SRAMs 0
+  and 1 and in a strip 80 um deep below SRAM 2, first as three regions and
+  then as two. Global placement diverged both times (GPL-0305), after it
+  had set the regions' target density to -0.06 and -0.02.
+* Each register placed beside its ``A_DOUT`` pin and held there (FIRM)
+  through global placement only (``flow/head/read_data.tcl``, sourced by
+  the placement stage). In a first try from the floorplan script, the power
+  grid's check found the held cells' rails unconnected, so the placement
+  stage now places them (commit c2a9038).
+
+The second way worked. The placed head compares with head-34 and head-35
+as follows:
+
+===================================== ========== ========== ==========
+figure                                head-34    head-36    head-35
+===================================== ========== ========== ==========
+HPWL after detailed placement (um)    2,396,576  2,204,545  2,224,625
+placement-stage global route demand   491,075    405,698    413,431
+placement-stage global route overflow 2,487      213        0
+nets passing SRAM 0                   454        341        417
+nets passing SRAMs 1 and 2            614        346        361
+routing-stage global route overflow   6,738      0          0
+===================================== ========== ========== ==========
+
+Head-36's 213 of placement-stage overflow lie on gcells over the SRAMs and
+none in the side channels, so ``scripts/check_floorplan.py`` passes on it.
+At global route its setup read -0.84 ns before the stage's repair and
+-0.21 ns after. The tree stage met setup (+0.432 ns at slow in ``func``
+and ``bist``) and hold in every mode and corner, adding 1,010 cells in
+``func`` at fast (hold -0.318 ns before) and 9 in ``func`` at slow. The routing stage's global route of
+its tree database, with the flow's adjustments and run by hand, ended with
+no overflow and a demand of 429,978. Detailed routing and the later stages
+were not run.
+
 
 Top: scan stitching
 -------------------
@@ -106,5 +140,10 @@ with setup met at global route.
 Not done
 --------
 
-No layout of the repaired RTL exists, so neither level was signed off on
-it, and no own check ran on it. Release 1.1 stays the signed-off macro.
+No layout of the repaired RTL exists. The head of run head-36 was taken
+only to its tree stage and a global route, and the top's placement of run
+top-27 was not taken further, since the top must be laid out against the
+new head's abstract. Neither level was signed off on the repaired RTL, and
+no own check other than the floorplan checks ran on it. Release 1.1 stays
+the signed-off macro. The next build is one ``make signoff`` of the
+repaired RTL with these two fixes from a clean checkout.

@@ -65,3 +65,4 @@ top-26,ssv_top,sign-off,,,,,+0.098 fast (sign-off),0,0,9705448,89%,release_1_1.r
 head-34,ssv_head,global route of the routing stage (stopped),0.00,0.00,-3.69,-453.64,not timed,6738,not routed,1284840,59%,repaired_rtl_build.rst,"first build of the repaired RTL (commits 466e458 and 25437d7) from a clean checkout, NUM_THREADS=7; placement-stage global route overflowed by 2,487 (release 1.1 head on this machine: 0); routing stage stopped with GRT-0116, 5,869 of the overflow on gcells over the SRAMs"
 top-27,ssv_top,placement (stopped in scan stitching),0.00,0.00,0.00,0.00,not timed,0,not routed,9637632,88%,repaired_rtl_build.rst,"first build of the repaired RTL; placement stopped at the scan-input gate check (19 gates buffered to their head pins); the figures are of the same stage run again by hand with the stitching of commit 7634f38, which removed the 19 buffers and passed scripts/check_floorplan.py"
 head-35,ssv_head,global route of the routing stage (by hand),0.00,0.00,-2.95,-96.49,not timed,0,not routed,,,repaired_rtl_build.rst,"release 1.1 head (commit 2d1e3ec) built again on this machine to its tree stage with NUM_THREADS=7, then the routing stage's global route with the flow's layer adjustments by hand: no overflow, against 6,738 for head-34; the placement-stage global route also had none (demand 413,431 against 491,075)"
+head-36,ssv_head,tree stage; routing-stage global route by hand,0.00,0.00,-0.84,-12.15,+0.100 fast (flow),0,not routed,1277169,59%,repaired_rtl_build.rst,"repaired RTL (netlist of head-34) with the placement of commit c2a9038, read-data registers held beside their SRAM pins through global placement, NUM_THREADS=7; placement-stage global route overflow 213 (none in the side channels), routing-stage global route no overflow; tree stage setup +0.432 ns slow; detailed routing not run"

@@ -46,12 +46,20 @@ passes on the repaired RTL at both levels:
 and top-27, record Build of the repaired RTL) stopped in the head's routing
 stage, whose global route ended with an overflow of 6,738, and in the top's
 placement, whose scan stitching found 19 scan-input gates buffered toward
-their head pins. The stitching now removes those buffers (commit
-7634f38); the head's overflow is open. Release 1.1 below is therefore
-still the signed-off macro, and its two defects are listed with their
-workarounds in `doc/release.rst` (Known defects). The interface
-specification also gained the outcomes that it had left unstated, and one
-false statement about the frame watchdog was corrected (commit 51a8c81).
+their head pins. The cause in the head was its placement, which spread band
+SRAM 1's read-data registers across the SRAM rows. The placement stage now
+holds each band SRAM's read-data registers beside their pins through global
+placement (commit c2a9038), and the stitching removes the buffers (commit
+7634f38). Both were run by hand on this RTL up to the head's tree stage and
+the top's placement (runs head-36 and top-27). The head's tree stage met
+setup (+0.432 ns at slow) and hold in every mode, and its routing stage's
+global route ended with no overflow (demand 429,978 against 589,018). A full
+build and sign-off of
+both levels is still to be made, so release 1.1 below is still the
+signed-off macro, and its two defects are listed with their workarounds in
+`doc/release.rst` (Known defects). The interface specification also gained
+the outcomes that it had left unstated, and one false statement about the
+frame watchdog was corrected (commit 51a8c81).
 
 Release 1.1
 -----------
@@ -174,20 +182,21 @@ Closed:
 * the interface specification's unstated outcomes and its false statement
   on the frame watchdog (commit 51a8c81);
 * the top's scan stitching, which now removes buffers that placement puts
-  between a scan-input gate and its head pin (commit 7634f38).
+  between a scan-input gate and its head pin (commit 7634f38), and the
+  head's placement, which now holds each band SRAM's read-data registers
+  beside its pins through global placement (commit c2a9038).
 
 Open:
 
-* **no layout of the repaired RTL**: the head's routing stage stopped in
-  global route with an overflow of 6,738 (run head-34), after a placement
-  whose global route already overflowed by 2,487 and whose read-data
-  registers of band SRAMs 0 and 1 were spread across the SRAM rows. The
-  release 1.1 head, built again on this machine from commit 2d1e3ec to
-  its tree stage, had no overflow in either global route (run head-35).
-  Both levels of the repaired RTL are therefore
-  neither laid out nor signed off, and release 1.1 keeps its two known
-  defects (`doc/release.rst`, Known defects);
-
+* **no layout of the repaired RTL**: run head-34 stopped in the head's
+  routing stage (global route overflow 6,738) and run top-27 in the top's
+  scan stitching. With the placement and stitching fixes of commits
+  c2a9038 and 7634f38 the head's placement (run head-36) passes the
+  floorplan check and routes globally with no overflow, and the top's placement passes stitching and
+  its floorplan check, but no build has gone past these stages. Both levels
+  of the repaired RTL are therefore neither laid out nor signed off, and
+  release 1.1 keeps its two known defects (`doc/release.rst`, Known
+  defects);
 * the top's flow treats `test_mode` as timed, so its hold repair put a
   delay cell at the `test_mode` port, ahead of the scan input gates and the
   clock mode selectors, on a signal that is static in every mode;
@@ -213,10 +222,15 @@ Open:
   own check, beside the top's sign-off run, as its comment says; in the
   release build make started it only after the head's, 21 min later, and
   it set the end of the target;
-* CI passed in 1123 s (18 min 43 s) for commit 5b82b19, and a dry run of
-  `.ci/run` for commit faaf32a in a fresh clone with an empty `HOME` passed
-  its 7 steps in 1091 s (18 min 11 s) on an otherwise idle machine, against
-  the aim of about 20 minutes.
+* CI passed in 1201 s for commit 6f2dec7. A dry run of `.ci/run` for
+  commit f344d57 in a fresh clone with an empty `HOME` passed 6 of its 7
+  steps and failed the head's floorplan check (an overflow of 28 in the side
+  channels beside the SRAMs, from run head-34's placement), in 4512 s on a
+  machine shared with layout runs. The placement of commit c2a9038, made by
+  hand with the same thread count as CI's flow step, passes that check; no
+  dry run of the later commits was made. Commit faaf32a's dry run passed
+  its 7 steps in 1091 s on an otherwise idle machine, against the aim of
+  about 20 minutes.
 
 `make signoff` rebuilds both levels from a clean checkout, writes the views,
 runs the command at both levels, the top's run beside the own checks of
