@@ -245,7 +245,11 @@ takes about 10,270 core cycles (87 us). SRAMs 0 and 1 are the display-list
 banks, and SRAMs 2 + 3N to 4 + 3N are head N's band SRAMs. Another
 instruction or ``trst_n`` stops a march. Every exit leaves the lists empty,
 the heads disabled and ``dl_ready`` low for 532 cycles. The SRAMs' own BIST
-port is not used (``A_BIST_EN`` is tied low).
+port is not used (``A_BIST_EN`` is tied low). In release 1.1 one capture
+of the MBIST register can read running 0 with done and fail bits that are
+not yet final, so the test program should capture it once more after it
+first reads running 0 and take the result from that second capture (the
+release notes, Known defects).
 
 On the final netlists of release 1.1 the march passes all 14 SRAMs and
 reports done 10,379 core cycles after Update-IR (``make gatesim``), a

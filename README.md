@@ -42,8 +42,8 @@ passes on the repaired RTL at both levels:
   the final result (commit 466e458, assertion `a_result_before_running`,
   commit 25437d7).
 
-**The repaired RTL is not laid out yet.** Its first build (runs head-34
-and top-27, record Build of the repaired RTL) stopped in the head's routing
+**The repaired RTL is not laid out yet.** Its first build (runs head-34 and
+top-27, record Build of the repaired RTL) stopped in the head's routing
 stage, whose global route ended with an overflow of 6,738, and in the top's
 placement, whose scan stitching found 19 scan-input gates buffered toward
 their head pins. The cause in the head was its placement, which spread band
@@ -53,13 +53,12 @@ placement (commit c2a9038), and the stitching removes the buffers (commit
 7634f38). Both were run by hand on this RTL up to the head's tree stage and
 the top's placement (runs head-36 and top-27). The head's tree stage met
 setup (+0.432 ns at slow) and hold in every mode, and its routing stage's
-global route ended with no overflow (demand 429,978 against 589,018). A full
-build and sign-off of
-both levels is still to be made, so release 1.1 below is still the
-signed-off macro, and its two defects are listed with their workarounds in
-`doc/release.rst` (Known defects). The interface specification also gained
-the outcomes that it had left unstated, and one false statement about the
-frame watchdog was corrected (commit 51a8c81).
+global route ended with no overflow (demand 429,978 against 589,018). A
+full build and sign-off of both levels is still to be made, so release 1.1
+below is still the signed-off macro, and its two defects are listed with
+their workarounds in `doc/release.rst` (Known defects). The interface
+specification also gained the outcomes that it had left unstated, and one
+false statement about the frame watchdog was corrected (commit 51a8c81).
 
 Release 1.1
 -----------
