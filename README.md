@@ -226,8 +226,10 @@ Open:
   steps and failed the head's floorplan check (an overflow of 28 in the side
   channels beside the SRAMs, from run head-34's placement), in 4512 s on a
   machine shared with layout runs. The placement of commit c2a9038, made by
-  hand with the same thread count as CI's flow step, passes that check; no
-  dry run of the later commits was made. Commit faaf32a's dry run passed
+  hand with the same thread count as CI's flow step, passes that check,
+  and a dry run of commit 200e651 passed all 7 steps in 2180 s (36 min),
+  the head's function checks taking 1114 s and the top's 1284 s side by
+  side, over the aim of about 20 minutes. Commit faaf32a's dry run passed
   its 7 steps in 1091 s on an otherwise idle machine, against the aim of
   about 20 minutes.
 
