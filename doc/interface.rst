@@ -340,16 +340,16 @@ start an overrun check.
 The frame watchdog counts ``core_clk`` cycles in every state of an enabled
 head, the sweep and the memory BIST hold included. The count starts again at
 every accepted pixel (a pixel of a frame or an accepted start of frame), while
-the head is disabled and after each expiry. The watchdog expires in the cycle
-in which the count since the last accepted pixel equals ``WATCHDOG``, raises
-a sync alarm (cause 2) and restarts the head. ``WATCHDOG`` must be set longer
-than the vertical blanking. A value of 0 stops the expiry but not the count,
-and a value written below the count already reached expires only when the
-24-bit count wraps (2^24 cycles, about 143 ms). A pixel accepted in the cycle
-in which the watchdog expires does not stop the expiry. Note that it
-also counts while the head waits for a start of frame, so a head that is
-enabled in the middle of a frame raises a sync alarm when the next start of
-frame is more than ``WATCHDOG`` cycles away.
+the head is disabled and after each expiry. The watchdog expires
+``WATCHDOG`` + 1 cycles after the last accepted pixel at the tap pins, unless
+another pixel is accepted before, and a pixel in that cycle does not stop the
+expiry. The expiry raises a sync alarm (cause 2) and restarts the head.
+``WATCHDOG`` must be set longer than the vertical blanking. A value of 0 stops
+the expiry but not the count, and a value written below the count already
+reached expires only when the 24-bit count wraps (2^24 cycles, about 143 ms).
+Note that it also counts while the head waits for a start of frame, so a head
+that is enabled in the middle of a frame raises a sync alarm when the next
+start of frame is more than ``WATCHDOG`` cycles away.
 
 Bands, overrun and the band buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -413,13 +413,13 @@ sync event wait, the sync event goes first. One event of each of these two
 kinds can wait, and a newer event of the same kind replaces the waiting one. A
 waiting event still goes out after the head is disabled, and so do the symbol
 and tile events of pixels decided before a disable or the memory BIST hold. An
-overrun or sync event that finds its lane free has the latency of a symbol
-event, 8 cycles at the top ports and 6 at the partition's pins, counted from
-the pixel that raises it or from the watchdog's expiry. The latency from a
-pixel at a top tap port to the symbol or tile event that it completes at
-``alarm_*`` is at most 12 ``core_clk`` cycles. A pixel is decided when its
-right neighbor arrives (pixel x 1023 one cycle after itself), so the latency
-counts from the later of the pixel and its right neighbor.
+overrun or sync event that finds its lane free leaves 6 cycles after the pixel
+that raises it, or after the watchdog's expiry, at the top ports, and 4 cycles
+at the partition's pins. The latency from a pixel at a top tap port to the
+symbol or tile event that it completes at ``alarm_*`` is at most 12
+``core_clk`` cycles. A pixel is decided when its right neighbor arrives (pixel
+x 1023 one cycle after itself), so the latency counts from the later of the
+pixel and its right neighbor.
 
 Color and class writes
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -441,12 +441,11 @@ whether or not the head is enabled.
 A write goes live with the first copy after it. The host therefore writes the
 changed colors and classes and then commits the list that uses them. A write
 and a copy in the same cycle: the copy takes the table as it was before the
-write, and the written value waits for the next copy. At the partition's
-pins, a staged write whose ``cfg_req`` comes no later than the cycle in which
-the frame's last pixel is on the tap pins is copied with that pixel, and a
-later one waits for the next copy. The other head
-registers take effect at once. They are meant to be written while the head
-is disabled.
+write, and the written value waits for the next copy. At the partition's pins,
+a staged write whose ``cfg_req`` is sampled at least one cycle before the
+frame's last pixel is copied with that pixel, and one sampled with it or later
+waits for the next copy. The other head registers take effect at once. They
+are meant to be written while the head is disabled.
 
 Memory BIST
 -----------
@@ -578,15 +577,15 @@ offset      name               type reset     fields
 0xC1 - 0xFF COLOR[s] (live)    RO   0         23:0 RGB; 25:24 class
 =========== ================== ==== ========= ================================
 
-Writes to the live color and counter spaces are ignored, and so are writes
-to the symbol 0 offsets 0x40, 0x80 and 0xC0, which read 0. A color write
-keeps bits 25:0 and drops bits 31:26. Every write is acknowledged with read
-data 0. ``FRAME_LINES`` stores bits 9:0 as written, without a range check,
-and a value that is not a multiple of 8 from 8 to 768 gives undefined
-behaviour. The clear of ``CTRL.enable`` that the head makes at the end of
-memory BIST wins over a ``CTRL`` write in the same cycle. At the partition's
-pins, it wins over a ``CTRL`` write whose ``cfg_req`` comes no later than one
-cycle after ``bist_hold`` falls, and a later write is kept. A span event in the
+Writes to the live color and counter spaces are ignored, and so are writes to
+the symbol 0 offsets 0x40, 0x80 and 0xC0, which read 0. A color write keeps
+bits 25:0 and drops bits 31:26. Every write is acknowledged with read data 0.
+``FRAME_LINES`` stores bits 9:0 as written, without a range check, and a value
+that is not a multiple of 8 from 8 to 768 gives undefined behaviour. The clear
+of ``CTRL.enable`` that the head makes at the end of memory BIST wins over a
+``CTRL`` write in the same cycle. At the partition's pins, it wins over a
+``CTRL`` write whose ``cfg_req`` is sampled no later than the first cycle in
+which ``bist_hold`` is low, and a later write is kept. A span event in the
 same cycle as a write to its counter is lost, because the write clears the
 counter.
 
