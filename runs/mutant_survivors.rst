@@ -4,9 +4,10 @@ Mutant survivors at both levels
 The sign-off command's mutant check draws 30 mutants and 20 more in control
 logic at each level. On commit 7b057da the head kept 26 of 30 (19 of 20 in
 control logic) and the top 26 of 30 (18 of 20), with eleven survivors between
-them. We worked out from the interface specification what each survivor
-changes at the ports, and we compared every output port of the top, cycle by
-cycle, in all twelve bench runs with and without each survivor switched on.
+them. What each survivor changes at the ports was worked out from the
+interface specification, and every output port of the top was compared,
+cycle by cycle, in all twelve bench runs with and without each survivor
+switched on.
 No survivor changed a port of the top in any run.
 
 Two of them are now caught, both at the head level, by a bench of the head
@@ -90,6 +91,16 @@ survivors 5, 17, 22, 108 and 109 across every bench. Top mutant 22, the
 reset of ``read_count`` in head 3's pixel path (``ssv_pixel_path``, line
 229) left out, is new in this draw and has no better test yet. It was not
 analysed further.
+
+Release 1.2 (runs head-37 and top-28, record Release 1.2 run), the same
+RTL and testbench, drew the same mutants. In the whole runs the head caught
+28 of 30 (control 19 of 20) and the top 28 of 30 (control 18 of 20), with
+the seven survivors 3, 24 and 105 at the head and 5, 17, 108 and 109 at
+the top. The command proved top mutant 22 equivalent in this run, so it is
+no survivor here; why the dry run counted it as a survivor was not
+analysed. At the release bars, by the design's own bench, the head caught 27
+of 30 (control 19 of 20), with survivors 3, 17, 24 and 105, and the top 27 of
+30 (control 18 of 20), with survivors 5, 17, 26, 108 and 109.
 
 Lost resets in the head
 -----------------------

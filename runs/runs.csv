@@ -66,3 +66,5 @@ head-34,ssv_head,global route of the routing stage (stopped),0.00,0.00,-3.69,-45
 top-27,ssv_top,placement (stopped in scan stitching),0.00,0.00,0.00,0.00,not timed,0,not routed,9637632,88%,repaired_rtl_build.rst,"first build of the repaired RTL; placement stopped at the scan-input gate check (19 gates buffered to their head pins); the figures are of the same stage run again by hand with the stitching of commit 7634f38, which removed the 19 buffers and passed scripts/check_floorplan.py"
 head-35,ssv_head,global route of the routing stage (by hand),0.00,0.00,-2.95,-96.49,not timed,0,not routed,,,repaired_rtl_build.rst,"release 1.1 head (commit 2d1e3ec) built again on this machine to its tree stage with NUM_THREADS=7, then the routing stage's global route with the flow's layer adjustments by hand: no overflow, against 6,738 for head-34; the placement-stage global route also had none (demand 413,431 against 491,075)"
 head-36,ssv_head,tree stage; routing-stage global route by hand,0.00,0.00,-0.84,-12.15,+0.100 fast (flow),0,not routed,1277169,59%,repaired_rtl_build.rst,"repaired RTL (netlist of head-34) with the placement of commit c2a9038, read-data registers held beside their SRAM pins through global placement, NUM_THREADS=7; placement-stage global route overflow 213 (none in the side channels), routing-stage global route no overflow; tree stage setup +0.432 ns slow; detailed routing not run"
+head-37,ssv_head,sign-off,-0.21,-1.60,-0.56,-4.68,+0.076 fast (sign-off),0,0,1427093,65%,release_1_2.rst,"release 1.2: make signoff NUM_THREADS=7 of commit 3604fe5 from a clean checkout on an empty build folder; repaired RTL with the read-data placement; routing stage setup -1.890 ns (recovery) and 734 slew misses before the ECO and repair stages; whole sign-off SIGNOFF PASS (28 checks), --release SIGNOFF PASS (29 checks); setup +0.281 ns slow"
+top-28,ssv_top,sign-off,0.00,0.00,-0.37,-25.95,+0.069 fast (sign-off),0,0,9693228,89%,release_1_2.rst,"release 1.2: make signoff NUM_THREADS=7 of commit 3604fe5 from a clean checkout on head-37; stitching without buffers behind the scan-input gates; whole sign-off SIGNOFF PASS (29 checks), --release SIGNOFF PASS (30 checks); setup +0.892 ns slow; every own check passes"
