@@ -9,8 +9,8 @@ case, its severity, the fix, and the test or run that covers it. Testbench
 runs are named by their ``+test=`` value. The gate-level and layout checks
 are named by their make target or sign-off check.
 
-On the final design, release 1.1 (``make signoff`` of commit 2d1e3ec, runs
-head-33 and top-26), every testbench run and RTL assertion named here
+On the final design, release 1.2 (``make signoff`` of commit 3604fe5, runs
+head-37 and top-28), every testbench run and RTL assertion named here
 passed in the sign-off bench at both levels, and in sign-off's gate
 simulation on both levels' synthesized and final netlists from three random
 starts and from all ones. The gate-level and layout checks named here are
@@ -215,13 +215,14 @@ R14  serious  At global placement the gate   Stitching places each gate     The 
               so the crossing into head0                                    +1.145 ns with 0.18 ns in the
               would gain 2.4 to 3.2 mm of                                   gate, out of head3 +4.293 ns
               wire and 1.2 to 1.6 ns at                                     (OpenSTA by hand with the
-              slow, against +1.40 ns of                                     head's views). Release 1.1
-              shift setup on run top-23. On                                 (run top-26): gates 18.6 to
-              chain 0 the detour would also                                 35.2 um from their pins; flat
-              load head0's reset                                            timing's worst shift setup
-              synchronizer, whose net once                                  across a head pin at slow is
-              missed its capacitance limit.                                 +1.625 ns, into head0 through
-                                                                            a gate (make timing-checks).
+              slow, against +1.40 ns of                                     head's views). Release 1.2
+              shift setup on run top-23. On                                 (run top-28): gates 14.8 to
+              chain 0 the detour would also                                 35.7 um from their pins on
+              load head0's reset                                            the placed top; flat timing's
+              synchronizer, whose net once                                  worst shift setup across a
+              missed its capacitance limit.                                 head pin at slow is +1.263
+                                                                            ns, into head0 through a gate
+                                                                            (make timing-checks).
 R15  moderate The floorplan check's chain    Both tracers step through the  The floorplan check and the
               tracer and the scan simulation gate from its data input to    scan simulation, each seen to
               follow a chain only through    its output, and the floorplan  fail on a netlist with one
@@ -233,7 +234,7 @@ R15  moderate The floorplan check's chain    Both tracers step through the  The 
               would fail and the scan                                       inputs gated; its scan
               simulation would stop at its                                  simulation on the final
               first break.                                                  netlists did not finish. In
-                                                                            release 1.1 (run top-26) both
+                                                                            release 1.2 (run top-28) both
                                                                             pass, the scan simulation
                                                                             through all 80 gates.
 ==== ======== ============================== ============================== ==============================

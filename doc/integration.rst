@@ -46,8 +46,8 @@ that corner's SPEF, with the level's own clock latency and no source
 latency. OpenROAD's ``write_timing_model`` leaves the 5% derates out of
 the arcs, so ``flow/view_ocv.tcl`` adds to each input's setup, recovery,
 hold and removal arcs the difference that the derates make to that input's
-slack (in release 1.1, runs head-33 and top-26, up to 0.381 ns at slow and
-0.163 ns at fast in the head's 335 arcs, and up to 0.388 ns at slow in the
+slack (in release 1.2, runs head-37 and top-28, up to 0.342 ns at slow and
+0.137 ns at fast in the head's 335 arcs, and up to 0.403 ns at slow in the
 top's 605). The clock-to-output arcs carry no variation, and
 the abstract of the head's tree stage, which serves only the top's layout,
 carries none. The top's models are
@@ -65,14 +65,17 @@ Each signal pin of the head's LEF carries the antenna figure of what lies
 behind it, taken from the kit's cell LEF as the final database holds it. An
 input carries ``ANTENNAGATEAREA``, the sum of the gate areas of the cell
 inputs that its net reaches, and an output carries ``ANTENNADIFFAREA``, the
-diffusion area of its port buffer. Every pin reaches exactly one cell, so
-the figures are those of single cells. On the routed head of release 1.1
-(run head-33, whose LEF view is run head-31's), 166 inputs end on a hold
-delay cell and 20 of the 82 outputs leave through a ``sg13g2_buf_4``, for
+diffusion area of its port buffer. Every pin reaches exactly one logic
+cell, so the figures are those of single cells. Two inputs, ``cfg_addr[2]``
+and ``cfg_write``, also reach antenna diodes (``sg13g2_antennanp``) that
+the head's antenna repair put on their nets; a diode has no gate area, and
+its diffusion, which protects the net, is left out of the figure. On the
+routed head of release 1.2 (run head-37), 167 inputs end on a hold delay
+cell and 20 of the 82 outputs leave through a ``sg13g2_buf_4``, for
 example:
 
 ================= =============================================== ================
-pin               cell behind it on run head-33                   figure (um2)
+pin               cell behind it on run head-37                   figure (um2)
 ================= =============================================== ================
 ``clk``           clock root, ``sg13g2_buf_16`` input             gate 1.4508
 ``scan_in[0]``    hold delay cell, ``sg13g2_dlygate4sd3_1`` input gate 0.1092
@@ -111,20 +114,20 @@ them only behind two-flop synchronizers, so they need no phase relation.
 The port budgets (the specification, section Top-level ports) count from
 the mean clock arrival at the registers that a port meets, so the chip's
 boundary timing depends on the top's insertion delay, which is known only
-once the top's clock tree is built. In release 1.1 (run top-26) the mean
+once the top's clock tree is built. In release 1.2 (run top-28) the mean
 arrivals from the clock port, which the budgets count from, are:
 
 =============================== ========= ========= =========
 clock, mode                     slow      typical   fast
 =============================== ========= ========= =========
-``core_clk``, func and bist     3.17 ns   2.03 ns   1.39 ns
-``reg_clk``, func and bist      2.48 ns   1.53 ns   0.99 ns
-``tck``, func, bist and shift   4.43 ns   2.75 ns   1.83 ns
-``tck``, capture                4.59 ns   2.96 ns   2.04 ns
+``core_clk``, func and bist     3.25 ns   2.07 ns   1.41 ns
+``reg_clk``, func and bist      2.45 ns   1.52 ns   0.99 ns
+``tck``, func, bist and shift   4.69 ns   2.89 ns   1.91 ns
+``tck``, capture                4.56 ns   2.93 ns   2.01 ns
 =============================== ========= ========= =========
 
-The head's own clock latency is 3.61 ns at slow, 2.30 ns at typical and
-1.58 ns at fast (run head-33), and its timing views carry it.
+The head's own clock latency is 2.95 ns at slow, 1.88 ns at typical and
+1.29 ns at fast (run head-37), and its timing views carry it.
 
 Each of the five scan domains (the top and each head) has a test selector,
 which picks ``tck`` or the domain's delayed copy by ``scan_en``, and then a
@@ -142,12 +145,12 @@ of ``sg13g2_dlygate4sd3_1`` cells in series behind ``tck``, spread along the
 strip between the selectors. The specification derives their lengths from
 the measured clock trees (section Scan and shift stagger). The top's only
 registers on a head's clock are the head's reset synchronizer, on a short
-buffered tree from the head's clock pin. In release 1.1 (runs head-33 and
-top-26), with steps of 12, 16, 9 and 12 cells, the steps at the selectors
-are 5.64 to 9.88 ns at the slow corner and 2.32 to 4.09 ns at the fast
-one, neighbouring domains launch 2.19 to 3.02 ns apart at their flops at
-the fast corner and at least 5.60 ns apart at the slow one, and head3's
-flops launch up to 42.6 ns after ``tck`` at slow (``make timing-checks``,
+buffered tree from the head's clock pin. In release 1.2 (runs head-37 and
+top-28), with steps of 12, 16, 9 and 12 cells, the steps at the selectors
+are 5.65 to 9.83 ns at the slow corner and 2.33 to 4.08 ns at the fast
+one, neighbouring domains launch 2.33 to 3.28 ns apart at their flops at
+the fast corner and at least 5.73 ns apart at the slow one, and head3's
+flops launch up to 42.0 ns after ``tck`` at slow (``make timing-checks``,
 report ``build/checks/stagger.rpt``). The gate on each head scan input adds
 about 0.18 ns at slow to every shift crossing from the top into a head
 (specification, section Scan and shift stagger).
@@ -194,13 +197,13 @@ the chains and the TAP keeps its instruction.
 
 The macro has 80 scan chains. Chain 20h+k runs from ``scan_in[20h+k]``
 through chain k of head h to ``scan_out[20h+k]``, and passes these cells,
-as stitched in release 1.1 (run top-26, counted by ``make scan``):
+as stitched in release 1.2 (run top-28, counted by ``make scan``):
 
 =========================================== ============== ====================
 cells of chain 20h+k                        clock          length
 =========================================== ============== ====================
 lockup latch after ``scan_in``              ``tck``        1 latch
-first segment of top flops                  top domain     18 to 20 flops
+first segment of top flops                  top domain     17 to 19 flops
 lockup latch ahead of the head              top domain     1 latch
 head h's reset synchronizer, k = 0 only     head h         2 flops
 gate of the head's ``scan_in[k]``                          1 ``sg13g2_and2_1``
@@ -209,7 +212,7 @@ lockup latch inside the head                head h         1 latch
 second segment of top flops                 top domain     18 or 19 flops
 lockup latch ahead of ``scan_out``          ``tck``        1 latch
 port buffer ``sg13g2_buf_4``                               1 cell
-chain                                                      449 to 459 flops
+chain                                                      448 to 459 flops
                                                            with 4 latches
 =========================================== ============== ====================
 
@@ -245,13 +248,15 @@ takes about 10,270 core cycles (87 us). SRAMs 0 and 1 are the display-list
 banks, and SRAMs 2 + 3N to 4 + 3N are head N's band SRAMs. Another
 instruction or ``trst_n`` stops a march. Every exit leaves the lists empty,
 the heads disabled and ``dl_ready`` low for 532 cycles. The SRAMs' own BIST
-port is not used (``A_BIST_EN`` is tied low). In release 1.1 one capture
-of the MBIST register can read running 0 with done and fail bits that are
-not yet final, so the test program should capture it once more after it
-first reads running 0 and take the result from that second capture (the
-release notes, Known defects).
+port is not used (``A_BIST_EN`` is tied low). The march controller makes
+done and the fail bits final two core cycles before running falls, so a
+capture that reads running 0 reads the final result. Release 1.1 lacks
+this: there one capture can read running 0 with done and fail bits that
+are not yet final, so with release 1.1 the test program should capture
+the register once more after it first reads running 0 and take the result
+from that second capture (the release notes, Known defects).
 
-On the final netlists of release 1.1 the march passes all 14 SRAMs and
+On the final netlists of release 1.2 the march passes all 14 SRAMs and
 reports done 10,379 core cycles after Update-IR (``make gatesim``), a
 march with bit 41 of SRAM 6 stuck at one fails SRAM 6 alone and one with
 bit 17 of SRAM 0 stuck at zero SRAM 0 alone, no
@@ -300,7 +305,7 @@ on the south, and nothing else feeds the macro. ``flow/top/pdn.tcl`` puts
 the taps at the ends of the TopMetal2 lines nearest a quarter, a half and
 three quarters of the die width, at the same x on both edges. Each tap is
 as wide as its line (7.5 um) and reaches 10 um into the die. In release
-1.1 (run top-26), as since run top-9, the VDD taps start at x = 1277.19, 2486.79 and 3696.39 um
+1.2 (run top-28), as since run top-9, the VDD taps start at x = 1277.19, 2486.79 and 3696.39 um
 and the VSS taps at x = 1239.39, 2448.99 and 3734.19 um.
 
 The TopMetal2 lines run north to south over the whole die, 7.5 um wide at a
@@ -316,7 +321,7 @@ the display-list SRAMs' Metal4 supply pins.
 Power and IR drop
 -----------------
 
-The figures are those of release 1.1 (runs head-33 and top-26) at the
+The figures are those of release 1.2 (runs head-37 and top-28) at the
 typical corner. Sign-off's power check averages the workload run of the
 testbench over its whole 760 us, and the IR check of ``make power-checks``
 (report ``build/checks/ir_drop.rpt``) takes the functional peak from the
@@ -326,31 +331,31 @@ workload from the scan simulation's activity, each at 1.25 times its power.
 =================== ============= ============= ==============
 power               one head      top's own     macro
 =================== ============= ============= ==============
-workload average    48.99 mW      32.47 mW      228.43 mW
-functional peak     57.88 mW      36.83 mW      268.33 mW
-shift               24.47 mW      8.95 mW       106.83 mW
+workload average    47.48 mW      31.77 mW      221.71 mW
+functional peak     56.39 mW      36.17 mW      261.70 mW
+shift               24.11 mW      8.85 mW       105.29 mW
 =================== ============= ============= ==============
 
 The top's own share in the first row is the macro's figure less four heads.
 The functional peak of a head is that of head 3, the highest of the four
-(57.87 mW for the others). The drop adds the worst point of the top's
+(56.38 mW for the others). The drop adds the worst point of the top's
 grid, fed only at its twelve TopMetal2 taps, to the worst point inside a
 head, fed at its TopMetal1 pins.
 
 ========== ====== ========= ========== ======== ===============
 workload   rail   top       head       sum      of 1.2 V
 ========== ====== ========= ========== ======== ===============
-functional VDD    13.30 mV  0.83 mV    14.13 mV 1.178%
-functional VSS    14.52 mV  1.02 mV    15.53 mV 1.295%
-shift      VDD    5.80 mV   0.21 mV    6.01 mV  0.501%
-shift      VSS    6.12 mV   0.21 mV    6.33 mV  0.528%
+functional VDD    12.97 mV  0.97 mV    13.94 mV 1.161%
+functional VSS    14.16 mV  0.65 mV    14.81 mV 1.234%
+shift      VDD    5.60 mV   0.31 mV    5.92 mV  0.493%
+shift      VSS    6.03 mV   0.16 mV    6.19 mV  0.516%
 ========== ====== ========= ========== ======== ===============
 
 The limit is 2% a rail. The top's worst points lie over head 0 (VSS) and
 head 3 (VDD), each about 600 um from the nearest pair of taps and half the
 die height from either edge, so feeds that the chip adds along the macro's
 edges can only lower them. At the functional peak at 1x power the top
-alone drops 0.968% and the head alone 0.068%.
+alone drops 0.944% and the head alone 0.065%.
 
 Die size and keep-outs
 ----------------------
@@ -367,7 +372,7 @@ wins now (351.34 um). The die adds 80 um margins for the ring, rounded up to
 the track and row grids (80.16 um west and east, 83.16 um north and south).
 
 =========================== ==============================
-figure                      run top-26 (as since run top-9)
+figure                      run top-28 (as since run top-9)
 =========================== ==============================
 head outline                1189.44 x 1886.22 um
 head pitch, channel         1209.60 um, 20.16 um
@@ -405,16 +410,16 @@ The head's size and the rules of both floorplans are unchanged.
 Which run the figures come from
 -------------------------------
 
-The figures above come from release 1.1 (runs head-33 and top-26, one
-``make signoff`` of commit 2d1e3ec) unless they name another run. Both
-levels are signed off, and the hand-off views are that build's. Release
-1.1's views replace release 1.0's (runs head-28 and top-21), whose top
-failed sign-off; the LEF, the timing views, the netlists and the SPEF
-should all be taken from the same release.
+The figures above come from release 1.2 (runs head-37 and top-28, one
+``make signoff`` of commit 3604fe5) unless they name another run.
+Both levels are signed off, and the hand-off views are that build's.
+Release 1.2's views replace release 1.1's (runs head-33 and
+top-26); the LEF, the timing views, the netlists and the SPEF should all be
+taken from the same release.
 
 The top timed with the head's views agrees with flat timing within
-0.022 ns for setup and 0.031 ns for hold in every mode and corner in release
-1.1, against a margin of 0.1 ns (``make views-check``, report
+0.077 ns for setup and 0.067 ns for hold in every mode and corner in release
+1.2, against a margin of 0.1 ns (``make views-check``, report
 ``build/checks/views.rpt``). Before the views carried the on-chip
 variation of their check arcs (run top-19) the top read up to 0.36 ns
 better through a head pin than flat timing did.

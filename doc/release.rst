@@ -1,38 +1,101 @@
 Okra-SSV releases
 =================
 
-After release 1.1
------------------
+Release 1.2
+-----------
 
-The RTL in the repository differs from release 1.1 by two repairs, which
-have not yet been laid out:
+Release 1.2 is the ``ssv_top`` hard macro with its four placed copies of the
+``ssv_head`` partition, as built by one ``make signoff NUM_THREADS=7`` from a
+clean checkout of commit 3604fe5 on an empty build folder (runs head-37 and
+top-28 in ``runs/runs.csv``, record Release 1.2 run), and then judged by
+``signoff run --release`` at each level on that build. The hand-off views
+are those of that run, written by ``make views`` into ``build/views/``.
 
-* a head that loses its frame (a disable, a sync alarm or a watchdog
-  expiry) between its band 0 request of a new list and the end marker of
-  that stream now keeps the marker's new-list bit and copies its staged
-  color table at once, since it holds no bank (commit 466e458);
-* the march controller makes done and the fail bits final two
-  ``core_clk`` cycles before running falls, so a Capture-DR of the MBIST
-  register that reads running 0 reads the final result (commit 466e458,
-  with the assertion ``a_result_before_running`` in commit 25437d7).
+Both levels are signed off. The head ends SIGNOFF PASS in its whole run (28
+checks) and at the release bars (29 checks), the top in its whole run
+(29 checks) and at the release bars (30 checks). Every own check of
+``make signoff`` passed on the same build: flat timing in every mode and
+corner, the shift stagger, IR at 1.25 times both workloads, TM2.bR, hold
+buffers, clock-tree slew, the memory BIST with its two faulty marches, the
+four-state run, the scan simulation of both levels on the final netlists,
+the views check, and the floorplan checks, which ``make signoff`` does not
+run and which ran by hand on the same build. ``signoff/pending`` is empty.
+No ECO script or metal patch outside the flow's stages was used.
 
-The testbench's ``color_staging`` run loses head 0's frame in each of the
-five ways after such a request, and the march assertion checks every fall
-of running in the ``bist`` run. Both fail on the RTL of release 1.1 and
-pass on the repaired RTL at both levels.
+What changed since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first build of the repaired RTL (runs head-34 and top-27, record Build
-of the repaired RTL) did not reach a layout. The head's routing stage
-stopped in global route with an overflow of 6,738, because the placement
-had spread band SRAM 1's read-data registers across the SRAM rows, and the
-top's placement stopped in scan stitching, where the placer had buffered
-the nets from 19 scan-input gates to their head pins. The head's placement
-stage now holds the read-data registers beside their SRAM pins through
-global placement, and the stitching removes such buffers. Run by hand on the repaired RTL (runs head-36 and top-27),
-the head's routing stage then routes globally with no overflow and the
-top's placement passes stitching and its floorplan check. Release
-1.1 stays the signed-off macro until a full build of the repaired RTL is
-signed off.
+========================================= ========================================== ==============================================
+change                                    reason                                     effect in release 1.2
+========================================= ========================================== ==============================================
+a head that loses its frame between its   release 1.1 dropped the end marker's       the head copies its staged colors at once;
+band 0 request of a new list and that     new-list bit, so the live colors stayed    five cases of the ``color_staging`` run fail
+stream's end marker keeps the marker's    old until the next commit (Known defects   on release 1.1's RTL and pass
+new-list bit (commit 466e458)             of release 1.1)
+the march makes done and the fail bits    one Capture-DR could read running 0 with   the assertion ``a_result_before_running``
+final two ``core_clk`` cycles before      done 0 after a complete march (Known       fires on release 1.1's RTL and passes
+running falls (commit 466e458)            defects of release 1.1)
+the head's placement holds the 192 band   the first build of the repaired RTL        the head's routing-stage global route has
+SRAM read-data registers beside their     spread SRAM 1's read-data registers        no overflow (6,738 in run head-34)
+``A_DOUT`` pins through global placement  across the SRAM rows (run head-34)
+(commit c2a9038)
+the top's stitching removes buffers that  placement buffered 19 scan-input gates     the top's placement passes stitching and
+placement puts between a scan-input gate  toward their head pins (run top-27)        its floorplan check
+and its head pin (commit 7634f38)
+========================================= ========================================== ==============================================
+
+The interface specification also gained the outcomes that it had left
+unstated, and its statements of the frame watchdog, of the alarm lane's
+latency for overrun and sync events and of the register writes near the
+end of memory BIST and near a color copy now give the cycles seen at the
+pins.
+
+Figures that moved
+~~~~~~~~~~~~~~~~~~
+
+Release 1.1 figures are those of runs head-33 and top-26 (record Release
+1.1 run), release 1.2's those of runs head-37 and top-28.
+
+================================= ======================== ========================
+figure                            release 1.1              release 1.2
+================================= ======================== ========================
+head setup, slow                  +0.156 ns (recovery)     +0.281 ns (setup);
+                                                           recovery +0.696 ns
+head hold, fast                   +0.037 ns                +0.076 ns
+head logic cells, flops           32,289, 8,411            32,126, 8,410
+head cell area                    979,716 um2              976,786 um2
+head wire length                  3.271e6 um               3.195e6 um
+head power, workload average      48.99 mW                 47.48 mW
+head clock latency, slow          3.61 ns                  2.95 ns
+head clock-tree slew, typ         104 ps                   96 ps
+top setup, slow                   +0.763 ns                +0.892 ns
+top hold, fast                    +0.098 ns                +0.069 ns
+top logic cells, flops            13,266, 3,076            13,264, 3,075
+top cell area                     431,062 um2              418,842 um2
+top wire length                   2.788e6 um               2.777e6 um
+macro power, workload average     228.4 mW                 221.7 mW
+flat timing across a head pin     setup +1.440 ns          setup +1.263 ns
+                                  hold +0.146 ns           hold +0.156 ns
+top port registers, core clock    0.264 ns                 0.168 ns
+top clock-tree slew, typ          99 ps                    72 ps
+hold buffers, head and top        3.07%, 6.57%             2.92%, 3.92%
+IR drop, functional, both levels  1.295%                   1.234%
+mutants at the release bars       head 27, top 27 of 30    head 27, top 27 of 30
+================================= ======================== ========================
+
+What is open
+~~~~~~~~~~~~
+
+Nothing is listed in ``signoff/pending``. The README lists what the
+project knows to be open outside sign-off: the delay cell that the top's
+hold repair put on ``test_mode``, which is static in every mode; the bench
+time over the command's 40 s note; seven mutant survivors with every bench
+(record Mutant survivors); three assertions of the span walk and band port
+that fire at the first edge from some random start states; metal
+density, which the sign-off command's DRC does not check; the order of
+``make signoff``'s own checks, whose longest, the top's scan simulation,
+started 19 minutes after the top's sign-off and not beside it as the
+target's comment says; and the time of CI, over its aim.
 
 Release 1.1
 -----------
@@ -126,7 +189,8 @@ Known defects
 ~~~~~~~~~~~~~
 
 Two defects of release 1.1 were found after it was signed off. Both are
-repaired in the RTL (see After release 1.1), but not in a released layout.
+repaired in release 1.2, and the workarounds below apply to release 1.1
+alone.
 
 * A head that loses its frame by a disable, a sync alarm or a watchdog
   expiry after it has asked for band 0 of a newly committed list, and
@@ -142,8 +206,8 @@ repaired in the RTL (see After release 1.1), but not in a released layout.
   the register once more after it first reads running 0 and take done and
   the fail bits from that second capture.
 
-What is open
-~~~~~~~~~~~~
+What was open at release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Nothing is listed in ``signoff/pending``. The README lists what the
 project knows to be open outside sign-off: the delay cell that the top's
