@@ -1,5 +1,5 @@
 Rebuild from a clean checkout (runs head-23 and top-17)
-======================================================
+=======================================================
 
 ``make signoff NUM_THREADS=8`` was run in a fresh clone of commit f81ef9e,
 with an empty build folder. It synthesized and laid out both levels, wrote

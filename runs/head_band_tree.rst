@@ -1,5 +1,5 @@
 Head band tree off the SRAM stack and repair on extracted routes (run head-22)
-=============================================================================
+==============================================================================
 
 Run head-22 was built in a separate build folder from the placement of run
 head-20, with 3 to 4 threads, to test two changes to the head's flow: the

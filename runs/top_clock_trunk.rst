@@ -19,12 +19,12 @@ wire length compared with the half-perimeter of its pins (a scratch
 script, not in the repository). One clock net stood out, and only from
 the ECO stage on:
 
-========================  ==========  ==========  ==========  ==========
-net                       routed      eco_start   ECO (top-19) ECO (top-19c)
-========================  ==========  ==========  ==========  ==========
-``net14896`` (core clock) 1,009 um    1,009 um    6,251 um    1,009 um
-``clknet_1_0_3_tck``      1,365 um    1,365 um    3,249 um    1,365 um
-========================  ==========  ==========  ==========  ==========
+=========================  ========  =========  ============  =============
+net                        routed    eco_start  ECO (top-19)  ECO (top-19c)
+=========================  ========  =========  ============  =============
+``net14896`` (core clock)  1,009 um  1,009 um   6,251 um      1,009 um
+``clknet_1_0_3_tck``       1,365 um  1,365 um   3,249 um      1,365 um
+=========================  ========  =========  ============  =============
 
 ``net14896`` runs from the repair buffer ``wire14897`` (x = 2589 um) to
 ``wire14896`` (x = 1593 um) and the mode selectors of domains 1 and 2,
