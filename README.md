@@ -197,11 +197,12 @@ Open:
   sign-off run and as the last faulty march of `make gatesim` ended, and
   its 71 min set the end of the target;
 * CI passed in 2154 s (36 min) for commit 8bb7a9d, the last landed before
-  release 1.2's records, against the aim of about 20 minutes; a dry run of
-  `.ci/run` for commit 200e651 in a fresh clone with an empty `HOME` passed
-  its 7 steps in 2180 s, the head's function checks taking 1114 s and the
-  top's 1284 s side by side, and commit faaf32a's dry run passed in 1091 s
-  on an otherwise idle machine.
+  release 1.2's records, against the aim of about 20 minutes. A dry run of
+  `.ci/run` for commit 4b21895, with release 1.2's records, in a fresh
+  clone with an empty `HOME` passed its 7 steps in 2174 s on an otherwise
+  idle machine; that of commit 200e651 took 2180 s, the head's function
+  checks 1114 s and the top's 1284 s side by side, and that of commit
+  faaf32a 1091 s.
 
 `make signoff` rebuilds both levels from a clean checkout, writes the views,
 runs the command at both levels, the top's run beside the own checks of
