@@ -251,7 +251,8 @@ module ssv_head_frame (
     // A head asks for band 0 of its next frame only while it scans the
     // frame's last band or the blanking after it, so that the bank it gets is
     // the one current then. The span engine asks for the first band 0 after a
-    // restart without waiting for this, and for one band 0 in each frame.
+    // restart without waiting for this, unless a frame has started before
+    // that request, and for one band 0 in each frame.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             band_zero_open <= 1'b0;

@@ -163,6 +163,10 @@ module ssv_span_engine #(
     end
 
     // Band 0 requests
+    // first_band lets the first band 0 after a restart go out without
+    // band_zero_open. A frame that starts before that request has overrun
+    // its band 0, so the start of frame clears first_band, and band 0 of the
+    // next frame waits for band_zero_open like every later one.
     // With frames of one or two bands the fill can reach band 0 again in the
     // blanking before the frame that it has just filled; zero_taken keeps
     // that request back until the comparator has started the next frame.
@@ -177,6 +181,7 @@ module ssv_span_engine #(
             first_band <= 1'b0;
             zero_taken <= !first_band;
         end else if (frame_start) begin
+            first_band <= 1'b0;
             zero_taken <= 1'b0;
         end
     end
