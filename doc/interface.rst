@@ -313,8 +313,10 @@ value that ``CTRL.enable`` already holds changes nothing. A 1 does not
 restart an enabled head, and a 0 does not cancel the sweep after the core
 reset or after memory BIST. While memory BIST
 holds the head (``bist_hold`` in the partition interface) the head is in the
-sweep state, drops what it has filled, ignores the tap and waits. The sweep
-runs when the hold ends.
+sweep state, drops what it has filled, ignores the tap and waits. At the
+partition's pins, a pixel sampled in the same cycle as the first high
+``bist_hold`` is still taken, so the pixel before it is decided, and the tap
+is ignored from the next cycle. The sweep runs when the hold ends.
 
 In the waiting state the head takes the first pixel with ``tap_sof`` as the
 start of a frame. If band 0 is not ready by then, band 0 of that frame has
@@ -439,7 +441,10 @@ blanking after that frame. Every ``band_restart`` also copies the table,
 whether or not the head is enabled.
 
 A write goes live with the first copy after it. The host therefore writes the
-changed colors and classes and then commits the list that uses them. A write
+changed colors and classes and then commits the list that uses them. A head
+makes the copy for a list before the second frame that it draws from that
+list begins, so it can come a frame or more after ``LIST_STATUS`` bit 20
+clears. The colors of a later list are written only after that. A write
 and a copy in the same cycle: the copy takes the table as it was before the
 write, and the written value waits for the next copy. At the partition's pins,
 a staged write whose ``cfg_req`` is sampled at least one cycle before the
@@ -674,7 +679,9 @@ frame is asked for once a frame, and only while the comparator scans the
 frame's last band or the blanking after it. Band 1 of the next frame follows
 band 0 and is drawn in the blanking, once the half of the last band is free,
 so ``SPAN_COUNT`` read in the blanking includes it. The first band 0 after a
-restart is asked for as soon as the sweep has ended.
+restart is asked for once the sweep has ended and any older stream has its
+end marker. A band that overruns before the head could ask for it is not
+asked for, and the head goes on with the next band.
 
 ``band_restart`` restarts an enabled head in any state, without an alarm.
 Since ``band_hold`` reaches the distributor a few cycles late, the pulse can

@@ -136,9 +136,10 @@ Each head reads the bank that was current when it asked for band 0 of its
 frame. It asks for band 0 of the next frame once a frame, and only while the
 comparator scans the frame's last band or the blanking after it, so the bank
 it gets is the one current then. The first band 0 after a restart is asked
-for as soon as the sweep has ended. A head that holds a bank keeps it until its next band 0
-request, so a list committed during vertical blanking, after that request, is
-first used one frame later and a frame is never drawn from two lists. A head
+for once the sweep has ended and any older stream has its end marker. A head
+that holds a bank keeps it until its next band 0 request, so a list committed
+during vertical blanking, after that request, is first used one frame later
+and a frame is never drawn from two lists. A head
 that holds no bank (disabled, waiting for its first start of frame, or after
 a sync alarm) moves at once. An enabled head drops the bands it has filled,
 runs the band sweep and fills band 0 again from the new bank. A start of
