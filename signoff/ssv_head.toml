@@ -79,7 +79,7 @@ reason = "the head's reset arrives synchronized from the top, whose synchronizer
 top = "ssv_head_tb"
 files = ["tb/ssv_head_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=partition"]
+plusargs = ["+test=partition", "+test=restart_overrun"]
 
 # The same frame through the top-level bench, as in the top's configuration
 [[extra_bench]]

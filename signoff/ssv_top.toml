@@ -47,13 +47,14 @@ what = "latch"
 names = ["scan_in_lockup_*", "scan_head_lockup_*", "scan_out_lockup_*"]
 reason = "lockup latches of the scan chains, at each port and ahead of each head's chain; the latch after a head's chain is the head's own last cell"
 
-# A whole 1024x768 frame on every head, with events in the last bands. The
-# design's bench already holds the twelve runs that the bench check allows.
+# A whole 1024x768 frame on every head, with events in the last bands, and a
+# restart whose band 0 overruns ahead of a new list. The design's bench
+# already holds the twelve runs that the bench check allows.
 [[extra_bench]]
 top = "ssv_tb"
 files = ["tb/ssv_sram_fault_pkg.sv", "tb/ssv_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=full_frame"]
+plusargs = ["+test=full_frame", "+test=restart_list"]
 
 # Clock-domain crossings
 

@@ -4761,6 +4761,101 @@ module ssv_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // restart_list: a restart with a stream open, band 0 overrun, a new list
+  //--------------------------------------------------------------------------
+
+  // The first list fills the bank. Its 122 one-line records in band 1 keep
+  // that band's stream open long after a frame's last pixel, since their
+  // spans wait for the half that the last pixel frees. The second list draws
+  // other symbols in other places.
+  task automatic restart_lists();
+    list_clear(1);
+    for (int k = 0; k < 6; k++)
+      list_box(1, 4'b0001, 1 + k, 128 * k, 128 * k + 63, 0, 7);
+    for (int i = 0; i < 122; i++)
+      list_box(1, 4'b0001, 9, 64 * (i / 8), 64 * (i / 8) + 7, 8 + i % 8, 8 + i % 8);
+    list_close(1);
+    list_draw(1);
+    list_clear(2);
+    for (int k = 0; k < 3; k++)
+      list_box(2, 4'b0001, 20 + k, 64 + 192 * k, 159 + 192 * k, 0, 15);
+    list_close(2);
+    list_draw(2);
+  endtask
+
+  task automatic test_restart_list();
+    logic [31:0] data;
+    int state;
+    int first_event;
+
+    reset_all(1'b0);
+    restart_lists();
+    configure_head(0, 16, 2, 24'h000000, 2, 2, 0, 3, 1, 32'h40000);
+    write_colors(0, 1, 0);
+    write_colors(0, 2, 0);
+    send_list(1);
+    enable_heads(4'b0001);
+    wait_heads_ready(4'b0001, 30000);
+
+    // band 1 of frame 1 checked against list 1, frame 2 against list 2
+    clear_errors();
+    clear_hooks();
+    symbol_pair(0, 1, 11, 2);
+    symbol_pair(0, 2, 3, 300);
+    lit_pair(0, 2, 12, 1000);
+    first_event = expect_count[0];
+    start_display(4'b0001, 3, 8, 60000);
+
+    // disable and enable in the blanking after frame 0
+    wait_checked_frames(4'b0001, 1, 30000);
+    head_write(0, CTRL, 32'd0);
+    head_write(0, CTRL, 32'd1);
+
+    // The start of frame goes out as soon as the head waits, while the old
+    // stream still holds back its band 0 request. The head takes it, and
+    // band 0 must overrun.
+    wait_cycles(SWEEP_CYCLES - 64);
+    state = 0;
+    for (int poll = 0; poll < 16 && state != 2; poll++) begin
+      reg_read32(REG_HEAD_STATUS, data);
+      state = int'(data[1:0]);
+    end
+    if (state != 2)
+      fail($sformatf("head 0 state %0d after its sweep, expected waiting", state));
+    hstate[0] = 1;
+    push_control(0, OVERRUN, 12'd0, cycle, cycle + 64);
+    vblank[0] = 600;
+    drive_gap[0] = 0;
+
+    // list 2 committed in band 0 of frame 1
+    wait_frame_line(0, 1, 5, 8000);
+    if (overrun_frame[0][0] != 1)
+      fail("band 0 of the first frame after the restart did not overrun, so the case tests nothing");
+    wait_commit_window(list_length[2], 2000);
+    send_list(2);
+    if (frame_index[0] != 1 || drive_y[0] >= 6)
+      fail("bench: list 2 not committed in band 0 of frame 1");
+
+    // list 1's bank held until the band 0 request in the last band
+    wait_frame_line(0, 1, 7, 4000);
+    if (dl_ready)
+      fail("dl_ready high at line 7 of frame 1, before head 0 asked for band 0");
+    reg_expect(REG_LIST_STATUS, 32'h0010_2000, 32'h001F_F000, "LIST_STATUS at line 7 of frame 1");
+    wait_tap_pixel(0, 1, 8, 400, 4000);
+    if (!dl_ready)
+      fail("dl_ready low at line 8 pixel 400 of frame 1, so head 0 has not moved to list 2");
+    reg_expect(REG_LIST_STATUS, 32'h0000_2000, 32'h001F_F000, "LIST_STATUS in the last band of frame 1");
+
+    // every error pair must have reached the reference
+    wait_display_done(2 * 16 * (LINE + 8) + 4000);
+    wait_cycles(LAG + 96);
+    service(SERVICE_FLUSH, 0);
+    if (expect_count[0] - first_event != 3)
+      fail($sformatf("bench: %0d events expected from frames 1 and 2, not 3", expect_count[0] - first_event));
+    drain_and_check("frame from the list committed after the restart");
+  endtask
+
+  //--------------------------------------------------------------------------
   // Main
   //--------------------------------------------------------------------------
 
@@ -4930,11 +5025,21 @@ module ssv_tb;
     end
   end
 
+  initial begin : restart_list_run
+    wait (tests_start);
+    if (test_name == "restart_list") begin
+      tap_in_use = 1'b0;
+      reg_clock_parks = 1'b1;
+      test_restart_list();
+      finish_run();
+    end
+  end
+
   initial begin : unknown_run
     wait (tests_start);
     if (!is_case_run() && test_name != "regs" && test_name != "reset_alone" && test_name != "reset_min" &&
         test_name != "bist" && test_name != "sync_restart" && test_name != "silent_head" &&
-        test_name != "color_staging") begin
+        test_name != "color_staging" && test_name != "restart_list") begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
