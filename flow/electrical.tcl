@@ -25,6 +25,19 @@ read_sdc_on_parasitics $::env(SDC) {read_corner_parasitics $out/final.spef}
 # reported and left, since a clock gate or a tree buffer belongs to the
 # tree stage, whose checks sign-off makes.
 set buffered_drivers [dict create]
+
+# A reported pin name escapes nothing. Only the brackets of the instance
+# path take a backslash, since an SRAM's bus pin such as A_BM[24] is a bit
+# of its bus.
+proc report_pin {name} {
+    set slash [string last / $name]
+    if {$slash < 0} {
+        return {}
+    }
+    set path [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+    return [get_pins -quiet $path/[string range $name [expr {$slash + 1}] end]]
+}
+
 proc violating_drivers {} {
     tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
     set drivers [dict create]
@@ -32,7 +45,7 @@ proc violating_drivers {} {
         if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)} $line -> name]} {
             continue
         }
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        set pin [report_pin $name]
         if {[llength $pin] != 1} {
             puts "Electrical: $name is not an instance pin, left as it is"
             continue
@@ -57,6 +70,19 @@ proc violating_drivers {} {
                 && [regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size] && $size < 8} {
                 dict set drivers [$inst getName] [list $inst $kind]
                 set found 1
+            }
+        }
+        # An SRAM input whose net a logic cell drives gets a buffer beside
+        # that cell: on run head-38 an sg13g2_nand2_1 drove A_BM[24] of band
+        # SRAM 0 across 380 um, at 0.631 ns against the pin's 0.595 ns.
+        if {!$found && [[$owner getMaster] isBlock] && [$net getSigType] eq "SIGNAL"} {
+            foreach driver [$net getITerms] {
+                set inst [$driver getInst]
+                if {[$driver isOutputSignal] && ![[$inst getMaster] isBlock] && ![string match clk* [$inst getName]]
+                    && ![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
+                    dict set ::buffered_drivers [$net getName] [list $driver [get_pins [$driver getName]]]
+                    set found 1
+                }
             }
         }
         if {!$found} {
@@ -100,7 +126,53 @@ puts "Electrical: [dict size $sized] small buffers and inverters on paths within
 dict for {name entry} $drivers {
     dict set sized $name [list {*}$entry 8]
 }
-if {![dict size $sized] && ![dict size $buffered_drivers]} {
+
+# Gates that the repair stage's antenna rounds left over a ratio get a
+# buffer beside them, so that the long wire ends on the gate of an
+# sg13g2_buf_16 (1.4508 um2, against 0.1807 um2 at a latch input). On run
+# top-29 the ECO stage's full routing left 714 um of Metal3 on the net into
+# scan_head_lockup_65/D (cumulative ratio 735.99 against 200), and the four
+# diodes that the rounds placed beside the latch joined that net only on
+# Metal4, so they did not count at Metal3.
+proc antenna_gates {report} {
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set gates [dict create]
+    set pin ""
+    foreach line [split $text \n] {
+        if {[regexp {^Net: } $line]} {
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
+            set pin $name
+        } elseif {[string match {*(VIOLATED)*} $line] && $pin ne ""} {
+            set iterm [sta::sta_to_db_pin [report_pin $pin]]
+            dict set gates [[$iterm getInst] getName] [list [$iterm getNet] [list $iterm]]
+        }
+    }
+    return $gates
+}
+set antenna_loads [antenna_gates $out/repair_antennas.rpt]
+puts "Electrical: [dict size $antenna_loads] gates over an antenna ratio after the repair stage"
+
+# Register clock pins over 0.17 ns of slew at slow get a buffer beside them
+# on their leaf net. Sign-off holds every clock pin to 150 ps at typical,
+# about 0.19 ns at slow on these cells (1.24 times on run head-38, where
+# the leaf of one symbol counter's gated clock reached two of its flops
+# 280 um from its sg13g2_buf_16, at 171 ps typical).
+set clock_slew_slow 0.17
+set clock_loads [dict create]
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $clock_slew_slow} {
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        set loads [expr {[dict exists $clock_loads [$net getName]] ? [lindex [dict get $clock_loads [$net getName]] 1] : {}}]
+        dict set clock_loads [$net getName] [list $net [linsert $loads end $iterm]]
+    }
+}
+puts "Electrical: [dict size $clock_loads] clock nets reach register clock pins over $clock_slew_slow ns of slew at slow"
+
+if {![dict size $sized] && ![dict size $buffered_drivers] && ![dict size $antenna_loads] && ![dict size $clock_loads]} {
     exit
 }
 
@@ -150,6 +222,46 @@ dict for {name entry} $buffered_drivers {
     $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]
     $buffer setPlacementStatus PLACED
     puts "Electrical: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on net $name buffered by electrical_buffer_$count"
+    incr count
+}
+
+# Buffers beside the gates and clock pins above, each taking its loads off
+# the net that reached them
+proc split_loads {net loads master name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType [$net getSigType]
+    set x 0
+    set y 0
+    foreach load $loads {
+        $load disconnect
+        $load connect $branch
+        lassign [[$load getInst] getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+    $buffer setPlacementStatus PLACED
+    puts "Electrical: [llength $loads] loads of [$net getName] moved behind $name ($master)"
+}
+set count 0
+dict for {name entry} $antenna_loads {
+    split_loads {*}$entry sg13g2_buf_16 antenna_buffer_$count
+    incr count
+}
+set count 0
+dict for {name entry} $clock_loads {
+    lassign $entry net loads
+    set master sg13g2_buf_8
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] && [regexp {^sg13g2_buf_\d+$} [[[$pin getInst] getMaster] getName]]} {
+            set master [[[$pin getInst] getMaster] getName]
+        }
+    }
+    split_loads $net $loads $master clock_leaf_buffer_$count
     incr count
 }
 
