@@ -102,6 +102,19 @@ analysed. At the release bars, by the design's own bench, the head caught 27
 of 30 (control 19 of 20), with survivors 3, 17, 24 and 105, and the top 27 of
 30 (control 18 of 20), with survivors 5, 17, 26, 108 and 109.
 
+Release 1.3 (runs head-39 and top-30, record Release 1.3 run) changes one
+line of the span engine and adds the runs ``restart_overrun`` and
+``restart_list`` as extra benches. In the whole runs the head caught 28 of
+30 (control 19 of 20) and the top 28 of 30 (control 18 of 20), with the
+seven survivors 3, 24 and 105 at the head and 5, 17, 109 and 110 at the
+top. Top control mutant 110 is ``fill_state_next == STREAM`` stuck at 1 in
+``ready_next`` of head 3 (``ssv_span_engine``, line 240), the change of
+section Words outside a stream that release 1.2's draw numbered 108, and
+head control mutant 105 is its neighbour at line 274. By the design's own
+bench alone the head caught 27 of 30 (control 19 of 20) and the top 27 of
+30 (control 18 of 20), as the notes of the whole runs give; no
+``--release`` run was made on this build.
+
 Lost resets in the head
 -----------------------
 
@@ -118,9 +131,9 @@ Words outside a stream
 ----------------------
 
 ``fill_state == STREAM`` stuck at 1 in the word valid of the span engine's
-record setup (``ssv_span_engine``, line 275, head level) lets the head take a
+record setup (``ssv_span_engine``, line 274, head level) lets the head take a
 record word when it neither expects a stream nor drops one. The same stuck
-term in ``ready_next`` of head 3 (line 241, top level) raises head 3's
+term in ``ready_next`` of head 3 (line 240, top level) raises head 3's
 ``prim_ready`` in that state. The distributor offers words only in answer to a
 band request, and every request ends with one end marker, after which no word
 comes until the next request (interface specification, section Partition

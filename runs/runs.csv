@@ -68,3 +68,7 @@ head-35,ssv_head,global route of the routing stage (by hand),0.00,0.00,-2.95,-96
 head-36,ssv_head,tree stage; routing-stage global route by hand,0.00,0.00,-0.84,-12.15,+0.100 fast (flow),0,not routed,1277169,59%,repaired_rtl_build.rst,"repaired RTL (netlist of head-34) with the placement of commit c2a9038, read-data registers held beside their SRAM pins through global placement, NUM_THREADS=7; placement-stage global route overflow 213 (none in the side channels), routing-stage global route no overflow; tree stage setup +0.432 ns slow; detailed routing not run"
 head-37,ssv_head,sign-off,-0.21,-1.60,-0.56,-4.68,+0.076 fast (sign-off),0,0,1427093,65%,release_1_2.rst,"release 1.2: make signoff NUM_THREADS=7 of commit 3604fe5 from a clean checkout on an empty build folder; repaired RTL with the read-data placement; routing stage setup -1.890 ns (recovery) and 734 slew misses before the ECO and repair stages; whole sign-off SIGNOFF PASS (28 checks), --release SIGNOFF PASS (29 checks); setup +0.281 ns slow"
 top-28,ssv_top,sign-off,0.00,0.00,-0.37,-25.95,+0.069 fast (sign-off),0,0,9693228,89%,release_1_2.rst,"release 1.2: make signoff NUM_THREADS=7 of commit 3604fe5 from a clean checkout on head-37; stitching without buffers behind the scan-input gates; whole sign-off SIGNOFF PASS (29 checks), --release SIGNOFF PASS (30 checks); setup +0.892 ns slow; every own check passes"
+head-38,ssv_head,sign-off,0.00,0.00,-0.53,-3.04,+0.078 fast (sign-off),0,0,1421528,65%,release_1_3.rst,"first make signoff of the mended RTL, NUM_THREADS=7, fresh clone of commit 531e787 on an empty build folder (tests of f670cad before sign-off); routing stage setup -2.525 ns (recovery), ECO stage -0.394 ns; whole sign-off SIGNOFF FAIL on clocks (171.09 ps at typ against 150 at two flops of symbol counter 23) and electrical (A_BM[24] of band SRAM 0 at 0.631 ns against 0.595 ns, slow); setup +0.348 ns slow"
+top-29,ssv_top,sign-off (stopped),0.00,0.00,0.00,0.00,not judged,0,not judged,,,release_1_3.rst,"first make signoff of the mended RTL on head-38; ECO stage setup +0.325 ns (flow); sign-off run stopped after antenna failed (net14316 at scan_head_lockup_65/D, Metal3 ratio 735.99 against 200), since the head had failed as well"
+head-39,ssv_head,sign-off,0.00,0.00,-0.53,-3.04,+0.075 fast (sign-off),0,0,1421597,65%,release_1_3.rst,"release 1.3: the same make restarted at commit 386c3e3 (electrical round mended), head from its repair stage on; two clock pins and one SRAM input driver buffered by the round; whole sign-off SIGNOFF PASS (28 checks); setup +0.347 ns slow (recovery), hold +0.075 ns fast, 46.53 mW"
+top-30,ssv_top,sign-off,0.00,0.00,0.00,0.00,+0.095 fast (sign-off),0,0,9695852,89%,release_1_3.rst,"release 1.3: the same make restarted at commit 386c3e3 on head-39, top from its ECO stage on; the electrical round buffered the latch input left over an antenna ratio; whole sign-off SIGNOFF PASS (29 checks); setup +0.287 ns slow, 218.08 mW"
