@@ -9,8 +9,9 @@ case, its severity, the fix, and the test or run that covers it. Testbench
 runs are named by their ``+test=`` value. The gate-level and layout checks
 are named by their make target or sign-off check.
 
-On the final design, release 1.2 (``make signoff`` of commit 3604fe5, runs
-head-37 and top-28), every testbench run and RTL assertion named here
+On the final design, release 1.3 (``make signoff`` ending at commit
+386c3e3, runs head-39 and top-30), every testbench run and RTL assertion
+named here
 passed in the sign-off bench at both levels, and in sign-off's gate
 simulation on both levels' synthesized and final netlists from three random
 starts and from all ones. The gate-level and layout checks named here are
@@ -215,12 +216,12 @@ R14  serious  At global placement the gate   Stitching places each gate     The 
               so the crossing into head0                                    +1.145 ns with 0.18 ns in the
               would gain 2.4 to 3.2 mm of                                   gate, out of head3 +4.293 ns
               wire and 1.2 to 1.6 ns at                                     (OpenSTA by hand with the
-              slow, against +1.40 ns of                                     head's views). Release 1.2
-              shift setup on run top-23. On                                 (run top-28): gates 14.8 to
-              chain 0 the detour would also                                 35.7 um from their pins on
+              slow, against +1.40 ns of                                     head's views). Release 1.3
+              shift setup on run top-23. On                                 (run top-30): gates 17.2 to
+              chain 0 the detour would also                                 43.5 um from their pins on
               load head0's reset                                            the placed top; flat timing's
               synchronizer, whose net once                                  worst shift setup across a
-              missed its capacitance limit.                                 head pin at slow is +1.263
+              missed its capacitance limit.                                 head pin at slow is +1.273
                                                                             ns, into head0 through a gate
                                                                             (make timing-checks).
 R15  moderate The floorplan check's chain    Both tracers step through the  The floorplan check and the

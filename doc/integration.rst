@@ -46,8 +46,8 @@ that corner's SPEF, with the level's own clock latency and no source
 latency. OpenROAD's ``write_timing_model`` leaves the 5% derates out of
 the arcs, so ``flow/view_ocv.tcl`` adds to each input's setup, recovery,
 hold and removal arcs the difference that the derates make to that input's
-slack (in release 1.2, runs head-37 and top-28, up to 0.342 ns at slow and
-0.137 ns at fast in the head's 335 arcs, and up to 0.403 ns at slow in the
+slack (in release 1.3, runs head-39 and top-30, up to 0.368 ns at slow and
+0.163 ns at fast in the head's 335 arcs, and up to 0.404 ns at slow in the
 top's 605). The clock-to-output arcs carry no variation, and
 the abstract of the head's tree stage, which serves only the top's layout,
 carries none. The top's models are
@@ -66,16 +66,15 @@ behind it, taken from the kit's cell LEF as the final database holds it. An
 input carries ``ANTENNAGATEAREA``, the sum of the gate areas of the cell
 inputs that its net reaches, and an output carries ``ANTENNADIFFAREA``, the
 diffusion area of its port buffer. Every pin reaches exactly one logic
-cell, so the figures are those of single cells. Two inputs, ``cfg_addr[2]``
-and ``cfg_write``, also reach antenna diodes (``sg13g2_antennanp``) that
-the head's antenna repair put on their nets; a diode has no gate area, and
-its diffusion, which protects the net, is left out of the figure. On the
-routed head of release 1.2 (run head-37), 167 inputs end on a hold delay
-cell and 20 of the 82 outputs leave through a ``sg13g2_buf_4``, for
-example:
+cell, so the figures are those of single cells. An antenna diode
+(``sg13g2_antennanp``) that the head's antenna repair puts on an input's
+net has no gate area, and its diffusion, which protects the net, is left
+out of the figure. On the routed head of release 1.3 (run head-39) no
+input reaches a diode, 167 inputs end on a hold delay cell and 21 of the
+82 outputs leave through a ``sg13g2_buf_4``, for example:
 
 ================= =============================================== ================
-pin               cell behind it on run head-37                   figure (um2)
+pin               cell behind it on run head-39                   figure (um2)
 ================= =============================================== ================
 ``clk``           clock root, ``sg13g2_buf_16`` input             gate 1.4508
 ``scan_in[0]``    hold delay cell, ``sg13g2_dlygate4sd3_1`` input gate 0.1092
@@ -114,20 +113,20 @@ them only behind two-flop synchronizers, so they need no phase relation.
 The port budgets (the specification, section Top-level ports) count from
 the mean clock arrival at the registers that a port meets, so the chip's
 boundary timing depends on the top's insertion delay, which is known only
-once the top's clock tree is built. In release 1.2 (run top-28) the mean
+once the top's clock tree is built. In release 1.3 (run top-30) the mean
 arrivals from the clock port, which the budgets count from, are:
 
 =============================== ========= ========= =========
 clock, mode                     slow      typical   fast
 =============================== ========= ========= =========
-``core_clk``, func and bist     3.25 ns   2.07 ns   1.41 ns
-``reg_clk``, func and bist      2.45 ns   1.52 ns   0.99 ns
-``tck``, func, bist and shift   4.69 ns   2.89 ns   1.91 ns
-``tck``, capture                4.56 ns   2.93 ns   2.01 ns
+``core_clk``, func and bist     3.22 ns   2.05 ns   1.40 ns
+``reg_clk``, func and bist      2.54 ns   1.56 ns   1.01 ns
+``tck``, func, bist and shift   4.79 ns   2.94 ns   1.94 ns
+``tck``, capture                4.49 ns   2.89 ns   1.99 ns
 =============================== ========= ========= =========
 
-The head's own clock latency is 2.95 ns at slow, 1.88 ns at typical and
-1.29 ns at fast (run head-37), and its timing views carry it.
+The head's own clock latency is 3.19 ns at slow, 2.05 ns at typical and
+1.41 ns at fast (run head-39), and its timing views carry it.
 
 Each of the five scan domains (the top and each head) has a test selector,
 which picks ``tck`` or the domain's delayed copy by ``scan_en``, and then a
@@ -145,12 +144,12 @@ of ``sg13g2_dlygate4sd3_1`` cells in series behind ``tck``, spread along the
 strip between the selectors. The specification derives their lengths from
 the measured clock trees (section Scan and shift stagger). The top's only
 registers on a head's clock are the head's reset synchronizer, on a short
-buffered tree from the head's clock pin. In release 1.2 (runs head-37 and
-top-28), with steps of 12, 16, 9 and 12 cells, the steps at the selectors
-are 5.65 to 9.83 ns at the slow corner and 2.33 to 4.08 ns at the fast
-one, neighbouring domains launch 2.33 to 3.28 ns apart at their flops at
-the fast corner and at least 5.73 ns apart at the slow one, and head3's
-flops launch up to 42.0 ns after ``tck`` at slow (``make timing-checks``,
+buffered tree from the head's clock pin. In release 1.3 (runs head-39 and
+top-30), with steps of 12, 16, 9 and 12 cells, the steps at the selectors
+are 5.67 to 9.84 ns at the slow corner and 2.33 to 4.08 ns at the fast
+one, neighbouring domains launch 2.21 to 3.22 ns apart at their flops at
+the fast corner and at least 5.66 ns apart at the slow one, and head3's
+flops launch up to 41.9 ns after ``tck`` at slow (``make timing-checks``,
 report ``build/checks/stagger.rpt``). The gate on each head scan input adds
 about 0.18 ns at slow to every shift crossing from the top into a head
 (specification, section Scan and shift stagger).
@@ -197,7 +196,9 @@ the chains and the TAP keeps its instruction.
 
 The macro has 80 scan chains. Chain 20h+k runs from ``scan_in[20h+k]``
 through chain k of head h to ``scan_out[20h+k]``, and passes these cells,
-as stitched in release 1.2 (run top-28, counted by ``make scan``):
+as stitched in release 1.3 (run top-30; the chain lengths from the
+floorplan check on the placed top, the segments as counted by ``make scan``
+in release 1.2, run top-28):
 
 =========================================== ============== ====================
 cells of chain 20h+k                        clock          length
@@ -256,7 +257,7 @@ are not yet final, so with release 1.1 the test program should capture
 the register once more after it first reads running 0 and take the result
 from that second capture (the release notes, Known defects).
 
-On the final netlists of release 1.2 the march passes all 14 SRAMs and
+On the final netlists of release 1.3 the march passes all 14 SRAMs and
 reports done 10,379 core cycles after Update-IR (``make gatesim``), a
 march with bit 41 of SRAM 6 stuck at one fails SRAM 6 alone and one with
 bit 17 of SRAM 0 stuck at zero SRAM 0 alone, no
@@ -305,7 +306,7 @@ on the south, and nothing else feeds the macro. ``flow/top/pdn.tcl`` puts
 the taps at the ends of the TopMetal2 lines nearest a quarter, a half and
 three quarters of the die width, at the same x on both edges. Each tap is
 as wide as its line (7.5 um) and reaches 10 um into the die. In release
-1.2 (run top-28), as since run top-9, the VDD taps start at x = 1277.19, 2486.79 and 3696.39 um
+1.3 (run top-30), as since run top-9, the VDD taps start at x = 1277.19, 2486.79 and 3696.39 um
 and the VSS taps at x = 1239.39, 2448.99 and 3734.19 um.
 
 The TopMetal2 lines run north to south over the whole die, 7.5 um wide at a
@@ -321,7 +322,7 @@ the display-list SRAMs' Metal4 supply pins.
 Power and IR drop
 -----------------
 
-The figures are those of release 1.2 (runs head-37 and top-28) at the
+The figures are those of release 1.3 (runs head-39 and top-30) at the
 typical corner. Sign-off's power check averages the workload run of the
 testbench over its whole 760 us, and the IR check of ``make power-checks``
 (report ``build/checks/ir_drop.rpt``) takes the functional peak from the
@@ -331,31 +332,31 @@ workload from the scan simulation's activity, each at 1.25 times its power.
 =================== ============= ============= ==============
 power               one head      top's own     macro
 =================== ============= ============= ==============
-workload average    47.48 mW      31.77 mW      221.71 mW
-functional peak     56.39 mW      36.17 mW      261.70 mW
-shift               24.11 mW      8.85 mW       105.29 mW
+workload average    46.53 mW      31.97 mW      218.08 mW
+functional peak     55.44 mW      36.33 mW      258.08 mW
+shift               23.69 mW      8.81 mW       103.57 mW
 =================== ============= ============= ==============
 
 The top's own share in the first row is the macro's figure less four heads.
-The functional peak of a head is that of head 3, the highest of the four
-(56.38 mW for the others). The drop adds the worst point of the top's
+The functional peak of a head is that of heads 0 and 3, the highest of the
+four (55.43 mW for the others). The drop adds the worst point of the top's
 grid, fed only at its twelve TopMetal2 taps, to the worst point inside a
 head, fed at its TopMetal1 pins.
 
 ========== ====== ========= ========== ======== ===============
 workload   rail   top       head       sum      of 1.2 V
 ========== ====== ========= ========== ======== ===============
-functional VDD    12.97 mV  0.97 mV    13.94 mV 1.161%
-functional VSS    14.16 mV  0.65 mV    14.81 mV 1.234%
-shift      VDD    5.60 mV   0.31 mV    5.92 mV  0.493%
-shift      VSS    6.03 mV   0.16 mV    6.19 mV  0.516%
+functional VDD    12.76 mV  1.07 mV    13.83 mV 1.153%
+functional VSS    13.94 mV  0.60 mV    14.54 mV 1.212%
+shift      VDD    5.59 mV   0.24 mV    5.83 mV  0.486%
+shift      VSS    5.93 mV   0.16 mV    6.09 mV  0.508%
 ========== ====== ========= ========== ======== ===============
 
 The limit is 2% a rail. The top's worst points lie over head 0 (VSS) and
 head 3 (VDD), each about 600 um from the nearest pair of taps and half the
 die height from either edge, so feeds that the chip adds along the macro's
 edges can only lower them. At the functional peak at 1x power the top
-alone drops 0.944% and the head alone 0.065%.
+alone drops 0.929% and the head alone 0.072%.
 
 Die size and keep-outs
 ----------------------
@@ -372,7 +373,7 @@ wins now (351.34 um). The die adds 80 um margins for the ring, rounded up to
 the track and row grids (80.16 um west and east, 83.16 um north and south).
 
 =========================== ==============================
-figure                      run top-28 (as since run top-9)
+figure                      run top-30 (as since run top-9)
 =========================== ==============================
 head outline                1189.44 x 1886.22 um
 head pitch, channel         1209.60 um, 20.16 um
@@ -410,16 +411,16 @@ The head's size and the rules of both floorplans are unchanged.
 Which run the figures come from
 -------------------------------
 
-The figures above come from release 1.2 (runs head-37 and top-28, one
-``make signoff`` of commit 3604fe5) unless they name another run.
-Both levels are signed off, and the hand-off views are that build's.
-Release 1.2's views replace release 1.1's (runs head-33 and
-top-26); the LEF, the timing views, the netlists and the SPEF should all be
-taken from the same release.
+The figures above come from release 1.3 (runs head-39 and top-30, the
+``make signoff`` that ended at commit 386c3e3) unless they name another
+run. Both levels are signed off, and the hand-off views are that build's.
+Release 1.3's views replace release 1.2's (runs head-37 and top-28); the
+LEF, the timing views, the netlists and the SPEF should all be taken from
+the same release.
 
 The top timed with the head's views agrees with flat timing within
-0.077 ns for setup and 0.067 ns for hold in every mode and corner in release
-1.2, against a margin of 0.1 ns (``make views-check``, report
+0.023 ns for setup and 0.081 ns for hold in every mode and corner in release
+1.3, against a margin of 0.1 ns (``make views-check``, report
 ``build/checks/views.rpt``). Before the views carried the on-chip
 variation of their check arcs (run top-19) the top read up to 0.36 ns
 better through a head pin than flat timing did.

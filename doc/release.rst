@@ -1,6 +1,105 @@
 Okra-SSV releases
 =================
 
+Release 1.3
+-----------
+
+Release 1.3 is the ``ssv_top`` hard macro with its four placed copies of the
+``ssv_head`` partition, as built by ``make signoff NUM_THREADS=7`` in a
+fresh clone on an empty build folder (runs head-39 and top-30 in
+``runs/runs.csv``, record Release 1.3 run), and then judged by ``signoff
+run --release`` at each level on that build. The make started on commit
+531e787. Its sign-off runs missed on three layout pins, and it was started
+again in the same clone at commit 386c3e3, which mends the flow's
+electrical round. Make rebuilt only the stages whose inputs had changed,
+from the head's repair stage and the top's ECO stage on, and kept the
+earlier stages, whose inputs are the same in both commits. The hand-off
+views are those of that build, written by ``make views`` into
+``build/views/``.
+
+Both levels are signed off. The head ends SIGNOFF PASS in its whole run (28
+checks) and at the release bars (29 checks), the top in its whole run
+(29 checks) and at the release bars (30 checks). Every own check of
+``make signoff`` passed on the same build: flat timing in every mode and
+corner, the shift stagger, IR at 1.25 times both workloads, TM2.bR, hold
+buffers, clock-tree slew, the memory BIST with its two faulty marches, the
+four-state run, the scan simulation of both levels on the final netlists,
+the views check, and the floorplan checks, which ``make signoff`` does not
+run and which ran by hand on copies of the same build's placed databases.
+``signoff/pending`` is empty. No ECO script or metal patch outside the
+flow's stages was used.
+
+What changed since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========================================= ========================================== ==============================================
+change                                    reason                                     effect in release 1.3
+========================================= ========================================== ==============================================
+a start of frame ends the first band 0    in release 1.2 a restart whose band 0      band 0 of the next frame is asked for in the
+request's exemption after a restart, so   overran left the exemption set, and band   last band; ``restart_overrun`` (head bench)
+band 0 of the next frame waits for the    0 of the next frame went out as soon as    and ``restart_list`` (top bench) fail on
+last band (commit 531e787)                the last band's stream ended (Known        release 1.2's RTL and pass
+                                          defects of release 1.2)
+the electrical round names an SRAM's bus  the first build of the mended RTL (runs    the three pins pass; the round buffered one
+pins and buffers an SRAM input's logic    head-38 and top-29) failed sign-off on     SRAM input's driver and two counter flops in
+driver, and puts a buffer beside each     A_BM[24] of a band SRAM (0.631 ns of       the head and one latch input at the top
+register clock pin over 0.17 ns of slew   slew against 0.595 ns), two counter flops
+at slow and beside each gate left over    at 171 ps of clock slew at typical, and
+an antenna ratio (commit 386c3e3)         one top latch input at an antenna ratio
+                                          of 735.99 against 200
+========================================= ========================================== ==============================================
+
+The interface specification also states three outcomes at the ports that
+it had left unstated: the pixel sampled with the first high ``bist_hold``,
+when the colors of the next list may be written, and which band the head
+asks for after a restart whose band 0 overran.
+
+Figures that moved
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2 figures are those of runs head-37 and top-28 (record Release
+1.2 run), release 1.3's those of runs head-39 and top-30.
+
+================================= ======================== ========================
+figure                            release 1.2              release 1.3
+================================= ======================== ========================
+head setup, slow                  +0.281 ns (setup);       +0.347 ns (recovery);
+                                  recovery +0.696 ns       setup +0.358 ns
+head hold, fast                   +0.076 ns                +0.075 ns
+head logic cells, flops           32,126, 8,410            32,058, 8,410
+head cell area                    976,786 um2              971,290 um2
+head wire length                  3.195e6 um               3.074e6 um
+head power, workload average      47.48 mW                 46.53 mW
+head clock latency, slow          2.95 ns                  3.19 ns
+head clock-tree slew, typ         96 ps                    122 ps
+top setup, slow                   +0.892 ns                +0.287 ns
+top hold, fast                    +0.069 ns                +0.095 ns
+top cell area                     418,842 um2              421,465 um2
+top wire length                   2.777e6 um               2.771e6 um
+macro power, workload average     221.7 mW                 218.1 mW
+flat timing across a head pin     setup +1.263 ns          setup +0.952 ns
+                                  hold +0.156 ns           hold +0.142 ns
+top port registers, tck capture   1.145 ns                 0.724 ns
+top clock-tree slew, typ          72 ps                    63 ps
+hold buffers, head and top        2.92%, 3.92%             3.11%, 4.68%
+IR drop, functional, both levels  1.234%                   1.212%
+mutants at the release bars       head 27, top 27 of 30    head 27, top 27 of 30
+================================= ======================== ========================
+
+What is open
+~~~~~~~~~~~~
+
+Nothing is listed in ``signoff/pending``. The README lists
+what the project knows to be open outside sign-off: the delay cell that the
+top's hold repair put on ``test_mode``, which is static in every mode; the
+bench time over the command's 40 s note; seven mutant survivors with every
+bench (record Mutant survivors); three assertions of the span walk and band
+port that fire at the first edge from some random start states; metal
+density, which the sign-off command's DRC does not check; the order of
+``make signoff``'s own checks, whose longest, the top's scan simulation,
+started 14 minutes after the top's sign-off and not beside it as the
+target's comment says; and the time of CI, over its aim.
+
 Release 1.2
 -----------
 
@@ -83,8 +182,27 @@ IR drop, functional, both levels  1.295%                   1.234%
 mutants at the release bars       head 27, top 27 of 30    head 27, top 27 of 30
 ================================= ======================== ========================
 
-What is open
-~~~~~~~~~~~~
+Known defects
+~~~~~~~~~~~~~
+
+One defect of release 1.2 was found after it was signed off. It is
+repaired in release 1.3, and the workaround below applies to release 1.2
+alone.
+
+* After a restart (a disable and enable, a sync alarm, a ``band_restart``
+  or the end of memory BIST), a head asks for its first band 0 once the
+  sweep has ended and any older stream has its end marker. If the start of
+  frame comes before that, band 0 overruns, and the head then asks for
+  band 0 of the next frame as soon as the stream of the frame's last band
+  has ended, which can be early in the frame, and not in the last band. A list committed after that request and before the frame's last
+  band is first used one frame late, and the frame that the display draws
+  from it is checked against the list before, so it raises false alarms or
+  misses real errors. Software that sees an overrun event for band 0 from
+  a head in the first frame after a restart should commit no list until
+  that head's next start of frame.
+
+What was open at release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Nothing is listed in ``signoff/pending``. The README lists what the
 project knows to be open outside sign-off: the delay cell that the top's
