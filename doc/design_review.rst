@@ -235,7 +235,7 @@ R15  moderate The floorplan check's chain    Both tracers step through the  The 
               would fail and the scan                                       inputs gated; its scan
               simulation would stop at its                                  simulation on the final
               first break.                                                  netlists did not finish. In
-                                                                            release 1.2 (run top-28) both
+                                                                            release 1.3 (run top-30) both
                                                                             pass, the scan simulation
                                                                             through all 80 gates.
 ==== ======== ============================== ============================== ==============================
