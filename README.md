@@ -215,7 +215,10 @@ Open:
 * CI passed in 2111 s (35 min) for commit 83d5453, the last landed before
   release 1.3, against the aim of about 20 minutes. `make test
   NUM_THREADS=4` for commit f670cad in a fresh clone with an empty `HOME`,
-  beside the release 1.3 build, passed its 7 steps in 1765 s. A dry run of
+  beside the release 1.3 build, passed its 7 steps in 1765 s, and a dry
+  run of `.ci/run` for commit a07331a, with release 1.3's records, in a
+  fresh clone with an empty `HOME` passed them in 1119 s on an otherwise
+  idle machine. A dry run of
   `.ci/run` for commit 4b21895, with release 1.2's records, in a fresh
   clone with an empty `HOME` passed its 7 steps in 2174 s on an otherwise
   idle machine; that of commit 200e651 took 2180 s, the head's function
