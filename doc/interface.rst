@@ -681,7 +681,10 @@ band 0 and is drawn in the blanking, once the half of the last band is free,
 so ``SPAN_COUNT`` read in the blanking includes it. The first band 0 after a
 restart is asked for once the sweep has ended and any older stream has its
 end marker. A band that overruns before the head could ask for it is not
-asked for, and the head goes on with the next band.
+asked for, and the head goes on with the next band. After a sync alarm, a
+``band_req`` can still come in the two cycles after the one in which the tap
+pins sample the pixel that raises it, or in which the watchdog expires, and
+the head drops that stream like one in progress.
 
 ``band_restart`` restarts an enabled head in any state, without an alarm.
 Since ``band_hold`` reaches the distributor a few cycles late, the pulse can
