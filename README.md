@@ -175,8 +175,10 @@ Closed:
   overran, repaired in the RTL with a case in each bench that fails on
   release 1.2's RTL, and laid out in release 1.3;
 * the interface specification's unstated outcomes, its false statement on
-  the frame watchdog (commit 51a8c81), four cycle figures and three more
-  outcomes at the ports, which now give what the design shows at its pins;
+  the frame watchdog (commit 51a8c81), four cycle figures, three more
+  outcomes at the ports and the cycles in which a band request of the old
+  order can still follow a sync alarm (commit 4702c7c), which now give what
+  the design shows at its pins;
 * the top's scan stitching, which removes buffers that placement puts
   between a scan-input gate and its head pin (commit 7634f38), and the
   head's placement, which holds each band SRAM's read-data registers
