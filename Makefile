@@ -60,12 +60,12 @@ PLACE_INPUTS_head = $(SDC_head) flow/common.tcl flow/head/settings.tcl flow/plac
 PLACE_INPUTS_top = $(SDC_top) flow/common.tcl flow/top/settings.tcl flow/place.tcl flow/top/scan.tcl $(HEAD_ABSTRACT)
 CTS_INPUTS_head = $(CONSTRAINTS_head) flow/common.tcl flow/head/settings.tcl flow/cts.tcl flow/modes.tcl
 CTS_INPUTS_top = $(CONSTRAINTS_top) flow/common.tcl flow/top/settings.tcl flow/cts.tcl flow/modes.tcl $(HEAD_ABSTRACT)
-ROUTE_INPUTS_head = $(CONSTRAINTS_head) flow/common.tcl flow/head/settings.tcl flow/route.tcl flow/modes.tcl
-ROUTE_INPUTS_top = $(CONSTRAINTS_top) flow/common.tcl flow/top/settings.tcl flow/route.tcl flow/modes.tcl $(HEAD_ABSTRACT)
-ECO_INPUTS_head = $(CONSTRAINTS_head) flow/common.tcl flow/head/settings.tcl flow/eco.tcl flow/modes.tcl
-ECO_INPUTS_top = $(CONSTRAINTS_top) flow/common.tcl flow/top/settings.tcl flow/eco.tcl flow/modes.tcl flow/pin_antennas.py $(HEAD_ABSTRACT) $(HEAD_VIEWS)
-REPAIR_INPUTS_head = $(CONSTRAINTS_head) flow/common.tcl flow/head/settings.tcl flow/repair.tcl flow/electrical.tcl flow/modes.tcl
-REPAIR_INPUTS_top = $(CONSTRAINTS_top) flow/common.tcl flow/top/settings.tcl flow/repair.tcl flow/electrical.tcl flow/modes.tcl $(HEAD_ABSTRACT) $(HEAD_VIEWS)
+ROUTE_INPUTS_head = $(CONSTRAINTS_head) flow/common.tcl flow/diodes.tcl flow/head/settings.tcl flow/route.tcl flow/modes.tcl
+ROUTE_INPUTS_top = $(CONSTRAINTS_top) flow/common.tcl flow/diodes.tcl flow/top/settings.tcl flow/route.tcl flow/modes.tcl $(HEAD_ABSTRACT)
+ECO_INPUTS_head = $(CONSTRAINTS_head) flow/common.tcl flow/diodes.tcl flow/head/settings.tcl flow/eco.tcl flow/modes.tcl
+ECO_INPUTS_top = $(CONSTRAINTS_top) flow/common.tcl flow/diodes.tcl flow/top/settings.tcl flow/eco.tcl flow/modes.tcl flow/pin_antennas.py $(HEAD_ABSTRACT) $(HEAD_VIEWS)
+REPAIR_INPUTS_head = $(CONSTRAINTS_head) flow/common.tcl flow/diodes.tcl flow/head/settings.tcl flow/repair.tcl flow/electrical.tcl flow/modes.tcl
+REPAIR_INPUTS_top = $(CONSTRAINTS_top) flow/common.tcl flow/diodes.tcl flow/top/settings.tcl flow/repair.tcl flow/electrical.tcl flow/modes.tcl $(HEAD_ABSTRACT) $(HEAD_VIEWS)
 VIEWS_INPUTS_head = $(SDC_head) flow/common.tcl flow/head/settings.tcl flow/head/views.tcl flow/view_ocv.tcl flow/pin_antennas.py
 
 .PHONY: FORCE all head top views checks pictures test ci-head ci-top clean-head clean-top signoff signoff-top \

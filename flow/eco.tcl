@@ -9,6 +9,7 @@ source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers
 set block [ord::get_db_block]
+source flow/diodes.tcl
 
 # Parasitics of the routes at both corners, around the constraints. The
 # extraction is that of eco_start.odb and goes under its name. Written as
@@ -136,6 +137,8 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+# Diodes for the pins that the repairs put on macro nets (flow/diodes.tcl)
+add_pin_diodes eco
 
 # Only new and resized cells move in legalization
 set held {}
@@ -197,6 +200,7 @@ while {[check_antennas] && $rounds < 2} {
 check_antennas -report_file $out/eco_antennas.rpt
 filler_placement $fill_cells
 connect_supplies
+report_pin_diodes eco
 
 # The database is written ahead of extraction, which drops the router's
 # patches. The repair stage that follows reads both.

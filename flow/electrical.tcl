@@ -15,6 +15,7 @@ source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers
 set block [ord::get_db_block]
+source flow/diodes.tcl
 read_sdc_on_parasitics $::env(SDC) {read_corner_parasitics $out/final.spef}
 
 # Pins over a limit at either corner, and the buffers and inverters that
@@ -172,7 +173,12 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "Electrical: [dict size $clock_loads] clock nets reach register clock pins over $clock_slew_slow ns of slew at slow"
 
-if {![dict size $sized] && ![dict size $buffered_drivers] && ![dict size $antenna_loads] && ![dict size $clock_loads]} {
+# Macro pins without a diode beside them (flow/diodes.tcl)
+set missing_diodes [llength [missing_diode_pins]]
+puts "Electrical: $missing_diodes pins of macros and of cells that macros drive have no diode beside them"
+
+if {![dict size $sized] && ![dict size $buffered_drivers] && ![dict size $antenna_loads] && ![dict size $clock_loads]
+    && !$missing_diodes} {
     exit
 }
 
@@ -264,6 +270,9 @@ dict for {name entry} $clock_loads {
     split_loads $net $loads $master clock_leaf_buffer_$count
     incr count
 }
+# Diodes for the macro pins without one, and for the buffers above that
+# now take a macro's net
+add_pin_diodes electrical
 
 # Only new and resized cells move in legalization
 set held {}
@@ -312,6 +321,7 @@ while {[check_antennas] && $rounds < 2} {
 check_antennas -report_file $out/electrical_antennas.rpt
 filler_placement $fill_cells
 connect_supplies
+report_pin_diodes electrical
 
 # Written ahead of extraction, which drops the router's patches
 write_db $out/final.odb

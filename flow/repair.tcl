@@ -8,6 +8,7 @@ source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers
 set block [ord::get_db_block]
+source flow/diodes.tcl
 
 # The earlier repairs worked from global routes, whose estimates fell short
 # of the extraction on the long nets (1.3 times on nets of 100 to 200 fF in
@@ -88,6 +89,8 @@ puts "Repair: $added_at_srams buffers beside SRAM pins"
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+# Diodes for the pins that the repairs put on macro nets (flow/diodes.tcl)
+add_pin_diodes repair
 
 # Only new and resized cells move in legalization
 set held {}
@@ -144,6 +147,7 @@ while {[check_antennas] && $rounds < 2} {
 check_antennas -report_file $out/repair_antennas.rpt
 filler_placement $fill_cells
 connect_supplies
+report_pin_diodes repair
 
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches

@@ -8,6 +8,11 @@ read_sdc_on_parasitics $::env(SDC) {estimate_parasitics -placement}
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers
 
+# A diode beside each macro pin and each cell that a macro drives
+# (flow/diodes.tcl), before the global route
+source flow/diodes.tcl
+place_pin_diodes route
+
 # Global route, with the derating of flow/common.tcl (route_adjustments)
 route_adjustments
 global_route -congestion_iterations 100 -congestion_report_file $out/route_congestion.rpt -verbose
@@ -21,6 +26,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+add_pin_diodes route_repair
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/route_congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -54,6 +60,7 @@ while {[check_antennas] && $rounds < 2} {
 }
 check_antennas -report_file $out/route_antennas.rpt
 connect_supplies
+report_pin_diodes routed
 
 write_db $out/routed.odb
 
