@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Test suite of every landing: model, sign-off function checks, placement flow of the head, early sign-off
+# Test suite of every landing: model, the GDS antenna check on drawn gates, sign-off function checks, placement flow of the head, early sign-off
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -47,6 +47,7 @@ verdict() {
 }
 
 step model python3 -m pytest -q model/test_model.py
+step antenna-check python3 scripts/antenna_gds.py --self-test --out "$out/antenna"
 # Two lanes side by side, each with one thread fewer than NUM_THREADS. The
 # top's function checks, whose mutants take longest, have a lane of their
 # own. The other lane runs the head's function checks and then the flow
