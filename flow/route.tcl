@@ -4,14 +4,17 @@ read_db $out/cts.odb
 read_corners
 set ::clock_tree_built 1
 source $platform/setRC.tcl
+
+# A diode beside each macro pin and each cell that a macro drives
+# (flow/diodes.tcl). They go in ahead of the first parasitics estimate:
+# placed after it, repair_timing stopped at global route with EST-0104
+# (inconsistent parasitics state).
+source flow/diodes.tcl
+place_pin_diodes route
+
 read_sdc_on_parasitics $::env(SDC) {estimate_parasitics -placement}
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers
-
-# A diode beside each macro pin and each cell that a macro drives
-# (flow/diodes.tcl), before the global route
-source flow/diodes.tcl
-place_pin_diodes route
 
 # Global route, with the derating of flow/common.tcl (route_adjustments)
 route_adjustments
