@@ -11,4 +11,5 @@ antenna-gds:
 	mkdir -p build/checks/antenna
 	$(PYTHON) scripts/antenna_gds.py --threads $(ANTENNA_THREADS) --out build/checks/antenna \
 	  --report build/checks/antenna_gds.rpt head=build/head/final.gds top=build/top/final.gds \
+	  --odb ssv_head=build/head/final.odb --odb ssv_top=build/top/final.odb \
 	  2>&1 | tee build/checks/antenna/antenna_gds.log

@@ -43,6 +43,8 @@ def arguments():
     parser.add_argument("--stands", type=float, default=220.0,
                         help="metal ratios up to this are listed and stand, see the README")
     parser.add_argument("--timeout", type=int, default=5400, help="seconds for one layout")
+    parser.add_argument("--odb", action="append", default=[], metavar="CELL=ODB",
+                        help="database of a cell, to name the instance pins at the gates over the limit")
     parser.add_argument("--self-test", action="store_true",
                         help="run the check on a drawn gate with a long Metal2 plate, which must fail, "
                              "and with a short one, which must pass")
@@ -85,7 +87,31 @@ def value(item, name):
     return None
 
 
-def read_report(report, limit, stands):
+def centre(polygon):
+    points = [tuple(float(value) for value in pair.split(","))
+              for pair in re.findall(r"[-0-9.]+,[-0-9.]+", polygon)]
+    return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+
+def gate_pins(odbs, gates):
+    """Names the instance pin at each gate whose cell has a database."""
+    names = {}
+    for cell, database in odbs.items():
+        places = [place for place in gates if place[0] == cell]
+        if not places:
+            continue
+        points = ["%.3f,%.3f" % centre(polygon) for _, polygon in places]
+        result = subprocess.run(["openroad", "-python", "-exit", "-no_init",
+                                 str(Path(__file__).with_name("gate_pins.py")), database] + points,
+                                capture_output=True, text=True, timeout=600)
+        lines = {line.split(" ", 1)[0]: line.split(" ", 1)[1] for line in result.stdout.splitlines()
+                 if line.split(" ", 1)[0] in points and " " in line}
+        for place, point in zip(places, points):
+            names[place] = lines.get(point, "pin not found")
+    return names
+
+
+def read_report(report, limit, stands, odbs):
     """Returns the lines to print and whether the layout passes."""
     root = ET.parse(report).getroot()
     found = {category.findtext("name") for category in root.iter("category")}
@@ -121,15 +147,26 @@ def read_report(report, limit, stands):
     failing = [entry for entry in over if entry[1][1] > stands]
     if failing:
         passed = False
-    lines.append(f"{len(over)} gates over the cumulative metal ratio of {limit:g}, "
-                 f"{len(failing)} of them over {stands:g}")
+    # A cell input has a gate for each of its transistors: one line each
+    # input, at the worst of its gates
+    names = gate_pins(odbs, [place for place, _ in over])
+    inputs = {}
     for (cell, polygon), (layer, ratio) in over:
+        x, y = centre(polygon)
+        key = (cell, names[(cell, polygon)]) if names.get((cell, polygon), "pin not found") != "pin not found" \
+            else (cell, f"at {x:.2f},{y:.2f}")
+        if key not in inputs:
+            inputs[key] = (layer, ratio)
+    lines.append(f"{len(over)} transistor gates over the cumulative metal ratio of {limit:g}, "
+                 f"{len(failing)} of them over {stands:g}, in {len(inputs)} places (a cell input that a "
+                 f"database names counts once)")
+    for (cell, name), (layer, ratio) in inputs.items():
         verdict = "FAIL" if ratio > stands else "stands"
-        lines.append(f"  {verdict} {ratio:9.1f} on {layer:9} gate in {cell} at {polygon}")
+        lines.append(f"  {verdict} {ratio:9.1f} on {layer:9} {cell} {name}")
     return lines, passed
 
 
-def check(layouts, out, threads, limit, stands, timeout):
+def check(layouts, out, threads, limit, stands, timeout, odbs=None):
     out.mkdir(parents=True, exist_ok=True)
     deck = strict_deck(out)
     lines = []
@@ -142,8 +179,9 @@ def check(layouts, out, threads, limit, stands, timeout):
             continue
         try:
             report = run_deck(deck, Path(gds).resolve(), topcell, out, threads, timeout)
-            level_lines, level_passed = read_report(report, limit, stands)
-        except (RuntimeError, subprocess.TimeoutExpired, ET.ParseError, OSError) as error:
+            level_lines, level_passed = read_report(report, limit, stands, odbs or {})
+        except (RuntimeError, subprocess.TimeoutExpired, ET.ParseError, OSError, ValueError,
+                ZeroDivisionError) as error:
             level_lines, level_passed = [f"FAIL {error}"], False
         lines.append(f"{name}: {'pass' if level_passed else 'FAIL'} ({gds})")
         lines.extend("  " + line for line in level_lines)
@@ -197,7 +235,8 @@ def main():
         print("no layout given")
         return 1
     layouts = [tuple(entry.split("=", 1)) for entry in args.layouts]
-    lines, passed = check(layouts, Path(args.out), args.threads, args.limit, args.stands, args.timeout)
+    odbs = dict(entry.split("=", 1) for entry in args.odb)
+    lines, passed = check(layouts, Path(args.out), args.threads, args.limit, args.stands, args.timeout, odbs)
     lines.append(f"antenna_gds: {'pass' if passed else 'FAIL'}")
     Path(args.report).parent.mkdir(parents=True, exist_ok=True)
     Path(args.report).write_text("\n".join(lines) + "\n")
