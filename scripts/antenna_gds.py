@@ -167,6 +167,8 @@ def read_report(report, limit, stands, odbs):
 
 
 def check(layouts, out, threads, limit, stands, timeout, odbs=None):
+    # KLayout reads a relative report path from elsewhere
+    out = out.resolve()
     out.mkdir(parents=True, exist_ok=True)
     deck = strict_deck(out)
     lines = []
@@ -220,8 +222,11 @@ def self_test(args):
         draw_gate(gds, topcell, plate)
         lines, passed = check([(topcell, gds)], out, 1, args.limit, args.stands, 600)
         print("\n".join(lines))
-        if passed != expected:
-            print(f"self-test: {topcell} {'passed' if passed else 'failed'}, expected the opposite")
+        # The long plate must fail on its ratio, not on an error
+        over = any(re.match(r"\s*FAIL\s+[0-9.]+ on Metal2", line) for line in lines)
+        if passed != expected or over == expected:
+            print(f"self-test: {topcell} {'passed' if passed else 'failed'}, "
+                  f"{'with' if over else 'without'} a gate over the limit on Metal2, expected the opposite")
             ok = False
     print("self-test:", "pass" if ok else "FAIL")
     return 0 if ok else 1
