@@ -79,10 +79,28 @@ proc has_diode_beside {iterm} {
     return 0
 }
 
+# A pin whose diode the legalizer put beyond reach keeps it, so that each
+# stage does not add another one beside a full row: a net needs no more
+# diodes of this procedure than it has target pins.
 proc missing_diode_pins {} {
+    set targets [diode_target_pins]
+    set wanted [dict create]
+    foreach iterm $targets {
+        dict incr wanted [[$iterm getNet] getName]
+    }
     set missing {}
-    foreach iterm [diode_target_pins] {
-        if {![has_diode_beside $iterm]} {
+    foreach iterm $targets {
+        if {[has_diode_beside $iterm]} {
+            continue
+        }
+        set net [$iterm getNet]
+        set placed 0
+        foreach other [$net getITerms] {
+            if {[string match pin_diode_* [[$other getInst] getName]]} {
+                incr placed
+            }
+        }
+        if {$placed < [dict get $wanted [$net getName]]} {
             lappend missing $iterm
         }
     }
@@ -152,9 +170,14 @@ proc place_pin_diodes {stage} {
 # legalization
 proc report_pin_diodes {stage} {
     set targets [diode_target_pins]
-    set missing [missing_diode_pins]
-    puts "Diodes: [expr {[llength $targets] - [llength $missing]}] of [llength $targets] pins have a diode beside them at $stage"
-    foreach iterm [lrange $missing 0 19] {
+    set far {}
+    foreach iterm $targets {
+        if {![has_diode_beside $iterm]} {
+            lappend far $iterm
+        }
+    }
+    puts "Diodes: [expr {[llength $targets] - [llength $far]}] of [llength $targets] pins have a diode beside them at $stage"
+    foreach iterm [lrange $far 0 19] {
         puts "Diodes: no diode beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
 }
