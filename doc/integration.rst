@@ -91,6 +91,18 @@ routed head's figures on its copy of the head's master before it routes
 every net again, so its antenna rounds, its later stages and sign-off's
 check all count the same figures.
 
+The figures give the gates and drivers behind the pins, not the metal
+inside the macro that joins them, and in the layout a driver protects a
+gate only from the metal layer that joins the two. Release 1.3's top has
+nets across the heads' and SRAMs' edges over the kit's antenna ratio for
+that reason (Known defects of release 1.3 in the release notes). The flow
+after release 1.3 places an antenna diode (``sg13g2_antennanp``) beside
+each head input and each top cell input that a head output drives, and
+the same at the pins of every SRAM at both levels (``flow/diodes.tcl``).
+``ssv_top.lef`` carries no antenna figures, and a chip that places
+``ssv_top`` should put a diode beside each of its inputs and beside each
+gate that its outputs drive.
+
 Each mode file reads its pieces from its own folder, and each level's port
 file sources the sign-off command's ``/opt/signoff/sdc.tcl``, whose
 ``at_mean_arrival`` sets the port budgets against the mean clock arrival at

@@ -1,6 +1,17 @@
 Okra-SSV releases
 =================
 
+After release 1.3
+-----------------
+
+The flow places an antenna diode beside each macro input and each cell
+input that a macro drives, and the own check ``make antenna-gds`` counts
+antenna ratios in both GDS with the macros' metal and gates (README,
+Antenna diodes at the macros' pins). The first build with the diodes (runs head-40 and top-31, record
+Antenna diodes at the macros' pins) has not reached a final layout, so
+release 1.3 stays the signed-off layout, with the defect listed under its
+Known defects.
+
 Release 1.3
 -----------
 
@@ -86,10 +97,25 @@ IR drop, functional, both levels  1.234%                   1.212%
 mutants at the release bars       head 27, top 27 of 30    head 27, top 27 of 30
 ================================= ======================== ========================
 
-What is open
-~~~~~~~~~~~~
+Known defects
+~~~~~~~~~~~~~
 
-Nothing is listed in ``signoff/pending``. The README lists
+One defect of release 1.3 was found after it was signed off.
+
+* Nets that cross the edge of a head or an SRAM can break the kit's
+  cumulative metal antenna ratio of 200 in the top's GDS, because the
+  flow's antenna rounds and sign-off's antenna check see a macro only
+  through its LEF. A count with the macros' metal and gates, which credits
+  a driver only from the metal layer that joins it to the gate, found 32
+  such nets, the worst 585 on Metal4 at a top buffer on
+  ``head_cfg_rdata[117]``. The gate oxide on those nets can be damaged in
+  manufacture. No use of the macro avoids it, and the layout has to be
+  built again with the flow's diodes of after release 1.3.
+
+What was open at release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing was listed in ``signoff/pending``. The README lists
 what the project knows to be open outside sign-off: the delay cell that the
 top's hold repair put on ``test_mode``, which is static in every mode; the
 bench time over the command's 40 s note; seven mutant survivors with every

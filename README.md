@@ -26,6 +26,41 @@ the reset tests are in `doc/reset_tests.rst`, the notes for chip
 integration are `doc/integration.rst`, with the macro's pin positions in
 `doc/pins.rst`, and the release notes are `doc/release.rst`.
 
+Antenna diodes at the macros' pins
+----------------------------------
+
+The flow places an antenna diode (`sg13g2_antennanp`) beside each SRAM
+input and each cell input that an SRAM drives, at both levels, and beside
+each head input and each top cell input that a head drives
+(`flow/diodes.tcl`). The routing stage places them before the global
+route, and each later stage adds one for any such pin that its repairs
+leave without one. A pin whose diode the legalizer put beyond reach of it
+keeps that diode. Sign-off's antenna check sees of a
+macro only its LEF, so the own check `make antenna-gds`
+(`scripts/antenna_gds.py`) runs the kit's antenna deck on both final
+layouts with the macros' metal and gates, in a copy made at run time in
+which a driver or diode counts only from the metal layer that joins it to
+a gate. It fails on a cumulative metal ratio over 220. Those between the
+kit's 200 and 220 are listed and stand, as the sign-off command's help on
+closing (ihp-sg13g2) allows for this count.
+
+The first build with the diodes, runs head-40 and top-31 (record Antenna
+diodes at the macros' pins), is `make signoff NUM_THREADS=7` in a fresh
+clone with an empty build folder, on the flow of commit effb2b6. At commit d98dba1 the
+top had routed and waited for the head's views, and the head was in its
+repair stage, whose detailed route still had 152 violations after nine
+passes.
+Neither level is signed off with the diodes, and release 1.3 stays the
+signed-off layout. On that build's routed databases, streamed to GDS
+outside the flow before the ECO stages, the own count finds no net
+across a macro's edge over 200, and two cell inputs on nets inside one
+level over 220, which `signoff/pending` lists: `place18577/A` in the head
+(269.7 on Metal3) and `place12373/A` at the top (418.5 on Metal3).
+`check_antennas` passes both, so the flow's antenna rounds leave them.
+Commit d98dba1, which stops the later stages from adding a second diode
+for a pin whose first one stands beyond reach, changes an input of the
+routing stage, so the next build starts again from that stage.
+
 Release 1.3
 -----------
 
@@ -40,8 +75,11 @@ signed off.** The head ends SIGNOFF PASS in its whole run (28 checks) and
 at the release bars (29 checks), and the top in its whole run (29 checks)
 and at the release bars (30 checks). Every own check of `make signoff`
 passed on the same build (the floorplan checks by hand, since the target
-does not run them), and `signoff/pending` is empty. The commits after
-386c3e3 change documents and records only. The build was not repeated
+does not run them), and `signoff/pending` was empty. The commits after
+386c3e3 up to ba621f1 change documents and records only. Release 1.3's
+layout has nets over the kit's antenna ratio across the macros' edges,
+which sign-off does not see (Known defects of release 1.3 in
+`doc/release.rst`). The build was not repeated
 from an empty folder at commit 386c3e3.
 
 What changed since release 1.2, with the figures that moved, is in
@@ -122,6 +160,7 @@ and 5% OCV. The slow corner is 1.08 V and 125 C, the fast one 1.32 V and
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no violation at either level | `make power-checks` |
 | clock-tree slew | 150 ps at typ at every clock pin | head 122 ps, top 63 ps; the own check of the Liberty limits passes at both levels in every mode and corner | sign-off `clocks`, `make timing-checks` |
 | port registers near the mean clock arrival | 0.5 ns (1.5 ns for tck) | head 0.302 ns; top 0.068 ns for core_clk and 0.005 ns for reg_clk in func, 0.724 ns for tck in capture, at slow | sign-off `clocks` |
+| antenna ratio in the GDS, with the macros' metal and gates and a driver counted from the layer that joins it | kit's cumulative metal ratio of 200; up to 220 stands | release 1.3: 32 nets over 200 at the top, the worst 585 on Metal4, by a count not repeated here. Routed databases of runs head-40 and top-31, before their ECO stages: no net across a macro edge over 200; head 1 cell input over 220 (269.7 on Metal3), top 2 (418.5 on Metal3, and the head's 269.7); miss, final layouts not yet counted | `make antenna-gds` |
 | DRC and LVS | clean | clean at both levels; the command's DRC did not check density | sign-off `drc`, `lvs` |
 | memory BIST on the final netlists | all 14 SRAMs pass, and a stuck bit fails its own SRAM alone | all 14 SRAMs pass, done 10,379 core cycles after the TAP instruction (MBIST register 0x4000); bit 41 of SRAM 6 stuck at one reads 0x4040 and bit 17 of SRAM 0 stuck at zero 0x4001, each its own SRAM alone; pass | `make gatesim` |
 | no control output unknown after reset (four-state) | none | none at the top (689 samples) or the head (601) | `make gatesim` |
@@ -179,6 +218,11 @@ Closed:
   outcomes at the ports and the cycles in which a band request of the old
   order can still follow a sync alarm (commit 4702c7c), which now give what
   the design shows at its pins;
+* a diode beside each macro input and each cell input that a macro drives
+  at both levels (`flow/diodes.tcl`), and the own check `make antenna-gds`
+  that counts antenna ratios in both GDS with the macros' metal and gates,
+  with a self-test in the test command that fails on a drawn gate over the
+  limit;
 * the top's scan stitching, which removes buffers that placement puts
   between a scan-input gate and its head pin (commit 7634f38), and the
   head's placement, which holds each band SRAM's read-data registers
@@ -186,6 +230,13 @@ Closed:
 
 Open:
 
+* the layout with the diodes: the build of runs head-40 and top-31 has
+  not reached a final layout, so neither level is signed off with the
+  diodes, and release 1.3's layout keeps its antenna defect;
+* two cell inputs over the antenna ratio of 220 on nets inside one level,
+  in the own count of that build's routed databases (listed in
+  `signoff/pending`). `check_antennas` passes them, and the flow has no
+  stage yet that adds a diode where the GDS count finds one missing;
 * the top's flow treats `test_mode` as timed, so its hold repair put a
   delay cell at the `test_mode` port, ahead of the scan input gates and the
   clock mode selectors, on a signal that is static in every mode;
@@ -225,7 +276,13 @@ Open:
   clone with an empty `HOME` passed its 7 steps in 2174 s on an otherwise
   idle machine; that of commit 200e651 took 2180 s, the head's function
   checks 1114 s and the top's 1284 s side by side, and that of commit
-  faaf32a 1091 s.
+  faaf32a 1091 s. A dry run of `.ci/run` for commit ae6ad53, with the
+  antenna check's self-test as an eighth step, in a fresh clone with an
+  empty `HOME` beside the head's repair stage, took 35 min, and its
+  self-test failed because KLayout wrote the report of a relative output
+  folder elsewhere. Commit 4e37bbc mends that, and the self-test then
+  passed in a fresh clone with an empty `HOME`. The other seven steps
+  passed.
 
 `make signoff` rebuilds both levels from a clean checkout, writes the views,
 runs the command at both levels, the top's run beside the own checks of
@@ -274,7 +331,8 @@ The test command, which CI runs, is
 
     make test
 
-It runs the model's unit tests, `signoff run --only
+It runs the model's unit tests, the antenna check's self-test on two drawn
+gates (one must fail), `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the flow of `ssv_head`
 through global placement with its checks, and `signoff run --early` on the
 placed head and on the top's synthesized netlist. Build output goes to
