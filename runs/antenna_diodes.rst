@@ -79,9 +79,9 @@ head routed                         01:54    global route without overflow (dema
                                              same, as the top's stage stamps show
 head ECO stage                      03:33    func setup +0.224 ns at slow, hold
                                              -0.124 ns at fast
-head repair stage                   running  at 04:31 still in detailed route: 869
-                                             nets routed again, 152 violations after
-                                             nine passes (7,726 at the start)
+head repair stage                   running  at 05:14 still in detailed route: 869
+                                             nets routed again, 3 violations after 16
+                                             passes (7,726 at the start)
 =================================== ======== =============================================
 
 
@@ -105,7 +105,7 @@ Where the rows beside an SRAM or a head's edge are full, the legalizer
 put some diodes beyond reach, and in this build each later stage added
 another diode for those pins, also beyond reach, round the band SRAMs'
 pins. The head's repair stage then routed 869 nets again, and its
-detailed route still had 152 violations after nine passes (7,726 at the
+detailed route still had 3 violations after 16 passes (7,726 at the
 start). Commit d98dba1 gives a net no more of these diodes than it has
 target pins, which on run head-40's routed database leaves no pin
 wanting one. Since it changes an input of the routing stage, the next
@@ -142,7 +142,7 @@ input ports, whose driver lies outside the level's GDS.
 State of the build
 ------------------
 
-At 04:31 the top had routed and waited for the head's views, and the
+At 05:14 the top had routed and waited for the head's views, and the
 head's repair stage was still in its detailed route. No sign-off run, own check of ``make signoff`` or views check
 has been made on this build, and no final layout has been counted, so
 neither level is signed off with the diodes. The build folder is kept,

@@ -46,10 +46,10 @@ closing (ihp-sg13g2) allows for this count.
 
 The first build with the diodes, runs head-40 and top-31 (record Antenna
 diodes at the macros' pins), is `make signoff NUM_THREADS=7` in a fresh
-clone with an empty build folder, on the flow of commit effb2b6. At commit d98dba1 the
-top had routed and waited for the head's views, and the head was in its
-repair stage, whose detailed route still had 152 violations after nine
-passes.
+clone with an empty build folder, on the flow of commit effb2b6. At 05:14 the top had
+routed and waited for the head's views, and the head was in its repair
+stage, whose detailed route still had 3 violations after 16 passes
+(7,726 at the start).
 Neither level is signed off with the diodes, and release 1.3 stays the
 signed-off layout. On that build's routed databases, streamed to GDS
 outside the flow before the ECO stages, the own count finds no net
@@ -281,8 +281,9 @@ Open:
   empty `HOME` beside the head's repair stage, took 35 min, and its
   self-test failed because KLayout wrote the report of a relative output
   folder elsewhere. Commit 4e37bbc mends that, and the self-test then
-  passed in a fresh clone with an empty `HOME`. The other seven steps
-  passed.
+  passed in a fresh clone with an empty `HOME`. A dry run of commit
+  99c6706 in a fresh clone with an empty `HOME` passed all 8 steps in
+  34 min 42 s, beside the head's repair stage.
 
 `make signoff` rebuilds both levels from a clean checkout, writes the views,
 runs the command at both levels, the top's run beside the own checks of
