@@ -66,12 +66,14 @@ ECO_INPUTS_head = $(CONSTRAINTS_head) flow/common.tcl flow/diodes.tcl flow/head/
 ECO_INPUTS_top = $(CONSTRAINTS_top) flow/common.tcl flow/diodes.tcl flow/top/settings.tcl flow/eco.tcl flow/modes.tcl flow/pin_antennas.py $(HEAD_ABSTRACT) $(HEAD_VIEWS)
 REPAIR_INPUTS_head = $(CONSTRAINTS_head) flow/common.tcl flow/diodes.tcl flow/head/settings.tcl flow/repair.tcl flow/electrical.tcl flow/modes.tcl
 REPAIR_INPUTS_top = $(CONSTRAINTS_top) flow/common.tcl flow/diodes.tcl flow/top/settings.tcl flow/repair.tcl flow/electrical.tcl flow/modes.tcl $(HEAD_ABSTRACT) $(HEAD_VIEWS)
+ANTENNA_INPUTS_head = $(SDC_head) flow/common.tcl flow/diodes.tcl flow/head/settings.tcl flow/antenna_eco.tcl scripts/antenna_gds.py scripts/gate_pins.py
+ANTENNA_INPUTS_top = $(SDC_top) flow/common.tcl flow/diodes.tcl flow/top/settings.tcl flow/antenna_eco.tcl scripts/antenna_gds.py scripts/gate_pins.py $(HEAD_ABSTRACT) $(HEAD_VIEWS)
 VIEWS_INPUTS_head = $(SDC_head) flow/common.tcl flow/head/settings.tcl flow/head/views.tcl flow/view_ocv.tcl flow/pin_antennas.py
 
 .PHONY: FORCE all head top views checks pictures test ci-head ci-top clean-head clean-top signoff signoff-top \
 	head-synth head-floorplan head-pdn head-place head-views head-check head-picture \
-	head-cts head-route head-eco head-repair head-gds head-abstract signoff-head top-synth top-floorplan top-pdn top-place top-check \
-	top-cts top-route top-eco top-repair top-gds
+	head-cts head-route head-eco head-repair head-antenna head-gds head-abstract signoff-head top-synth top-floorplan top-pdn top-place top-check \
+	top-cts top-route top-eco top-repair top-antenna top-gds
 
 all: head top
 head: head-gds head-views
@@ -90,12 +92,14 @@ top-place: build/top/place.odb
 head-cts: build/head/cts.odb
 head-route: build/head/routed.odb
 head-eco: build/head/eco.odb
-head-repair: build/head/final.odb
+head-repair: build/head/repaired.odb
+head-antenna: build/head/final.odb
 head-gds: build/head/final.gds
 top-cts: build/top/cts.odb
 top-route: build/top/routed.odb
 top-eco: build/top/eco.odb
-top-repair: build/top/final.odb
+top-repair: build/top/repaired.odb
+top-antenna: build/top/final.odb
 top-gds: build/top/final.gds
 
 build/%/synth.inputs: FORCE
@@ -114,13 +118,15 @@ build/%/eco.inputs: FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(ECO_INPUTS_$*)
 build/%/repair.inputs: FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(REPAIR_INPUTS_$*)
+build/%/antenna.inputs: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(ANTENNA_INPUTS_$*)
 build/%/views.inputs: FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(VIEWS_INPUTS_$*)
 
 # The top reads the head's abstract, and its last two stages the head's views
 build/top/floorplan.inputs build/top/pdn.inputs build/top/place.inputs build/top/cts.inputs \
 	build/top/route.inputs build/top/eco.inputs build/top/repair.inputs: $(HEAD_ABSTRACT)
-build/top/eco.inputs build/top/repair.inputs: $(HEAD_VIEWS)
+build/top/eco.inputs build/top/repair.inputs build/top/antenna.inputs: $(HEAD_VIEWS)
 
 # Synthesis
 build/%/synth.v: build/%/synth.inputs
@@ -171,12 +177,31 @@ build/%/eco.odb: build/%/eco.inputs build/%/routed.odb
 	$(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee build/$*/eco.log
 	$(call report_modes,eco,$(MODE_VIEWS_$*))
 
-# Repair on the extracted parasitics, and the final database, DEF, netlist
-# and parasitics, with the worst setup and hold of every mode and corner in
-# build/LEVEL/final_modes.txt
-build/%/final.odb: build/%/repair.inputs build/%/eco.odb
+# Repair on the extracted parasitics, and the repaired database, DEF,
+# netlist and parasitics. The two scripts write them as final.*, and the
+# stage keeps them as repaired.* for the antenna stage.
+build/%/repaired.odb: build/%/repair.inputs build/%/eco.odb
 	$(RUN_OPENROAD) flow/repair.tcl 2>&1 | tee build/$*/repair.log
 	$(RUN_OPENROAD) flow/electrical.tcl 2>&1 | tee build/$*/electrical.log
+	rm -f build/$*/final_slow.spef build/$*/final_fast.spef
+	$(foreach kind,spef v def odb,mv build/$*/final.$(kind) build/$*/repaired.$(kind);)
+
+# Antenna stage: the repaired layout streamed and counted with the stricter
+# antenna deck of the own check (scripts/antenna_gds.py), whose list of cell
+# inputs over the technology's ratio is build/LEVEL/antenna_eco_gates.txt;
+# a diode beside each, those nets routed again, and the final database,
+# DEF, netlist and parasitics, with the worst setup and hold of every mode
+# and corner in build/LEVEL/final_modes.txt. The top's count takes the
+# head's final layout.
+ANTENNA_ODBS_head = --odb ssv_head=build/head/repaired.odb
+ANTENNA_ODBS_top = --odb ssv_top=build/top/repaired.odb --odb ssv_head=build/head/final.odb
+build/top/final.odb: build/head/final.gds
+build/%/final.odb: build/%/antenna.inputs build/%/repaired.odb
+	$(call stream_gds,$*,build/$*/repaired.def,build/$*/repaired.gds)
+	$(PYTHON) scripts/antenna_gds.py --threads $(NUM_THREADS) --out build/$*/antenna_eco \
+	  --report build/$*/antenna_eco_found.rpt --gates build/$*/antenna_eco_gates.txt --gates-cell ssv_$* \
+	  $*=build/$*/repaired.gds $(ANTENNA_ODBS_$*) 2>&1 | tee build/$*/antenna_eco_found.log
+	$(RUN_OPENROAD) flow/antenna_eco.tcl 2>&1 | tee build/$*/antenna_eco.log
 	$(call report_modes,final,$(MODE_VIEWS_$*))
 
 # Layout: the routed DEF merged with the cells' and macros' GDS by the
@@ -185,15 +210,19 @@ GDS_head = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/RM_IHPSG13
 GDS_top = $(GDS_head) build/head/final.gds
 LEF_head = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 LEF_top = $(LEF_head) $(abspath $(HEAD_ABSTRACT_DIR)/ssv_head.lef)
+# $(call stream_gds,LEVEL,DEF,GDS)
+define stream_gds
+$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+  --output build/$(1)/klayout.lyt --reference-dir build/$(1) \
+  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(LEF_$(1)) --map-files $(PLATFORM_DIR)/sg13g2.map
+GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+  klayout -zz -rd design_name=ssv_$(1) -rd in_def=$(2) -rd in_files="$(GDS_$(1))" \
+  -rd seal_file="" -rd out_file=$(3) -rd tech_file=build/$(1)/klayout.lyt -rd layer_map="" \
+  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(3:.gds=_gds.log)
+endef
 build/top/final.gds: build/head/final.gds
 build/%/final.gds: build/%/final.odb
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
-	  --output build/$*/klayout.lyt --reference-dir build/$* \
-	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(LEF_$*) --map-files $(PLATFORM_DIR)/sg13g2.map
-	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	  klayout -zz -rd design_name=ssv_$* -rd in_def=build/$*/final.def -rd in_files="$(GDS_$*)" \
-	  -rd seal_file="" -rd out_file=$@ -rd tech_file=build/$*/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee build/$*/gds.log
+	$(call stream_gds,$*,build/$*/final.def,$@)
 
 # Abstract and timing views of the head, one session per corner, since with
 # several corners loaded the fast view gets the slow clock-to-output

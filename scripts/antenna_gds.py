@@ -45,9 +45,15 @@ def arguments():
     parser.add_argument("--timeout", type=int, default=5400, help="seconds for one layout")
     parser.add_argument("--odb", action="append", default=[], metavar="CELL=ODB",
                         help="database of a cell, to name the instance pins at the gates over the limit")
+    parser.add_argument("--gates", metavar="FILE",
+                        help="write the cell inputs over --limit in the cell --gates-cell to FILE, one "
+                             "'instance pin net layer ratio' a line, for the flow's antenna stage; the "
+                             "exit status then tells only whether the deck ran and its report was read")
+    parser.add_argument("--gates-cell", metavar="CELL", help="the cell whose inputs --gates lists")
     parser.add_argument("--self-test", action="store_true",
-                        help="run the check on a drawn gate with a long Metal2 plate, which must fail, "
-                             "and with a short one, which must pass")
+                        help="run the check on drawn gates: a long Metal2 plate alone and one joined to "
+                             "a driver only through Metal3 must fail, a short plate and a long one joined "
+                             "to its driver on Metal2 must pass")
     return parser.parse_args()
 
 
@@ -112,15 +118,18 @@ def gate_pins(odbs, gates):
 
 
 def read_report(report, limit, stands, odbs):
-    """Returns the lines to print and whether the layout passes."""
+    """Returns the lines to print, whether the layout passes, whether the
+    report was complete, and the places over the limit with their ratios."""
     root = ET.parse(report).getroot()
     found = {category.findtext("name") for category in root.iter("category")}
     missing = [name for name in CATEGORIES if name not in found]
     lines = []
     passed = True
+    complete = True
     if missing:
         lines.append(f"FAIL report lacks categories {', '.join(missing)}")
         passed = False
+        complete = False
     # One line for each gate: the lowest metal over the limit and its ratio
     gates = {}
     others = {}
@@ -134,6 +143,7 @@ def read_report(report, limit, stands, odbs):
             if ratio is None:
                 lines.append(f"FAIL {category} item without {RATIO[match.group(1)]}: {polygon}")
                 passed = False
+                complete = False
                 continue
             layer = match.group(1)
             if place not in gates or METALS.index(layer) < METALS.index(gates[place][0]):
@@ -163,7 +173,7 @@ def read_report(report, limit, stands, odbs):
     for (cell, name), (layer, ratio) in inputs.items():
         verdict = "FAIL" if ratio > stands else "stands"
         lines.append(f"  {verdict} {ratio:9.1f} on {layer:9} {cell} {name}")
-    return lines, passed
+    return lines, passed, complete, inputs
 
 
 def check(layouts, out, threads, limit, stands, timeout, odbs=None):
@@ -173,26 +183,46 @@ def check(layouts, out, threads, limit, stands, timeout, odbs=None):
     deck = strict_deck(out)
     lines = []
     passed = True
+    complete = True
+    found = {}
     for name, gds in layouts:
         topcell = f"ssv_{name}" if not name.startswith("test_") else name
         if not Path(gds).is_file():
             lines.append(f"{name}: FAIL no layout {gds}")
             passed = False
+            complete = False
             continue
         try:
             report = run_deck(deck, Path(gds).resolve(), topcell, out, threads, timeout)
-            level_lines, level_passed = read_report(report, limit, stands, odbs or {})
+            level_lines, level_passed, level_complete, inputs = read_report(report, limit, stands, odbs or {})
+            found.update(inputs)
         except (RuntimeError, subprocess.TimeoutExpired, ET.ParseError, OSError, ValueError,
                 ZeroDivisionError) as error:
-            level_lines, level_passed = [f"FAIL {error}"], False
+            level_lines, level_passed, level_complete = [f"FAIL {error}"], False, False
         lines.append(f"{name}: {'pass' if level_passed else 'FAIL'} ({gds})")
         lines.extend("  " + line for line in level_lines)
         passed = passed and level_passed
-    return lines, passed
+        complete = complete and level_complete
+    return lines, passed, complete, found
 
 
-def draw_gate(path, topcell, plate_um):
-    """One gate whose poly joins a Metal2 plate of plate_um by 20 um."""
+def write_gates(path, cell, found):
+    """The named cell inputs of one cell over the limit, for the flow's
+    antenna stage; the others as comments, which the stage does not read."""
+    rows = []
+    for (place_cell, name), (layer, ratio) in sorted(found.items(), key=lambda entry: -entry[1][1]):
+        match = re.fullmatch(r"(\S+)/(\S+) net (\S+) from .*", name)
+        if place_cell == cell and match:
+            rows.append(f"{match.group(1)} {match.group(2)} {match.group(3)} {layer} {ratio:.1f}")
+        else:
+            rows.append(f"# {place_cell} {name} {layer} {ratio:.1f}")
+    Path(path).write_text("".join(row + "\n" for row in rows))
+
+
+def draw_gate(path, topcell, plate_um, driver=None):
+    """One gate whose poly joins a Metal2 plate of plate_um by 20 um, and
+    with driver "metal2" or "metal3" a driver's diffusion of 1 um2 beyond
+    the plate's end, joined to the plate on Metal2 or only through Metal3."""
     import klayout.db as db
     layout = db.Layout()
     layout.dbu = 0.001
@@ -207,6 +237,22 @@ def draw_gate(path, topcell, plate_um):
     box((8, 0), 0.3, 0.85, 0.6, 1.1)       # Metal1
     box((19, 0), 0.38, 0.9, 0.57, 1.09)    # Via1
     box((10, 0), 0.3, 0.85, 0.3 + plate_um, 20.85)  # Metal2
+    if driver:
+        end = 0.3 + plate_um
+        x = end + 10.0
+        box((1, 0), x, 0.0, x + 1.0, 1.0)                  # Activ, no GatPoly, no pSD
+        box((6, 0), x + 0.42, 0.42, x + 0.58, 0.58)        # Cont
+        box((8, 0), x + 0.3, 0.3, x + 0.7, 0.7)            # Metal1
+        box((19, 0), x + 0.405, 0.405, x + 0.595, 0.595)   # Via1
+        box((10, 0), x + 0.3, 0.3, x + 0.7, 0.7)           # Metal2 over the driver
+        if driver == "metal2":
+            box((10, 0), end - 1.0, 0.3, x + 0.7, 1.0)     # Metal2 from the plate to it
+        elif driver == "metal3":
+            box((29, 0), x + 0.405, 0.405, x + 0.595, 0.595)    # Via2 on the driver's Metal2
+            box((29, 0), end - 0.6, 1.2, end - 0.41, 1.39)      # Via2 on the plate
+            box((30, 0), end - 0.7, 0.3, x + 0.7, 1.5)          # Metal3 joining them
+        else:
+            raise ValueError(f"driver {driver}")
     layout.write(str(path))
 
 
@@ -214,13 +260,16 @@ def self_test(args):
     out = Path(args.out) / "self_test"
     out.mkdir(parents=True, exist_ok=True)
     # The gate is 0.065 um2: a 60 um plate gives a ratio near 18,500, a
-    # 0.5 um plate about 155
-    cases = [("test_long_plate", 60.0, False), ("test_short_plate", 0.5, True)]
+    # 0.5 um plate about 155. A driver protects the plate only from the
+    # layer that joins it: through Metal3 the Metal2 plate still fails,
+    # which the kit's own deck passes.
+    cases = [("test_long_plate", 60.0, None, False), ("test_short_plate", 0.5, None, True),
+             ("test_driver_metal3", 60.0, "metal3", False), ("test_driver_metal2", 60.0, "metal2", True)]
     ok = True
-    for topcell, plate, expected in cases:
+    for topcell, plate, driver, expected in cases:
         gds = out / f"{topcell}.gds"
-        draw_gate(gds, topcell, plate)
-        lines, passed = check([(topcell, gds)], out, 1, args.limit, args.stands, 600)
+        draw_gate(gds, topcell, plate, driver)
+        lines, passed, _, _ = check([(topcell, gds)], out, 1, args.limit, args.stands, 600)
         print("\n".join(lines))
         # The long plate must fail on its ratio, not on an error
         over = any(re.match(r"\s*FAIL\s+[0-9.]+ on Metal2", line) for line in lines)
@@ -241,8 +290,19 @@ def main():
         return 1
     layouts = [tuple(entry.split("=", 1)) for entry in args.layouts]
     odbs = dict(entry.split("=", 1) for entry in args.odb)
-    lines, passed = check(layouts, Path(args.out), args.threads, args.limit, args.stands, args.timeout, odbs)
-    lines.append(f"antenna_gds: {'pass' if passed else 'FAIL'}")
+    if bool(args.gates) != bool(args.gates_cell):
+        print("--gates and --gates-cell go together")
+        return 1
+    lines, passed, complete, found = check(layouts, Path(args.out), args.threads, args.limit, args.stands,
+                                           args.timeout, odbs)
+    if args.gates:
+        if complete:
+            write_gates(args.gates, args.gates_cell, found)
+        lines.append(f"antenna_gds: {'pass' if passed else 'FAIL'}; gate list "
+                     f"{args.gates if complete else 'not written, the count did not complete'}")
+        passed = complete
+    else:
+        lines.append(f"antenna_gds: {'pass' if passed else 'FAIL'}")
     Path(args.report).parent.mkdir(parents=True, exist_ok=True)
     Path(args.report).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -332,8 +332,8 @@ The test command, which CI runs, is
 
     make test
 
-It runs the model's unit tests, the antenna check's self-test on two drawn
-gates (one must fail), `signoff run --only
+It runs the model's unit tests, the antenna check's self-test on four drawn
+gates (two must fail), `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the flow of `ssv_head`
 through global placement with its checks, and `signoff run --early` on the
 placed head and on the top's synthesized netlist. Build output goes to
