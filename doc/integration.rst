@@ -69,12 +69,14 @@ diffusion area of its port buffer. Every pin reaches exactly one logic
 cell, so the figures are those of single cells. An antenna diode
 (``sg13g2_antennanp``) that the head's antenna repair puts on an input's
 net has no gate area, and its diffusion, which protects the net, is left
-out of the figure. On the routed head of release 1.3 (run head-39) no
-input reaches a diode, 167 inputs end on a hold delay cell and 21 of the
-82 outputs leave through a ``sg13g2_buf_4``, for example:
+out of the figure. On the routed head of run head-41 one input,
+``cfg_wdata[17]``, reaches a diode, which the flow's antenna stage put
+beside its hold delay cell, 167 inputs end on a hold delay cell and 21 of
+the 82 outputs leave through a ``sg13g2_buf_4``; the four pins below carry
+the same figures as on release 1.3's head (run head-39):
 
 ================= =============================================== ================
-pin               cell behind it on run head-39                   figure (um2)
+pin               cell behind it on run head-41                   figure (um2)
 ================= =============================================== ================
 ``clk``           clock root, ``sg13g2_buf_16`` input             gate 1.4508
 ``scan_in[0]``    hold delay cell, ``sg13g2_dlygate4sd3_1`` input gate 0.1092
@@ -99,9 +101,14 @@ that reason (Known defects of release 1.3 in the release notes). The flow
 after release 1.3 places an antenna diode (``sg13g2_antennanp``) beside
 each head input and each top cell input that a head output drives, and
 the same at the pins of every SRAM at both levels (``flow/diodes.tcl``).
-``ssv_top.lef`` carries no antenna figures, and a chip that places
-``ssv_top`` should put a diode beside each of its inputs and beside each
-gate that its outputs drive.
+Its antenna stage then counts each level's repaired layout in GDS with
+the macros' metal and gates, and puts a diode beside each cell input over
+the ratio of 200 (``flow/antenna_eco.tcl``). The head's input pins are
+counted there with only the head's own metal: a chip's or a top's wire to
+a head input adds to the ratio of the gates behind it, which is why the
+top counts its layout with the head's GDS. ``ssv_top.lef`` carries no
+antenna figures, and a chip that places ``ssv_top`` should put a diode
+beside each of its inputs and beside each gate that its outputs drive.
 
 Each mode file reads its pieces from its own folder, and each level's port
 file sources the sign-off command's ``/opt/signoff/sdc.tcl``, whose

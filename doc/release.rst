@@ -5,12 +5,17 @@ After release 1.3
 -----------------
 
 The flow places an antenna diode beside each macro input and each cell
-input that a macro drives, and the own check ``make antenna-gds`` counts
-antenna ratios in both GDS with the macros' metal and gates (README,
-Antenna diodes at the macros' pins). The first build with the diodes (runs head-40 and top-31, record
-Antenna diodes at the macros' pins) has not reached a final layout, so
-release 1.3 stays the signed-off layout, with the defect listed under its
-Known defects.
+input that a macro drives. After the repair stage, an antenna stage
+counts each level's repaired layout in GDS, with the macros' metal and
+gates and a driver or diode credited only from the metal layer that
+joins it to the gate, and puts a diode beside each cell input over the
+ratio of 200. The own check ``make antenna-gds`` counts both final layouts
+in the same way (README, Antenna diodes and the antenna stage). The build with these (runs head-41
+and top-32, record Antenna stage on the GDS count) is not signed off: the
+head's final GDS has no gate over 200, but its sign-off run fails
+``electrical`` on four outputs of band SRAM 0 (127.7 fF at worst against
+64 fF), and the top did not reach a final layout. Release 1.3 stays the
+signed-off layout, with the defect listed under its Known defects.
 
 Release 1.3
 -----------

@@ -146,8 +146,9 @@ At 05:14 the top had routed and waited for the head's views, and the
 head's repair stage was still in its detailed route. No sign-off run, own check of ``make signoff`` or views check
 has been made on this build, and no final layout has been counted, so
 neither level is signed off with the diodes. The build folder is kept,
-but commit d98dba1 changes an input of the routing stage, so the next
-build starts again from that stage at both levels.
+but commit d98dba1 changes an input of the routing stage. The build went
+on instead from the head's repair stage and the top's ECO stage, as runs
+head-41 and top-32 (record Antenna stage on the GDS count).
 
 What was not checked
 --------------------

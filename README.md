@@ -17,8 +17,10 @@ IHP SG13G2 at 117.5 MHz (8.51 ns).
 coloured by unit. In each head the pixel path fills most of the comparator
 region to the south and the west half of the north region, the span engine
 the east half of the north region, and the band datapath the channel
-between SRAM 0 and SRAMs 1 and 2. The routed head alone (run head-39) is
-`runs/ssv_head_layout.png`. Both pictures are drawn by `make pictures`.*
+between SRAM 0 and SRAMs 1 and 2. The routed head alone is
+`runs/ssv_head_layout.png`, drawn from run head-41's final database, which
+has the diodes and is not signed off. Both pictures are drawn by `make
+pictures`.*
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the design review table is `doc/design_review.rst`,
@@ -26,8 +28,8 @@ the reset tests are in `doc/reset_tests.rst`, the notes for chip
 integration are `doc/integration.rst`, with the macro's pin positions in
 `doc/pins.rst`, and the release notes are `doc/release.rst`.
 
-Antenna diodes at the macros' pins
-----------------------------------
+Antenna diodes and the antenna stage
+------------------------------------
 
 The flow places an antenna diode (`sg13g2_antennanp`) beside each SRAM
 input and each cell input that an SRAM drives, at both levels, and beside
@@ -35,31 +37,41 @@ each head input and each top cell input that a head drives
 (`flow/diodes.tcl`). The routing stage places them before the global
 route, and each later stage adds one for any such pin that its repairs
 leave without one. A pin whose diode the legalizer put beyond reach of it
-keeps that diode. Sign-off's antenna check sees of a
-macro only its LEF, so the own check `make antenna-gds`
-(`scripts/antenna_gds.py`) runs the kit's antenna deck on both final
-layouts with the macros' metal and gates, in a copy made at run time in
-which a driver or diode counts only from the metal layer that joins it to
-a gate. It fails on a cumulative metal ratio over 220. Those between the
-kit's 200 and 220 are listed and stand, as the sign-off command's help on
-closing (ihp-sg13g2) allows for this count.
+keeps that diode.
 
-The first build with the diodes, runs head-40 and top-31 (record Antenna
-diodes at the macros' pins), is `make signoff NUM_THREADS=7` in a fresh
-clone with an empty build folder, on the flow of commit effb2b6. At 05:14 the top had
-routed and waited for the head's views, and the head was in its repair
-stage, whose detailed route still had 3 violations after 16 passes
-(7,726 at the start).
-Neither level is signed off with the diodes, and release 1.3 stays the
-signed-off layout. On that build's routed databases, streamed to GDS
-outside the flow before the ECO stages, the own count finds no net
-across a macro's edge over 200, and two cell inputs on nets inside one
-level over 220, which `signoff/pending` lists: `place18577/A` in the head
-(269.7 on Metal3) and `place12373/A` at the top (418.5 on Metal3).
-`check_antennas` passes both, so the flow's antenna rounds leave them.
-Commit d98dba1, which stops the later stages from adding a second diode
-for a pin whose first one stands beyond reach, changes an input of the
-routing stage, so the next build starts again from that stage.
+Sign-off's antenna check sees of a macro only its LEF, so the own check
+`make antenna-gds` (`scripts/antenna_gds.py`) runs the kit's antenna deck
+on both final layouts with the macros' metal and gates, in a copy made at
+run time in which a driver or diode counts only from the metal layer that
+joins it to a gate. It fails on a cumulative metal ratio over 220. Those
+between the kit's 200 and 220 are listed and stand, as the sign-off
+command's help on closing (ihp-sg13g2) allows for this count.
+
+After the repair stage, an antenna stage (`flow/antenna_eco.tcl`, make
+targets `head-antenna` and `top-antenna`) streams the repaired layout and
+counts it in the same way. Each cell input of the level over 200 gets a
+diode beside it, legalized with every other cell held, its net is routed
+again, and the stage writes the final database, DEF, netlist and
+parasitics. `check_antennas`, which the flow's antenna rounds and
+sign-off's antenna check use, passed such inputs on nets inside one level
+in runs head-40 and top-31, so those rounds did not mend them.
+
+The build with the antenna stage, runs head-41 and top-32 (record Antenna
+stage on the GDS count), carries on the databases of runs head-40 and
+top-31 at commit d607292, from the head's repair stage and the top's ECO
+stage on. The head reached its final layout. The antenna stage's count of
+the repaired head found nothing over 220 and two inputs at 200.3 and
+200.4, put a diode beside each, and `make antenna-gds-head` counts no gate
+over 200 in the head's final GDS. The head's whole sign-off run had not
+ended when the runs stopped; of the 21 checks that it had reported, 20
+pass and `electrical` fails: four outputs of band SRAM 0, `A_DOUT[0]` to `A_DOUT[3]`,
+drive up to 127.7 fF at slow against the SRAM's 64 fF, since their
+read-data registers stand 238 to 285 um from the pins and each net
+carries two or three diodes (listed in `signoff/pending`). The top's
+stages had not finished when the runs stopped, in its ECO stage, so the
+top has no final layout, and its GDS count and sign-off were not made.
+**Neither level is signed off with the diodes.** Release 1.3 stays the
+signed-off layout, with its antenna defect.
 
 Release 1.3
 -----------
@@ -160,7 +172,7 @@ and 5% OCV. The slow corner is 1.08 V and 125 C, the fast one 1.32 V and
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no violation at either level | `make power-checks` |
 | clock-tree slew | 150 ps at typ at every clock pin | head 122 ps, top 63 ps; the own check of the Liberty limits passes at both levels in every mode and corner | sign-off `clocks`, `make timing-checks` |
 | port registers near the mean clock arrival | 0.5 ns (1.5 ns for tck) | head 0.302 ns; top 0.068 ns for core_clk and 0.005 ns for reg_clk in func, 0.724 ns for tck in capture, at slow | sign-off `clocks` |
-| antenna ratio in the GDS, with the macros' metal and gates and a driver counted from the layer that joins it | kit's cumulative metal ratio of 200; up to 220 stands | release 1.3: 32 nets over 200 at the top, the worst 585 on Metal4, by a count not repeated here. Routed databases of runs head-40 and top-31, before their ECO stages: no net across a macro edge over 200; head 1 cell input over 220 (269.7 on Metal3), top 2 (418.5 on Metal3, and the head's 269.7); miss, final layouts not yet counted | `make antenna-gds` |
+| antenna ratio in the GDS, with the macros' metal and gates and a driver counted from the layer that joins it | kit's cumulative metal ratio of 200; up to 220 stands | release 1.3: 32 nets over 200 at the top, the worst 585 on Metal4, by a count not repeated here. Run head-41 (with the antenna stage, not signed off): no gate over 200 in the head's final GDS, pass. Run top-32: no final layout, not counted; miss | `make antenna-gds` |
 | DRC and LVS | clean | clean at both levels; the command's DRC did not check density | sign-off `drc`, `lvs` |
 | memory BIST on the final netlists | all 14 SRAMs pass, and a stuck bit fails its own SRAM alone | all 14 SRAMs pass, done 10,379 core cycles after the TAP instruction (MBIST register 0x4000); bit 41 of SRAM 6 stuck at one reads 0x4040 and bit 17 of SRAM 0 stuck at zero 0x4001, each its own SRAM alone; pass | `make gatesim` |
 | no control output unknown after reset (four-state) | none | none at the top (689 samples) or the head (601) | `make gatesim` |
@@ -219,10 +231,12 @@ Closed:
   order can still follow a sync alarm (commit 4702c7c), which now give what
   the design shows at its pins;
 * a diode beside each macro input and each cell input that a macro drives
-  at both levels (`flow/diodes.tcl`), and the own check `make antenna-gds`
+  at both levels (`flow/diodes.tcl`), an antenna stage that puts a diode
+  beside each cell input that the GDS count of the repaired layout puts
+  over 200 (`flow/antenna_eco.tcl`), and the own check `make antenna-gds`
   that counts antenna ratios in both GDS with the macros' metal and gates,
   with a self-test in the test command that fails on a drawn gate over the
-  limit;
+  limit and on one joined to its driver only through a higher metal;
 * the top's scan stitching, which removes buffers that placement puts
   between a scan-input gate and its head pin (commit 7634f38), and the
   head's placement, which holds each band SRAM's read-data registers
@@ -230,13 +244,12 @@ Closed:
 
 Open:
 
-* the layout with the diodes: the build of runs head-40 and top-31 has
-  not reached a final layout, so neither level is signed off with the
-  diodes, and release 1.3's layout keeps its antenna defect;
-* two cell inputs over the antenna ratio of 220 on nets inside one level,
-  in the own count of that build's routed databases (listed in
-  `signoff/pending`). `check_antennas` passes them, and the flow has no
-  stage yet that adds a diode where the GDS count finds one missing;
+* the layout with the antenna stage: the head of run head-41 fails
+  sign-off's `electrical` on four outputs of band SRAM 0 (127.7 fF at
+  worst against 64 fF), and the top of run top-32 has no final layout, so
+  neither level is signed off with the diodes, the top's GDS antenna count
+  was not made, and release 1.3's layout keeps its antenna defect (both in
+  `signoff/pending`);
 * the top's flow treats `test_mode` as timed, so its hold repair put a
   delay cell at the `test_mode` port, ahead of the scan input gates and the
   clock mode selectors, on a signal that is static in every mode;
@@ -283,7 +296,9 @@ Open:
   folder elsewhere. Commit 4e37bbc mends that, and the self-test then
   passed in a fresh clone with an empty `HOME`. A dry run of commit
   99c6706 in a fresh clone with an empty `HOME` passed all 8 steps in
-  34 min 42 s, beside the head's repair stage.
+  34 min 42 s, beside the head's repair stage, and one of commit d607292,
+  with the self-test's four drawn gates, in 31 min 31 s, beside the next
+  build's head repair stage.
 
 `make signoff` rebuilds both levels from a clean checkout, writes the views,
 runs the command at both levels, the top's run beside the own checks of
