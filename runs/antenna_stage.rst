@@ -113,7 +113,7 @@ head final mode timing, GDS, views  11:06    every mode met at both corners: fun
                                              fast
 head ``make antenna-gds-head``      11:23    no gate over 200 in the final GDS; pass
 head sign-off, whole run            --       not ended when the runs stopped; of the
-(``-j 7``, from 11:06)                       21 checks reported by 11:50, 20 pass and
+(``-j 7``, from 11:06)                       24 checks reported by 11:56, 23 pass and
                                              ``electrical`` fails
 top ECO stage (8 threads)           --       hold repair in every mode at the start, then
                                              every net routed again; still in detailed
@@ -132,11 +132,12 @@ Head, final layout of run head-41:
    antenna_gds: pass
 
 The head's whole sign-off run (``make signoff-head``, with ``--record``)
-had not ended when the runs stopped. By 11:50 it had reported 21 checks:
+had not ended when the runs stopped. By 11:56 it had reported 24 checks:
 ``design``, ``size``, ``structure``, ``antenna``, ``equiv``, ``placement``,
 ``crossings``, ``grid``, ``routing``, ``lvs``, ``parasitics``, ``corners``,
 ``slack`` (78 of 78 items), ``bench``, ``coverage``, ``macros``,
-``exceptions``, ``constrained``, ``clocks`` and ``sdc`` passed, and
+``exceptions``, ``constrained``, ``clocks``, ``sdc``, ``power``, ``rtl``
+and ``gatesim`` passed, and
 ``electrical`` fails in every mode at every corner on the
 outputs of band SRAM 0:
 
@@ -157,8 +158,7 @@ stood as far on run head-40's placed database, and how much of the load
 is the diodes' wire, was not measured. The flow's timing reads the SRAM's
 Liberty from the kit's folder, which states no limit on these pins, so
 the electrical round does not see them. The miss is listed in
-``signoff/pending``. ``drc``, ``mutants``, ``gatesim``, ``rtl``, the power
-checks and the rest had not reported, so the run has no verdict and wrote
+``signoff/pending``. ``drc``, ``mutants`` and the rest had not reported, so the run has no verdict and wrote
 no figures to ``runs/signoff.csv``. No release-bar run was made. The
 head's scan simulation (``make scan-head``) passed on the final netlist:
 all 8,420 bits at slow and fast, in 1,419 s.

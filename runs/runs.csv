@@ -74,5 +74,5 @@ head-39,ssv_head,sign-off,0.00,0.00,-0.53,-3.04,+0.075 fast (sign-off),0,0,14215
 top-30,ssv_top,sign-off,0.00,0.00,0.00,0.00,+0.095 fast (sign-off),0,0,9695852,89%,release_1_3.rst,"release 1.3: the same make restarted at commit 386c3e3 on head-39, top from its ECO stage on; the electrical round buffered the latch input left over an antenna ratio; whole sign-off SIGNOFF PASS (29 checks); setup +0.287 ns slow, 218.08 mW"
 head-40,ssv_head,"repair (in detailed route at 05:14, 3 violations after 16 passes)",-0.53,-3.04,-0.74,-8.14,not judged,0,not judged,1406414,65%,antenna_diodes.rst,"diodes beside the band SRAMs' pins and the read-data registers (flow/diodes.tcl), NUM_THREADS=7, fresh clone on an empty build folder, flow of commit effb2b6; first routing stage stopped with EST-0104 (diodes placed after the placement estimate); routing stage setup -3.139 ns slow (recovery on the reset tree), ECO stage func setup +0.224 ns, hold -0.124 ns fast; own GDS antenna count of the routed database: place18577/A 269.7 on Metal3; later stages added second diodes beyond reach (78, 140, 154)"
 top-31,ssv_top,routed (waiting for the head's views),0.00,0.00,-0.36,-6.06,not judged,0,not judged,9694800,89%,antenna_diodes.rst,"diodes beside the heads' and list SRAMs' pins and the cells that they drive (flow/diodes.tcl), on run head-40's tree-stage abstract; routing stage func setup +0.381 ns slow, hold -0.065 ns fast; own GDS antenna count of the routed database with the head's routed GDS: no net across a macro edge over 200, place12373/A 418.5 on Metal3"
-head-41,ssv_head,sign-off (fails electrical),-0.53,-3.04,-0.74,-8.14,+0.082 fast (flow),0,not judged,1429319,66%,antenna_stage.rst,"run head-40's ECO-stage database carried on at commit d607292 (NUM_THREADS=12 for the repair stage, 14 after it): repair stage 342 cells and 808 nets routed again, 33 diodes of repair_antennas; electrical round 39 cells sized, 5 outputs buffered; antenna stage: count of the repaired layout nothing over 220, two inputs at 200.3 and 200.4 given a diode; make antenna-gds-head: no gate over 200, pass; whole sign-off not ended when the runs stopped (20 of 21 reported checks pass, slack 78 of 78); electrical fails on A_DOUT[0] to A_DOUT[3] of band SRAM 0 (127.7 fF against 64 fF)"
+head-41,ssv_head,sign-off (fails electrical),-0.53,-3.04,-0.74,-8.14,+0.082 fast (flow),0,not judged,1429319,66%,antenna_stage.rst,"run head-40's ECO-stage database carried on at commit d607292 (NUM_THREADS=12 for the repair stage, 14 after it): repair stage 342 cells and 808 nets routed again, 33 diodes of repair_antennas; electrical round 39 cells sized, 5 outputs buffered; antenna stage: count of the repaired layout nothing over 220, two inputs at 200.3 and 200.4 given a diode; make antenna-gds-head: no gate over 200, pass; whole sign-off not ended when the runs stopped (23 of 24 reported checks pass, slack 78 of 78); electrical fails on A_DOUT[0] to A_DOUT[3] of band SRAM 0 (127.7 fF against 64 fF)"
 top-32,ssv_top,ECO (stopped),0.00,0.00,-0.36,-6.06,not judged,0,not judged,9694800,89%,antenna_stage.rst,"run top-31's routed database carried on at commit d607292 with NUM_THREADS=8 against run head-41's views; stopped in the ECO stage's detailed route, no final layout"

@@ -63,7 +63,7 @@ stage on. The head reached its final layout. The antenna stage's count of
 the repaired head found nothing over 220 and two inputs at 200.3 and
 200.4, put a diode beside each, and `make antenna-gds-head` counts no gate
 over 200 in the head's final GDS. The head's whole sign-off run had not
-ended when the runs stopped; of the 21 checks that it had reported, 20
+ended when the runs stopped; of the 24 checks that it had reported, 23
 pass and `electrical` fails: four outputs of band SRAM 0, `A_DOUT[0]` to `A_DOUT[3]`,
 drive up to 127.7 fF at slow against the SRAM's 64 fF, since their
 read-data registers stand 238 to 285 um from the pins and each net
