@@ -54,8 +54,11 @@ proc violating_drivers {} {
         set iterm [sta::sta_to_db_pin $pin]
         set net [$iterm getNet]
         set owner [$iterm getInst]
+        # A macro's output over its limit gets a buffer beside the pin as
+        # well: band SRAM 0's A_DOUT[3] drove 127.7 fF at slow on run
+        # head-41, against the 64 fF that the SRAM's Liberty sets on its
+        # read-data bus, and the round left it, since its driver is no cell.
         if {[$iterm isOutputSignal] && [$net getSigType] eq "SIGNAL" && ![string match clk* [$owner getName]]
-            && ![[$owner getMaster] isBlock]
             && ![regexp {^sg13g2_(buf|inv)_\d+$} [[$owner getMaster] getName]]} {
             dict set ::buffered_drivers [$net getName] [list $iterm $pin]
             continue
@@ -82,6 +85,17 @@ proc violating_drivers {} {
                 if {[$driver isOutputSignal] && ![[$inst getMaster] isBlock] && ![string match clk* [$inst getName]]
                     && ![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
                     dict set ::buffered_drivers [$net getName] [list $driver [get_pins [$driver getName]]]
+                    set found 1
+                }
+            }
+        }
+        # A load over its slew limit whose net a macro's output drives
+        # takes the macro pin's buffer, as above
+        if {!$found && [$net getSigType] eq "SIGNAL"} {
+            foreach driver [$net getITerms] {
+                set inst [$driver getInst]
+                if {[$driver isOutputSignal] && [[$inst getMaster] isBlock] && ![string match clk* [$inst getName]]} {
+                    dict set ::buffered_drivers [$net getName] [list $driver [report_pin [$driver getName]]]
                     set found 1
                 }
             }
@@ -224,8 +238,26 @@ dict for {name entry} $buffered_drivers {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $buffered
+    # Beside the pin itself for a macro, just outside the edge that the
+    # pin lies on, since its outline is far larger than the wire to the pin
     set box [[$iterm getInst] getBBox]
-    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [$box yMin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set width [[$buffer getMaster] getWidth]
+        set height [[$buffer getMaster] getHeight]
+        set edges [list [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}] [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}]]
+        switch [lsearch $edges [tcl::mathfunc::min {*}$edges]] {
+            0 {set y [expr {[$box yMin] - 2 * $height}]}
+            1 {set y [expr {[$box yMax] + $height}]}
+            2 {set x [expr {[$box xMin] - 2 * $width}]}
+            3 {set x [expr {[$box xMax] + $width}]}
+        }
+    }
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     puts "Electrical: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on net $name buffered by electrical_buffer_$count"
     incr count
