@@ -156,8 +156,12 @@ the ECO stage added, with the flow of commit effb2b6, beside pins whose
 first diode the legalizer had put beyond reach. Whether those registers
 stood as far on run head-40's placed database, and how much of the load
 is the diodes' wire, was not measured. The flow's timing reads the SRAM's
-Liberty from the kit's folder, which states no limit on these pins, so
-the electrical round does not see them. The miss is listed in
+Liberty from the kit's folder, which sets the same 64 fF on the read-data
+bus (OpenSTA reports a netlist of one such output driving thirty
+``sg13g2_buf_16`` over it), but the electrical round of this build
+skipped each output of a macro and each load that a macro drives, so it
+left these pins. The electrical log of this build was not kept, so what
+the round printed for them was not read. The miss is listed in
 ``signoff/pending``. ``drc``, ``mutants`` and the rest had not reported, so the run has no verdict and wrote
 no figures to ``runs/signoff.csv``. No release-bar run was made. The
 head's scan simulation (``make scan-head``) passed on the final netlist:
