@@ -180,9 +180,12 @@ build/%/eco.odb: build/%/eco.inputs build/%/routed.odb
 # Repair on the extracted parasitics, and the repaired database, DEF,
 # netlist and parasitics. The two scripts write them as final.*, and the
 # stage keeps them as repaired.* for the antenna stage.
+# A failed script takes the final.* files with it, since .SECONDARY lets
+# make take a final database whose repaired.* is missing as built.
 build/%/repaired.odb: build/%/repair.inputs build/%/eco.odb
-	$(RUN_OPENROAD) flow/repair.tcl 2>&1 | tee build/$*/repair.log
-	$(RUN_OPENROAD) flow/electrical.tcl 2>&1 | tee build/$*/electrical.log
+	rm -f $(foreach kind,odb def v spef gds,build/$*/final.$(kind))
+	$(RUN_OPENROAD) flow/repair.tcl 2>&1 | tee build/$*/repair.log || { rm -f build/$*/final.*; exit 1; }
+	$(RUN_OPENROAD) flow/electrical.tcl 2>&1 | tee build/$*/electrical.log || { rm -f build/$*/final.*; exit 1; }
 	rm -f build/$*/final_slow.spef build/$*/final_fast.spef
 	$(foreach kind,spef v def odb,mv build/$*/final.$(kind) build/$*/repaired.$(kind);)
 

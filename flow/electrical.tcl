@@ -161,7 +161,13 @@ proc antenna_gates {report} {
         } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
             set pin $name
         } elseif {[string match {*(VIOLATED)*} $line] && $pin ne ""} {
-            set iterm [sta::sta_to_db_pin [report_pin $pin]]
+            # The report escapes the brackets of a name, as in
+            # u_pixel.u_filter.line_above\[912\]$_DFF_PN0_/D
+            set found [report_pin [string map {\\ {}} $pin]]
+            if {[llength $found] != 1} {
+                error "antenna report pin $pin is not an instance pin"
+            }
+            set iterm [sta::sta_to_db_pin $found]
             dict set gates [[$iterm getInst] getName] [list [$iterm getNet] [list $iterm]]
         }
     }
