@@ -86,30 +86,46 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"]
 }
 puts "Repair: $added_at_srams buffers beside SRAM pins"
 
-# The cells that an SRAM output drives keep their size, and so their place,
-# through the repairs below. The rows outside an SRAM's pin edge are full,
-# so a resized cell there is legalized far off: on the first build at
-# commit 9e6212a, repair_timing took the read-data registers of band SRAM
-# 0's A_DOUT[0] to A_DOUT[3] from sg13g2_sdfrbpq_1 to sg13g2_sdfrbpq_2 and
-# the legalizer put them 226 to 243 um from their pins, which left
-# A_DOUT[3] over its 64 fF (as on run head-41).
-set held_at_srams {}
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] -filter "direction == output"] {
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
+# The cells that an SRAM output drives take their own size back after the
+# repairs below, and so keep their place. The rows outside an SRAM's pin
+# edge are full, so a resized cell there is legalized far off: on the
+# first build at commit 9e6212a, repair_timing took the read-data
+# registers of band SRAM 0's A_DOUT[0] to A_DOUT[3] from sg13g2_sdfrbpq_1
+# to sg13g2_sdfrbpq_2 and the legalizer put them 226 to 243 um from their
+# pins, which left A_DOUT[3] over its 64 fF (as on run head-41). Holding
+# them dont_touch through the repairs stopped repair_timing with RSZ-3009.
+set sram_load_masters [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
         continue
     }
-    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        lappend held_at_srams [get_cells -of_objects $load]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                dict set sram_load_masters [[$load getInst] getName] [[[$load getInst] getMaster] getName]
+            }
+        }
     }
 }
-set_dont_touch $held_at_srams
-puts "Repair: [llength $held_at_srams] cells on SRAM outputs keep their size"
 
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-unset_dont_touch $held_at_srams
+set restored 0
+dict for {name master} $sram_load_masters {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+        if {![$inst swapMaster [[ord::get_db] findMaster $master]]} {
+            error "$name did not take $master back"
+        }
+        incr restored
+    }
+}
+puts "Repair: $restored of [dict size $sram_load_masters] cells on SRAM outputs take their own size back"
 # Diodes for the pins that the repairs put on macro nets (flow/diodes.tcl)
 add_pin_diodes repair
 
