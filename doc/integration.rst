@@ -69,14 +69,13 @@ diffusion area of its port buffer. Every pin reaches exactly one logic
 cell, so the figures are those of single cells. An antenna diode
 (``sg13g2_antennanp``) that the head's antenna repair puts on an input's
 net has no gate area, and its diffusion, which protects the net, is left
-out of the figure. On the routed head of run head-41 one input,
-``cfg_wdata[17]``, reaches a diode, which the flow's antenna stage put
-beside its hold delay cell, 167 inputs end on a hold delay cell and 21 of
-the 82 outputs leave through a ``sg13g2_buf_4``; the four pins below carry
-the same figures as on release 1.3's head (run head-39):
+out of the figure. On the routed head of run head-42 no input reaches a
+diode, 167 inputs end on a hold delay cell and 21 of the 82 outputs leave
+through a ``sg13g2_buf_4``; the four pins below carry the same figures as
+on release 1.3's head (run head-39):
 
 ================= =============================================== ================
-pin               cell behind it on run head-41                   figure (um2)
+pin               cell behind it on run head-42                   figure (um2)
 ================= =============================================== ================
 ``clk``           clock root, ``sg13g2_buf_16`` input             gate 1.4508
 ``scan_in[0]``    hold delay cell, ``sg13g2_dlygate4sd3_1`` input gate 0.1092

@@ -10,12 +10,15 @@ counts each level's repaired layout in GDS, with the macros' metal and
 gates and a driver or diode credited only from the metal layer that
 joins it to the gate, and puts a diode beside each cell input over the
 ratio of 200. The own check ``make antenna-gds`` counts both final layouts
-in the same way (README, Antenna diodes and the antenna stage). The build with these (runs head-41
-and top-32, record Antenna stage on the GDS count) is not signed off: the
-head's final GDS has no gate over 200, but its sign-off run fails
-``electrical`` on four outputs of band SRAM 0 (127.7 fF at worst against
-64 fF), and the top did not reach a final layout. Release 1.3 stays the
-signed-off layout, with the defect listed under its Known defects.
+in the same way (README, Antenna diodes and the antenna stage). The repair stage gives the cells that an SRAM output drives their
+own size back after its repairs, so that they keep their place beside the
+SRAM's pins, and the electrical round buffers any macro output still over
+its limit. The first build of this flow from an empty build folder (runs
+head-42 and top-33, record Clean build with the antenna stage) is not
+signed off: the head's final GDS has no gate over 200 and its flow timing
+meets every mode, but its sign-off is not complete, and the top did not
+reach a final layout. Release 1.3 stays the signed-off layout, with the defect listed under its
+Known defects.
 
 Release 1.3
 -----------

@@ -18,8 +18,8 @@ coloured by unit. In each head the pixel path fills most of the comparator
 region to the south and the west half of the north region, the span engine
 the east half of the north region, and the band datapath the channel
 between SRAM 0 and SRAMs 1 and 2. The routed head alone is
-`runs/ssv_head_layout.png`, drawn from run head-41's final database, which
-has the diodes and is not signed off. Both pictures are drawn by `make
+`runs/ssv_head_layout.png`, drawn from run head-42's final database
+(commit 6be145a), which has the diodes. Both pictures are drawn by `make
 pictures`.*
 
 The specification is `doc/spec.rst`, the ports and registers are in
@@ -56,22 +56,31 @@ parasitics. `check_antennas`, which the flow's antenna rounds and
 sign-off's antenna check use, passed such inputs on nets inside one level
 in runs head-40 and top-31, so those rounds did not mend them.
 
-The build with the antenna stage, runs head-41 and top-32 (record Antenna
-stage on the GDS count), carries on the databases of runs head-40 and
-top-31 at commit d607292, from the head's repair stage and the top's ECO
-stage on. The head reached its final layout. The antenna stage's count of
-the repaired head found nothing over 220 and two inputs at 200.3 and
-200.4, put a diode beside each, and `make antenna-gds-head` counts no gate
-over 200 in the head's final GDS. The head's whole sign-off run had not
-ended when the runs stopped; of the 24 checks that it had reported, 23
-pass and `electrical` fails: four outputs of band SRAM 0, `A_DOUT[0]` to `A_DOUT[3]`,
-drive up to 127.7 fF at slow against the SRAM's 64 fF, since their
-read-data registers stand 238 to 285 um from the pins and each net
-carries two or three diodes (listed in `signoff/pending`). The top's
-stages had not finished when the runs stopped, in its ECO stage, so the
-top has no final layout, and its GDS count and sign-off were not made.
-**Neither level is signed off with the diodes.** Release 1.3 stays the
-signed-off layout, with its antenna defect.
+The first build of the current flow from a fresh clone on an empty build
+folder, runs head-42 and top-33 (record Clean build with the antenna
+stage), is of commit 6be145a from the head's repair stage on. It found the
+cause of run head-41's capacitance miss: the repair stage sized up the
+read-data registers of band SRAM 0, and the legalizer put the larger cells
+over 200 um from their pins, since the rows outside the SRAM's pin edge
+are full. The repair stage now gives the cells that an SRAM output drives
+their own size back after its repairs, and the electrical round buffers
+any macro output still over its limit beside the pin. No ECO script or
+metal patch outside the flow's stages was used in this build.
+
+The head reached its final layout (every mode met in the flow: setup
++0.375 ns at slow, hold +0.094 ns at fast), and `make antenna-gds-head`
+counts no gate over 200 in its final GDS; `make scan-head` passes. Its
+whole sign-off run had reported 19 checks when this was written, all
+passing but `electrical`, whose every pin passes but which fails because
+the clone's `signoff/pending` still held the row of run head-41's
+capacitance miss, under which nothing now fails; the row is removed from
+the repository, and no whole run without it, no release-bar run and not
+every own check were made on this build. The top was in its ECO stage
+when the runs stopped, so it has no final layout, and its GDS count,
+sign-off and the checks that need both levels were not made (run
+top-33). **Neither level is signed off with the diodes.** Release 1.3
+(commit 386c3e3) stays the last signed-off layout, with its antenna
+defect.
 
 Release 1.3
 -----------
@@ -172,7 +181,7 @@ and 5% OCV. The slow corner is 1.08 V and 125 C, the fast one 1.32 V and
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no violation at either level | `make power-checks` |
 | clock-tree slew | 150 ps at typ at every clock pin | head 122 ps, top 63 ps; the own check of the Liberty limits passes at both levels in every mode and corner | sign-off `clocks`, `make timing-checks` |
 | port registers near the mean clock arrival | 0.5 ns (1.5 ns for tck) | head 0.302 ns; top 0.068 ns for core_clk and 0.005 ns for reg_clk in func, 0.724 ns for tck in capture, at slow | sign-off `clocks` |
-| antenna ratio in the GDS, with the macros' metal and gates and a driver counted from the layer that joins it | kit's cumulative metal ratio of 200; up to 220 stands | release 1.3: 32 nets over 200 at the top, the worst 585 on Metal4, by a count not repeated here. Run head-41 (with the antenna stage, not signed off): no gate over 200 in the head's final GDS, pass. Run top-32: no final layout, not counted; miss | `make antenna-gds` |
+| antenna ratio in the GDS, with the macros' metal and gates and a driver counted from the layer that joins it | kit's cumulative metal ratio of 200; up to 220 stands | release 1.3: 32 nets over 200 at the top, the worst 585 on Metal4, by a count not repeated here. Run head-42 (clean build with the antenna stage, commit 6be145a): no gate over 200 in the head's final GDS, pass. Run top-33: no final layout, not counted; miss | `make antenna-gds` |
 | DRC and LVS | clean | clean at both levels; the command's DRC did not check density | sign-off `drc`, `lvs` |
 | memory BIST on the final netlists | all 14 SRAMs pass, and a stuck bit fails its own SRAM alone | all 14 SRAMs pass, done 10,379 core cycles after the TAP instruction (MBIST register 0x4000); bit 41 of SRAM 6 stuck at one reads 0x4040 and bit 17 of SRAM 0 stuck at zero 0x4001, each its own SRAM alone; pass | `make gatesim` |
 | no control output unknown after reset (four-state) | none | none at the top (689 samples) or the head (601) | `make gatesim` |
@@ -200,9 +209,10 @@ Closed:
   selectors and stagger chains placed by script, hold repair in every
   sign-off mode after the tree and on the top's routed database, routing,
   antenna repair, fill, a timing repair stage on the routed database with
-  the top's clock nets held, a repair on the extracted parasitics and an
-  electrical round that also buffers SRAM inputs, far register clock pins
-  and gates left over an antenna ratio; the hand-off views (`make views`)
+  the top's clock nets held, a repair on the extracted parasitics that
+  gives the cells on SRAM outputs their own size back, and an electrical
+  round that also buffers SRAM inputs, macro outputs over their limit, far
+  register clock pins and gates left over an antenna ratio; the hand-off views (`make views`)
   and their integration check (`make views-check`);
 * **both levels signed off in release 1.3**, in the whole run and at the
   release bars, with every own check passing on the same build;
@@ -244,12 +254,13 @@ Closed:
 
 Open:
 
-* the layout with the antenna stage: the head of run head-41 fails
-  sign-off's `electrical` on four outputs of band SRAM 0 (127.7 fF at
-  worst against 64 fF), and the top of run top-32 has no final layout, so
-  neither level is signed off with the diodes, the top's GDS antenna count
-  was not made, and release 1.3's layout keeps its antenna defect (both in
-  `signoff/pending`);
+* the layout with the antenna stage: the clean build's head (run
+  head-42) has its final layout, with no gate over 200 by the GDS count,
+  but no complete whole sign-off run, no release-bar run and not every own
+  check; the top (run top-33) has no final layout, so its GDS antenna count
+  (in `signoff/pending`) and sign-off were not made. Neither level is
+  signed off with the diodes, and release 1.3's layout keeps its antenna
+  defect;
 * the top's flow treats `test_mode` as timed, so its hold repair put a
   delay cell at the `test_mode` port, ahead of the scan input gates and the
   clock mode selectors, on a signal that is static in every mode;
@@ -298,7 +309,9 @@ Open:
   99c6706 in a fresh clone with an empty `HOME` passed all 8 steps in
   34 min 42 s, beside the head's repair stage, and one of commit d607292,
   with the self-test's four drawn gates, in 31 min 31 s, beside the next
-  build's head repair stage.
+  build's head repair stage. A dry run of commit 6be145a in a fresh clone
+  with an empty `HOME` passed all 8 steps in 28 min 46 s, beside run
+  head-42's antenna stage.
 
 `make signoff` rebuilds both levels from a clean checkout, writes the views,
 runs the command at both levels, the top's run beside the own checks of
