@@ -144,7 +144,9 @@ The head's whole run started at 18:53 with five jobs, beside the top's
 ECO stage on eight threads and the head's own checks. By 19:38 it had
 reported 19 checks, 18 passing, among them ``slack`` (78 of 78),
 ``lvs``, ``routing``, ``antenna``, ``equiv``, ``rtl``, ``bench`` and
-``coverage``:
+``coverage``, and by 19:56 27 checks, 26 passing, with ``ir``, ``clocks``
+(20 of 20), ``drc``, ``gatesim``, ``sdc``, ``macros``, ``exceptions`` and
+``constrained`` added; ``mutants`` and the rest had not reported:
 
 .. code-block:: text
 
@@ -167,8 +169,11 @@ Not done
 * the head's whole sign-off run without the stale pending row, its
   release-bar run, and the head's own checks other than
   ``antenna-gds-head`` and ``scan-head``;
-* the top's stages after its ECO stage, in which the runs stopped: the
-  top has no final layout, so its GDS count, its sign-off, ``make views``
-  and the own checks that need both levels were not made;
+* the top's antenna stage and what follows it: the top's ECO stage (func
+  setup +0.160 ns at slow, hold +0.098 ns at fast in the flow) and repair
+  stage (after the electrical round setup +0.08 ns, hold +0.10 ns) ended,
+  and the runs stopped in the antenna stage's count of the repaired top.
+  The top has no final layout, so its GDS count, its sign-off, ``make
+  views`` and the own checks that need both levels were not made;
 * the head's sign-off run had not ended when the runs stopped, so it has
   no verdict and wrote no figures to ``runs/signoff.csv``.

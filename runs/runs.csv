@@ -76,5 +76,5 @@ head-40,ssv_head,"repair (in detailed route at 05:14, 3 violations after 16 pass
 top-31,ssv_top,routed (waiting for the head's views),0.00,0.00,-0.36,-6.06,not judged,0,not judged,9694800,89%,antenna_diodes.rst,"diodes beside the heads' and list SRAMs' pins and the cells that they drive (flow/diodes.tcl), on run head-40's tree-stage abstract; routing stage func setup +0.381 ns slow, hold -0.065 ns fast; own GDS antenna count of the routed database with the head's routed GDS: no net across a macro edge over 200, place12373/A 418.5 on Metal3"
 head-41,ssv_head,sign-off (fails electrical),-0.53,-3.04,-0.74,-8.14,+0.082 fast (flow),0,not judged,1429319,66%,antenna_stage.rst,"run head-40's ECO-stage database carried on at commit d607292 (NUM_THREADS=12 for the repair stage, 14 after it): repair stage 342 cells and 808 nets routed again, 33 diodes of repair_antennas; electrical round 39 cells sized, 5 outputs buffered; antenna stage: count of the repaired layout nothing over 220, two inputs at 200.3 and 200.4 given a diode; make antenna-gds-head: no gate over 200, pass; whole sign-off not ended when the runs stopped (23 of 24 reported checks pass, slack 78 of 78); electrical fails on A_DOUT[0] to A_DOUT[3] of band SRAM 0 (127.7 fF against 64 fF)"
 top-32,ssv_top,ECO (stopped),0.00,0.00,-0.36,-6.06,not judged,0,not judged,9694800,89%,antenna_stage.rst,"run top-31's routed database carried on at commit d607292 with NUM_THREADS=8 against run head-41's views; stopped in the ECO stage's detailed route, no final layout"
-head-42,ssv_head,"sign-off (not ended; electrical fails only on a stale pending row)",-0.53,-3.04,-0.78,-21.89,+0.094 fast (flow),0,not judged,1428285,66%,antenna_clean_build.rst,"clean build: fresh clone on an empty build folder, make -j2 head-eco top-route NUM_THREADS=7 at commit 614d5e9, then the repair stage on at commit 6be145a with NUM_THREADS=14 (two earlier tries of the repair stage stopped: electrical round TypeError at 9e6212a, RSZ-3009 at 5597052); 20 read-data registers given their own size back; antenna stage: one input at 200.3 given a diode; make antenna-gds-head: no gate over 200, pass; make scan-head: pass; whole sign-off (-j 5) had reported 19 checks by 19:38, 18 passing, electrical failing only on the pending row of run head-41's miss"
-top-33,ssv_top,ECO (stopped),0.00,0.00,-0.37,-6.14,not judged,0,not judged,9694593,89%,antenna_clean_build.rst,"clean build: routed at commit 614d5e9 with NUM_THREADS=7; ECO stage with NUM_THREADS=8 against run head-42's views, stopped when the runs stopped; no final layout"
+head-42,ssv_head,"sign-off (not ended; electrical fails only on a stale pending row)",-0.53,-3.04,-0.78,-21.89,+0.094 fast (flow),0,not judged,1428285,66%,antenna_clean_build.rst,"clean build: fresh clone on an empty build folder, make -j2 head-eco top-route NUM_THREADS=7 at commit 614d5e9, then the repair stage on at commit 6be145a with NUM_THREADS=14 (two earlier tries of the repair stage stopped: electrical round TypeError at 9e6212a, RSZ-3009 at 5597052); 20 read-data registers given their own size back; antenna stage: one input at 200.3 given a diode; make antenna-gds-head: no gate over 200, pass; make scan-head: pass; whole sign-off (-j 5) had reported 27 checks by 19:56, 26 passing (slack 78 of 78, lvs, drc, clocks, gatesim), electrical failing only on the pending row of run head-41's miss; mutants not reported"
+top-33,ssv_top,antenna stage (stopped),0.00,0.00,-0.37,-6.14,not judged,0,not judged,9694593,89%,antenna_clean_build.rst,"clean build: routed at commit 614d5e9 with NUM_THREADS=7; ECO stage (func setup +0.160 ns, hold +0.098 ns in the flow) and repair stage (+0.08 ns, +0.10 ns after the electrical round) with NUM_THREADS=8 against run head-42's views; stopped in the antenna stage's count; no final layout"

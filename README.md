@@ -70,15 +70,17 @@ metal patch outside the flow's stages was used in this build.
 The head reached its final layout (every mode met in the flow: setup
 +0.375 ns at slow, hold +0.094 ns at fast), and `make antenna-gds-head`
 counts no gate over 200 in its final GDS; `make scan-head` passes. Its
-whole sign-off run had reported 19 checks when this was written, all
+whole sign-off run had reported 27 checks when this was written (19:56),
+among them `slack`, `lvs`, `drc`, `clocks`, `gatesim` and `antenna`, all
 passing but `electrical`, whose every pin passes but which fails because
 the clone's `signoff/pending` still held the row of run head-41's
 capacitance miss, under which nothing now fails; the row is removed from
 the repository, and no whole run without it, no release-bar run and not
-every own check were made on this build. The top was in its ECO stage
-when the runs stopped, so it has no final layout, and its GDS count,
-sign-off and the checks that need both levels were not made (run
-top-33). **Neither level is signed off with the diodes.** Release 1.3
+every own check were made on this build. The top passed its ECO and
+repair stages (flow timing after the electrical round: setup +0.08 ns at
+slow, hold +0.10 ns at fast) and was in its antenna stage's count when
+the runs stopped, so it has no final layout, and its GDS count, sign-off
+and the checks that need both levels were not made (run top-33). **Neither level is signed off with the diodes.** Release 1.3
 (commit 386c3e3) stays the last signed-off layout, with its antenna
 defect.
 
